@@ -2,13 +2,30 @@
   "top": "fingerprint_checker",
   "files": [
     "rtl/checker_pkg.sv",
-    "rtl/checker_partition.sv",
+    "rtl/address_array.sv",
     "rtl/clock_gate.sv",
-    "rtl/fingerprint_checker.sv",
+    "rtl/drain_unit.sv",
+    "rtl/fingerprint_unit.sv",
+    "rtl/forward_unit.sv",
+    "rtl/secded_decoder.sv",
+    "rtl/secded_encoder.sv",
+    "rtl/sram_64x64.sv",
+    "rtl/store_port.sv",
+    "rtl/window_buffer.sv",
+    "rtl/window_control.sv",
+    "rtl/checker_partition.sv",
+    "rtl/apb_registers.sv",
+    "rtl/channel_register.sv",
+    "rtl/compare_unit.sv",
+    "rtl/l2_arbiter.sv",
+    "rtl/l2_output_queue.sv",
+    "rtl/pair_order.sv",
+    "rtl/pairing_control.sv",
+    "rtl/release_queue.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/sram_128x64.sv",
-    "rtl/sram_64x64.sv",
-    "rtl/synchronizer.sv"
+    "rtl/synchronizer.sv",
+    "rtl/fingerprint_checker.sv"
   ],
   "inc": [],
   "clocks": [
@@ -37,12 +54,24 @@
   ],
   "bench": {
     "top": "fingerprint_checker_tb",
-    "files": [],
+    "files": [
+      "tb/bench_pkg.sv",
+      "tb/fingerprint_checker_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forwarding",
+      "+test=mismatch",
+      "+test=short",
+      "+test=pairing",
+      "+test=l2port",
+      "+test=table",
+      "+test=fabric_reset",
+      "+test=apb_reset",
+      "+test=load_only"
     ],
     "timescale": "1ns/1ps"
   },

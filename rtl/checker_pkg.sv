@@ -33,4 +33,50 @@ package checker_pkg;
   localparam logic [31:0] CRC_INITIAL = 32'hFFFFFFFF;
   localparam int FOLD_BITS = MASK_BITS + ADDRESS_BITS + DATA_BITS;
 
+  // partition sizes
+  localparam int COUNT_BITS = ENTRY_BITS + 1;
+  localparam int WINDOW_COUNT_BITS = $clog2(WINDOW_LIMIT + 1);
+  localparam int SLOT_BITS = $clog2(WINDOW_TABLE_SIZE);
+  localparam int LOW_ENTER_FREE = BUFFER_DEPTH / 2;
+  localparam int LOW_EXIT_FREE = 3 * BUFFER_DEPTH / 4;
+  localparam int READ_QUEUE_DEPTH = 4;
+  localparam int CREDIT_BITS = $clog2(RELEASE_QUEUE_DEPTH + 1);
+  localparam int PAYLOAD_BITS = DATA_BITS + MASK_BITS;
+
+  // secded code over {mask, data}: every weight-3 column, then weight-5 columns
+  function automatic logic [CHECK_BITS-1:0] secded_column(int index);
+    int found;
+    int ones;
+    logic [CHECK_BITS-1:0] pattern;
+    logic [CHECK_BITS-1:0] column;
+    found = 0;
+    column = '0;
+    for (int weight = 3; weight <= 5; weight = weight + 2) begin
+      for (int value = 0; value < 2 ** CHECK_BITS; value++) begin
+        pattern = CHECK_BITS'(value);
+        ones = 0;
+        for (int position = 0; position < CHECK_BITS; position++) begin
+          ones = ones + int'(pattern[position]);
+        end
+        if (ones == weight) begin
+          if (found == index) begin
+            column = pattern;
+          end
+          found = found + 1;
+        end
+      end
+    end
+    return column;
+  endfunction
+
+  function automatic logic [PAYLOAD_BITS-1:0][CHECK_BITS-1:0] secded_columns();
+    logic [PAYLOAD_BITS-1:0][CHECK_BITS-1:0] columns;
+    for (int index = 0; index < PAYLOAD_BITS; index++) begin
+      columns[index] = secded_column(index);
+    end
+    return columns;
+  endfunction
+
+  localparam logic [PAYLOAD_BITS-1:0][CHECK_BITS-1:0] SECDED_COLUMNS = secded_columns();
+
 endpackage

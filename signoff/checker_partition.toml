@@ -10,6 +10,11 @@ gds = "build/checker_partition/6_final.gds"
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# the release queues, met only in the top's bench
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/checker_partition_func.sdc"]
@@ -23,3 +28,30 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# core ports, registered at the pins: the core's 500 ps in and 470 ps out plus 30 ps of top wiring
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+input_ns = [0.02, 0.53]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# top interface and scan ports: 520 ps for the top's side of the south channel, 417 ps for the partition
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.52]
+output_ns = [0.0, 0.52]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# scan shift: half of the 10 ns cycle outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

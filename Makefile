@@ -1,0 +1,164 @@
+SHELL := /bin/bash
+THREADS ?= 4
+# empty: the floorplan derives the core height from the synthesized area
+CORE_ROWS ?=
+LEVEL ?= checker_partition
+PYTHON ?= python3
+STAGE := $(PYTHON) flow/stage.py
+
+export FLOW_HOME
+export PDK_ROOT
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export THREADS
+PYTHON_EXE ?= python3
+
+.PHONY: all synth floorplan pdn place cts route views check ci-partition test-floorplan-check test-ci-checks
+all: place
+
+include flow/checker_partition.mk
+-include flow/fingerprint_checker.mk
+-include flow/ci.mk
+
+# stages of one hardened level, from RTL to a routed database, its GDS and its views
+define level_stages
+$(1).build := build/$(1)
+$(1).environment := DESIGN=$$($(1).design) BUILD_DIR=$$($(1).build) \
+  MACROS='$$($(1).macros)' SDC_FILE=$$($(1).sdc) SHIFT_SDC_FILE=$$($(1).shift_sdc)
+$(1).common := flow/stage.py flow/platform.tcl $$($(1).json) flow/$(1).mk
+$(1).run := taskset -c $$($(1).cpus)
+$(1).openroad := $$($(1).run) openroad -exit -no_init -threads $$(THREADS)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-views $(1)-check $(1)-ci-checks $(1)-early $(1)-ci
+
+$(1)-synth:
+	@$$(STAGE) 1_synth --build $$($(1).build) \
+	  --inputs $$($(1).files) flow/synth.tcl $$($(1).common) \
+	  --outputs $$($(1).build)/1_synth.v \
+	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) \
+	  "$$($(1).environment) VERILOG_FILES='$$($(1).files)' PERIOD_PS=$$($(1).period_ps) \
+	   $$($(1).run) yosys -q -l $$($(1).build)/logs/1_synth.yosys.log -c flow/synth.tcl"
+
+$(1)-floorplan: $(1)-synth
+	@$$(STAGE) 2_floorplan --build $$($(1).build) \
+	  --inputs $$($(1).build)/1_synth.v $$($(1).sdc) $$($(1).common) \
+	    $$($(1).scripts)/floorplan.tcl $$($(1).scripts)/floorplan.py \
+	    $$($(1).scripts)/taps.tcl flow/scan_replace.py \
+	  --outputs $$($(1).build)/2_floorplan.odb \
+	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) --setting core_rows=$$(CORE_ROWS) \
+	  "export $$($(1).environment) CORE_ROWS=$$(CORE_ROWS); \
+	   $$($(1).openroad) $$($(1).scripts)/floorplan.tcl; \
+	   $$($(1).openroad) -python $$($(1).scripts)/floorplan.py; \
+	   $$($(1).openroad) $$($(1).scripts)/taps.tcl; \
+	   $$($(1).openroad) -python flow/scan_replace.py"
+
+$(1)-pdn: $(1)-floorplan
+	@$$(STAGE) 3_pdn --build $$($(1).build) \
+	  --inputs $$($(1).build)/2_floorplan.odb $$($(1).common) $$($(1).scripts)/pdn.tcl \
+	  --outputs $$($(1).build)/3_pdn.odb \
+	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) \
+	  "export $$($(1).environment); \
+	   $$($(1).openroad) $$($(1).scripts)/pdn.tcl"
+
+$(1)-place: $(1)-pdn
+	@$$(STAGE) 4_place --build $$($(1).build) \
+	  --inputs $$($(1).build)/3_pdn.odb $$($(1).sdc) $$($(1).shift_sdc) $$($(1).common) \
+	    $$($(1).scripts)/global_place.tcl flow/scan_stitch.py $$($(1).scripts)/place.tcl \
+	    flow/layout_boxes.py flow/layout_image.py \
+	  --outputs $$($(1).build)/4_place.odb $$($(1).build)/4_place.png \
+	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) \
+	  "export $$($(1).environment); \
+	   $$($(1).openroad) $$($(1).scripts)/global_place.tcl; \
+	   $$($(1).openroad) -python flow/scan_stitch.py; \
+	   $$($(1).openroad) $$($(1).scripts)/place.tcl; \
+	   $$($(1).run) openroad -exit -no_init -python flow/layout_boxes.py $$($(1).build)/4_place.odb $$($(1).build)/4_place.json; \
+	   $$(PYTHON_EXE) flow/layout_image.py $$($(1).build)/4_place.json $$($(1).build)/4_place.png"
+
+$(1)-cts: $(1)-place
+	@$$(STAGE) 5_cts --build $$($(1).build) \
+	  --inputs $$($(1).build)/4_place.odb $$($(1).sdc) $$($(1).common) $$($(1).scripts)/cts.tcl \
+	    flow/report_stage.tcl \
+	  --outputs $$($(1).build)/5_cts.odb \
+	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) \
+	  "export $$($(1).environment); \
+	   $$($(1).openroad) $$($(1).scripts)/cts.tcl"
+
+$(1)-route: $(1)-cts
+	@$$(STAGE) 6_route --build $$($(1).build) \
+	  --inputs $$($(1).build)/5_cts.odb $$($(1).sdc) $$($(1).common) $$($(1).scripts)/route.tcl \
+	    flow/report_stage.tcl flow/gds.sh flow/gds_image.py \
+	  --outputs $$($(1).build)/6_final.odb $$($(1).build)/6_final.gds $$($(1).build)/6_final.v \
+	    $$($(1).build)/6_final.png \
+	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) \
+	  "export $$($(1).environment); \
+	   $$($(1).openroad) $$($(1).scripts)/route.tcl; \
+	   $$($(1).run) bash flow/gds.sh $$($(1).build) $$($(1).design) '$$($(1).macros)'; \
+	   $$($(1).run) $$(PYTHON_EXE) flow/gds_image.py $$($(1).build)/6_final.gds $$($(1).build)/6_final.png"
+
+# timing and abstract views for the level above, one corner a session
+$(1)-views: $(1)-$$($(1).view_target)
+	@$$(STAGE) views --build $$($(1).build) \
+	  --inputs $$($(1).build)/$$($(1).view_stage).odb $$($(1).sdc) $$($(1).common) flow/views.tcl \
+	  --outputs $$($(1).build)/views/$(1).lef $$($(1).build)/views/$(1)_slow.lib \
+	    $$($(1).build)/views/$(1)_fast.lib $$($(1).build)/views/$(1)_typical.lib \
+	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) --setting source=$$($(1).view_stage) \
+	  "export $$($(1).environment) VIEW_SOURCE=$$($(1).view_stage); \
+	   for corner in slow fast typical; do \
+	     VIEW_CORNER=\$$$$corner $$($(1).openroad) flow/views.tcl; \
+	   done"
+
+# the placed database against the floorplan and scan targets
+$(1)-check: $(1)-place
+	openroad -exit -no_init -python checks/floorplan_check.py --odb $$($(1).build)/4_place.odb \
+	  --design $$($(1).json) --settings $$($(1).settings)
+
+# constraints, endpoints, macros and supplies, in each mode
+$(1)-ci-checks: $(1)-place
+	@for sdc in $$($(1).sdc) $$($(1).shift_sdc); do \
+	  $$($(1).environment) CHECK_DB=$$($(1).build)/4_place.odb CHECK_SDC=$$$$sdc \
+	    $$($(1).openroad) flow/ci_checks.tcl > $$($(1).build)/logs/ci_checks_$$$$(basename $$$$sdc .sdc).log 2>&1 \
+	    || { grep -E "FAILED|ci_checks" $$($(1).build)/logs/ci_checks_$$$$(basename $$$$sdc .sdc).log; exit 1; }; \
+	  grep "ci_checks:" $$($(1).build)/logs/ci_checks_$$$$(basename $$$$sdc .sdc).log; \
+	done
+
+$(1)-early: $(1)-place
+	signoff run signoff/$(1).toml --early $$($(1).build)/4_place.odb
+
+$(1)-ci: $(1)-ci-checks $(1)-check $(1)-early
+endef
+
+$(eval $(call level_stages,checker_partition))
+
+synth: $(LEVEL)-synth
+floorplan: $(LEVEL)-floorplan
+pdn: $(LEVEL)-pdn
+place: $(LEVEL)-place
+cts: $(LEVEL)-cts
+route: $(LEVEL)-route
+views: $(LEVEL)-views
+check: $(LEVEL)-check
+
+ci-partition: checker_partition-ci test-floorplan-check test-ci-checks
+
+# the floorplan check must fail on a settings file that routes on M7
+test-floorplan-check: checker_partition-place
+	@if openroad -exit -no_init -python checks/floorplan_check.py --odb build/checker_partition/4_place.odb \
+	    --design designs/checker_partition.json \
+	    --settings tests/cases/floorplan_routing_m7.tcl flow/partition/floorplan.tcl flow/partition/taps.tcl \
+	    > build/checker_partition/logs/test_floorplan_check.log 2>&1; then \
+	  echo "test-floorplan-check: the check passed a bad input"; exit 1; \
+	fi
+	@grep -q "routing layers reach M7" build/checker_partition/logs/test_floorplan_check.log \
+	  || { echo "test-floorplan-check: the check failed for another reason"; tail build/checker_partition/logs/test_floorplan_check.log; exit 1; }
+	@echo "test-floorplan-check: the check failed on the bad input, as it must"
+
+# the CI checks must fail on constraints that name a missing port
+test-ci-checks: checker_partition-place
+	@if $(checker_partition.environment) CHECK_DB=build/checker_partition/4_place.odb \
+	    CHECK_SDC=tests/cases/sdc_unmatched_port.sdc \
+	    openroad -exit -no_init -threads $(THREADS) flow/ci_checks.tcl \
+	    > build/checker_partition/logs/test_ci_checks.log 2>&1; then \
+	  echo "test-ci-checks: the checks passed a bad input"; exit 1; \
+	fi
+	@grep -q "core_store_valdi' not found" build/checker_partition/logs/test_ci_checks.log \
+	  || { echo "test-ci-checks: the checks failed for another reason"; tail build/checker_partition/logs/test_ci_checks.log; exit 1; }
+	@echo "test-ci-checks: the checks failed on the bad input, as they must"

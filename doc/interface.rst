@@ -1,0 +1,606 @@
+Store-stream fingerprint checker interface
+==========================================
+
+The top level ``fingerprint_checker`` connects four cores, two L2 write ports and an APB3 register port.
+Each core's interface leads straight to the core side of its partition ``checker_partition``, whose south
+edge connects to the top's own logic. This document gives the ports of both levels, the register map and
+what is seen at the ports when requests meet. The pipelines behind the ports are described in the
+specification.
+
+Handshakes
+----------
+
+The core and L2 request ports use valid and ready. A transfer takes place at a rising edge of ``clk`` at
+which valid and ready are both high. The sender raises valid without waiting for ready, and once valid is
+high it keeps valid high and the data stable until the transfer. No ready driven by this design depends on
+valid in the same cycle, because the partition drives ready from a register. Response signals without a ready
+(``coreN_forward_*``, ``coreN_decision_*``, ``coreN_window_closed``) must be taken by the core in the cycle
+they are shown.
+
+No port accepts a transfer while the logic behind it is in reset. Every core port's ready is low from the
+first ``clk`` edge of a fabric reset until the pairing has been reloaded after it, and ``apb_pready`` is low
+during the APB reset. A fabric reset also drops both ``l2_write*_valid``. A request that was valid when the
+reset took effect is discarded and not offered again.
+
+Top ports
+---------
+
+Core interfaces
+~~~~~~~~~~~~~~~
+
+The four cores have identical interfaces with the prefix ``coreN_`` (N = 0 to 3). All core ports are in the
+``clk`` domain. In the partition the same ports are named with the prefix ``core_``, for example
+``core_store_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 6 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``coreN_store_valid``
+     - in
+     - 1
+     - A retired store is offered.
+   * - ``coreN_store_ready``
+     - out
+     - 1
+     - The partition accepts a store. Low in reset, while stopped by a pause, while the window table holds
+       16 windows, while 8 windows are closed and undecided, and while the buffer has no free entry.
+   * - ``coreN_store_address``
+     - in
+     - 37
+     - Doubleword address.
+   * - ``coreN_store_data``
+     - in
+     - 64
+     - Store data.
+   * - ``coreN_store_mask``
+     - in
+     - 8
+     - Byte mask, bit i for data bits 8i + 7 to 8i. A mask of 0 is an empty-mask transfer, which only ends
+       the open window.
+   * - ``coreN_store_last``
+     - in
+     - 1
+     - The store ends its window.
+   * - ``coreN_store_epoch``
+     - in
+     - 1
+     - Epoch that the core last saw on ``coreN_epoch``. A store with another epoch than ``coreN_epoch`` in
+       its transfer cycle is accepted and dropped.
+   * - ``coreN_load_valid``
+     - in
+     - 1
+     - A load address is offered for forwarding.
+   * - ``coreN_load_ready``
+     - out
+     - 1
+     - The partition accepts a load. Low only in reset.
+   * - ``coreN_load_address``
+     - in
+     - 37
+     - Doubleword address of the load.
+   * - ``coreN_forward_valid``
+     - out
+     - 1
+     - Response to a load, 4 cycles after its transfer, one response per load, in load order.
+   * - ``coreN_forward_hit``
+     - out
+     - 1
+     - A held store matches the load address.
+   * - ``coreN_forward_multiple``
+     - out
+     - 1
+     - An older held store matches as well as the youngest hit. 0 when ``forward_hit`` is 0.
+   * - ``coreN_forward_open``
+     - out
+     - 1
+     - A matching held store lies in the open window. 0 when ``forward_hit`` is 0.
+   * - ``coreN_forward_data``
+     - out
+     - 64
+     - Youngest hit's data after ECC correction. No meaning when ``forward_hit`` is 0.
+   * - ``coreN_forward_mask``
+     - out
+     - 8
+     - Youngest hit's byte mask after ECC correction. No meaning when ``forward_hit`` is 0.
+   * - ``coreN_read_valid``
+     - in
+     - 1
+     - An L2 read is offered.
+   * - ``coreN_read_ready``
+     - out
+     - 1
+     - The partition accepts a read. Low in reset and while the partition holds as many waiting reads as
+       it can.
+   * - ``coreN_read_address``
+     - in
+     - 37
+     - Doubleword address of the read.
+   * - ``coreN_read_tag``
+     - in
+     - 8
+     - Tag that travels with the read to L2.
+   * - ``coreN_window_closed``
+     - out
+     - 1
+     - One-cycle pulse for each window that closes, by count, by ``last`` or by an empty mask.
+   * - ``coreN_window_short``
+     - out
+     - 1
+     - Level. The open window's limit is 8 stores.
+   * - ``coreN_decision_valid``
+     - out
+     - 1
+     - One-cycle pulse with the decision for the oldest closed undecided window, in window order.
+   * - ``coreN_decision_rollback``
+     - out
+     - 1
+     - With ``decision_valid``, 1 for rollback and 0 for release.
+   * - ``coreN_epoch``
+     - out
+     - 1
+     - Current epoch. It flips in the same cycle as a rollback decision is shown.
+   * - ``coreN_regwrite_valid``
+     - in
+     - 1
+     - A retired register write is offered. Final revision only, ignored in the base.
+   * - ``coreN_regwrite_ready``
+     - out
+     - 1
+     - Tied to 0 in the base revision. In the final revision, low in reset and while stopped by a pause.
+   * - ``coreN_regwrite_index``
+     - in
+     - 6
+     - Register index.
+   * - ``coreN_regwrite_data``
+     - in
+     - 64
+     - Register value.
+   * - ``coreN_regwrite_epoch``
+     - in
+     - 1
+     - Epoch that the core last saw, checked as for stores.
+
+L2, APB, clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 12 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``l2_write0_valid``, ``l2_write1_valid``
+     - out
+     - 1
+     - ``clk``
+     - A request is offered on the port.
+   * - ``l2_write0_ready``, ``l2_write1_ready``
+     - in
+     - 1
+     - ``clk``
+     - L2 accepts the request.
+   * - ``l2_write0_data``, ``l2_write1_data``
+     - out
+     - 128
+     - ``clk``
+     - L2 request word.
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``.
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - APB domain reset, active low.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_clk``
+     - Byte address.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_clk``
+     - APB3 select, enable and write.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_clk``
+     - Write data.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_clk``
+     - Read data, valid in the access phase of a read.
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_clk``
+     - 1 outside the APB reset, so a transfer completes in its first access cycle.
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_clk``
+     - Error response for a refused PAIRING write, in the access phase.
+   * - ``irq_error``
+     - out
+     - 1
+     - ``apb_clk``
+     - Level interrupt, IRQ_STATUS bit 0 AND IRQ_ENABLE bit 0.
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Fabric clock, 0.937 ns.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Fabric domain reset, active low, shared with the cores.
+   * - ``scan_enable``
+     - in
+     - 1
+     - static
+     - Scan shift enable, also the test enable of the clock gates. 0 in functional operation.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test, 0 in functional operation.
+   * - ``scan_in``
+     - in
+     - 9
+     - ``clk``, bit 8 ``apb_clk``
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 9
+     - ``clk``, bit 8 ``apb_clk``
+     - Scan chain outputs. In the RTL, bits 7 to 0 pass through the partitions and bit 8 is 0.
+
+Partition ports
+---------------
+
+The partition's core side is the core interface above with the prefix ``core_``. The south-edge ports below
+connect only to the top, are in the ``clk`` domain and are registered at the partition pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 6 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Fabric clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Fabric reset, synchronized by the top and used as a synchronous reset.
+   * - ``release_valid``
+     - out
+     - 1
+     - One L2 request, store or read, enters the release stream.
+   * - ``release_request``
+     - out
+     - 128
+     - L2 request word. Bits 119:118 are 0 and are set by the top.
+   * - ``release_credit``
+     - in
+     - 1
+     - One entry of this core's release queue was freed. The partition starts with 128 credits after reset
+       and sends a request only with a credit.
+   * - ``fingerprint_valid``
+     - out
+     - 1
+     - A window closed. One cycle, 4 cycles after the window-ending transfer.
+   * - ``fingerprint_crc``
+     - out
+     - 32
+     - CRC-32C of the window.
+   * - ``fingerprint_window``
+     - out
+     - 5
+     - Window sequence number.
+   * - ``fingerprint_epoch``
+     - out
+     - 1
+     - Epoch of the window.
+   * - ``decision_valid``
+     - in
+     - 1
+     - Decision for the oldest closed undecided window of this partition.
+   * - ``decision_rollback``
+     - in
+     - 1
+     - With ``decision_valid``, 1 for rollback and 0 for release.
+   * - ``status_window``
+     - out
+     - 5
+     - Sequence number of the open window, or of the next window to open if the open window is empty.
+   * - ``status_open_empty``
+     - out
+     - 1
+     - The open window holds no store.
+   * - ``status_low``
+     - out
+     - 1
+     - Free entries are low. Asserted below 32 free entries, deasserted at 48 or more.
+   * - ``status_stopped``
+     - out
+     - 1
+     - The pause is reached and the partition accepts no store.
+   * - ``status_idle``
+     - out
+     - 1
+     - Stopped, every held store drained and every decision received.
+   * - ``status_epoch``
+     - out
+     - 1
+     - Current epoch.
+   * - ``pause``
+     - in
+     - 1
+     - Level. Stop accepting stores at the next window end, at once if the open window is empty.
+   * - ``resume_valid``
+     - in
+     - 1
+     - While paused, accept stores again until ``status_window`` equals ``resume_window`` with the open
+       window empty, then stop again.
+   * - ``resume_window``
+     - in
+     - 5
+     - Window sequence number for ``resume_valid``.
+   * - ``restart``
+     - in
+     - 1
+     - Pulse while paused and idle. Window sequence numbers return to 0 with full windows. The top then
+       deasserts ``pause``.
+   * - ``short_valid``
+     - in
+     - 1
+     - Short-window command.
+   * - ``short_enable``
+     - in
+     - 1
+     - With ``short_valid``, 1 for a limit of 8 stores and 0 for the full limit of 32.
+   * - ``short_window``
+     - in
+     - 5
+     - With ``short_valid``, the first window to which the limit applies, in sequence order. A window at or
+       beyond it is affected, including a window already open.
+   * - ``scan_enable``, ``test_mode``
+     - in
+     - 1
+     - As at the top.
+   * - ``scan_in``
+     - in
+     - 8
+     - Scan chain inputs, on the west edge.
+   * - ``scan_out``
+     - out
+     - 8
+     - Scan chain outputs, on the east edge, tied to 0 in the RTL until scan is stitched.
+
+L2 request word
+---------------
+
+The same 128-bit format is used on ``release_request``, in the release queues and on ``l2_write*_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - Store data, 0 for a read.
+   * - 100:64
+     - Doubleword address.
+   * - 108:101
+     - Byte mask, 0 for a read.
+   * - 116:109
+     - Read tag, 0 for a store.
+   * - 117
+     - 1 for a read, 0 for a store.
+   * - 119:118
+     - Core number, set by the top when the request enters the release queue.
+   * - 127:120
+     - Reserved, 0.
+
+Only stores of vocal and unpaired cores and reads of all cores reach L2. The read response returns to the
+core outside this design.
+
+Core pin order
+--------------
+
+The core pin order is the order in which the floorplan places each core interface along the north edge of
+its partition and of the top, from west to east. Buses run from their least significant bit in the west.
+The pins of the partition and of the top lie one above the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Group
+     - Signals in order
+   * - 0 to 112
+     - Store
+     - ``store_valid``, ``store_ready``, ``store_address[0:36]``, ``store_data[0:63]``, ``store_mask[0:7]``,
+       ``store_last``, ``store_epoch``
+   * - 113 to 151
+     - Load
+     - ``load_valid``, ``load_ready``, ``load_address[0:36]``
+   * - 152 to 227
+     - Forward
+     - ``forward_valid``, ``forward_hit``, ``forward_multiple``, ``forward_open``, ``forward_data[0:63]``,
+       ``forward_mask[0:7]``
+   * - 228 to 274
+     - Read
+     - ``read_valid``, ``read_ready``, ``read_address[0:36]``, ``read_tag[0:7]``
+   * - 275 to 279
+     - Window and decision
+     - ``window_closed``, ``window_short``, ``decision_valid``, ``decision_rollback``, ``epoch``
+   * - 280 to 352
+     - Register write
+     - ``regwrite_valid``, ``regwrite_ready``, ``regwrite_index[0:5]``, ``regwrite_data[0:63]``,
+       ``regwrite_epoch``
+
+APB registers
+-------------
+
+The registers are 32 bits wide at 12-bit byte addresses and follow the APB3 protocol. A write takes effect at
+the end of its access phase, and read data is shown in the access phase. The full address is decoded.
+Bits not listed read 0 and ignore writes, writes to read-only registers are ignored, and writing 0 to
+IRQ_STATUS has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - PAIRING
+     - RW
+     - 0x00000000
+     - Pairing last written, or reloaded after an APB reset alone.
+   * - 0x004
+     - STATUS
+     - RO
+     - 0x00000000
+     - Change pending and the active pairing's paired flags.
+   * - 0x008
+     - IRQ_ENABLE
+     - RW
+     - 0x00000000
+     - Bit 0 enables the mismatch interrupt.
+   * - 0x00C
+     - IRQ_STATUS
+     - RW1C
+     - 0x00000000
+     - Bit 0 is set when a mismatch has been counted since it was last cleared. Writing 1 clears it.
+   * - 0x010
+     - MISMATCH_A
+     - RO
+     - 0x00000000
+     - Mismatch count of pair A, 32 bits, saturating at 0xFFFFFFFF.
+   * - 0x014
+     - MISMATCH_B
+     - RO
+     - 0x00000000
+     - Mismatch count of pair B.
+   * - other
+     -
+     - RO
+     - 0x00000000
+     - Reads 0, writes are ignored, no error.
+
+.. list-table:: PAIRING fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - Pair A enable.
+   * - 2:1
+     - Pair A vocal core.
+   * - 4:3
+     - Pair A mute core.
+   * - 8
+     - Pair B enable.
+   * - 10:9
+     - Pair B vocal core.
+   * - 12:11
+     - Pair B mute core.
+
+.. list-table:: STATUS fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - A pairing change is pending, from the PAIRING write until the fabric domain has applied it.
+   * - 4:1
+     - Bit 1 + N is set when core N is paired in the active pairing.
+
+Only the core numbers of enabled pairs are checked. A PAIRING write is refused with ``apb_pslverr`` and
+changes nothing when an enabled pair has the same core as vocal and mute, when both pairs are enabled and
+share a core, or when a change is pending. No other access gives an error.
+
+The reset values hold after a reset of both domains. After an APB reset alone, PAIRING reads the active
+pairing and STATUS reads the fabric's state, while IRQ_ENABLE and IRQ_STATUS are 0. The mismatch counts live
+in the fabric domain and are cleared only by a fabric reset. A pairing change keeps them.
+
+The counts cross to the ``apb_clk`` domain as whole values. IRQ_STATUS bit 0 is set when a newly crossed
+value of MISMATCH_A or MISMATCH_B is greater than the previous crossed value of the same count. The first
+value crossed after an APB reset is taken as the previous value and sets nothing, and a count cleared by a
+fabric reset sets nothing. ``irq_error`` is IRQ_STATUS bit 0 AND IRQ_ENABLE bit 0.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A store and a load to the same address in the same cycle
+     - The load does not see the store. Its response reflects only stores accepted in earlier cycles.
+   * - A load whose matched entry is drained or rolled back between the match and the bank A read
+     - The response is a miss, with ``forward_hit``, ``forward_multiple`` and ``forward_open`` at 0.
+   * - A core read and a store accepted in the same cycle
+     - The read is ordered behind the store.
+   * - A core read to the address of a store that has just drained
+     - The read is ordered behind that store in the release stream and in the queue, and reaches L2 after it.
+   * - A core read accepted before a store
+     - The read is ordered ahead of the store.
+   * - A store in the cycle in which ``coreN_epoch`` flips
+     - The store is checked against the new epoch, so a store tagged with the old epoch is dropped.
+   * - An empty-mask transfer on an empty open window
+     - Nothing happens.
+   * - Two cores with waiting requests on one L2 port
+     - Round robin between the cores. Each core's order is kept. If the other port has credit, one core is no
+       longer granted until its entries have left the shared port, then it moves to the other port. The order
+       between cores in L2 is free.
+   * - One core's requests and two ready ports
+     - The core's requests stay on one port while any of them is in that port's output queue, so L2 sees
+       them in order.
+   * - The vocal and the mute copy of one store
+     - The mute copy is never sent and leaves its queue only after L2 has accepted the vocal copy.
+   * - Both partners' fingerprints of one window in the same cycle, or in any order
+     - The pair is compared when both heads are present. The order of arrival is free.
+   * - A pairing change against store traffic
+     - The handshake stops each affected store port at a window end. Loads and reads continue. Stores are
+       accepted again after the restart.
+   * - A short-window command for a window already open
+     - The limit applies to that window. If it already holds 8 or more stores, its next store closes it.
+   * - A reset against a transfer
+     - No transfer is accepted in reset. A transfer in the cycle in which the reset takes effect is
+       discarded, as are the held stores, queued requests and fingerprints of the domain.
+   * - A PAIRING write while a change is pending
+     - Refused with ``apb_pslverr``, nothing changes.
+   * - A PAIRING write while the fabric domain is in reset
+     - Accepted if no change is pending. STATUS bit 0 is set, and the value is applied by the pairing reload
+       at the end of the fabric reset.
+   * - An APB read of a mismatch count while the count increments
+     - The value crosses as a whole, so the read returns either the old or the new value.
+   * - An IRQ_STATUS clear in the same cycle as a new mismatch
+     - The set wins and bit 0 stays 1.
+   * - A register write and a store in the same cycle (final revision)
+     - The register write is older and is folded into the window that the store joins or ends.

@@ -1,0 +1,773 @@
+Store-stream fingerprint checker specification
+==============================================
+
+Design
+------
+
+The Stord-SFC checker sits in a strip between a cluster of four cores and the L2 row. Any two cores can be
+paired for redundant execution, with one vocal core whose stores reach L2 and one mute core whose stores are
+checked and then suppressed, as in "Fingerprinting Across On-Chip Memory Interconnects", section 2. Each core
+has its own checker partition. The partition holds the core's retired stores in a window buffer, folds each
+store into a CRC-32C fingerprint of its window and forwards held data to the core's loads. When a window
+closes, its fingerprint goes to the top level, which compares it with the partner's fingerprint of the same
+window and returns release or rollback to both partitions. Released stores drain in order into the top's
+release queue for that core. The queue also orders the core's L2 reads behind its stores and empties through
+two 128-bit write ports to the L2 fabric. Pairing, mismatch counts and the error interrupt are on APB3.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+   * - Partition
+     - ``checker_partition``
+     - four, ``u_partition0`` to ``u_partition3``, one hardened block placed four times without mirroring
+   * - Top
+     - ``fingerprint_checker``
+     - one, which contains the four partitions
+
+This document describes the base revision. The final revision adds a register-write fold and is described
+in its own section near the end. The ports and registers are specified in the interface document.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional mode ``func``
+     - Scan shift mode ``shift``
+   * - Fabric
+     - ``clk``
+     - 0.937 ns (1.067 GHz, the DDR4-2133 memory clock at 1:1)
+     - 10 ns
+   * - APB
+     - ``apb_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Clock uncertainty is 28 ps for setup and 8 ps for hold in both modes. Setup is met at the SS corner
+(0.63 V, 100 C) and hold at the SS and FF corners. Timing uses 5% on-chip variation on cells and wires, and
+10% on the SRAMs, whose timing views exist for the typical corner only. Figures that rest on those views are
+estimates. In ``func`` the constants ``scan_enable`` = 0 and ``test_mode`` = 0 apply, and in ``shift`` both
+are 1. The partition has ``clk`` and ``rst_n`` only.
+
+A signal that crosses between ``clk`` and ``apb_clk`` goes through a two-flop ``synchronizer``. Multi-bit
+values (the pairing and the mismatch counts) cross as a whole under a request and acknowledge handshake, so
+the receiving side sees either the old value or the new one.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the fabric domain and ``apb_rst_n`` the APB domain. Each is asserted asynchronously at the
+pin and released through its own ``reset_synchronizer`` in the west end of the strip. Inside the design
+the flops use the synchronized reset as a synchronous reset, because no scan flop of the ASAP7 library has
+an asynchronous reset. Only the synchronizers reset asynchronously. The partitions receive the synchronized
+fabric reset from the top. The cores share the fabric reset, so no core waits across it for a decision.
+What a reset of one domain alone does is specified under special cases.
+
+Partition units
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Store port
+     - Registers the store at the pins, checks its epoch, encodes SECDED with 8 check bits over the 72 bits
+       of data and mask, and allocates the tail entry.
+   * - Address array
+     - 64 entries of 37-bit address, valid bit and window sequence number in flops, one ``clock_gate`` per
+       entry. Matches one load address per cycle against the valid entries and selects the youngest hit.
+   * - Window buffer
+     - Banks A and B, each two ``sram_64x64`` wide, written together. Bank A is read for forwarding and
+       bank B for the drain.
+   * - Forward unit
+     - Reads bank A at the hit entry, corrects ECC and returns data and mask.
+   * - Fingerprint unit
+     - Folds one store per cycle into CRC-32C with one input stage and one 32-bit state stage.
+   * - Window control
+     - Head and tail pointers, the table of 16 windows, window close, decisions, epochs, short windows,
+       pause and restart, status outputs and port ready signals.
+   * - Drain unit
+     - Reads bank B and the address array at the head of a released window, one store per cycle, and merges
+       the core's reads into one ordered release stream against credits.
+   * - Register fold
+     - Final revision only, absent from the base.
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Compare unit
+     - A queue of eight fingerprints and a 1-bit epoch per core, and per pair the next window sequence
+       number to compare. Compares the heads of a pair and returns release or rollback to both partitions.
+       Releases an unpaired core's windows at once. Sends short-window commands and counts mismatches.
+   * - Release queues
+     - Four queues of 128 entries, each two ``sram_128x64`` wide, one 128-bit L2 request per entry, written
+       one request per cycle from the core's release stream.
+   * - L2 arbiter
+     - Serves the four queue heads on the two write ports in round robin. Each port has a three-entry output
+       queue next to its pins.
+   * - Pair order
+     - Holds each mute store in its queue until the vocal copy of the same store has been accepted by L2.
+   * - Pairing control
+     - The active pairing and the pairing change handshake, in the fabric domain.
+   * - APB registers
+     - Pairing, status, interrupt enable and status, and the crossed mismatch counts, in the ``apb_clk``
+       domain at the west end of the strip.
+   * - Channel registers
+     - One register stage in each direction for the buses of partitions 0 and 3, in the south channel.
+
+Normal operation
+----------------
+
+Store path
+~~~~~~~~~~
+
+The partition takes one store per cycle. A store is accepted when ``core_store_valid`` and
+``core_store_ready`` are both high at a rising edge of ``clk``. Cycles below are counted from that transfer
+at the partition pins in cycle 0. The top's core pins connect straight to the partition pins, so the same
+count holds at the top.
+
+.. list-table:: Store pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - Transfer at the pins, captured by the input registers.
+   * - 1
+     - Epoch check, ECC encode, tail entry allocated. The address array entry and both banks are written at
+       the end of the cycle. The CRC input stage is registered. Window close is decided.
+   * - 2
+     - CRC state updated.
+   * - 3
+     - Fingerprint registered in the output register if the window closed.
+   * - 4
+     - ``fingerprint_valid`` with the CRC, window sequence number and epoch at the partition's south pins.
+
+Windows
+~~~~~~~
+
+Window buffer depth is 64 entries, within the accepted range of 48 to 64. A full window holds half of the
+depth, 32 stores, and a short window holds 8. A window closes at the accepted store that reaches its limit,
+at an accepted store with ``core_store_last`` set, or at an empty-mask transfer (``core_store_mask`` = 0).
+An empty-mask transfer carries no data, is not stored and is not folded. On an empty open window it does
+nothing. Each window that closes gives one pulse on ``core_window_closed`` and one fingerprint. Windows end
+by count or by the core, never by time, so both partners of a pair end each window at the same store.
+
+A window holds its slot in the table of 16 windows from its first store until its last store has drained.
+No store is accepted while the table is full, while 8 windows are closed and undecided, or while the buffer
+has no free entry.
+
+Fingerprint
+~~~~~~~~~~~
+
+The fingerprint is CRC-32C with generator polynomial 0x1EDC6F41, not reflected, with the initial value
+0xFFFFFFFF at the start of each window and no final XOR. Each accepted store with a non-empty mask folds
+the 109-bit word {``mask[7:0]``, ``address[36:0]``, ``data[63:0]``} most significant bit first, so
+``mask[7]`` is folded first and ``data[0]`` last. For each input bit b, the state s becomes s shifted left
+by one, XORed with the polynomial when s[31] XOR b is 1. The state when the window closes is
+``fingerprint_crc``. The following values were computed with this rule and serve as checks.
+
+.. list-table:: CRC-32C check values
+   :header-rows: 1
+
+   * - Stores of the window (mask, address, data)
+     - ``fingerprint_crc``
+   * - 0xFF, 0x0000000000, 0x0000000000000000
+     - 0xB25346C2
+   * - 0xFF, 0x0000001000, 0x0123456789ABCDEF
+     - 0x782C3F42
+   * - the store above, then 0x0F, 0x1FFFFFFFFF, 0xFFFFFFFFFFFFFFFF
+     - 0x3ADF29FC
+
+Load forwarding
+~~~~~~~~~~~~~~~
+
+Each cycle the partition can take one load address and match it against every valid entry, in closed and
+open windows, decided or not, that has not yet drained. The response carries the youngest hit's data and
+mask after ECC correction, ``forward_multiple`` when an older valid entry matches as well, and
+``forward_open`` when any matching valid entry lies in the open window. The match is fixed at one cycle
+because the forwarded data, read from bank A in the next cycle, must reach the core together with its L1
+data. It is the longest path of the design and is held to one cycle by registering the hit index before the
+bank A read.
+
+.. list-table:: Load pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - Load transfer at the pins, captured by the input register.
+   * - 1
+     - Match against the valid addresses, youngest hit and hit index registered.
+   * - 2
+     - Bank A read at the hit index.
+   * - 3
+     - ECC corrected, response registered.
+   * - 4
+     - ``core_forward_valid`` and the response at the core pins.
+
+A load therefore sees every store accepted in an earlier cycle, and not a store accepted in the same cycle.
+
+Comparison and decisions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compare unit keeps a queue of eight fingerprints per core. It compares the heads of a pair when both are
+present. Equal CRCs give release to both partitions, and different CRCs give rollback to both. An unpaired
+core's fingerprints are released on arrival. A partition applies a decision to its oldest closed undecided
+window and shows it to the core on ``core_decision_valid`` and ``core_decision_rollback``, one decision per
+window, in window order.
+
+.. list-table:: Fingerprint to decision, counted from the later fingerprint of the pair
+   :header-rows: 1
+
+   * - Cycle
+     - Partitions 1 and 2
+     - Partitions 0 and 3
+   * - 0
+     - Fingerprint leaves the partition output register.
+     - The same.
+   * - 1
+     - Compare unit input register.
+     - Channel register.
+   * - 2
+     - Compared, decision registered.
+     - Compare unit input register.
+   * - 3
+     - Partition decision input register.
+     - Compared, decision registered.
+   * - 4
+     - Release at the buffer head.
+     - Channel register.
+   * - 5
+     -
+     - Partition decision input register.
+   * - 6
+     -
+     - Release at the buffer head.
+
+Drain
+~~~~~
+
+A released window's stores drain in order at one store per cycle through bank B while the partition has
+release credits. Cycle R below is the cycle in which the window at the buffer head is released.
+
+.. list-table:: Drain pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - R
+     - Head window marked released.
+   * - R + 1
+     - Bank B read at the head entry, address taken from the address array. The store enters the release
+       stream in this cycle, so the entry's valid bit is cleared and one credit is used.
+   * - R + 2
+     - ECC corrected, L2 request word built and registered.
+   * - R + 3
+     - ``release_valid`` and ``release_request`` at the partition's south pins.
+
+The partition starts with 128 credits, one for each entry of its release queue, gets one back on each
+``release_credit`` pulse and sends a request only with a credit. A rolled-back store never enters the
+release stream.
+
+Release queue to L2
+~~~~~~~~~~~~~~~~~~~
+
+The top writes each request of a release stream into that core's queue, with the core number in bits
+119:118, and serves the queue heads on the two L2 write ports. Cycle Q is the cycle in which a request is at
+the partition's south pins.
+
+.. list-table:: Release queue pipeline, empty queue and ready port
+   :header-rows: 1
+
+   * - Cycle
+     - Partitions 1 and 2
+     - Partitions 0 and 3
+   * - Q
+     - Request at the partition pins.
+     - The same.
+   * - Q + 1
+     - Queue input register.
+     - Channel register.
+   * - Q + 2
+     - Written at the queue tail.
+     - Queue input register.
+   * - Q + 3
+     - Head read, granted to a port.
+     - Written at the queue tail.
+   * - Q + 4
+     - Read data into the port's output queue.
+     - Head read, granted to a port.
+   * - Q + 5
+     - ``l2_write*_valid`` and ``l2_write*_data`` from the output queue head.
+     - Read data into the port's output queue.
+   * - Q + 6
+     -
+     - ``l2_write*_valid`` and ``l2_write*_data`` from the output queue head.
+
+The head read follows the write of the same entry by at least one edge, because the SRAM model returns X
+for a read of the address written on the same edge. A mute core's store leaves the queue without a grant
+once the pair order allows it. A ``release_credit`` pulse is sent when an entry leaves the queue. The
+testbench checks order and rate on the drain and queue paths, not their latency. The latencies as built are
+listed under implementation figures.
+
+L2 arbitration
+~~~~~~~~~~~~~~
+
+The arbiter grants the four queue heads to the two ports in round robin. Each port has a three-entry output
+queue next to its pins, advanced by its ``l2_write*_ready`` each cycle and filled against credits, so a
+port accepts a request in each cycle that it is ready. A core's requests stay on one port, in order, while
+any of them is in that port's output queue. When two cores with waiting requests share one port and the
+other port has credit, one of them is no longer granted until its entries have left the shared port, and it
+then moves to the other port. The order of requests of different cores in L2 is free.
+
+Pairs and pair order
+~~~~~~~~~~~~~~~~~~~~
+
+Two pair slots exist, A and B, each with an enable, a vocal core and a mute core. The vocal core's released
+stores go to L2. The mute core's released stores are kept in its queue and not sent. Each mute store leaves
+the queue only after the vocal core's copy of the same store has been accepted by L2, which the top counts
+per pair. The mute core's reads are sent to L2 in its own order, so they follow the vocal core's writes.
+Releasing after comparison in this way follows "Fingerprinting Across On-Chip Memory Interconnects",
+section 3.2.
+
+Order of stores, reads and register writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Core reads are merged into the release stream. A read is ordered behind every store accepted before it,
+including a store accepted in the same cycle, and ahead of every store accepted after it. A read waits until
+those stores have entered the release stream, which includes waiting for their decisions. Stores and
+register writes are presented in program order. A register write presented in the same cycle as a store is
+older than that store, and a younger register write is presented only after the store has been accepted.
+
+Core obligations
+~~~~~~~~~~~~~~~~
+
+The design relies on the following from each core:
+
+* The core presents retired stores and register writes in program order and tags each with the epoch last
+  seen on ``core_epoch``.
+* A core that retires 64 instructions without a store while its open window holds a store ends that window
+  with an empty-mask transfer. The count of 64 is the same in both partners.
+* A load that needs bytes which the youngest hit does not carry, while ``forward_multiple`` shows that an
+  older held store matches, waits for the drain of that store and is replayed. If the load is the core's
+  oldest instruction and its response shows ``forward_open``, the core first ends the window with an
+  empty-mask transfer. Both partners hold the same stores in the open window at that point, so both end it
+  at the same store.
+* After a rollback decision the core resumes execution from the first instruction of the rolled-back window.
+* The core is reset with the fabric.
+
+Special cases
+-------------
+
+Rollback and epochs
+~~~~~~~~~~~~~~~~~~~
+
+A rollback decision for window W, the oldest undecided window, discards W and every younger window including
+the open one, frees their entries, flips the partition's epoch and sets the open window's sequence number to
+W. ``core_epoch`` shows the new epoch in the same cycle as ``core_decision_rollback``. A store whose epoch
+differs from ``core_epoch`` in its transfer cycle is accepted and dropped. It is not stored, not folded and
+not counted, and its ``last`` flag or empty mask ends no window. In the compare unit a rollback flips both
+cores' epochs, flushes both queues and adds one to the pair's mismatch count. Fingerprints of a core's old
+epoch are dropped on arrival.
+
+Window sequence numbers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Window sequence numbers are 5 bits wide and the table slot is their low 4 bits. A partition never holds more
+than 16 windows, so held windows differ in their low 4 bits. Order between two numbers a and b is the sign
+of a − b taken as a 5-bit two's complement number. Because at most 8 windows of a partition are closed and
+undecided, the lead of one partner over the other never exceeds 9 windows, well inside the 15 that the
+signed difference can order.
+
+Short windows
+~~~~~~~~~~~~~
+
+``status_low`` is asserted when fewer than 32 entries (half the depth) are free and deasserted when 48 or
+more (three quarters) are free. When either partner's ``status_low`` rises, or falls with both deasserted,
+the top sends both partitions ``short_valid`` with ``short_window`` = D + 9 and ``short_enable`` set to the
+new state. D is the sequence number of the pair's oldest window whose decision has not been sent. From window
+``short_window`` on, in sequence order and including a window already open, a window holds at most 8 stores
+(``short_enable`` = 1) or the full 32 again (``short_enable`` = 0). If the open window already holds 8 or
+more stores when its limit drops to 8, its next store closes it. ``core_window_short`` shows whether the open
+window's limit is 8.
+
+Decisions and short commands travel on the same pipeline. At arrival, window D is still undecided in both
+partners and at most 8 windows are closed and undecided, so neither partner has opened window D + 9, and both
+switch at the same window. An unpaired core gets ``short_window`` equal to its ``status_window`` + 2.
+
+Pairing change
+~~~~~~~~~~~~~~
+
+A write to PAIRING starts a change for each core whose pair, role or enable changes. STATUS bit 0 shows the
+change pending until it has been applied. The change runs as a handshake in the fabric domain:
+
+1. The top asserts ``pause`` to each affected partition. Each stops accepting stores at its next window end,
+   at once if its open window is empty, and asserts ``status_stopped``.
+2. When both partners of an old pair have stopped, the top compares their ``status_window``. It sends
+   ``resume_valid`` with ``resume_window`` set to the later number to the partner behind. That partition
+   accepts stores until ``status_window`` equals ``resume_window`` with its open window empty, then stops
+   again.
+3. Each affected partition drains its released windows and receives its remaining decisions, then asserts
+   ``status_idle``.
+4. When all affected partitions are idle, the release queues of the affected cores hold no store and the
+   pair-order count is zero, the top applies the new pairing, pulses ``restart`` and deasserts ``pause``.
+   ``restart`` sets the window sequence numbers to 0 with full windows. Loads and reads are served
+   throughout.
+
+Epochs are kept across the change, and the compare unit keeps one epoch per core. A write to PAIRING while a
+change is pending is refused with PSLVERR and changes nothing.
+
+Backpressure
+~~~~~~~~~~~~
+
+``core_store_ready`` is low while the partition is in reset, while it is stopped by ``pause``, while the
+window table is full, while 8 windows are closed and undecided, and while the buffer has no free entry. When
+a release queue is full, its partition runs out of credits and its drain stops. A stalled L2 port therefore
+fills the queues that use it, then the buffers, and stalls the cores' stores. Loads are still served.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset. A transfer in the cycle in which a reset
+takes effect is discarded, as is all state in flight in the domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Empties the window buffers, the compare queues, the release queues and the output queues, and clears
+       the mismatch counts. The ready of each core port and both ``l2_write*_valid`` are low from the first
+       edge of the reset. After release, the active pairing is reloaded from the APB PAIRING register before any
+       port accepts a transfer. A pending change is applied by that reload. Epochs and window sequence
+       numbers restart at 0.
+   * - ``apb_rst_n`` alone
+     - Clears IRQ_ENABLE and IRQ_STATUS. The active pairing lives in the fabric domain and is kept, and
+       PAIRING reads it back after the reset. A change whose request has reached the fabric domain
+       completes, and one whose request has not is dropped. ``apb_pready`` is low during the reset, so no
+       APB transfer completes.
+   * - Both, overlapping
+     - A domain in reset presents the unpaired value across the crossing, so all cores are unpaired after
+       both resets have ended, in either order of release.
+
+Only a software write to PAIRING, or a reset of both domains, unpairs cores. In particular a mute core's
+stores never reach L2 across an APB reset alone.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro and wrapper
+     - Count
+     - Word
+   * - Window buffer banks A and B
+     - ``fakeregfile_64x64`` in ``sram_64x64``
+     - 4 per partition, 16 in all
+     - data 64, mask 8, check bits 8 (two macros wide)
+   * - Release queue
+     - ``fakeregfile_128x64`` in ``sram_128x64``
+     - 2 per core, 8 in all
+     - one 128-bit L2 request (two macros wide)
+
+Each macro sits behind a wrapper with one write port and one read port, both on ``clk``. Reads are
+synchronous, and read data is valid in the cycle after the read edge and holds until the next read. The
+project models the macros itself because the kit's behavioural models do not match the LEF ports. A read of
+the address written on the same edge returns X and never occurs. For this reason the forward unit does not
+read bank A for a hit whose entry was freed after the match, since a new store may write that entry on the
+same edge. The response for such a load is a miss.
+
+Budgets
+-------
+
+Comparison latency
+~~~~~~~~~~~~~~~~~~
+
+Serializing instructions stall the core for the whole comparison latency ("Fingerprinting Across On-Chip
+Memory Interconnects", section 3.3), so the latency is bounded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span
+     - Bound
+     - Partitions 1 and 2
+     - Partitions 0 and 3
+   * - Later fingerprint at the partition pins to release at the buffer head
+     - 8 cycles
+     - 4
+     - 6
+   * - Window-ending transfer at the core pins to release at the buffer head
+     - 12 cycles
+     - 8
+     - 10
+
+The second line adds the 4 cycles of the store pipeline to the first. The end partitions need their
+channel registers because their hop to the center would otherwise be about 200 um in one cycle.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Left inside the design at SS
+   * - Core ports
+     - 500 ps
+     - 470 ps
+     - 937 − 28 − 500 = 409 ps in, 937 − 28 − 470 = 439 ps out
+   * - L2 ports
+     - 380 ps
+     - 400 ps
+     - 529 ps from ``l2_write*_ready`` to the flops it enables, 509 ps from clock to the data and valid pins
+   * - APB and ``irq_error``
+     - 5 ns
+     - 5 ns
+     - half of the 10 ns period each way
+   * - Scan ports in ``shift``
+     - 5 ns
+     - 5 ns
+     - half of the 10 ns period each way
+
+Core ports are registered at the partition pins in both directions. L2 outputs are driven from flops, and
+``l2_write*_ready`` only enables flops near the pins.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is signed off on its own, so its port budgets are derived from the top's. The top's core pins
+lie directly above the partition's, and the top wiring between them is taken as about 30 ps. The south-edge
+ports are driven and captured by top flops. The longest top hop, from a south pin to the compare unit, a
+queue input register or a channel register, is about 100 um across plus the channel height. The top keeps
+600 ps for its flop, that wire and the skew between the levels, and the partition keeps the rest of the
+cycle for a flop and a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Derivation
+     - Input delay
+     - Output delay
+     - Left inside the partition at SS
+   * - Core inputs
+     - top budget 500 ps plus 30 ps of top wiring
+     - 530 ps
+     -
+     - 937 − 28 − 530 = 379 ps to the input register
+   * - Core outputs
+     - top budget 470 ps plus 30 ps of top wiring
+     -
+     - 500 ps
+     - 937 − 28 − 500 = 409 ps from clock to pin
+   * - South-edge inputs
+     - top flop and wire, 600 ps
+     - 600 ps
+     -
+     - 937 − 28 − 600 = 309 ps to the input register
+   * - South-edge outputs
+     - top wire and flop, 600 ps
+     -
+     - 600 ps
+     - 309 ps from clock to pin
+   * - Scan ports in ``shift``
+     - as the top
+     - 5 ns
+     - 5 ns
+     - half of the 10 ns period
+
+Cells and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate is 24,000 cells per partition and 12,000 cells of the top's own logic. At most 28% of the
+cells at each level are SLVT, which is the package's thermal budget.
+
+Floorplan
+---------
+
+The strip is about 5:1. Partitions 0 and 1 sit west of the center and partitions 2 and 3 east of it, each
+below its core. The top owns the center, a south channel below all partitions, the vertical channels between
+them and a west end region. The figures below are the first estimate. The partition outline is redone from
+the first synthesis with the same arithmetic, and each edge snaps to the site (0.054 um) and row (0.27 um)
+grid. Outline and pins then freeze with the base revision.
+
+.. list-table:: Partition outline, first estimate
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Standard cells
+     - 24,000 cells at about 0.14 um² each with scan
+     - 3,360 um²
+   * - SRAMs
+     - 4 × 234 um² (8.36 × 28 um)
+     - 936 um²
+   * - Placed area
+     - 3,360 + 936
+     - 4,296 um²
+   * - Core area at 51%
+     - 4,296 / 0.51
+     - 8,424 um²
+   * - Height
+     - 309 rows × 0.27 um
+     - 83.43 um
+   * - Width
+     - 8,424 / 83.43 = 100.97 um, snapped to 1,870 sites × 0.054 um
+     - 100.98 um
+   * - Core pins
+     - 353 pins of one core interface in 100.98 um on M5 (0.048 um pitch, 2,103 tracks)
+     - one pin every sixth track
+
+.. list-table:: Strip, first estimate
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - South channel wires
+     - about 200 south-edge signals per partition, two partitions' buses under partitions 1 and 2, and about
+       20 wires to the APB crossing under partitions 0 and 1
+     - about 420
+   * - South channel height
+     - 69 rows (18.63 um) give 388 M4 tracks (0.048 um) and 291 M6 tracks (0.064 um), 679 in all. 420 wires
+       use 62% of them, and 83% of the 509 left after the router's stock 0.25 reduction. A 12 um channel has
+       328 tracks after the reduction and would overflow.
+     - 18.6 um
+   * - Vertical channels
+     - at most 10 um
+     - 6 um
+   * - Strip width
+     - 10 um west end + 4 × 100.98 + 4 channels × 6 + 70 um center
+     - about 508 um
+   * - Strip height
+     - 83.43 + 18.63
+     - about 102 um
+   * - Aspect ratio
+     - 508 / 102
+     - about 5:1
+   * - Center
+     - holds the eight queue SRAMs of 281 um² (8.36 × 33.6 um), 2,247 um², and at most 1,680 um² of the
+       top's 12,000 cells, in 70 × 102 um
+     - 55% (3,927 of 7,140 um²) if all top cells sat there
+
+The mismatch counters are fabric-domain registers placed in the west end beside their crossing, so the
+channel carries their two increment wires instead of two 32-bit counts.
+
+Inside a partition, the core pins and input registers lie along the north edge, in the core's pin order, on
+M5. The address array lies below them and the fingerprint unit beside the store port. Bank A lies toward the
+north so that forwarded data returns to the core pins, and bank B toward the south so that the drain leaves
+through the south edge. The SRAMs sit flush with the core edge in facing pairs, so each pair's pins share
+one channel. The south edge carries the top interface, the clock and the reset, and the west and east edges
+carry ``scan_in[7:0]`` and ``scan_out[7:0]``.
+
+At the center, the eight queue SRAMs stand in two rows of facing pairs, cores 0 and 1 to the west and
+cores 2 and 3 to the east. The compare unit, the arbiter and the L2 output registers lie below them, next to
+the L2 pins, which are centered on the south edge. The APB registers and the reset synchronizers lie in the
+west end, so only synchronized signals run along the channel. APB, clocks, resets and the interrupt are on
+the west edge.
+
+Partitions route on M1 to M6. The top routes on M1 to M7 and uses only M7 over the partitions, so top-level
+horizontal buses use the south channel. M8 and M9 carry power only.
+
+Clock, power and scan
+---------------------
+
+``clk`` enters at the west edge and runs along the south channel to a root at the center. Balanced branches
+reach the four partition clock pins, in the middle of each south edge, and the top's own tree. The tree
+builder balances the far partitions against the near ones with the insertion delay of each partition's
+timing view. The SRAM clock pins are connected to the register tree after clock tree synthesis. Clock gates
+are ``ICGx*`` cells behind the ``clock_gate`` wrapper and take ``scan_enable`` on their test enable.
+``apb_clk`` has a small tree in the west end.
+
+The partition grid has M1 and M2 rails, M5 and M6 straps and supply pins on M6. The top adds M7 straps,
+which also connect to the partitions, and an M8 and M9 mesh fed at modelled bump positions. Static IR drop
+is at most 3% per rail in all, because the drops of the two levels add, and is shared as 2% for the top from
+the bumps to the partition supply pins and 1% inside the partition. SRAM power is 2 mW for each
+``fakeregfile_64x64`` (8 mW per partition) and 1.5 mW for each ``fakeregfile_128x64`` (12 mW at the top).
+
+Scan replaces all flops except the synchronizer flops by an ``SDFH*`` scan flop through the project's
+OpenDB script, and chains are stitched by location. Eight ``clk`` chains run from ``scan_in[i]`` through
+partitions 0 and 1, the top and partitions 2 and 3 to ``scan_out[i]``. A ninth chain, ``scan_in[8]`` to
+``scan_out[8]``, holds the ``apb_clk`` flops. Both clocks shift at 10 ns.
+
+Final revision
+--------------
+
+The final revision extends the fingerprint to each core's retired register writes. The partition takes one
+register write per cycle on ``core_regwrite_*`` and folds it into the window that is open when it is
+accepted. Register writes carry the epoch, and a write whose epoch differs from ``core_epoch`` is accepted
+and dropped. ``core_regwrite_ready`` is low in reset and while the partition is stopped by ``pause``. In the
+base revision it is tied low.
+
+The register fold is a second CRC unit beside the first. It uses CRC-32 with generator polynomial
+0x04C11DB7, not reflected, with the initial value 0xFFFFFFFF at each window start and no final XOR, and
+folds the 70-bit word {``index[5:0]``, ``data[63:0]``} most significant bit first. The fingerprint is the
+store CRC XOR the register CRC, so ``fingerprint_crc`` stays 32 bits wide, and the top and all pins are
+unchanged.
+
+The second polynomial is required because CRC is linear. A fault that corrupts a value before it is both
+written to a register and stored changes both folds. When the corrupted bits are followed by the same number
+of folded bits in both streams, for example in the last register write and the last store of a window, the
+two changes are equal under one polynomial and the XOR cancels them. Under two different polynomials the
+changes are equal only for about one error pattern in 2³².
+
+The register fold adds about 8% to the partition logic. In the frozen base outline this gives
+(3,360 × 1.08 + 936) / 8,424 = 54.2%, about 55%. The final revision is a patch applied to a copy of the RTL
+and is implemented in the base's outline, pins and macro places, with the same limits.
+
+Implementation figures
+----------------------
+
+The following figures depend on the RTL or the flow and are entered once measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cycles from ``rst_n`` release at the pin to the first cycle with core port ready
+     - to be measured
+   * - ``apb_clk`` cycles from ``apb_rst_n`` release at the pin to ``apb_pready``
+     - to be measured
+   * - Cycles from the window-ending transfer to ``core_window_closed``
+     - to be measured
+   * - Cycles from the window-ending transfer to ``core_decision_valid``, partitions 1 and 2
+     - to be measured
+   * - Cycles from the window-ending transfer to ``core_decision_valid``, partitions 0 and 3
+     - to be measured
+   * - Cycles from release at the buffer head to ``l2_write*_valid``, empty queue and ready port
+     - to be measured
+   * - Core reads held per partition while they wait for older stores
+     - to be measured
+   * - Cycles from an APB PAIRING write to STATUS bit 0 set
+     - to be measured
+   * - ``apb_clk`` cycles from a mismatch to the new count in MISMATCH_A or MISMATCH_B
+     - to be measured
+   * - Partition cells and area after the first synthesis
+     - to be measured
+   * - Partition outline (width × height) from the first synthesis
+     - to be measured
+   * - Modelled bump pitch of the M8 and M9 mesh
+     - to be measured
+   * - Scan chain lengths, ``clk`` chains and ``apb_clk`` chain
+     - to be measured

@@ -1,0 +1,129 @@
+fingerprint_checker.json := designs/fingerprint_checker.json
+fingerprint_checker.files := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fingerprint_checker.json"))["files"]))')
+fingerprint_checker.partition_files := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/checker_partition.json"))["files"]))')
+
+# the top's own rtl and the partition's header, which is all that synthesis reads
+fingerprint_checker.own_files := $(filter-out $(filter-out %_pkg.sv,$(fingerprint_checker.partition_files)),\
+  $(fingerprint_checker.files)) rtl/checker_partition.sv
+fingerprint_checker.build := build/fingerprint_checker
+fingerprint_checker.sdc := constraints/fingerprint_checker_func.sdc
+fingerprint_checker.period_ps := 937
+
+# the hardened partition's abstract and timing views, written by its own flow
+PARTITION_VIEWS ?= build/checker_partition/views
+fingerprint_checker.partition := $(PARTITION_VIEWS)/checker_partition.lef \
+  $(PARTITION_VIEWS)/checker_partition_slow.lib
+
+# strip arithmetic (floorplan.py): partitions of the abstract's size, 6 um
+# channels, a 10 um west end, a 70 um center and a 69-row south channel
+TOP_WEST_END_UM ?= 10
+TOP_CHANNEL_UM ?= 6
+TOP_CENTER_UM ?= 70
+TOP_SOUTH_CHANNEL_ROWS ?= 69
+TOP_PLACE_DENSITY ?= 0.60
+
+# the top routes up to M7, and over the partitions only on M7, which their
+# abstracts leave open; M8 and M9 carry the supply mesh
+TOP_MIN_ROUTING_LAYER ?= M2
+TOP_MAX_ROUTING_LAYER ?= M7
+
+# supply bumps over the M8 and M9 mesh: 16 um pads, each net's bumps 50 um
+# apart, made supply pins on the M9 straps under them by bumps.py
+TOP_BUMP_PITCH_UM ?= 50
+TOP_BUMP_PAD_UM ?= 16
+
+# four threads, pinned to their own cores
+TOP_CPUS ?= 11-14
+TOP_RUN := taskset -c $(TOP_CPUS)
+TOP_OPENROAD := $(TOP_RUN) openroad -exit -no_init -threads $(THREADS)
+
+top.environment := DESIGN=fingerprint_checker BUILD_DIR=$(fingerprint_checker.build) \
+  MACROS=fakeregfile_128x64 SDC_FILE=$(fingerprint_checker.sdc) \
+  PARTITION_LEF=$(PARTITION_VIEWS)/checker_partition.lef PARTITION_VIEWS=$(PARTITION_VIEWS) \
+  TOP_RTL=rtl/fingerprint_checker.sv WEST_END_UM=$(TOP_WEST_END_UM) CHANNEL_UM=$(TOP_CHANNEL_UM) \
+  CENTER_UM=$(TOP_CENTER_UM) SOUTH_CHANNEL_ROWS=$(TOP_SOUTH_CHANNEL_ROWS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+  MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+  BUMP_PITCH_UM=$(TOP_BUMP_PITCH_UM) BUMP_PAD_UM=$(TOP_BUMP_PAD_UM)
+top.common := flow/stage.py flow/platform.tcl flow/top/load.tcl $(fingerprint_checker.json) \
+  flow/fingerprint_checker.mk
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-picture top-check top-check-fails top-early
+.PHONY: fingerprint_checker-synth fingerprint_checker-floorplan fingerprint_checker-pdn
+.PHONY: fingerprint_checker-place fingerprint_checker-check
+
+top-synth:
+	@$(STAGE) 1_synth --build $(fingerprint_checker.build) \
+	  --inputs $(fingerprint_checker.own_files) designs/checker_partition.json flow/top/synth.tcl $(top.common) \
+	  --outputs $(fingerprint_checker.build)/1_synth.v \
+	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
+	  "$(top.environment) BLACKBOX_MODULES=checker_partition \
+	   BLACKBOX_FILES='$(fingerprint_checker.partition_files)' VERILOG_FILES='$(fingerprint_checker.files)' \
+	   PERIOD_PS=$(fingerprint_checker.period_ps) \
+	   $(TOP_RUN) yosys -q -l $(fingerprint_checker.build)/logs/1_synth.yosys.log -c flow/top/synth.tcl"
+
+top-floorplan: top-synth
+	@$(STAGE) 2_floorplan --build $(fingerprint_checker.build) \
+	  --inputs $(fingerprint_checker.build)/1_synth.v $(fingerprint_checker.sdc) $(top.common) \
+	    $(fingerprint_checker.partition) flow/top/floorplan.tcl flow/top/floorplan.py flow/top/taps.tcl \
+	  --outputs $(fingerprint_checker.build)/2_floorplan.odb \
+	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
+	  --setting strip=$(TOP_WEST_END_UM),$(TOP_CHANNEL_UM),$(TOP_CENTER_UM),$(TOP_SOUTH_CHANNEL_ROWS) \
+	  "export $(top.environment); \
+	   $(TOP_OPENROAD) flow/top/floorplan.tcl; \
+	   $(TOP_OPENROAD) -python flow/top/floorplan.py; \
+	   $(TOP_OPENROAD) flow/top/taps.tcl; \
+	   cp $(fingerprint_checker.build)/2_3_taps.odb $(fingerprint_checker.build)/2_floorplan.odb"
+
+top-pdn: top-floorplan
+	@$(STAGE) 3_pdn --build $(fingerprint_checker.build) \
+	  --inputs $(fingerprint_checker.build)/2_floorplan.odb $(top.common) flow/top/pdn.tcl flow/top/bumps.py \
+	  --outputs $(fingerprint_checker.build)/3_pdn.odb \
+	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
+	  --setting bumps=$(TOP_BUMP_PITCH_UM),$(TOP_BUMP_PAD_UM) \
+	  "export $(top.environment); $(TOP_OPENROAD) flow/top/pdn.tcl; \
+	   $(TOP_OPENROAD) -python flow/top/bumps.py"
+
+top-place: top-pdn
+	@$(STAGE) 4_place --build $(fingerprint_checker.build) \
+	  --inputs $(fingerprint_checker.build)/3_pdn.odb $(fingerprint_checker.sdc) $(top.common) \
+	    $(fingerprint_checker.partition) flow/top/place.tcl \
+	  --outputs $(fingerprint_checker.build)/4_place.odb \
+	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) --setting density=$(TOP_PLACE_DENSITY) \
+	  --setting layers=$(TOP_MIN_ROUTING_LAYER)-$(TOP_MAX_ROUTING_LAYER) \
+	  "export $(top.environment); $(TOP_OPENROAD) flow/top/place.tcl"
+
+top-picture: top-place
+	@$(STAGE) picture --build $(fingerprint_checker.build) \
+	  --inputs $(fingerprint_checker.build)/4_place.odb $(top.common) flow/layout_boxes.py flow/layout_image.py \
+	  --outputs $(fingerprint_checker.build)/4_place.png \
+	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
+	  "$(TOP_OPENROAD) -python flow/layout_boxes.py $(fingerprint_checker.build)/4_place.odb \
+	     $(fingerprint_checker.build)/4_place_boxes.json; \
+	   $(TOP_RUN) $(PYTHON_EXE) flow/layout_image.py $(fingerprint_checker.build)/4_place_boxes.json \
+	     $(fingerprint_checker.build)/4_place.png"
+
+top-check: top-place
+	$(PYTHON) checks/top_floorplan_check.py --settings flow/fingerprint_checker.mk \
+	  --odb $(fingerprint_checker.build)/4_place.odb
+
+# the check must reject a placement that breaks the floorplan rules
+top-check-fails:
+	@mkdir -p $(fingerprint_checker.build); \
+	$(PYTHON) checks/top_floorplan_check.py --settings flow/fingerprint_checker.mk \
+	  --case tests/cases/top_floorplan_bad.json > $(fingerprint_checker.build)/check_fails.txt; \
+	status=$$?; cat $(fingerprint_checker.build)/check_fails.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^top_floorplan_check: FAIL, " $(fingerprint_checker.build)/check_fails.txt; then \
+	  echo "top-check-fails: the check did not reject the bad floorplan"; exit 1; \
+	fi; \
+	echo "top-check-fails: the check rejected the bad floorplan, as it must"
+
+# constraints and taps before routing, on the placed top or else its netlist
+top-early:
+	signoff run signoff/fingerprint_checker.toml --early \
+	  $(if $(wildcard $(fingerprint_checker.build)/4_place.odb),$(fingerprint_checker.build)/4_place.odb,$(fingerprint_checker.build)/1_synth.v)
+
+fingerprint_checker-synth: top-synth
+fingerprint_checker-floorplan: top-floorplan
+fingerprint_checker-pdn: top-pdn
+fingerprint_checker-place: top-place
+fingerprint_checker-check: top-check

@@ -1,0 +1,120 @@
+source flow/platform.tcl
+source flow/report_stage.tcl
+set build $::env(BUILD_DIR)
+read_db $build/4_place.odb
+read_platform_libs {slow fast}
+read_sdc $::env(SDC_FILE)
+set_flow_rc
+set_flow_dont_use
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# The tree is routed on M4 to M6, mostly M5 (19 ohm/um), where the
+# platform's average of 51 ohm/um would overbuild it.
+set_wire_rc -clock -layer M5
+
+# Left on the tree, the window buffer macros would get a macro branch of
+# their own, clocked apart from the registers that face them. Their clock
+# pins come off for the build and go onto the nearest register leaf after it.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name {rclk wclk} {
+    set pin [$inst findITerm $name]
+    lappend macro_clock_pins $pin
+    $pin disconnect
+  }
+}
+
+# Tree from the clock pin in the middle of the south edge. The builder's
+# balancing loads stop it here (CTS-0118, no master for its dummy inverter),
+# so it balances without them.
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# leaves of the tree: buffer outputs that clock scan flops and hang from
+# clk through buffers only, not behind a clock gate
+proc output_pin {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { return $pin }
+  }
+  return ""
+}
+proc on_free_tree {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [output_pin $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 1
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [output_pin $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set flops 0
+  foreach pin [$net getITerms] {
+    if {[string match SDFH* [[[$pin getInst] getMaster] getName]]} { incr flops }
+  }
+  if {$flops && [on_free_tree $net]} {
+    lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+  }
+}
+puts "cts: [llength $leaves] register leaves on the free tree"
+
+foreach pin $macro_clock_pins {
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "cts: no register leaf for [[$pin getInst] getName]/[[$pin getMTerm] getName]" }
+  $pin connect $best
+  puts [format "cts: %s/%s on %s, %.1f um away" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+    [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+estimate_parasitics -placement
+detailed_placement
+
+# Port budgets follow the built tree: with clock_tree_built set, the
+# constraints take their reference pin at the registers' mean arrival.
+# scan_enable stays free, as in placement, so that shift paths get hold
+# repair as well.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_enable]
+estimate_parasitics -placement
+report_stage 5_cts_tree
+
+# setup first, then hold at both corners with a margin for flat timing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
+repair_timing -hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -max_utilization 80
+repair_timing -hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+
+global_connect
+write_db $build/5_cts.odb
+
+estimate_parasitics -placement
+report_stage 5_cts

@@ -1,0 +1,61 @@
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+proc read_platform_lefs {} {
+  global platform_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $::env(MACROS) {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+}
+
+# slow is SS 0.63 V 100 C, fast FF 0.77 V 25 C, typical TT 0.70 V 0 C; the
+# macros have their typical view at every corner
+proc corner_libs {corner} {
+  global lib_dir
+  set process [dict get {slow SS fast FF typical TT} $corner]
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    lappend files \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+  }
+  foreach macro $::env(MACROS) {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
+
+proc read_platform_libs {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach file [corner_libs $corner] {
+        read_liberty -corner $corner $file
+      }
+    }
+  } else {
+    foreach file [corner_libs $corners] {
+      read_liberty $file
+    }
+  }
+}
+
+# cells the flow never adds: the platform's list, scan flops and clock
+# gates outside the scan swap, and DFFHQx4, which has no scan twin
+proc set_flow_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+}
+
+proc set_flow_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}

@@ -1,0 +1,67 @@
+source flow/top/load.tcl
+read_db $build/3_pdn.odb
+read_top_libs slow
+read_sdc $::env(SDC_FILE)
+
+# scan_enable is left free in the flow, so that its net is buffered and the
+# shift paths get their repair; signoff's modes hold it by case analysis
+unset_case_analysis [get_ports scan_enable]
+set_flow_dont_use
+set_flow_rc
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# The core ports meet the partitions' pins by abutment on the north edge,
+# and partition 3's scan outputs on the east edge, so those nets must stay
+# without buffers.
+set_dont_touch [get_nets -of_objects [get_pins {u_partition*/core_* u_partition3/scan_out*}]]
+
+# Timing-driven global placement stopped in its virtual buffering with
+# RSZ-2008 (wire step options empty) on this design, so placement is
+# wirelength-driven and the repairs follow.
+global_placement -density $::env(PLACE_DENSITY) \
+  -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# Without a margin, repair_design counts a few long nets into the
+# partitions as repaired and leaves them 30 ps over the slew limit.
+repair_design -slew_margin 10
+repair_timing -setup -skip_pin_swap -setup_margin 0
+
+# Cells that the placer and the repairs left in the west end, the port
+# buffers at the die edge among them, join its group, since the legalizer
+# keeps every other cell out of it.
+set block [ord::get_db_block]
+set west_end [$block findRegion west_end]
+set group [lindex [$west_end getGroups] 0]
+foreach box [$west_end getBoundaries] {
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set bounds [$inst getBBox]
+    set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
+    set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+    if {$x < [$box xMax] && $y < [$box yMax]} {
+      $group addInst $inst
+    }
+  }
+}
+
+detailed_placement
+
+# legalizing lengthens a few nets past the slew limit
+estimate_parasitics -placement
+repair_design -slew_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/4_place.odb
