@@ -88,9 +88,9 @@ $(1)-route: $(1)-cts
 	    flow/report_stage.tcl flow/gds.sh flow/gds_image.py \
 	  --outputs $$($(1).build)/6_final.odb $$($(1).build)/6_final.gds $$($(1).build)/6_final.v \
 	    $$($(1).build)/6_final.png \
-	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) \
+	  --setting threads=$$($(1).route_threads) --setting cpus=$$($(1).route_cpus) \
 	  "export $$($(1).environment); \
-	   $$($(1).openroad) $$($(1).scripts)/route.tcl; \
+	   taskset -c $$($(1).route_cpus) openroad -exit -no_init -threads $$($(1).route_threads) $$($(1).scripts)/route.tcl; \
 	   $$($(1).run) bash flow/gds.sh $$($(1).build) $$($(1).design) '$$($(1).macros)'; \
 	   $$($(1).run) $$(PYTHON_EXE) flow/gds_image.py $$($(1).build)/6_final.gds $$($(1).build)/6_final.png"
 

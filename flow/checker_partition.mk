@@ -15,3 +15,7 @@ checker_partition.cpus ?= 0-3
 VIEW_STAGE ?= 6_final
 checker_partition.view_stage := $(VIEW_STAGE)
 checker_partition.view_target := $(if $(filter 4_place,$(VIEW_STAGE)),place,route)
+
+# routing alone takes eight threads
+checker_partition.route_threads ?= 8
+checker_partition.route_cpus ?= 0-7

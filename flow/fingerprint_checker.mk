@@ -47,7 +47,7 @@ top.environment := DESIGN=fingerprint_checker BUILD_DIR=$(fingerprint_checker.bu
 top.common := flow/stage.py flow/platform.tcl flow/top/load.tcl $(fingerprint_checker.json) \
   flow/fingerprint_checker.mk
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-picture top-check top-check-fails top-early
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-gds top-pictures top-picture top-check top-check-fails top-early
 .PHONY: fingerprint_checker-synth fingerprint_checker-floorplan fingerprint_checker-pdn
 .PHONY: fingerprint_checker-place fingerprint_checker-check
 
@@ -65,6 +65,7 @@ top-floorplan: top-synth
 	@$(STAGE) 2_floorplan --build $(fingerprint_checker.build) \
 	  --inputs $(fingerprint_checker.build)/1_synth.v $(fingerprint_checker.sdc) $(top.common) \
 	    $(fingerprint_checker.partition) flow/top/floorplan.tcl flow/top/floorplan.py flow/top/taps.tcl \
+	    flow/top/scan_replace.py \
 	  --outputs $(fingerprint_checker.build)/2_floorplan.odb \
 	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
 	  --setting strip=$(TOP_WEST_END_UM),$(TOP_CHANNEL_UM),$(TOP_CENTER_UM),$(TOP_SOUTH_CHANNEL_ROWS) \
@@ -72,7 +73,7 @@ top-floorplan: top-synth
 	   $(TOP_OPENROAD) flow/top/floorplan.tcl; \
 	   $(TOP_OPENROAD) -python flow/top/floorplan.py; \
 	   $(TOP_OPENROAD) flow/top/taps.tcl; \
-	   cp $(fingerprint_checker.build)/2_3_taps.odb $(fingerprint_checker.build)/2_floorplan.odb"
+	   $(TOP_OPENROAD) -python flow/top/scan_replace.py"
 
 top-pdn: top-floorplan
 	@$(STAGE) 3_pdn --build $(fingerprint_checker.build) \
@@ -86,11 +87,64 @@ top-pdn: top-floorplan
 top-place: top-pdn
 	@$(STAGE) 4_place --build $(fingerprint_checker.build) \
 	  --inputs $(fingerprint_checker.build)/3_pdn.odb $(fingerprint_checker.sdc) $(top.common) \
-	    $(fingerprint_checker.partition) flow/top/place.tcl \
+	    $(fingerprint_checker.partition) flow/top/global_place.tcl flow/top/scan_stitch.py flow/top/place.tcl \
 	  --outputs $(fingerprint_checker.build)/4_place.odb \
 	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) --setting density=$(TOP_PLACE_DENSITY) \
 	  --setting layers=$(TOP_MIN_ROUTING_LAYER)-$(TOP_MAX_ROUTING_LAYER) \
-	  "export $(top.environment); $(TOP_OPENROAD) flow/top/place.tcl"
+	  "export $(top.environment); \
+	   $(TOP_OPENROAD) flow/top/global_place.tcl; \
+	   $(TOP_OPENROAD) -python flow/top/scan_stitch.py; \
+	   $(TOP_OPENROAD) flow/top/place.tcl"
+
+top-cts: top-place
+	@$(STAGE) 5_cts --build $(fingerprint_checker.build) \
+	  --inputs $(fingerprint_checker.build)/4_place.odb $(fingerprint_checker.sdc) $(top.common) \
+	    $(fingerprint_checker.partition) $(PARTITION_VIEWS)/checker_partition_fast.lib \
+	    flow/top/cts.tcl flow/top/report.tcl \
+	  --outputs $(fingerprint_checker.build)/5_cts.odb \
+	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
+	  "export $(top.environment); $(TOP_OPENROAD) flow/top/cts.tcl"
+
+# global routing alone, where routing ideas are judged
+top-grt: top-cts
+	@$(STAGE) 6_1_global_route --build $(fingerprint_checker.build) \
+	  --inputs $(fingerprint_checker.build)/5_cts.odb $(fingerprint_checker.sdc) $(top.common) \
+	    $(fingerprint_checker.partition) $(PARTITION_VIEWS)/checker_partition_fast.lib \
+	    flow/top/global_route.tcl flow/top/report.tcl \
+	  --outputs $(fingerprint_checker.build)/6_1_global_route.odb $(fingerprint_checker.build)/6_1_global_route.guide \
+	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
+	  "export $(top.environment); $(TOP_OPENROAD) flow/top/global_route.tcl"
+
+# detailed routing, fill and the GDS with the routed partition merged in
+PARTITION_GDS ?= build/checker_partition/6_final.gds
+top-route: top-grt
+	@$(STAGE) 6_route --build $(fingerprint_checker.build) \
+	  --inputs $(fingerprint_checker.build)/6_1_global_route.odb $(fingerprint_checker.build)/6_1_global_route.guide \
+	    $(fingerprint_checker.sdc) $(top.common) $(fingerprint_checker.partition) \
+	    $(PARTITION_VIEWS)/checker_partition_fast.lib flow/top/detail_route.tcl flow/top/report.tcl \
+	  --outputs $(fingerprint_checker.build)/6_final.odb $(fingerprint_checker.build)/6_final.def \
+	    $(fingerprint_checker.build)/6_final.v \
+	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
+	  "export $(top.environment); $(TOP_OPENROAD) flow/top/detail_route.tcl"
+
+top-gds: top-route
+	@$(STAGE) 6_gds --build $(fingerprint_checker.build) \
+	  --inputs $(fingerprint_checker.build)/6_final.def $(PARTITION_VIEWS)/checker_partition.lef $(PARTITION_GDS) \
+	    flow/top/gds.sh $(top.common) \
+	  --outputs $(fingerprint_checker.build)/6_final.gds \
+	  --setting cpus=$(TOP_CPUS) \
+	  "$(TOP_RUN) bash flow/top/gds.sh $(fingerprint_checker.build) $(PARTITION_VIEWS)/checker_partition.lef $(PARTITION_GDS)"
+
+top-pictures: top-picture top-gds
+	@$(STAGE) pictures --build $(fingerprint_checker.build) \
+	  --inputs $(fingerprint_checker.build)/4_place.png $(fingerprint_checker.build)/6_final.odb \
+	    $(top.common) flow/layout_boxes.py flow/layout_image.py \
+	  --outputs $(fingerprint_checker.build)/6_final.png \
+	  --setting cpus=$(TOP_CPUS) \
+	  "$(TOP_OPENROAD) -python flow/layout_boxes.py $(fingerprint_checker.build)/6_final.odb \
+	     $(fingerprint_checker.build)/6_final_boxes.json; \
+	   $(TOP_RUN) $(PYTHON_EXE) flow/layout_image.py $(fingerprint_checker.build)/6_final_boxes.json \
+	     $(fingerprint_checker.build)/6_final.png"
 
 top-picture: top-place
 	@$(STAGE) picture --build $(fingerprint_checker.build) \

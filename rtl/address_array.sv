@@ -6,6 +6,7 @@ module address_array
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
   input  logic                    scan_enable,
 
   // allocation
@@ -68,6 +69,8 @@ module address_array
   logic [DEPTH-1:0]        released_next;
 
   logic                    load_valid;
+  logic                    load_valid_q;
+  logic                    load_ready_shown;
   logic [ADDRESS_BITS-1:0] load_address;
 
   logic [PADDED-1:0]       match;
@@ -162,15 +165,26 @@ module address_array
   end
 
   // load input registers
+  // ready drops at the first edge of the port reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       core_load_ready <= 1'b0;
-      load_valid <= 1'b0;
     end else begin
       core_load_ready <= 1'b1;
-      load_valid <= core_load_valid & core_load_ready;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_ready_shown <= 1'b0;
+      load_valid_q <= 1'b0;
+    end else begin
+      load_ready_shown <= core_load_ready;
+      load_valid_q <= core_load_valid;
+    end
+  end
+
+  assign load_valid = load_valid_q & load_ready_shown;
 
   always_ff @(posedge clk) begin
     if (core_load_valid) begin

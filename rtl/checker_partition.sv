@@ -70,6 +70,9 @@ module checker_partition
   output logic [7:0]     scan_out
 );
 
+  logic                     partition_rst_n;
+  logic                     read_transfer;
+  logic                     read_allowed;
   logic                     store_transfer;
   logic                     store_valid;
   logic                     store_empty;
@@ -117,10 +120,20 @@ module checker_partition
   logic [DATA_BITS-1:0]     drain_data;
   logic [MASK_BITS-1:0]     drain_mask;
   logic [CHECK_BITS-1:0]    drain_check;
+  logic                     unused_inputs;
+
+  // reset registered once at the pin; only the ready registers also see the port directly
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partition_rst_n <= 1'b0;
+    end else begin
+      partition_rst_n <= 1'b1;
+    end
+  end
 
   store_port u_store_port (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (partition_rst_n),
     .core_store_valid   (core_store_valid),
     .core_store_ready   (core_store_ready),
     .core_store_address (core_store_address),
@@ -145,7 +158,8 @@ module checker_partition
 
   window_control u_window_control (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (partition_rst_n),
+    .port_rst_n             (rst_n),
     .store_transfer         (store_transfer),
     .store_valid            (store_valid),
     .store_empty            (store_empty),
@@ -165,6 +179,9 @@ module checker_partition
     .released_pending       (released_pending),
     .unissued               (unissued),
     .issue_store            (issue_store),
+    .read_transfer          (read_transfer),
+    .core_read_ready        (core_read_ready),
+    .read_allowed           (read_allowed),
     .decision_valid         (decision_valid),
     .decision_rollback      (decision_rollback),
     .pause                  (pause),
@@ -190,7 +207,8 @@ module checker_partition
 
   address_array u_address_array (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (partition_rst_n),
+    .port_rst_n        (rst_n),
     .scan_enable       (scan_enable),
     .write_enable      (write_enable),
     .write_entry       (write_entry),
@@ -237,7 +255,7 @@ module checker_partition
 
   forward_unit u_forward_unit (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (partition_rst_n),
     .lookup_valid          (lookup_valid),
     .lookup_hit            (lookup_hit),
     .lookup_entry          (lookup_entry),
@@ -258,7 +276,7 @@ module checker_partition
 
   fingerprint_unit u_fingerprint_unit (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (partition_rst_n),
     .fold_valid         (write_enable),
     .fold_first         (fold_first),
     .fold_word          ({store_mask, store_address, store_data}),
@@ -273,11 +291,14 @@ module checker_partition
 
   drain_unit u_drain_unit (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (partition_rst_n),
+    .port_rst_n        (rst_n),
     .core_read_valid   (core_read_valid),
     .core_read_ready   (core_read_ready),
     .core_read_address (core_read_address),
     .core_read_tag     (core_read_tag),
+    .read_allowed      (read_allowed),
+    .read_transfer     (read_transfer),
     .released_pending  (released_pending),
     .unissued          (unissued),
     .store_alloc       (write_enable),
@@ -298,8 +319,6 @@ module checker_partition
   );
 
   // register writes belong to the final revision
-  logic unused_inputs;
-
   assign core_regwrite_ready = 1'b0;
   assign unused_inputs = ^{core_regwrite_valid, core_regwrite_index, core_regwrite_data, core_regwrite_epoch, test_mode, scan_in};
 

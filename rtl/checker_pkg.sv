@@ -69,14 +69,15 @@ package checker_pkg;
     return column;
   endfunction
 
-  function automatic logic [PAYLOAD_BITS-1:0][CHECK_BITS-1:0] secded_columns();
-    logic [PAYLOAD_BITS-1:0][CHECK_BITS-1:0] columns;
+  // column of payload bit i at [i*CHECK_BITS +: CHECK_BITS]
+  function automatic logic [PAYLOAD_BITS*CHECK_BITS-1:0] secded_columns();
+    logic [PAYLOAD_BITS*CHECK_BITS-1:0] columns;
     for (int index = 0; index < PAYLOAD_BITS; index++) begin
-      columns[index] = secded_column(index);
+      columns[index*CHECK_BITS +: CHECK_BITS] = secded_column(index);
     end
     return columns;
   endfunction
 
-  localparam logic [PAYLOAD_BITS-1:0][CHECK_BITS-1:0] SECDED_COLUMNS = secded_columns();
+  localparam logic [PAYLOAD_BITS*CHECK_BITS-1:0] SECDED_COLUMNS = secded_columns();
 
 endpackage

@@ -3,12 +3,15 @@ module drain_unit
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
 
   // core read port
   input  logic                    core_read_valid,
   output logic                    core_read_ready,
   input  logic [ADDRESS_BITS-1:0] core_read_address,
   input  logic [TAG_BITS-1:0]     core_read_tag,
+  input  logic                    read_allowed,
+  output logic                    read_transfer,
 
   // window control
   input  logic [COUNT_BITS-1:0]   released_pending,
@@ -38,47 +41,52 @@ module drain_unit
 
   localparam int QUEUE_BITS = $clog2(READ_QUEUE_DEPTH);
 
-  logic                    read_transfer;
-  logic [ADDRESS_BITS-1:0] read_address_q;
-  logic [TAG_BITS-1:0]     read_tag_q;
-  logic                    credit_return;
-  logic [CREDIT_BITS-1:0]  credits;
-  logic                    credit_available;
+  logic                           read_valid_q;
+  logic                           read_ready_shown;
+  logic [ADDRESS_BITS-1:0]        read_address_q;
+  logic [TAG_BITS-1:0]            read_tag_q;
+  logic                           credit_return;
+  logic [CREDIT_BITS-1:0]         credits;
+  logic                           credit_available;
 
-  logic [ADDRESS_BITS-1:0] queue_address [READ_QUEUE_DEPTH];
-  logic [TAG_BITS-1:0]     queue_tag [READ_QUEUE_DEPTH];
-  logic [COUNT_BITS-1:0]   queue_ahead [READ_QUEUE_DEPTH];
-  logic [COUNT_BITS-1:0]   queue_ahead_next [READ_QUEUE_DEPTH];
-  logic [QUEUE_BITS-1:0]   queue_head;
-  logic [QUEUE_BITS-1:0]   queue_tail;
-  logic [QUEUE_BITS:0]     queue_count;
-  logic [QUEUE_BITS:0]     queue_count_next;
-  logic [QUEUE_BITS+1:0]   queue_demand;
-  logic                    issue_read;
-  logic [COUNT_BITS-1:0]   pending_less;
-  logic [COUNT_BITS-1:0]   unissued_more;
-  logic [COUNT_BITS-1:0]   unissued_less;
-  logic [COUNT_BITS-1:0]   ahead_less [READ_QUEUE_DEPTH];
-  logic [READ_QUEUE_DEPTH-1:0] ahead_clamp;
+  logic [ADDRESS_BITS-1:0]        queue_address [READ_QUEUE_DEPTH];
+  logic [TAG_BITS-1:0]            queue_tag [READ_QUEUE_DEPTH];
+  logic [COUNT_BITS-1:0]          queue_ahead [READ_QUEUE_DEPTH];
+  logic [COUNT_BITS-1:0]          queue_ahead_next [READ_QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0]          queue_head;
+  logic [QUEUE_BITS-1:0]          queue_tail;
+  logic [QUEUE_BITS:0]            queue_count;
+  logic [QUEUE_BITS:0]            queue_count_next;
+  logic [QUEUE_BITS+1:0]          queue_demand;
+  logic                           issue_read;
+  logic [COUNT_BITS-1:0]          pending_less;
+  logic [COUNT_BITS-1:0]          unissued_more;
+  logic [COUNT_BITS-1:0]          unissued_less;
+  logic [COUNT_BITS-1:0]          ahead_less [READ_QUEUE_DEPTH];
+  logic [READ_QUEUE_DEPTH-1:0]    ahead_clamp;
 
-  logic                    stage_valid;
-  logic                    stage_read;
-  logic [ENTRY_BITS-1:0]   stage_entry;
-  logic [ADDRESS_BITS-1:0] stage_address;
-  logic [TAG_BITS-1:0]     stage_tag;
-  logic [PAYLOAD_BITS-1:0] corrected;
-  logic [REQUEST_CORE_LSB-1:0] release_word;
+  logic                           stage_valid;
+  logic                           stage_read;
+  logic [ENTRY_BITS-1:0]          stage_entry;
+  logic [ADDRESS_BITS-1:0]        stage_address;
+  logic [TAG_BITS-1:0]            stage_tag;
+  logic [PAYLOAD_BITS-1:0]        corrected;
+  logic [REQUEST_CORE_LSB-1:0]    release_word;
 
   // input registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_transfer <= 1'b0;
+      read_valid_q <= 1'b0;
+      read_ready_shown <= 1'b0;
       credit_return <= 1'b0;
     end else begin
-      read_transfer <= core_read_valid & core_read_ready;
+      read_valid_q <= core_read_valid;
+      read_ready_shown <= core_read_ready;
       credit_return <= release_credit;
     end
   end
+
+  assign read_transfer = read_valid_q & read_ready_shown;
 
   always_ff @(posedge clk) begin
     if (core_read_valid) begin
@@ -128,14 +136,21 @@ module drain_unit
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
-      core_read_ready <= 1'b0;
       credits <= CREDIT_BITS'(RELEASE_QUEUE_DEPTH);
     end else begin
       queue_head <= queue_head + QUEUE_BITS'(issue_read);
       queue_tail <= queue_tail + QUEUE_BITS'(read_transfer);
       queue_count <= queue_count_next;
-      core_read_ready <= queue_demand < (QUEUE_BITS + 2)'(READ_QUEUE_DEPTH);
       credits <= credits - CREDIT_BITS'(issue_read | issue_store) + CREDIT_BITS'(credit_return);
+    end
+  end
+
+  // ready drops at the first edge of the port reset
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      core_read_ready <= 1'b0;
+    end else begin
+      core_read_ready <= read_allowed && queue_demand < (QUEUE_BITS + 2)'(READ_QUEUE_DEPTH);
     end
   end
 

@@ -34,34 +34,35 @@ module fingerprint_unit
     return crc;
   endfunction
 
-  function automatic logic [31:0][FOLD_BITS-1:0] word_matrix();
-    logic [31:0][FOLD_BITS-1:0] matrix;
-    logic [31:0]                column;
+  // fold matrices, row r at [r*width +: width]
+  function automatic logic [32*FOLD_BITS-1:0] word_matrix();
+    logic [32*FOLD_BITS-1:0] matrix;
+    logic [31:0]             column;
     matrix = '0;
     for (int position = 0; position < FOLD_BITS; position++) begin
       column = crc_serial('0, FOLD_BITS'(1) << position);
       for (int row = 0; row < 32; row++) begin
-        matrix[row][position] = column[row];
+        matrix[row*FOLD_BITS+position] = column[row];
       end
     end
     return matrix;
   endfunction
 
-  function automatic logic [31:0][31:0] state_matrix();
-    logic [31:0][31:0] matrix;
-    logic [31:0]       column;
+  function automatic logic [32*32-1:0] state_matrix();
+    logic [32*32-1:0] matrix;
+    logic [31:0]      column;
     matrix = '0;
     for (int position = 0; position < 32; position++) begin
       column = crc_serial(32'(1) << position, '0);
       for (int row = 0; row < 32; row++) begin
-        matrix[row][position] = column[row];
+        matrix[row*32+position] = column[row];
       end
     end
     return matrix;
   endfunction
 
-  localparam logic [31:0][FOLD_BITS-1:0] WORD_MATRIX = word_matrix();
-  localparam logic [31:0][31:0]          STATE_MATRIX = state_matrix();
+  localparam logic [32*FOLD_BITS-1:0] WORD_MATRIX = word_matrix();
+  localparam logic [32*32-1:0]        STATE_MATRIX = state_matrix();
   localparam logic [31:0]                INITIAL_FOLD = crc_serial(CRC_INITIAL, '0);
 
   logic [31:0]              word_term;
@@ -80,7 +81,7 @@ module fingerprint_unit
   // input stage: contribution of the stored word
   always_comb begin
     for (int row = 0; row < 32; row++) begin
-      word_term[row] = ^(fold_word & WORD_MATRIX[row]);
+      word_term[row] = ^(fold_word & WORD_MATRIX[row*FOLD_BITS +: FOLD_BITS]);
     end
   end
 
@@ -108,7 +109,7 @@ module fingerprint_unit
   // state stage: a window starts from the folded initial value
   always_comb begin
     for (int row = 0; row < 32; row++) begin
-      state_term[row] = ^(crc_state & STATE_MATRIX[row]);
+      state_term[row] = ^(crc_state & STATE_MATRIX[row*32 +: 32]);
     end
   end
 

@@ -20,7 +20,7 @@ module secded_decoder
   // single errors in a payload bit are flipped back; check bit and double errors pass unchanged
   always_comb begin
     for (int index = 0; index < PAYLOAD_BITS; index++) begin
-      flip[index] = syndrome == SECDED_COLUMNS[index];
+      flip[index] = syndrome == SECDED_COLUMNS[index*CHECK_BITS +: CHECK_BITS];
     end
   end
 

@@ -9,7 +9,7 @@ module secded_encoder
     for (int row = 0; row < CHECK_BITS; row++) begin
       check[row] = 1'b0;
       for (int index = 0; index < PAYLOAD_BITS; index++) begin
-        if (SECDED_COLUMNS[index][row]) begin
+        if (SECDED_COLUMNS[index*CHECK_BITS+row]) begin
           check[row] = check[row] ^ payload[index];
         end
       end

@@ -28,16 +28,21 @@ module store_port
   output logic [CHECK_BITS-1:0]   store_check
 );
 
-  logic epoch_match;
+  logic store_valid_q;
+  logic store_epoch;
+  logic ready_shown;
+  logic epoch_shown;
 
-  // input registers
+  // input registers, with the ready and epoch shown in the transfer cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      store_transfer <= 1'b0;
-      epoch_match <= 1'b0;
+      store_valid_q <= 1'b0;
+      ready_shown <= 1'b0;
+      epoch_shown <= 1'b0;
     end else begin
-      store_transfer <= core_store_valid & core_store_ready;
-      epoch_match <= core_store_epoch == core_epoch;
+      store_valid_q <= core_store_valid;
+      ready_shown <= core_store_ready;
+      epoch_shown <= core_epoch;
     end
   end
 
@@ -47,11 +52,13 @@ module store_port
       store_data <= core_store_data;
       store_mask <= core_store_mask;
       store_last <= core_store_last;
+      store_epoch <= core_store_epoch;
     end
   end
 
   // epoch check
-  assign store_valid = store_transfer & epoch_match & ~discard;
+  assign store_transfer = store_valid_q & ready_shown;
+  assign store_valid = store_transfer & store_epoch == epoch_shown & ~discard;
   assign store_empty = store_mask == '0;
 
   // tail allocation

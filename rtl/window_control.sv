@@ -6,6 +6,7 @@ module window_control
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         port_rst_n,
 
   // store stream in its first cycle
   input  logic                         store_transfer,
@@ -31,6 +32,11 @@ module window_control
   output logic [COUNT_BITS-1:0]        released_pending,
   output logic [COUNT_BITS-1:0]        unissued,
   input  logic                         issue_store,
+
+  // core reads end a non-empty open window
+  input  logic                         read_transfer,
+  input  logic                         core_read_ready,
+  output logic                         read_allowed,
 
   // top ports
   input  logic                         decision_valid,
@@ -65,7 +71,7 @@ module window_control
   function automatic logic reached(logic [SEQ-1:0] a, logic [SEQ-1:0] b);
     logic [SEQ-1:0] difference;
     difference = a - b;
-    return !difference[SEQ-1];
+    return difference < SEQ'(2 ** (SEQ - 1));
   endfunction
 
   function automatic logic [ENTRY_BITS-1:0] entry_add(logic [ENTRY_BITS-1:0] base, logic [COUNT_BITS-1:0] offset);
@@ -74,7 +80,7 @@ module window_control
     if (sum >= (COUNT_BITS + 1)'(DEPTH)) begin
       sum = sum - (COUNT_BITS + 1)'(DEPTH);
     end
-    return sum[ENTRY_BITS-1:0];
+    return ENTRY_BITS'(sum);
   endfunction
 
   // top input registers
@@ -117,6 +123,8 @@ module window_control
   logic                    decision_take;
   logic                    store_alloc;
   logic                    limit_reached;
+  logic                    store_close;
+  logic                    read_close;
   logic [WCB-1:0]          window_limit;
 
   // short windows
@@ -145,6 +153,7 @@ module window_control
   logic                    ready_space;
   logic                    ready_table;
   logic                    ready_undecided;
+  logic                    pause_gap;
   logic [COUNT_BITS+1:0]   space_demand;
   logic [SEQ-1:0]          closed_held;
   logic [SEQ:0]            held;
@@ -193,7 +202,11 @@ module window_control
   assign window_limit = short_mode ? WCB'(SHORT_WINDOW_LIMIT) : WCB'(WINDOW_LIMIT);
   assign limit_reached = open_count + 1'b1 >= window_limit;
   assign store_alloc = store_valid & ~store_empty;
-  assign window_close = store_valid & (store_empty ? open_count != '0 : store_last | limit_reached);
+  assign store_close = store_valid & (store_empty ? open_count != '0 : store_last | limit_reached);
+
+  // a read ends the window after a store taken in the same cycle, unless that store ended it
+  assign read_close = read_transfer & ~discard & ~store_close & (open_count != '0 | store_alloc);
+  assign window_close = store_close | read_close;
   assign fold_first = open_count == '0;
   assign write_open = ~window_close;
 
@@ -426,28 +439,39 @@ module window_control
     end
   end
 
-  // store ready, one cycle ahead: a store may sit in the input register and another on the pins
+  // store ready, one cycle ahead: a store may sit in the input register and another on the pins.
+  // A store and a read processed together end at most one window, so they share one close slot per cycle.
   assign space_demand = (COUNT_BITS + 2)'(used) + (COUNT_BITS + 2)'(store_transfer) + (COUNT_BITS + 2)'(core_store_ready);
   assign closed_held = open_window - head_window;
   assign held = (SEQ + 1)'(closed_held) + (SEQ + 1)'(open_count != '0);
   assign table_demand = held + (SEQ + 1)'(store_transfer) + (SEQ + 1)'(core_store_ready);
-  assign undecided_demand = (SEQ + 1)'(undecided) + (SEQ + 1)'(store_transfer) + (SEQ + 1)'(core_store_ready);
+  assign undecided_demand = (SEQ + 1)'(undecided) + (SEQ + 1)'(store_transfer | read_transfer)
+                          + (SEQ + 1)'(core_store_ready | core_read_ready);
   assign ready_space = space_demand < (COUNT_BITS + 2)'(DEPTH);
   assign ready_table = table_demand < (SEQ + 1)'(WINDOW_TABLE_SIZE);
   assign ready_undecided = undecided_demand < (SEQ + 1)'(MAX_UNDECIDED);
 
-  // while paused, one store at a time so that the window end is seen before the next is taken
-  assign ready_next = ready_space & ready_table & ready_undecided & ~restart_q
-                    & (~pause_q | (~core_store_ready & (open_count_next != '0 | ~stop_point)));
+  // while paused, the ports take a transfer only every other cycle so that a window end is seen before the next is taken
+  assign pause_gap = ~pause_q | ~(core_store_ready | core_read_ready);
+  assign ready_next = ready_space & ready_table & ready_undecided & ~restart_q & pause_gap
+                    & (~pause_q | open_count_next != '0 | ~stop_point);
+  assign read_allowed = ready_undecided & pause_gap;
 
   // free entries with hysteresis
   assign free_entries = COUNT_BITS'(DEPTH) - used;
   assign low_next = status_low ? free_entries < COUNT_BITS'(LOW_EXIT_FREE) : free_entries < COUNT_BITS'(LOW_ENTER_FREE);
 
-  // port registers
+  // port registers; ready drops at the first edge of the port reset
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      core_store_ready <= 1'b0;
+    end else begin
+      core_store_ready <= ready_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_store_ready <= 1'b0;
       core_window_closed <= 1'b0;
       core_window_short <= 1'b0;
       core_decision_valid <= 1'b0;
@@ -460,7 +484,6 @@ module window_control
       status_idle <= 1'b0;
       status_epoch <= 1'b0;
     end else begin
-      core_store_ready <= ready_next;
       core_window_closed <= window_close;
       core_window_short <= short_mode_next;
       core_decision_valid <= decision_take;

@@ -185,7 +185,6 @@ module fingerprint_checker_tb;
   int gap_permille [CORES];
   int probe_permille [CORES];
   int extra_reads [CORES];
-  int start_delay [CORES];
   bit start_request [CORES];
   bit restart_after_reset [CORES];
   logic [31:0] reset_seed [CORES];
@@ -226,6 +225,8 @@ module fingerprint_checker_tb;
   int          pulse_due [CORES][$];
   string       pulse_cause [CORES][$];
   string       close_cause;
+  int          spare_pulses [CORES];
+  int          spare_until [CORES];
   load_t       loads [CORES][$];
   response_t   responses [CORES][$];
   held_store_t held [CORES][$];
@@ -250,7 +251,6 @@ module fingerprint_checker_tb;
   // statistics
   int stores_accepted [CORES];
   int stores_arrived [CORES];
-  int requests_arrived [CORES];
   int rollbacks [CORES];
   int releases [CORES];
   int obligations [CORES];
@@ -277,7 +277,7 @@ module fingerprint_checker_tb;
   int port_count [2];
   int pair_checks;
 
-  // l2 model
+  // l2 ports
   int ready_mode [2];
   int ready_permille [2];
   logic [63:0] ready_state;
@@ -434,6 +434,7 @@ module fingerprint_checker_tb;
     closed_windows[c].delete();
     pulse_due[c].delete();
     pulse_cause[c].delete();
+    spare_pulses[c] = 0;
     loads[c].delete();
     responses[c].delete();
     held[c].delete();
@@ -886,6 +887,16 @@ module fingerprint_checker_tb;
     while (held[c].size() > 0 && held[c][held[c].size() - 1].seq >= w.first_seq)
       void'(held[c].pop_back());
     closed_windows[c].delete();
+
+    // the partition applies the rollback two cycles before the pins show it, so a
+    // window end taken in those cycles is discarded and may give no window_closed
+    spare_pulses[c] = 0;
+    while (pulse_due[c].size() > 0 && pulse_due[c][pulse_due[c].size() - 1] >= cycle - 2) begin
+      void'(pulse_due[c].pop_back());
+      void'(pulse_cause[c].pop_back());
+      spare_pulses[c] = spare_pulses[c] + 1;
+    end
+    spare_until[c] = cycle + PULSE_TIMEOUT;
     pc[c] = w.start_pc;
     ordinal[c] = w.ordinal;
     open_count[c] = 0;
@@ -935,7 +946,7 @@ module fingerprint_checker_tb;
     end
     w = closed_windows[c].pop_front();
     if (pulse_due[c].size() > 0 && pulse_due[c][0] <= w.close_cycle)
-      fail($sformatf("core %0d decision for window %0d (ended by %s in cycle %0d) before its window_closed, so the partition ended that window elsewhere",
+      fail($sformatf("core %0d decision for window %0d while the window_closed for the window end (%s) in cycle %0d is missing",
                      c, w.ordinal, pulse_cause[c][0], pulse_due[c][0]));
     if (trace_cores[c])
       $display("%0d core %0d decision window %0d rollback %0d epoch %0d", cycle, c, w.ordinal, decision_rollback[c], core_epoch[c]);
@@ -986,7 +997,9 @@ module fingerprint_checker_tb;
     if (window_closed[c] && trace_cores[c])
       $display("%0d core %0d window_closed", cycle, c);
     if (window_closed[c]) begin
-      if (pulse_due[c].size() == 0)
+      if (pulse_due[c].size() == 0 && spare_pulses[c] > 0 && cycle <= spare_until[c])
+        spare_pulses[c] = spare_pulses[c] - 1;
+      else if (pulse_due[c].size() == 0)
         fail($sformatf("core %0d window_closed without a window end (open window %0d holds %0d stores, window_short %0d)",
                        c, ordinal[c], open_count[c], window_short[c]));
       else begin
@@ -1119,7 +1132,6 @@ module fingerprint_checker_tb;
       end
       void'(requests[c].pop_front());
       last_arrived_seq[c] = head.seq;
-      requests_arrived[c] = requests_arrived[c] + 1;
       if (!is_read) begin
         stores_arrived[c] = stores_arrived[c] + 1;
         vocal_last_key[c] = head.order_key;
@@ -1514,9 +1526,10 @@ module fingerprint_checker_tb;
       if (role[c] != UNPAIRED && epoch[c] != epoch[partner[c]])
         fail($sformatf("partners %0d and %0d end in different epochs", c, partner[c]));
     end
-    $display("stores accepted %0d %0d %0d %0d, arrived at L2 %0d %0d %0d %0d, rollbacks %0d %0d %0d %0d",
+    $display("stores accepted %0d %0d %0d %0d, arrived at L2 %0d %0d %0d %0d, releases %0d %0d %0d %0d, rollbacks %0d %0d %0d %0d",
              stores_accepted[0], stores_accepted[1], stores_accepted[2], stores_accepted[3],
              stores_arrived[0], stores_arrived[1], stores_arrived[2], stores_arrived[3],
+             releases[0], releases[1], releases[2], releases[3],
              rollbacks[0], rollbacks[1], rollbacks[2], rollbacks[3]);
     $display("forward responses %0d (hits %0d, multiple %0d, open %0d, misses %0d), load waits %0d, window ends for loads %0d",
              count_checked, count_hits, count_multiples, count_opens, count_misses, count_waits, count_open_ends);
@@ -1838,7 +1851,6 @@ module fingerprint_checker_tb;
   endtask
 
   task automatic run_l2port();
-    int recover_cycle;
     int counted [CORES];
     watchdog_cycles = 9000;
     set_pairing(pairing_word(1, 0, 1, 1, 2, 3));
@@ -1875,7 +1887,6 @@ module fingerprint_checker_tb;
     start_core(3, 32'hF1F1, 1500);
     wait_cycles(300);
     ready_mode[1] = 0;
-    recover_cycle = cycle;
     wait_cycles(300);
     for (int c = 0; c < CORES; c++)
       counted[c] = stores_accepted[c];
@@ -2079,10 +2090,104 @@ module fingerprint_checker_tb;
     finish_run();
   endtask
 
+  task automatic run_resets();
+    int arrived_before [CORES];
+    injection_t injection;
+    logic [31:0] word;
+    logic [31:0] status;
+    watchdog_cycles = 9000;
+
+    // three mismatches on pair A
+    for (int i = 0; i < 3; i++) begin
+      injection.core = i % 2;
+      injection.partner = -1;
+      injection.pidx = 40 + 96 * i;
+      injection.bitpos = 5 + 40 * i;
+      injection.state = INJECT_WAITING;
+      injection.ordinal = -1;
+      injection.seen = '0;
+      injections.push_back(injection);
+    end
+    set_pairing(pairing_word(1, 0, 1, 0, 0, 0));
+    for (int c = 0; c < CORES; c++)
+      profile(c, 1000, 0, 0, 0, 0, 0, 2);
+    start_core(0, 32'h4242, 320);
+    start_core(1, 32'h4242, 320);
+    wait_idle(3000);
+    apb_expect(REG_MISMATCH_A, rollbacks[0], 32'hFFFF_FFFF);
+    if (rollbacks[0] != 3)
+      fail($sformatf("pair A rolled back %0d times for 3 differences", rollbacks[0]));
+
+    // a pairing write while the fabric is in reset is applied by the reload
+    word = pairing_word(1, 1, 0, 1, 2, 3);
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    apb_write(REG_PAIRING, word, 1'b0);
+    apb_read(REG_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("STATUS %h after a PAIRING write during the fabric reset, expected the change pending", status));
+    @(negedge clk);
+    release_pending = 1;
+    while (release_pending)
+      @(negedge clk);
+    decode_roles(word);
+    finish_pairing(word);
+    apb_expect(REG_MISMATCH_A, 32'h0, 32'hFFFF_FFFF);
+    for (int c = 0; c < CORES; c++)
+      profile(c, 900, 50, 50, 0, 20, 8, 1);
+    start_core(0, 32'h5353, 400);
+    start_core(1, 32'h5353, 400);
+    start_core(2, 32'h6464, 400);
+    start_core(3, 32'h6464, 400);
+    wait_idle(3000);
+
+    // both domains in reset unpair every core, either release order
+    for (int order = 0; order < 2; order++) begin
+      @(posedge clk);
+      #(period_ns * 0.4);
+      rst_n = 1'b0;
+      apb_rst_n = 1'b0;
+      repeat (3) @(posedge apb_clk);
+      if (order == 0) begin
+        @(negedge apb_clk);
+        apb_release_request = 1;
+        repeat (4) @(posedge apb_clk);
+      end
+      @(negedge clk);
+      release_pending = 1;
+      while (release_pending)
+        @(negedge clk);
+      if (order == 1) begin
+        repeat (4) @(posedge apb_clk);
+        @(negedge apb_clk);
+        apb_release_request = 1;
+      end
+      repeat (60) @(posedge apb_clk);
+      apb_expect(REG_PAIRING, 32'h0, 32'hFFFF_FFFF);
+      apb_expect(REG_STATUS, 32'h0, 32'h1F);
+      @(negedge clk);
+      for (int c = 0; c < CORES; c++) begin
+        role[c] = UNPAIRED;
+        partner[c] = -1;
+      end
+    end
+    for (int c = 0; c < CORES; c++) begin
+      arrived_before[c] = stores_arrived[c];
+      start_core(c, 32'h7070 + c, 300);
+    end
+    wait_idle(3000);
+    for (int c = 0; c < CORES; c++) begin
+      if (stores_arrived[c] == arrived_before[c])
+        fail($sformatf("core %0d stores did not reach L2 after both resets", c));
+    end
+    finish_run();
+  endtask
+
   // test selection
 
   initial begin
-    logic [31:0] unused;
     failed = 0;
     apb_request = 0;
     apb_done = 0;
@@ -2146,7 +2251,6 @@ module fingerprint_checker_tb;
       last_arrived_seq[c] = -1;
       stores_accepted[c] = 0;
       stores_arrived[c] = 0;
-      requests_arrived[c] = 0;
       rollbacks[c] = 0;
       releases[c] = 0;
       obligations[c] = 0;
@@ -2192,6 +2296,7 @@ module fingerprint_checker_tb;
       "fabric_reset": run_fabric_reset();
       "apb_reset": run_apb_reset();
       "load_only": run_load_only();
+      "resets": run_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

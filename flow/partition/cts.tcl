@@ -61,29 +61,54 @@ foreach net [$block getNets] {
     if {[string match SDFH* [[[$pin getInst] getMaster] getName]]} { incr flops }
   }
   if {$flops && [on_free_tree $net]} {
-    lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+    lappend leaves [list [$driver getInst] {*}[[$driver getInst] getLocation]]
   }
 }
 puts "cts: [llength $leaves] register leaves on the free tree"
 
-foreach pin $macro_clock_pins {
-  set box [$pin getBBox]
+# Each macro gets a leaf buffer of its own beside its clock pins, fed from
+# the net above the nearest register leaf, so that it is clocked at the
+# registers' depth. Two macro clock pins load a leaf with 50 fF, which on a
+# shared register leaf gave 220 ps of slew.
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set index 0
+foreach {read_pin write_pin} $macro_clock_pins {
+  set macro [$read_pin getInst]
+  set box [$read_pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf leaf_buffer leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $leaf_buffer
       set best_distance $distance
     }
   }
-  if {$best eq ""} { error "cts: no register leaf for [[$pin getInst] getName]/[[$pin getMTerm] getName]" }
-  $pin connect $best
-  puts [format "cts: %s/%s on %s, %.1f um away" [[$pin getInst] getName] [[$pin getMTerm] getName] \
-    [$best getName] [expr {$best_distance / 1000.0}]]
+  if {$best eq ""} { error "cts: no register leaf near [$macro getName]" }
+  set parent [[$best findITerm A] getNet]
+
+  set name clkbuf_macro_$index
+  incr index
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $read_pin connect $net
+  $write_pin connect $net
+
+  # into the pin channel, clear of the macro's keep-out
+  set macro_box [$macro getBBox]
+  set facing_east [expr {2 * $x > [$macro_box xMin] + [$macro_box xMax]}]
+  set step [expr {$facing_east ? 60 * $site_width : -60 * $site_width - [$buffer_master getWidth]}]
+  $buffer setLocation [expr {$x + $step}] [expr {$y - [$buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s and %s on %s, fed from %s" [$macro getName] [[$read_pin getMTerm] getName] \
+    [[$write_pin getMTerm] getName] $name [$parent getName]]
 }
 
 estimate_parasitics -placement

@@ -41,13 +41,19 @@ report_stage 6_global_route
 check_antennas -report_file $reports/6_global_route_antennas.txt
 
 # Fill goes in ahead of detailed routing, so that the router sees the
-# decaps' metal and no filler lands against a finished wire.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# decaps' metal and no filler lands against a finished wire. Each flavor
+# needs its own fillers, so that the implant stays continuous along a row.
+set fillers {}
+foreach flavor {R L SL} {
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
-detailed_route -output_drc $reports/6_route_drc.rpt -top_routing_layer M6 -verbose 1
+detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
 set markers 0
 set drc [open $reports/6_route_drc.rpt]
 foreach line [split [read $drc] \n] {

@@ -1,5 +1,5 @@
 source flow/top/load.tcl
-read_db $build/2_3_taps.odb
+read_db $build/2_floorplan.odb
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

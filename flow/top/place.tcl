@@ -1,11 +1,16 @@
 source flow/top/load.tcl
-read_db $build/3_pdn.odb
+read_db $build/4_2_stitch.odb
 read_top_libs slow
 read_sdc $::env(SDC_FILE)
 
 # scan_enable is left free in the flow, so that its net is buffered and the
 # shift paths get their repair; signoff's modes hold it by case analysis
 unset_case_analysis [get_ports scan_enable]
+
+# With the case lifted, the functional constraints would time the enable at
+# the core budget into all 3,700 flops, which only the shift mode uses; its
+# setup is left to signoff's shift mode at 10 ns.
+set_false_path -setup -from [get_ports scan_enable]
 set_flow_dont_use
 set_flow_rc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -16,11 +21,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # without buffers.
 set_dont_touch [get_nets -of_objects [get_pins {u_partition*/core_* u_partition3/scan_out*}]]
 
-# Timing-driven global placement stopped in its virtual buffering with
-# RSZ-2008 (wire step options empty) on this design, so placement is
-# wirelength-driven and the repairs follow.
-global_placement -density $::env(PLACE_DENSITY) \
-  -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R

@@ -1,0 +1,55 @@
+source flow/top/load.tcl
+source flow/top/report.tcl
+set reports $build/reports
+file mkdir $reports
+read_db $build/6_1_global_route.odb
+read_guides $build/6_1_global_route.guide
+read_top_libs {slow fast}
+set_flow_rc
+set_wire_rc -clock -layer M5
+set_flow_dont_use
+
+set ::clock_tree_built 1
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_enable]
+# the enable's setup is judged in signoff's shift mode, as in placement
+set_false_path -setup -from [get_ports scan_enable]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# Fill goes in ahead of detailed routing, so that the router sees the
+# decaps' metal and no filler lands against a finished wire. Every flavor
+# is offered, since a gap takes the threshold implant of its neighbours.
+set fill_cells {}
+foreach flavor {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+  foreach size {1 2 4 6 10} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+detailed_route -output_drc $reports/6_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set markers 0
+set drc [open $reports/6_route_drc.rpt]
+foreach line [split [read $drc] \n] {
+  if {[string match "violation type*" $line]} { incr markers }
+}
+close $drc
+puts "6_route: $markers router violations"
+check_antennas -report_file $reports/6_route_antennas.txt
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# figures from extracted wires; the kit has one rule set, read for each corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+report_top_stage 6_route
