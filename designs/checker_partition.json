@@ -60,7 +60,8 @@
       "+test=table",
       "+test=fabric_reset",
       "+test=apb_reset",
-      "+test=load_only"
+      "+test=load_only",
+      "+test=resets"
     ],
     "timescale": "1ns/1ps"
   },

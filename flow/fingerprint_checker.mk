@@ -15,11 +15,15 @@ fingerprint_checker.partition := $(PARTITION_VIEWS)/checker_partition.lef \
   $(PARTITION_VIEWS)/checker_partition_slow.lib
 
 # strip arithmetic (floorplan.py): partitions of the abstract's size, 6 um
-# channels, a 10 um west end, a 70 um center and a 69-row south channel
+# channels, a 10 um west end, a 70 um center and a 72-row south channel.
+# The partitions' west and east pins are on M4, so their y must be a
+# multiple of both the row (0.27 um) and the M4 pitch (0.048 um), which is
+# 2.16 um: 69 rows (18.63 um) left every such pin 6 nm off the top's tracks
+# and the router found no access point (DRT-0073).
 TOP_WEST_END_UM ?= 10
 TOP_CHANNEL_UM ?= 6
 TOP_CENTER_UM ?= 70
-TOP_SOUTH_CHANNEL_ROWS ?= 69
+TOP_SOUTH_CHANNEL_ROWS ?= 72
 TOP_PLACE_DENSITY ?= 0.60
 
 # the top routes up to M7, and over the partitions only on M7, which their
