@@ -109,6 +109,7 @@ $(1)-views: $(1)-$$($(1).view_target)
 # the placed database against the floorplan and scan targets
 $(1)-check: $(1)-place
 	openroad -exit -no_init -python checks/floorplan_check.py --odb $$($(1).build)/4_place.odb \
+	  --floorplan-odb $$($(1).build)/2_floorplan.odb \
 	  --design $$($(1).json) --settings $$($(1).settings)
 
 # constraints, endpoints, macros and supplies, in each mode

@@ -3,12 +3,14 @@ import json
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--design", required=True)
 parser.add_argument("--settings", nargs="+", required=True)
+parser.add_argument("--floorplan-odb", help="database before placement, for the starting utilization")
 args = parser.parse_args()
 
 misses = []
@@ -52,12 +54,26 @@ for low, high in layers + clock_layers:
         miss(f"routing layers reach {high}, above M6")
 
 # utilization: cells, taps and macros over the core
-core_area = core.dx() * core.dy()
-used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
-utilization = used / core_area
-print(f"floorplan_check: utilization {100 * utilization:.1f}%")
-if target is not None and abs(utilization - float(target.group(1))) > 0.04:
+def utilization_of(db_block):
+    area = db_block.getCoreArea()
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in db_block.getInsts())
+    return used / (area.dx() * area.dy())
+
+
+# the floorplan starts at the target; placement then adds repair buffers
+if args.floorplan_odb:
+    floorplan_db = odb.dbDatabase.create()
+    odb.read_db(floorplan_db, args.floorplan_odb)
+    start = utilization_of(floorplan_db.getChip().getBlock())
+    print(f"floorplan_check: utilization {100 * start:.1f}% at the floorplan")
+    if target is not None and abs(start - float(target.group(1))) > 0.02:
+        miss(f"floorplan utilization {100 * start:.1f}% is not within 2 points of {100 * float(target.group(1)):.0f}%")
+utilization = utilization_of(block)
+print(f"floorplan_check: utilization {100 * utilization:.1f}% placed")
+if target is not None and not args.floorplan_odb and abs(utilization - float(target.group(1))) > 0.04:
     miss(f"utilization {100 * utilization:.1f}% is not within 4 points of {100 * float(target.group(1)):.0f}%")
+if utilization > 0.62:
+    miss(f"placed utilization {100 * utilization:.1f}% is above 62%, too dense to route")
 
 # macros: two facing pairs against the west edge, bank A north, bank B south
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -86,9 +102,12 @@ for bank, edge in (("a", "north"), ("b", "south")):
     west, east = pair
     if west.getBBox().xMin() != core.xMin():
         miss(f"{west.getName()} is not flush with the west core edge")
+    # flush, or moved inward by less than one M4 pitch onto the pin tracks
+    m4_step = block.findTrackGrid(tech.getDB().getTech().findLayer("M4")).getGridPatternY(0)[2]
     for inst in pair:
         box = inst.getBBox()
-        flush = box.yMax() == core.yMax() if edge == "north" else box.yMin() == core.yMin()
+        gap = core.yMax() - box.yMax() if edge == "north" else box.yMin() - core.yMin()
+        flush = 0 <= gap < m4_step
         if not flush:
             miss(f"{inst.getName()} is not flush with the {edge} core edge")
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):

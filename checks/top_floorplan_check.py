@@ -70,7 +70,7 @@ def extract(database, facts_file):
                     return inst.getName(), driver.getMTerm().getName()
                 if level < depth:
                     for pin in inst.getITerms():
-                        if pin.isInputSignal() and pin.getMTerm().getName() not in ("CLK", "SE"):
+                        if pin.isInputSignal() and pin.getMTerm().getName() not in ("CLK", "SE", "SI"):
                             frontier.append((pin, level + 1))
         return None, None
 

@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it. Later changes to the
-architecture get the same review. Each finding below was shown with a concrete case, and the specification
-carries its fix.
+Each finding below is given with a concrete failing case, and the specification carries its fix. R1 to R16
+concern the architecture and R17 to R21 the design as built. The last column names the testbench runs, models
+and flow checks that exercise the case, which are described in the specification's verification section.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ carries its fix.
      - high
      - A three-entry output queue per port next to the pins, advanced by ready in every cycle and filled
        against credits. A core's requests stay on one port while any of them is queued there.
-     - workload (``store_rate`` at least 0.97), l2_stall
+     - workload (store rate at least 0.97), l2port
    * - R2
      - Two partial stores to one doubleword (masks 0x0F and 0xF0) and a load of it forward only the younger
        store. If the older one is in the open window the core waits forever for its drain, and a core that
@@ -39,7 +39,7 @@ carries its fix.
      - ``coreN_regwrite_ready`` and ``coreN_regwrite_epoch`` are on the base outline and tied off there.
        Register writes follow program order with stores, stale epochs are dropped, and a write joins the
        window open when it is accepted.
-     - final revision bench run, not built yet
+     - not yet covered, the final revision is not built
    * - R4
      - A pairing change applied when a partition first looks empty lets the core deliver more stores before
        the restart, which are released unchecked or misalign the partners. An unpair with unsent vocal
@@ -48,73 +48,73 @@ carries its fix.
      - The pairing handshake. Partitions stop at a window end, drain and report idle after their last
        decision, and the top applies the change only when the queues hold no store and the pair-order
        count is zero.
-     - pairing, with one change under L2 backpressure
+     - pairing (changes under L2 backpressure), the Murphi model of the protocol with pairing changes
    * - R5
      - Resetting a partition's epoch at a pairing change drops every store that the core still tags with
        the old epoch, and no rollback replays them.
      - high
      - Epochs are kept across pairing changes, and the compare unit keeps one epoch per core.
-     - pairing, with a change after an odd number of rollbacks
+     - mismatch (pair A swapped after 7 rollbacks)
    * - R6
      - Without a ready, a load offered during a fabric reset is taken while the match array is in reset and
        is never answered. Register writes have the same fault.
      - medium
      - ``coreN_load_ready`` and ``coreN_regwrite_ready``, low from reset until the pairing reload is done.
-     - reset_fabric, reset_apb
+     - fabric_reset, resets
    * - R7
      - Two partitions' buses meet in the south channel under partitions 1 and 2. A 12 um channel has 328
        M4 and M6 tracks after the router's reduction, with M2 taken by repeaters and registers, so it
        overflows after the outline has frozen.
      - high
      - The south channel is 69 rows (18.6 um), paid for by a lower partition, so the strip stays at 5:1.
-     - global route of the top, floorplan check in CI
+     - the top's global route, the top floorplan check in CI
    * - R8
      - Cells and SRAMs in a 101 by 90 um partition give 47.3% utilization for the base and 50.2% for the
        final revision, below 51% and 55%.
      - medium
      - The core area is sized from the synthesized area at 51% and snapped to the grid, which gives about
        54% for the final revision.
-     - floorplan check in CI, both revisions
+     - the partition floorplan check in CI, base revision only
    * - R9
      - One-store windows under L2 backpressure leave up to 64 released windows in the buffer, so 4-bit
        window numbers repeat among held windows.
      - medium
      - A table of 16 windows. A window keeps its slot until its last store drains, and no store is accepted
        while the table is full.
-     - table_full
+     - table
    * - R10
      - Windows closed before a fabric reset never get a decision, so a core stalled on a serializing
        instruction would wait forever.
      - medium
      - The cores share the fabric reset.
-     - reset_fabric
+     - fabric_reset
    * - R11
      - At a pairing change one partner has 3 stores in window 5 while the other is still in window 4. Each
        stops at its own window end, and applying the change then restarts the pair at different stores.
      - high
      - The top compares ``status_window`` of the stopped partners and resumes the one behind until it has
        closed the same window. Only then are both idle and the change applied.
-     - pairing
+     - pairing, the Murphi model of the protocol with pairing changes
    * - R12
      - With both folds on one polynomial, a corrupted value that is both written to a register and stored
        changes the two CRCs by the same amount, and their XOR hides the error.
      - high
      - The register fold uses CRC-32 (0x04C11DB7). The fingerprint stays the store CRC XOR the register
        CRC, so no pin changes.
-     - final revision bench run, not built yet
+     - not yet covered, the final revision is not built
    * - R13
      - With cores 0 (vocal) and 1 (mute) paired, an APB reset alone in mid-traffic returned the pairing to
        unpaired, and core 1's stores reached L2.
      - high
      - The active pairing lives in the fabric domain and PAIRING reads it back after an APB reset alone.
        Only a software write or a reset of both domains unpairs.
-     - reset_apb
+     - apb_reset
    * - R14
      - A core that stores and then only loads leaves its open window open, so its stores never reach L2.
      - high
      - The core ends a non-empty open window with an empty-mask transfer after 64 retired instructions
        without a store, the same count in both partners.
-     - idle_core
+     - load_only
    * - R15
      - The leader runs low 7 windows ahead of a partner that holds 5 stores in window 0. A switch window
        taken from the open windows can fall on a window that one partner has already opened, so the
@@ -122,11 +122,60 @@ carries its fix.
      - high
      - 5-bit window sequence numbers. The switch window is D + 9, where D is the pair's oldest window whose
        decision has not been sent, and the limit applies at or beyond it, including a window already open.
-     - short_windows
+     - short, the Murphi model of the protocol with short-window commands
    * - R16
      - Port 1 stalls holding mute reads, core 2 starts on port 0 beside another busy core, and port 1
        recovers. The stay-on-one-port rule keeps both cores on port 0 at half rate.
      - medium
      - When two cores with waiting requests share a port and the other port has credit, one is no longer
        granted until its entries have left, then it moves to the other port.
-     - l2_stall
+     - l2port
+   * - R17
+     - A short-window switch for window D + 9 reaches one partner, which opens that window and takes the new
+       limit, while the other partner's copy is still behind decisions. Window D + 2 then mismatches. One
+       partner replays the windows before the switch with 8 stores and the other with 32, so every replayed
+       window mismatches again and the mismatch count keeps rising.
+     - high
+     - The partition keeps a base setting and one pending switch, which settles only when no window before
+       the switch window is open or undecided. The top sends the next command only after the previous
+       switch has settled.
+     - the Murphi model of the protocol with short-window commands, the reference model, mismatch and short
+       (rollbacks with short-window commands in flight, no case aimed at this order)
+   * - R18
+     - At a pairing change one partner stops at window 2 and the other at window 1, and the top resumes the
+       second. Window 0 then mismatches, both roll back to window 0, and the resumed partner replays up to
+       window 2 while the other stays stopped at 0. The resumed partner's windows wait for fingerprints
+       that never come, so the change never completes.
+     - high
+     - The top repeats the resume step whenever both partners are stopped at different windows, acts only
+       on status sampled after its commands have arrived, and applies the change only with both idle at
+       the same window and both compare queues empty.
+     - the Murphi model of the protocol with pairing changes, the reference model, pairing (no rollback
+       during a change)
+   * - R19
+     - A store with ``last`` in the store stage closes the eighth undecided window in the cycle in which
+       the next store is let in, and that store closes a ninth. The same path overflows the buffer and the
+       window table.
+     - high
+     - ``core_store_ready`` counts the store in the input register and one more transfer as allocated and
+       window-ending, against entries, table slots and undecided windows.
+     - the Murphi model of the window buffer pipeline, table
+   * - R20
+     - A store transferred with the old epoch in the cycle before a rollback takes effect is written at
+       the edge at which the rollback moves the tail back. It lands in the replayed window and is folded
+       into its fingerprint.
+     - high
+     - The epoch is checked where the store is allocated, against the epoch after that cycle's decision.
+       Transfers in the 2 cycles before the rollback is shown at the pins are discarded and give no
+       ``core_window_closed``.
+     - the Murphi model of the window buffer pipeline, mismatch
+   * - R21
+     - A core read waits for every older store to enter the release stream, which needs the open window
+       closed and decided. The in-order core cannot retire the read, so it retires nothing, its
+       64-instruction rule never fires and no window end comes. Ending the window after a number of
+       cycles instead splits the partners when a mute core's read waits longer.
+     - high
+     - An accepted read ends a non-empty open window, and the core presents stores and reads in program
+       order, so both partners end the window at the same read. Read ready shares the undecided limit
+       with the store port, otherwise a read can close a ninth undecided window and the pair stops.
+     - fabric_reset and pairing (where the deadlock appeared), workload, l2port, the reference model

@@ -17,10 +17,11 @@ valid in the same cycle, because the partition drives ready from a register. Res
 (``coreN_forward_*``, ``coreN_decision_*``, ``coreN_window_closed``) must be taken by the core in the cycle
 they are shown.
 
-No port accepts a transfer while the logic behind it is in reset. Every core port's ready is low from the
-first ``clk`` edge of a fabric reset until the pairing has been reloaded after it, and ``apb_pready`` is low
-during the APB reset. A fabric reset also drops both ``l2_write*_valid``. A request that was valid when the
-reset took effect is discarded and not offered again.
+No port accepts a transfer while the logic behind it is in reset. A fabric reset drops both
+``l2_write*_valid`` from the first ``clk`` edge with ``rst_n`` low, and every core port's ready from the
+second edge until the pairing has been reloaded after the release. ``apb_pready`` is low from the second
+``apb_clk`` edge with ``apb_rst_n`` low until after the release. A request that was valid when the reset
+took effect is discarded and not offered again.
 
 Top ports
 ---------
@@ -48,7 +49,9 @@ The four cores have identical interfaces with the prefix ``coreN_`` (N = 0 to 3)
      - out
      - 1
      - The partition accepts a store. Low in reset, while stopped by a pause, while the window table holds
-       16 windows, while 8 windows are closed and undecided, and while the buffer has no free entry.
+       16 windows, while 8 windows are closed and undecided, and while the buffer has no free entry. Ready
+       counts the store in the partition's input register and one more transfer as allocated and as
+       window-ending, so it can fall up to two transfers before a limit is reached.
    * - ``coreN_store_address``
      - in
      - 37
@@ -70,7 +73,8 @@ The four cores have identical interfaces with the prefix ``coreN_`` (N = 0 to 3)
      - in
      - 1
      - Epoch that the core last saw on ``coreN_epoch``. A store with another epoch than ``coreN_epoch`` in
-       its transfer cycle is accepted and dropped.
+       its transfer cycle is accepted and dropped. A store or empty-mask transfer accepted in the 2 cycles
+       before a rollback is shown is discarded as well.
    * - ``coreN_load_valid``
      - in
      - 1
@@ -110,12 +114,14 @@ The four cores have identical interfaces with the prefix ``coreN_`` (N = 0 to 3)
    * - ``coreN_read_valid``
      - in
      - 1
-     - An L2 read is offered.
+     - An L2 read is offered, only after every older store has been accepted. An accepted read ends a
+       non-empty open window.
    * - ``coreN_read_ready``
      - out
      - 1
-     - The partition accepts a read. Low in reset and while the partition holds as many waiting reads as
-       it can.
+     - The partition accepts a read. Low in reset, while 4 reads wait, and while 8 windows are closed and
+       undecided. It uses the undecided count of ``coreN_store_ready``, counted ahead in the same
+       way, since a store and a read taken together end at most one window.
    * - ``coreN_read_address``
      - in
      - 37
@@ -127,11 +133,14 @@ The four cores have identical interfaces with the prefix ``coreN_`` (N = 0 to 3)
    * - ``coreN_window_closed``
      - out
      - 1
-     - One-cycle pulse for each window that closes, by count, by ``last`` or by an empty mask.
+     - One-cycle pulse for each window that closes, by count, by ``last``, by an empty mask or by a read,
+       2 cycles after the window-ending transfer. A window end accepted in the 2 cycles before a rollback
+       is shown gives no pulse, because its stores are discarded.
    * - ``coreN_window_short``
      - out
      - 1
-     - Level. The open window's limit is 8 stores.
+     - Level. The open window's limit is 8 stores. It shows the limit applied to a store transferred in
+       the previous cycle.
    * - ``coreN_decision_valid``
      - out
      - 1
@@ -143,7 +152,8 @@ The four cores have identical interfaces with the prefix ``coreN_`` (N = 0 to 3)
    * - ``coreN_epoch``
      - out
      - 1
-     - Current epoch. It flips in the same cycle as a rollback decision is shown.
+     - Current epoch. It flips in the same cycle as a rollback decision is shown. The rollback takes
+       effect inside the partition one cycle earlier.
    * - ``coreN_regwrite_valid``
      - in
      - 1
@@ -226,7 +236,8 @@ L2, APB, clocks, resets and test
      - out
      - 1
      - ``apb_clk``
-     - 1 outside the APB reset, so a transfer completes in its first access cycle.
+     - 0 while the APB domain is in reset, 1 otherwise, so a transfer completes in its first access cycle
+       outside the reset.
    * - ``apb_pslverr``
      - out
      - 1
@@ -289,7 +300,10 @@ connect only to the top, are in the ``clk`` domain and are registered at the par
    * - ``rst_n``
      - in
      - 1
-     - Fabric reset, synchronized by the top and used as a synchronous reset.
+     - Fabric reset, synchronized by the top and used as a synchronous reset. Every unit runs from one
+       register of it at the pin. The three core-port ready registers also take it directly, so they are 0
+       from the first ``clk`` edge with ``rst_n`` low and 1 again from the second edge after it rises at the
+       earliest.
    * - ``release_valid``
      - out
      - 1
@@ -342,7 +356,8 @@ connect only to the top, are in the ``clk`` domain and are registered at the par
    * - ``status_stopped``
      - out
      - 1
-     - The pause is reached and the partition accepts no store.
+     - ``pause`` is high, the open window is empty and no resume target is pending, so the partition
+       accepts no store.
    * - ``status_idle``
      - out
      - 1
@@ -354,12 +369,14 @@ connect only to the top, are in the ``clk`` domain and are registered at the par
    * - ``pause``
      - in
      - 1
-     - Level. Stop accepting stores at the next window end, at once if the open window is empty.
+     - Level. Stop accepting stores at the next window end, at once if the open window is empty. While it
+       is high, the store and read ports take a transfer only every other cycle.
    * - ``resume_valid``
      - in
      - 1
      - While paused, accept stores again until ``status_window`` equals ``resume_window`` with the open
-       window empty, then stop again.
+       window empty, then stop again. The target stays set until it is reached, also across a rollback,
+       and is cleared by ``restart`` or by ``pause`` falling.
    * - ``resume_window``
      - in
      - 5
@@ -372,7 +389,9 @@ connect only to the top, are in the ``clk`` domain and are registered at the par
    * - ``short_valid``
      - in
      - 1
-     - Short-window command.
+     - Short-window command. A command in cycle s applies to stores transferred from cycle s + 2 on. The
+       top sends a new command only after the previous switch has settled, so a second pending switch is
+       a protocol error.
    * - ``short_enable``
      - in
      - 1
@@ -380,8 +399,9 @@ connect only to the top, are in the ``clk`` domain and are registered at the par
    * - ``short_window``
      - in
      - 5
-     - With ``short_valid``, the first window to which the limit applies, in sequence order. A window at or
-       beyond it is affected, including a window already open.
+     - With ``short_valid``, the switch window. A window at or beyond it in sequence order takes the new
+       limit, including a window already open, and an earlier window keeps the previous one. The new limit
+       holds for every window once no earlier window is open or undecided.
    * - ``scan_enable``, ``test_mode``
      - in
      - 1
@@ -564,14 +584,22 @@ Where requests meet
      - The load does not see the store. Its response reflects only stores accepted in earlier cycles.
    * - A load whose matched entry is drained or rolled back between the match and the bank A read
      - The response is a miss, with ``forward_hit``, ``forward_multiple`` and ``forward_open`` at 0.
+   * - A core read accepted while the open window holds stores
+     - The read ends the open window, as an empty-mask transfer would, and is released after that window.
+   * - A core read accepted on an empty open window
+     - No window ends. The read waits only for stores of earlier windows.
    * - A core read and a store accepted in the same cycle
-     - The read is ordered behind the store.
+     - The read is ordered behind the store. The store belongs to the window that the read ends, unless
+       the store ends that window itself.
    * - A core read to the address of a store that has just drained
      - The read is ordered behind that store in the release stream and in the queue, and reaches L2 after it.
    * - A core read accepted before a store
      - The read is ordered ahead of the store.
    * - A store in the cycle in which ``coreN_epoch`` flips
      - The store is checked against the new epoch, so a store tagged with the old epoch is dropped.
+   * - A store, empty-mask transfer or read accepted in the 2 cycles before a rollback is shown
+     - The store or empty-mask transfer is discarded with the rolled-back windows, and the read ends no
+       window. No ``coreN_window_closed`` pulse is given. A read still enters the release stream.
    * - An empty-mask transfer on an empty open window
      - Nothing happens.
    * - Two cores with waiting requests on one L2 port
@@ -590,6 +618,10 @@ Where requests meet
        accepted again after the restart.
    * - A short-window command for a window already open
      - The limit applies to that window. If it already holds 8 or more stores, its next store closes it.
+   * - A rollback to a window before a pending short-window switch
+     - The replayed windows before the switch window keep the previous limit in both partners.
+   * - Partners stopped for a pairing change at different windows, with a rollback in flight
+     - The top repeats the resume step until both partners are stopped at the same window.
    * - A reset against a transfer
      - No transfer is accepted in reset. A transfer in the cycle in which the reset takes effect is
        discarded, as are the held stores, queued requests and fingerprints of the domain.

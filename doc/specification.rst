@@ -65,9 +65,16 @@ Resets
 ``rst_n`` resets the fabric domain and ``apb_rst_n`` the APB domain. Each is asserted asynchronously at the
 pin and released through its own ``reset_synchronizer`` in the west end of the strip. Inside the design
 the flops use the synchronized reset as a synchronous reset, because no scan flop of the ASAP7 library has
-an asynchronous reset. Only the synchronizers reset asynchronously. The partitions receive the synchronized
-fabric reset from the top. The cores share the fabric reset, so no core waits across it for a decision.
-What a reset of one domain alone does is specified under special cases.
+an asynchronous reset. Only the synchronizers reset asynchronously. The cores share the fabric reset, so no
+core waits across it for a decision.
+
+The top registers the synchronized fabric reset once more for each partition, in ``partition_reset_stage0``
+to ``partition_reset_stage3``. Each stage is placed near its partition because the reset wire from the west
+end runs about 460 um to ``u_partition3``. A stage stays in reset until the pairing has been reloaded, so no
+core port accepts a transfer before the reload. The partition registers its ``rst_n`` once at the pin
+(``partition_rst_n``) and runs every unit from that flop, which gives its reset tree a whole cycle. Only the
+ready registers of the store, load and read ports also take ``rst_n`` directly, so that ready drops at the
+first edge of the partition's reset. What a reset of one domain alone does is specified under special cases.
 
 Partition units
 ~~~~~~~~~~~~~~~
@@ -160,14 +167,16 @@ Windows
 
 Window buffer depth is 64 entries, within the accepted range of 48 to 64. A full window holds half of the
 depth, 32 stores, and a short window holds 8. A window closes at the accepted store that reaches its limit,
-at an accepted store with ``core_store_last`` set, or at an empty-mask transfer (``core_store_mask`` = 0).
-An empty-mask transfer carries no data, is not stored and is not folded. On an empty open window it does
-nothing. Each window that closes gives one pulse on ``core_window_closed`` and one fingerprint. Windows end
-by count or by the core, never by time, so both partners of a pair end each window at the same store.
+at an accepted store with ``core_store_last`` set, at an empty-mask transfer (``core_store_mask`` = 0), or
+when a core read is accepted. An empty-mask transfer carries no data, is not stored and is not folded. An
+empty-mask transfer or a read on an empty open window ends nothing. When a store and a read are accepted in
+the same cycle, the store is the older of the two, so it belongs to the window that the read ends unless it
+ends that window itself. Each window that closes gives one pulse on ``core_window_closed`` and one
+fingerprint. Windows end by count or at a point in the core's program,
+never by time, so both partners of a pair end each window at the same store.
 
 A window holds its slot in the table of 16 windows from its first store until its last store has drained.
-No store is accepted while the table is full, while 8 windows are closed and undecided, or while the buffer
-has no free entry.
+An empty open window holds no slot. The limits on accepting stores are given under backpressure.
 
 Fingerprint
 ~~~~~~~~~~~
@@ -201,6 +210,12 @@ mask after ECC correction, ``forward_multiple`` when an older valid entry matche
 because the forwarded data, read from bank A in the next cycle, must reach the core together with its L1
 data. It is the longest path of the design and is held to one cycle by registering the hit index before the
 bank A read.
+
+Bank A is read only if the hit entry is still valid in the read cycle. A load whose hit entry has drained or
+was rolled back between the match and the read gets a miss response, with ``forward_hit``,
+``forward_multiple`` and ``forward_open`` at 0. A store never allocates an entry freed on the same edge,
+because free space is counted from the registered entry count. Bank A is therefore never read and written
+at one entry on one edge.
 
 .. list-table:: Load pipeline
    :header-rows: 1
@@ -347,10 +362,12 @@ Order of stores, reads and register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Core reads are merged into the release stream. A read is ordered behind every store accepted before it,
-including a store accepted in the same cycle, and ahead of every store accepted after it. A read waits until
-those stores have entered the release stream, which includes waiting for their decisions. Stores and
-register writes are presented in program order. A register write presented in the same cycle as a store is
-older than that store, and a younger register write is presented only after the store has been accepted.
+including a store accepted in the same cycle, and ahead of every store accepted after it. Because an accepted
+read ends a non-empty open window, every store ahead of a read lies in a closed window. The read waits in the
+partition's read queue until those windows have been released and their stores have entered the release
+stream. Stores and register writes are presented in program order. A register write presented in the same
+cycle as a store is older than that store, and a younger register write is presented only after the store has
+been accepted.
 
 Core obligations
 ~~~~~~~~~~~~~~~~
@@ -359,8 +376,12 @@ The design relies on the following from each core:
 
 * The core presents retired stores and register writes in program order and tags each with the epoch last
   seen on ``core_epoch``.
+* The core presents stores and reads in program order. A read is presented only after every older store has
+  been accepted, and a younger store no earlier than the cycle in which the read is accepted. Both partners
+  therefore end a window at the same read.
 * A core that retires 64 instructions without a store while its open window holds a store ends that window
-  with an empty-mask transfer. The count of 64 is the same in both partners.
+  with an empty-mask transfer. The count of 64 is the same in both partners and is taken in retired
+  instructions, not cycles, because a mute core's read can wait longer than its partner's.
 * A load that needs bytes which the youngest hit does not carry, while ``forward_multiple`` shows that an
   older held store matches, waits for the drain of that store and is replayed. If the load is the core's
   oldest instruction and its response shows ``forward_open``, the core first ends the window with an
@@ -383,14 +404,22 @@ not counted, and its ``last`` flag or empty mask ends no window. In the compare 
 cores' epochs, flushes both queues and adds one to the pair's mismatch count. Fingerprints of a core's old
 epoch are dropped on arrival.
 
+The epoch check is made where the store is allocated, one cycle after its transfer, against the epoch that
+holds after the decision taken in that cycle. A rollback takes effect inside the partition one cycle before
+it is shown at the core pins. For a rollback shown in cycle t, every store and empty-mask transfer accepted
+in cycle t − 2 or t − 1 is therefore discarded with the rolled-back windows, and a read accepted in those
+cycles ends no window. Such a transfer gives no ``core_window_closed`` pulse. Without this rule a store
+tagged with the old epoch would be written into the replayed window. A read accepted in those cycles still
+enters the release stream, behind the stores released before the rollback.
+
 Window sequence numbers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Window sequence numbers are 5 bits wide and the table slot is their low 4 bits. A partition never holds more
 than 16 windows, so held windows differ in their low 4 bits. Order between two numbers a and b is the sign
 of a − b taken as a 5-bit two's complement number. Because at most 8 windows of a partition are closed and
-undecided, the lead of one partner over the other never exceeds 9 windows, well inside the 15 that the
-signed difference can order.
+undecided, the open windows of two partners never differ by more than 8, well inside the 15 that the signed
+difference can order.
 
 Short windows
 ~~~~~~~~~~~~~
@@ -398,15 +427,31 @@ Short windows
 ``status_low`` is asserted when fewer than 32 entries (half the depth) are free and deasserted when 48 or
 more (three quarters) are free. When either partner's ``status_low`` rises, or falls with both deasserted,
 the top sends both partitions ``short_valid`` with ``short_window`` = D + 9 and ``short_enable`` set to the
-new state. D is the sequence number of the pair's oldest window whose decision has not been sent. From window
-``short_window`` on, in sequence order and including a window already open, a window holds at most 8 stores
-(``short_enable`` = 1) or the full 32 again (``short_enable`` = 0). If the open window already holds 8 or
-more stores when its limit drops to 8, its next store closes it. ``core_window_short`` shows whether the open
-window's limit is 8.
+new state. D is the sequence number of the pair's oldest window whose decision has not been sent, counting a
+decision sent in the same cycle. An unpaired core gets ``short_window`` = ``status_window`` + 2.
 
-Decisions and short commands travel on the same pipeline. At arrival, window D is still undecided in both
-partners and at most 8 windows are closed and undecided, so neither partner has opened window D + 9, and both
-switch at the same window. An unpaired core gets ``short_window`` equal to its ``status_window`` + 2.
+The partition keeps a base setting and at most one pending switch (``short_enable``, ``short_window``). The
+open window uses the switch's setting when its sequence number is at or beyond ``short_window``, in sequence
+order and including a window already open, and the base setting otherwise. A window holds at most 8 stores
+when its setting is 1 and the full 32 when it is 0. The switch settles and becomes the base once no window
+before ``short_window`` is open or undecided, that is when the oldest undecided window, or the open window
+if none is undecided, is at or beyond it. It must not settle earlier, because a rollback can reopen any
+undecided window. A partner that had already switched would then replay the older windows with the new
+limit and the other with the old one, and every replayed window would mismatch again. A released window is
+never reopened. If the open window already holds 8 or more stores when its limit drops to 8, its next store
+closes it. A command at the ``short_*`` pins in cycle s applies to stores transferred from cycle s + 2 on.
+
+The top sends the next command to a pair only when the pair's D, not counting a decision of the same cycle,
+is at or beyond the previous switch window. The release of the window before the switch has then been sent
+ahead of the command, so both partitions have settled the previous switch when the new one arrives, and a
+partition never holds two pending switches. A change of ``status_low`` waits until then, and the command
+carries the state at that time. The same rule applies to an unpaired core with its own D.
+
+Decisions and all other commands to a partition travel on one in-order pipeline of fixed latency, and a
+partition's fingerprints reach the compare unit in order. When a command arrives, window D is still
+undecided in both partners and at most 8 windows are closed and undecided, so neither partner has opened
+window D + 9 and both switch at the same window. The in-order delivery also means that no fingerprint of the
+epoch before last can arrive, so a 1-bit epoch is enough.
 
 Pairing change
 ~~~~~~~~~~~~~~
@@ -415,15 +460,23 @@ A write to PAIRING starts a change for each core whose pair, role or enable chan
 change pending until it has been applied. The change runs as a handshake in the fabric domain:
 
 1. The top asserts ``pause`` to each affected partition. Each stops accepting stores at its next window end,
-   at once if its open window is empty, and asserts ``status_stopped``.
-2. When both partners of an old pair have stopped, the top compares their ``status_window``. It sends
-   ``resume_valid`` with ``resume_window`` set to the later number to the partner behind. That partition
-   accepts stores until ``status_window`` equals ``resume_window`` with its open window empty, then stops
-   again.
+   at once if its open window is empty. While ``pause`` is high, the store and read ports take a transfer
+   only every other cycle, so that a window end is seen before the next transfer is taken. A partition
+   reports ``status_stopped`` when ``pause`` is high, its open window is empty and no resume target is
+   pending.
+2. Whenever both partners of an old pair report ``status_stopped`` with different ``status_window``, the top
+   sends ``resume_valid`` with ``resume_window`` set to the later number to the partner behind. That
+   partition accepts stores until ``status_window`` equals ``resume_window`` with its open window empty,
+   then stops again. The target stays set until it is reached, across a rollback too, and is cleared by
+   ``restart`` or the deassertion of ``pause``. The step repeats as often as needed, because a rollback
+   decision still in flight can move both partners back after a resume was sent and leave one stopped
+   behind the other. The top acts only on status sampled after every command it sent to that partition has
+   arrived, and waits 15 cycles after each ``pause`` or ``resume_valid`` command for this.
 3. Each affected partition drains its released windows and receives its remaining decisions, then asserts
    ``status_idle``.
-4. When all affected partitions are idle, the release queues of the affected cores hold no store and the
-   pair-order count is zero, the top applies the new pairing, pulses ``restart`` and deasserts ``pause``.
+4. When all affected partitions are idle, the partners of each old pair show the same ``status_window``, the
+   compare queues of the affected cores are empty, their release queues hold no store and the pair-order
+   count is zero, the top applies the new pairing, pulses ``restart`` and deasserts ``pause``.
    ``restart`` sets the window sequence numbers to 0 with full windows. Loads and reads are served
    throughout.
 
@@ -434,9 +487,22 @@ Backpressure
 ~~~~~~~~~~~~
 
 ``core_store_ready`` is low while the partition is in reset, while it is stopped by ``pause``, while the
-window table is full, while 8 windows are closed and undecided, and while the buffer has no free entry. When
-a release queue is full, its partition runs out of credits and its drain stops. A stalled L2 port therefore
-fills the queues that use it, then the buffers, and stalls the cores' stores. Loads are still served.
+window table is full, while 8 windows are closed and undecided, and while the buffer has no free entry.
+Because ready is a registered output, it looks one transfer ahead. The store in the input register and a
+store that can still be taken at the pins in the current cycle both count as allocated, and each as ending
+its window, against the 64 entries, the 16 table slots and the 8 undecided windows. Ready therefore falls
+up to two transfers before a limit is reached, and no ninth window is closed undecided and no held entry is
+overwritten.
+
+A read can end a window as well, and a store and a read processed together end at most one window.
+``core_read_ready`` therefore counts the undecided windows together with the store port, in the same way. It
+is also low in reset and while 4 reads wait in the read queue, again counting the transfers in flight.
+Without the common count a read could close a ninth undecided window, the compare queue of 8 would overflow
+and the pair would stop.
+
+When a release queue is full, its partition runs out of credits and its drain stops. A stalled L2 port
+therefore fills the queues that use it, then the buffers, and stalls the cores' stores. Loads are still
+served.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -451,15 +517,17 @@ takes effect is discarded, as is all state in flight in the domain.
      - Effect
    * - ``rst_n`` alone
      - Empties the window buffers, the compare queues, the release queues and the output queues, and clears
-       the mismatch counts. The ready of each core port and both ``l2_write*_valid`` are low from the first
-       edge of the reset. After release, the active pairing is reloaded from the APB PAIRING register before any
-       port accepts a transfer. A pending change is applied by that reload. Epochs and window sequence
-       numbers restart at 0.
+       the mismatch counts. Both ``l2_write*_valid`` are low from the first ``clk`` edge of ``rst_n`` and
+       the ready of each core port from the second edge, one later because of the partition reset stage.
+       After release, the active pairing is reloaded from the APB PAIRING register before any port accepts a
+       transfer. A pending change is applied by that reload. Epochs and window sequence numbers restart at
+       0.
    * - ``apb_rst_n`` alone
      - Clears IRQ_ENABLE and IRQ_STATUS. The active pairing lives in the fabric domain and is kept, and
        PAIRING reads it back after the reset. A change whose request has reached the fabric domain
-       completes, and one whose request has not is dropped. ``apb_pready`` is low during the reset, so no
-       APB transfer completes.
+       completes, and one whose request has not is dropped. ``apb_pready`` is low from the second
+       ``apb_clk`` edge of ``apb_rst_n`` until after its release, so no APB transfer completes. A transfer
+       set up during the reset completes once ``apb_pready`` rises.
    * - Both, overlapping
      - A domain in reset presents the unpaired value across the crossing, so all cores are unpaired after
        both resets have ended, in either order of release.
@@ -489,9 +557,8 @@ Memories
 Each macro sits behind a wrapper with one write port and one read port, both on ``clk``. Reads are
 synchronous, and read data is valid in the cycle after the read edge and holds until the next read. The
 project models the macros itself because the kit's behavioural models do not match the LEF ports. A read of
-the address written on the same edge returns X and never occurs. For this reason the forward unit does not
-read bank A for a hit whose entry was freed after the match, since a new store may write that entry on the
-same edge. The response for such a load is a miss.
+the address written on the same edge returns X and never occurs, which the release queue and the forward
+unit ensure as described under normal operation.
 
 Budgets
 -------
@@ -735,39 +802,179 @@ The register fold adds about 8% to the partition logic. In the frozen base outli
 (3,360 × 1.08 + 936) / 8,424 = 54.2%, about 55%. The final revision is a patch applied to a copy of the RTL
 and is implemented in the base's outline, pins and macro places, with the same limits.
 
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+A transaction-level model in Python holds the rules of this document: the CRC-32C fold, window formation,
+decisions and rollback, the read rule, forwarding results, short windows, the pairing handshake, APB
+behaviour across resets, pair order and a cycle model of the L2 arbiter. Its 31 tests run in CI with
+pytest. The fold is cross-checked against polynomial division and a byte-wise table, and each test has been
+seen to fail on a model with one rule broken. Read order and pair order are modelled per transaction,
+without cycle timing, except in the L2 arbiter.
+
+Top-level testbench
+~~~~~~~~~~~~~~~~~~~
+
+The testbench ``fingerprint_checker_tb`` drives the four core interfaces, both L2 ports and APB. Its core
+model keeps the core obligations. It presents stores and reads in program order, expects a window end at
+every read behind stores, ends a window after 64 retired instructions without a store and at a
+``forward_open`` load, and replays a rolled-back window. The bench checks the L2 requests against each
+core's program, mute suppression and pair order, every decision and its latency (at most 12 cycles), one
+``core_window_closed`` pulse per window end within 16 cycles, the forwarding results and the APB registers.
+A run is selected with ``+test=NAME`` and ``+seed=N``, and ``workload`` is the default.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Contents and checks
+   * - ``workload``
+     - Both pairs at full L2 rate. Steady-state store rate of at least 0.97 per core and cycle, and the
+       decision latency.
+   * - ``forwarding``
+     - Partial stores, multiple hits, window ends at ``forward_open`` loads and loads that wait for a drain,
+       with both L2 ports ready only part of the time.
+   * - ``mismatch``
+     - 25 one-bit differences in mask, address and data, each of which must roll back both partners.
+       Mismatch counts, the interrupt's enable, status and clear, and a swap of pair A after an odd number
+       (7) of rollbacks.
+   * - ``short``
+     - A leader 8 windows ahead of a partner held in window 0, then L2 backpressure. Every core must close
+       windows at 8 stores and see ``window_short`` clear again.
+   * - ``pairing``
+     - Refused PAIRING writes and their PSLVERR, unmapped addresses, a swap of pair A and a split of pair B
+       under store traffic and L2 backpressure, a write refused while the change is pending, and cores 2
+       and 3 paired again.
+   * - ``l2port``
+     - All cores through port 0 while port 1 is stalled. Then port 1 holds mute reads while two vocal
+       cores start on port 0, and after port 1 recovers cores 0 and 2 must each take at least 540 stores in
+       600 cycles.
+   * - ``table``
+     - Both L2 ports stalled. Each core must stop with 144 to 147 stores not yet in L2, a mute core with
+       144.
+   * - ``fabric_reset``
+     - Fabric reset in mid-traffic. The edges at which the L2 valids and the core ports' ready drop, the
+       first store, load and read within 64 cycles of the release, and the reloaded pairing.
+   * - ``apb_reset``
+     - APB reset alone in mid-traffic. ``apb_pready`` and ``irq_error`` during the reset, the first read
+       after it, PAIRING read back, and no mute store in L2.
+   * - ``load_only``
+     - Stores followed by loads only. Each core must end its open window once by the 64-instruction rule,
+       and its stores must reach L2.
+   * - ``resets``
+     - Three mismatches, then a PAIRING write during a fabric reset, which the reload must apply and which
+       leaves the mismatch counts cleared. Both resets together must unpair every core in either order of
+       release.
+
+All eleven runs pass on the base RTL with the read rule in place. The bench has been seen to fail on
+altered copies of the RTL with these faults: a mute store sent to L2, pair order ignored, wrong forward
+data, one core on both ports, no rollback, ``regwrite_ready`` driven high, no PSLVERR, a table limit of 15,
+an undecided limit of 1 (store rate 0.30), ``load_ready`` high in reset, and mismatch counts not cleared by
+a fabric reset.
+
+The top-level bench does not check:
+
+* CRC values, because only the partners' agreement is visible at the top,
+* the latency of the drain, the release queues and the channel registers, only their order and rate,
+* fingerprint timing, and ``core_window_closed`` latency beyond 16 cycles,
+* the limit of 8 undecided windows except loosely (at most 11 as the core sees them),
+* reads and loads across a rollback,
+* which stores are mute during the ambiguous part of a pairing change,
+* count saturation, the IRQ_STATUS set against clear race and the first count crossed after an APB reset,
+* ECC correction, register writes (final revision) and scan.
+
+Partition testbench
+~~~~~~~~~~~~~~~~~~~
+
+A partition-level testbench, ``checker_partition_tb``, is planned. It will check the CRC values against the
+reference model and the south-edge interface of one partition, which the top-level bench sees only through
+the top's own logic.
+
+Murphi models
+~~~~~~~~~~~~~
+
+Two Murphi models are checked with rumur. The protocol model holds two partitions, the command pipeline, the
+compare unit, short-window commands and the pairing handshake. The window buffer model holds one partition's
+store, forwarding, decision and drain pipeline at cycle level. Both are cut down to finish within five minutes
+each, with these sizes against the design's: 3-bit window sequence numbers (5), 2 undecided windows (8), a
+window table of 4 (16), and a window limit of 2 stores (32) or 1 (8). The protocol model uses a switch window
+of D + 3 (D + 9), and the window buffer model 4 entries (64) and one load address. The protocol model runs
+twice, with short-window commands and with pairing changes, because both together exceed the time.
+
+.. list-table:: Murphi results, 4 threads
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - Protocol, short-window commands, no pairing change
+     - 27,680,884
+     - 151,017,768
+     - 178 s
+     - no error
+   * - Protocol, pairing changes, no short-window commands
+     - 8,172,138
+     - 41,218,158
+     - 43 s
+     - no error
+   * - Window buffer pipeline, liveness "buffer empties"
+     - 119,296
+     - 1,512,192
+     - 16 s
+     - no error
+
+With the short-window switch settled at its window instead of after the release of the windows before it,
+the protocol model reports partners that close a window at different stores. Without the repeated resume
+step it reports a deadlock. The window buffer model reports an invariant failure when ready does not count
+the store stage and when a store in the rollback cycle is kept. These rules are stated above.
+
+The models leave out register writes, ECC, the release queue and its SRAM timing, reset behaviour and core
+reads, so the read rule is not in them. The protocol model leaves out forwarding, the release stream and
+mute suppression, and checks deadlock as a state with no enabled rule rather than as liveness. The window
+buffer model leaves out stored data and short windows. Short-window commands and pairing changes together,
+and two load addresses in the window buffer model, have not been run.
+
 Implementation figures
 ----------------------
 
-The following figures depend on the RTL or the flow and are entered once measured.
+The following figures depend on the RTL or the flow. Each measured value names the run that gave it.
 
 .. list-table::
    :header-rows: 1
+   :widths: 55 45
 
    * - Figure
      - Value
-   * - Cycles from ``rst_n`` release at the pin to the first cycle with core port ready
-     - to be measured
+   * - ``clk`` edges from ``rst_n`` release at the pin to the first cycle with core port ready
+     - 33 to 43, pairing reload included, measured in top-level RTL simulation over the phases of
+       ``apb_clk`` against ``clk``
    * - ``apb_clk`` cycles from ``apb_rst_n`` release at the pin to ``apb_pready``
-     - to be measured
+     - 4, ``apb_reset`` run
    * - Cycles from the window-ending transfer to ``core_window_closed``
-     - to be measured
-   * - Cycles from the window-ending transfer to ``core_decision_valid``, partitions 1 and 2
-     - to be measured
-   * - Cycles from the window-ending transfer to ``core_decision_valid``, partitions 0 and 3
-     - to be measured
+     - 2, ``mismatch`` run
+   * - Cycles from the window-ending transfer to ``core_decision_valid`` at the core pins
+     - 8 to 10 over the four partitions, ``workload`` run
+   * - Stores accepted per core and cycle in steady state, both pairs, L2 ready
+     - 0.9885, ``workload`` run
    * - Cycles from release at the buffer head to ``l2_write*_valid``, empty queue and ready port
-     - to be measured
+     - not yet measured
    * - Core reads held per partition while they wait for older stores
-     - to be measured
+     - 4, the read queue depth of the RTL
    * - Cycles from an APB PAIRING write to STATUS bit 0 set
-     - to be measured
+     - not yet measured
    * - ``apb_clk`` cycles from a mismatch to the new count in MISMATCH_A or MISMATCH_B
-     - to be measured
+     - not yet measured
    * - Partition cells and area after the first synthesis
-     - to be measured
+     - not yet measured
    * - Partition outline (width × height) from the first synthesis
-     - to be measured
+     - not yet measured
    * - Modelled bump pitch of the M8 and M9 mesh
-     - to be measured
+     - not yet measured
    * - Scan chain lengths, ``clk`` chains and ``apb_clk`` chain
-     - to be measured
+     - not yet measured

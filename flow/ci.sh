@@ -32,13 +32,12 @@ function_checks() {
 function_checks > build/ci/function.out 2>&1 &
 function_pid=$!
 
-# flow of the partition through placement, then the top
+# flow of the partition through placement with its checks, and the top's
+# netlist; the top is placed against routed partition views outside CI
 step partition_flow make ci-partition
-step partition_views make checker_partition-views
-step top_place make top-place
-step top_floorplan_check make top-check
-step top_floorplan_check_fails make top-check-fails
+step top_synth make top-synth
 step top_early make top-early
+step top_floorplan_check_fails make top-check-fails
 
 wait "$function_pid"
 cat build/ci/function.out

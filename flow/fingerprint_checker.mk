@@ -51,7 +51,8 @@ top.environment := DESIGN=fingerprint_checker BUILD_DIR=$(fingerprint_checker.bu
 top.common := flow/stage.py flow/platform.tcl flow/top/load.tcl $(fingerprint_checker.json) \
   flow/fingerprint_checker.mk
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-gds top-pictures top-picture top-check top-check-fails top-early
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-gds top-pictures top-picture
+.PHONY: top-ir-total top-ir-total-fails top-check top-check-fails top-early
 .PHONY: fingerprint_checker-synth fingerprint_checker-floorplan fingerprint_checker-pdn
 .PHONY: fingerprint_checker-place fingerprint_checker-check
 
@@ -139,26 +140,25 @@ top-gds: top-route
 	  --setting cpus=$(TOP_CPUS) \
 	  "$(TOP_RUN) bash flow/top/gds.sh $(fingerprint_checker.build) $(PARTITION_VIEWS)/checker_partition.lef $(PARTITION_GDS)"
 
-top-pictures: top-picture top-gds
+top-pictures: top-picture top-route
 	@$(STAGE) pictures --build $(fingerprint_checker.build) \
-	  --inputs $(fingerprint_checker.build)/4_place.png $(fingerprint_checker.build)/6_final.odb \
-	    $(top.common) flow/layout_boxes.py flow/layout_image.py \
+	  --inputs $(fingerprint_checker.build)/6_final.odb $(top.common) flow/layout_boxes.py flow/top/picture.py \
 	  --outputs $(fingerprint_checker.build)/6_final.png \
 	  --setting cpus=$(TOP_CPUS) \
 	  "$(TOP_OPENROAD) -python flow/layout_boxes.py $(fingerprint_checker.build)/6_final.odb \
 	     $(fingerprint_checker.build)/6_final_boxes.json; \
-	   $(TOP_RUN) $(PYTHON_EXE) flow/layout_image.py $(fingerprint_checker.build)/6_final_boxes.json \
-	     $(fingerprint_checker.build)/6_final.png"
+	   $(TOP_RUN) $(PYTHON_EXE) flow/top/picture.py $(fingerprint_checker.build)/6_final_boxes.json \
+	     $(fingerprint_checker.build)/6_final.png 1600"
 
 top-picture: top-place
 	@$(STAGE) picture --build $(fingerprint_checker.build) \
-	  --inputs $(fingerprint_checker.build)/4_place.odb $(top.common) flow/layout_boxes.py flow/layout_image.py \
+	  --inputs $(fingerprint_checker.build)/4_place.odb $(top.common) flow/layout_boxes.py flow/top/picture.py \
 	  --outputs $(fingerprint_checker.build)/4_place.png \
 	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
 	  "$(TOP_OPENROAD) -python flow/layout_boxes.py $(fingerprint_checker.build)/4_place.odb \
 	     $(fingerprint_checker.build)/4_place_boxes.json; \
-	   $(TOP_RUN) $(PYTHON_EXE) flow/layout_image.py $(fingerprint_checker.build)/4_place_boxes.json \
-	     $(fingerprint_checker.build)/4_place.png"
+	   $(TOP_RUN) $(PYTHON_EXE) flow/top/picture.py $(fingerprint_checker.build)/4_place_boxes.json \
+	     $(fingerprint_checker.build)/4_place.png 1600"
 
 top-check: top-place
 	$(PYTHON) checks/top_floorplan_check.py --settings flow/fingerprint_checker.mk \
@@ -174,6 +174,22 @@ top-check-fails:
 	  echo "top-check-fails: the check did not reject the bad floorplan"; exit 1; \
 	fi; \
 	echo "top-check-fails: the check rejected the bad floorplan, as it must"
+
+# static drop of both levels added per rail, from their signoff reports
+top-ir-total:
+	$(PYTHON) checks/ir_total.py --top build/signoff/fingerprint_checker/report.json \
+	  --partition build/signoff/checker_partition/report.json
+
+# the check must reject drops whose sum breaks the limit
+top-ir-total-fails:
+	@mkdir -p $(fingerprint_checker.build); \
+	$(PYTHON) checks/ir_total.py --top tests/cases/ir_total_bad_top.json \
+	  --partition tests/cases/ir_total_bad_partition.json > $(fingerprint_checker.build)/ir_total_fails.txt; \
+	status=$$?; cat $(fingerprint_checker.build)/ir_total_fails.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^ir_total: FAIL, VDD total 3.300% over 3.0%" $(fingerprint_checker.build)/ir_total_fails.txt; then \
+	  echo "top-ir-total-fails: the check did not reject the bad drops"; exit 1; \
+	fi; \
+	echo "top-ir-total-fails: the check rejected the bad drops, as it must"
 
 # constraints and taps before routing, on the placed top or else its netlist
 top-early:

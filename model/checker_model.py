@@ -178,9 +178,17 @@ class Partition:
         self._update()
         return "accepted"
 
+    def read_ready(self):
+        # shares the close budget with the store port, as in the partition
+        return self.undecided < MAX_UNDECIDED
+
     def read(self, address, tag):
+        if not self.read_ready():
+            raise NotReady("read")
         self.order.append(Read(address, tag, self._serial))
         self._serial += 1
+        if self.open.entries:
+            self._close()
         self._update()
 
     def load(self, address):
@@ -685,6 +693,10 @@ class Core:
     def retire_store(self, mask, address, data, last=False):
         self.since_store = 0
         return self.checker.store(self.number, mask, address, data, last)
+
+    def retire_read(self, address, tag):
+        self.since_store += 1
+        self.checker.read(self.number, address, tag)
 
     def retire_other(self):
         self.since_store += 1

@@ -14,9 +14,9 @@ module address_array
   input  logic [ENTRY_BITS-1:0]   write_entry,
   input  logic [ADDRESS_BITS-1:0] write_address,
   input  logic [SLOT_BITS-1:0]    write_slot,
-  input  logic                    write_open,
-  input  logic                    window_close,
   input  logic [ENTRY_BITS-1:0]   tail,
+  input  logic [SLOT_BITS-1:0]    open_slot,
+  input  logic                    open_nonempty,
 
   // decisions
   input  logic                    release_mark,
@@ -63,8 +63,6 @@ module address_array
   logic [DEPTH-1:0]        entry_clock;
   logic [DEPTH-1:0]        valid;
   logic [DEPTH-1:0]        valid_next;
-  logic [DEPTH-1:0]        open;
-  logic [DEPTH-1:0]        open_next;
   logic [DEPTH-1:0]        released;
   logic [DEPTH-1:0]        released_next;
 
@@ -120,11 +118,7 @@ module address_array
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       valid_next[entry] = valid[entry];
-      open_next[entry] = open[entry];
       released_next[entry] = released[entry];
-      if (window_close) begin
-        open_next[entry] = 1'b0;
-      end
       if (release_mark && valid[entry] && entry_slot[entry] == release_slot) begin
         released_next[entry] = 1'b1;
       end
@@ -136,7 +130,6 @@ module address_array
       end
       if (write_enable && write_entry == ENTRY_BITS'(entry)) begin
         valid_next[entry] = 1'b1;
-        open_next[entry] = write_open;
         released_next[entry] = 1'b0;
       end
     end
@@ -145,11 +138,9 @@ module address_array
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
-      open <= '0;
       released <= '0;
     end else begin
       valid <= valid_next;
-      open <= open_next;
       released <= released_next;
     end
   end
@@ -193,14 +184,17 @@ module address_array
   end
 
   // match against every held address
+  // held windows have distinct slots, so an entry is in the open window when it carries the open slot
+  // and that window holds a store
   always_comb begin
     match = '0;
     younger = '0;
+    match_open = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       match[entry] = valid[entry] && entry_address[entry] == load_address;
       younger[entry] = ENTRY_BITS'(entry) < tail;
+      match_open[entry] = match[entry] && open_nonempty && entry_slot[entry] == open_slot;
     end
-    match_open = match & {{(PADDED - DEPTH){1'b0}}, open};
   end
 
   // youngest hit: entries below the tail are younger than those at or above it

@@ -88,7 +88,7 @@ module checker_partition
   logic [ENTRY_BITS-1:0]    tail;
   logic                     fold_first;
   logic                     window_close;
-  logic                     write_open;
+  logic                     open_nonempty;
   logic [SEQUENCE_BITS-1:0] open_window;
   logic                     epoch;
   logic                     release_mark;
@@ -168,7 +168,7 @@ module checker_partition
     .tail                   (tail),
     .fold_first             (fold_first),
     .window_close           (window_close),
-    .write_open             (write_open),
+    .open_nonempty          (open_nonempty),
     .open_window            (open_window),
     .epoch                  (epoch),
     .release_mark           (release_mark),
@@ -214,9 +214,9 @@ module checker_partition
     .write_entry       (write_entry),
     .write_address     (store_address),
     .write_slot        (open_window[SLOT_BITS-1:0]),
-    .write_open        (write_open),
-    .window_close      (window_close),
     .tail              (tail),
+    .open_slot         (open_window[SLOT_BITS-1:0]),
+    .open_nonempty     (open_nonempty),
     .release_mark      (release_mark),
     .release_slot      (release_slot),
     .rollback          (rollback),

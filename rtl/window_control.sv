@@ -17,7 +17,7 @@ module window_control
   output logic [ENTRY_BITS-1:0]        tail,
   output logic                         fold_first,
   output logic                         window_close,
-  output logic                         write_open,
+  output logic                         open_nonempty,
   output logic [SEQUENCE_BITS-1:0]     open_window,
   output logic                         epoch,
 
@@ -208,7 +208,7 @@ module window_control
   assign read_close = read_transfer & ~discard & ~store_close & (open_count != '0 | store_alloc);
   assign window_close = store_close | read_close;
   assign fold_first = open_count == '0;
-  assign write_open = ~window_close;
+  assign open_nonempty = open_count != '0;
 
   // drain bookkeeping
   assign issue_last = issue_offset + 1'b1 == window_count[issue_window[SLOT_BITS-1:0]];

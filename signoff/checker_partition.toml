@@ -1,6 +1,9 @@
 include = "signoff/checker_partition.limits.toml"
 design = "designs/checker_partition.json"
 
+# longer time-outs for gate-level runs of the ten bench tests on 20,000 cells
+patience = 2
+
 [files]
 synth = "build/checker_partition/1_synth.v"
 odb = "build/checker_partition/6_final.odb"

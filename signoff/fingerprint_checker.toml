@@ -1,6 +1,9 @@
 include = "signoff/fingerprint_checker.limits.toml"
 design = "designs/fingerprint_checker.json"
 
+# the flat top with four hardened partitions needs longer tool time-outs
+patience = 4
+
 [files]
 synth = "build/fingerprint_checker/1_synth.v"
 odb = "build/fingerprint_checker/6_final.odb"

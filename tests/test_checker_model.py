@@ -293,15 +293,67 @@ def test_forwarding_results():
     assert (result.hit, result.multiple, result.open, result.data) == (True, False, True, 0x2222)
 
 
+def test_read_ends_open_window():
+    partition = Partition()
+    partition.store(0xFF, 1, 1)
+    partition.store(0xFF, 2, 2)
+    partition.read(0x500, 7)
+    assert partition.fingerprints == [(crc_of_stores([(0xFF, 1, 1), (0xFF, 2, 2)]), 0, 0)]
+    assert partition.status_window == 1 and partition.status_open_empty
+    partition.read(0x600, 8)
+    assert partition.windows_closed == 1 and partition.status_window == 1
+    partition.decide(False)
+    stream = [(kind, item.address) for kind, item in partition.release_stream]
+    assert stream == [("store", 1), ("store", 2), ("read", 0x500), ("read", 0x600)]
+
+
+def test_read_ready_shares_undecided_limit():
+    partition = Partition()
+    partition.credits = 0
+    for index in range(7):
+        partition.store(0xFF, index, index, last=True)
+    partition.store(0xFF, 7, 7)
+    assert partition.read_ready()
+    partition.read(0x500, 1)
+    assert partition.undecided == 8 and not partition.read_ready()
+    with pytest.raises(NotReady):
+        partition.read(0x600, 2)
+    partition.decide(False)
+    assert partition.read_ready()
+
+
 def test_read_ordered_behind_earlier_stores():
     checker = paired_checker()
-    feed(checker, 0, [(0xFF, 1, 1, False)])
-    checker.read(0, 0x500, 7)
-    feed(checker, 0, [(0xFF, 2, 2, True), (0xFF, 3, 3, True)])
+    program = [("store", (0xFF, 1, 1, False)), ("read", (0x500, 7)),
+               ("store", (0xFF, 2, 2, False)), ("store", (0xFF, 3, 3, True))]
+    for kind, arguments in program:
+        getattr(checker, kind)(0, *arguments)
     assert checker.arbiter.requests[0] == type(checker.arbiter.requests[0])()
-    feed(checker, 1, [(0xFF, 1, 1, False), (0xFF, 2, 2, True)])
+    assert checker.partitions[0].windows_closed == 2
+    for kind, arguments in program[:2]:
+        getattr(checker, kind)(1, *arguments)
     kinds = [(kind, payload.address) for kind, payload in checker.arbiter.requests[0]]
-    assert kinds == [("store", 1), ("read", 0x500), ("store", 2)]
+    assert kinds == [("store", 1), ("read", 0x500)]
+    for kind, arguments in program[2:]:
+        getattr(checker, kind)(1, *arguments)
+    kinds = [(kind, payload.address) for kind, payload in checker.arbiter.requests[0]]
+    assert kinds == [("store", 1), ("read", 0x500), ("store", 2), ("store", 3)]
+    assert checker.mismatch == [0, 0] and checker.released_windows[0] == [0, 1]
+
+
+def test_core_read_behind_open_window_is_released():
+    checker = paired_checker()
+    cores = [Core(checker, 0), Core(checker, 1)]
+    for core in cores:
+        for address in range(5):
+            core.retire_store(0xFF, address, address)
+        core.retire_read(0x500, 3)
+    checker.run_l2(20)
+    assert checker.mismatch == [0, 0] and checker.released_windows[0] == [0]
+    order = [(kind, payload.address) for _, _, owner, kind, payload in checker.arbiter.accepted if owner == 0]
+    assert order == [("store", address) for address in range(5)] + [("read", 0x500)]
+    assert [(kind, payload.address) for _, _, owner, kind, payload in checker.arbiter.accepted
+            if owner == 1] == [("read", 0x500)]
 
 
 def test_rolled_back_store_never_released_and_credits():

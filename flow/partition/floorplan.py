@@ -52,8 +52,27 @@ macro_width = bank_a[0].getMaster().getWidth()
 macro_height = bank_a[0].getMaster().getHeight()
 west_x = core.xMin()
 east_x = core.xMin() + -(-(macro_width + channel) // site_width) * site_width
-north_y = core.yMax() - macro_height
-south_y = core.yMin()
+
+# The macro's M4 pins lie on a 48 nm lattice from its origin, which the row
+# grid misses by 12 to 36 nm. Off their tracks the detailed router found no
+# path to any of them (DRT-0255), so each bank moves inward by less than one
+# track pitch, onto the M4 tracks.
+m4_grid = block.findTrackGrid(tech.getDB().getTech().findLayer("M4"))
+m4_origin, _, m4_step = m4_grid.getGridPatternY(0)
+pin_offsets = {(iterm.getBBox().yMin() + iterm.getBBox().yMax()) // 2 - bank_a[0].getBBox().yMin()
+               for iterm in bank_a[0].getITerms() if iterm.getMTerm().getSigType() not in ("POWER", "GROUND")}
+pin_offset = min(pin_offsets)
+if any((offset - pin_offset) % m4_step for offset in pin_offsets):
+    fail(f"{sram_master} signal pins are not on one {m4_step} lattice")
+
+
+def on_track(y, upward):
+    shift = (m4_origin - y - pin_offset) % m4_step
+    return y + shift if upward else y + shift - (m4_step if shift else 0)
+
+
+north_y = on_track(core.yMax() - macro_height, False)
+south_y = on_track(core.yMin(), True)
 placements = [
     (bank_a[0], west_x, north_y, "MY"),
     (bank_a[1], east_x, north_y, "R0"),

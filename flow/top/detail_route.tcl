@@ -32,8 +32,7 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-detailed_route -output_drc $reports/6_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
 set markers 0
 set drc [open $reports/6_route_drc.rpt]
 foreach line [split [read $drc] \n] {

@@ -174,8 +174,12 @@ memory_height = memory_master.getHeight()
 edge_margin = 40 * site_width
 pin_channel = 120 * site_width
 row_gap = 8 * row_height
-north_row = (die_height - memory_height) // row_height * row_height
-south_row = (north_row - row_gap - memory_height) // row_height * row_height
+# The memories' pins are 24 nm squares on M4, centered on M4 tracks of
+# their own origin, so each memory's y stays on both the row and the M4
+# grid; off it, the router found no path to them (DRT-0255).
+memory_grid = math.lcm(row_height, db_tech.findLayer("M4").getPitch())
+north_row = (die_height - memory_height) // memory_grid * memory_grid
+south_row = (north_row - row_gap - memory_height) // memory_grid * memory_grid
 pair_width = 2 * memory_span + pin_channel
 west_pair = center_low + edge_margin
 east_pair = center_high - edge_margin - pair_width

@@ -47,12 +47,15 @@ for inst in list(block.getInsts()):
             fail(f"{inst.getName()} is a {name}, which has no scan twin")
         continue
 
-    # same name, place and connections; SI is left open for stitching
+    # same name, connections and region group; SI is left open for stitching
     twin = db.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
     nets = {pin.getMTerm().getName(): pin.getNet() for pin in inst.getITerms() if pin.getNet() is not None}
     instance_name = inst.getName()
+    group = inst.getGroup()
     odb.dbInst_destroy(inst)
     scan_flop = odb.dbInst_create(block, twin, instance_name)
+    if group is not None:
+        group.addInst(scan_flop)
     for pin_name in ("D", "CLK", "QN", "VDD", "VSS"):
         if pin_name in nets:
             scan_flop.findITerm(pin_name).connect(nets[pin_name])

@@ -1,0 +1,40 @@
+checker_partition: routing
+==========================
+
+Routing starts from the clock tree database. Global routing on M2 to M6,
+with a 25% adjustment on every layer, stops the stage on any overflow, so that
+the congestion is read before detailed routing starts. Setup and hold are
+repaired once more against the global routes. ASAP7's technology LEF states
+no antenna rule and the kit has no diode cell, so ``check_antennas`` stands
+where a repair would be. Filler and decap cells of all three flavors go in
+before detailed routing. The stage ends with the final database, its DEF,
+netlist and SPEF, and the GDS streamed by KLayout with the platform's
+technology and layer map (the macros have no layout and are allowed empty).
+
+Pins off their tracks
+---------------------
+
+The first detailed route stopped in its first iteration, with one failure in
+every routing box along both pin edges of both banks::
+
+   Failed to find a path between pin u_window_buffer.u_bank_b_data.u_macro/rdata_out[18] and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net drain_data\[18\] in worker of routeBox ( 7980 0 ) ( 11970 3990 ).
+
+All 208 signal pins of ``fakeregfile_64x64`` are 24 nm M4 shapes on a 48 nm
+lattice counted from the macro's origin. The banks sat flush with the core
+edges on the row grid, which put the south pins 12 nm and the north pins
+16 nm off the M4 tracks (48 nm pitch, 12 nm offset). The floorplan now moves
+each bank inward by less than one track pitch (36 nm south, 14 nm north), so
+that every pin lies on a track, and the floorplan check accepts a bank within
+one M4 pitch of its core edge.
+
+Global routing, before and after the move, had no overflow:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              162790         94094           57.80%             0 /  0 /  0
+   M3              233033        125186           53.72%             0 /  0 /  0
+   M4              180832         77086           42.63%             0 /  0 /  0
+   M5              182955         51501           28.15%             0 /  0 /  0
+   M6              125490         36199           28.85%             0 /  0 /  0
