@@ -18,6 +18,8 @@ all: place
 include flow/checker_partition.mk
 -include flow/fingerprint_checker.mk
 -include flow/ci.mk
+-include flow/checks.mk
+-include flow/handoff.mk
 
 # stages of one hardened level, from RTL to a routed database, its GDS and its views
 define level_stages

@@ -72,7 +72,8 @@
       "+test=fabric_reset",
       "+test=apb_reset",
       "+test=load_only",
-      "+test=resets"
+      "+test=resets",
+      "+test=held"
     ],
     "timescale": "1ns/1ps"
   },

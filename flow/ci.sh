@@ -25,6 +25,7 @@ step() {
 # function checks run beside the flow, on their own cores
 function_checks() {
   step model_tests /usr/bin/python3 -m pytest -q tests/test_checker_model.py
+  step four_state make --no-print-directory four-state
   step partition_function signoff run signoff/checker_partition.toml --only lock,design,bench,mutants
   step top_function signoff run signoff/fingerprint_checker.toml --only lock,design,bench,mutants
   echo "$passed $failed ${failures[*]:-}" > build/ci/function.result

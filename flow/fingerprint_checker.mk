@@ -36,6 +36,11 @@ TOP_MAX_ROUTING_LAYER ?= M7
 TOP_BUMP_PITCH_UM ?= 50
 TOP_BUMP_PAD_UM ?= 16
 
+# The tree balances each partition by the clock latency of its views
+# (max_clock_tree_path); 0 balances at the partition pins, for placement
+# views, whose arcs assume an ideal clock.
+TOP_VIEW_LATENCY ?= 1
+
 # four threads, pinned to their own cores
 TOP_CPUS ?= 11-14
 TOP_RUN := taskset -c $(TOP_CPUS)
@@ -108,7 +113,8 @@ top-cts: top-place
 	    flow/top/cts.tcl flow/top/report.tcl \
 	  --outputs $(fingerprint_checker.build)/5_cts.odb \
 	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
-	  "export $(top.environment); $(TOP_OPENROAD) flow/top/cts.tcl"
+	  --setting view_latency=$(TOP_VIEW_LATENCY) \
+	  "export $(top.environment) VIEW_LATENCY=$(TOP_VIEW_LATENCY); $(TOP_OPENROAD) flow/top/cts.tcl"
 
 # global routing alone, where routing ideas are judged
 top-grt: top-cts

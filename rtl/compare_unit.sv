@@ -73,7 +73,7 @@ module compare_unit
 
   logic [3:0][SEQUENCE_BITS-1:0] next_window;
   logic [3:0][SEQUENCE_BITS-1:0] switch_window;
-  logic [3:0][SEQUENCE_BITS-1:0] switch_lead;
+  logic [SEQUENCE_BITS-1:0] switch_lead [4];
   logic [3:0]                    switch_pending;
   logic [3:0]                    settled;
   logic [SEQUENCE_BITS-1:0]      short_window_a;

@@ -36,25 +36,30 @@ sits at the registers' depth. The run was stopped before routing.
 Third run
 ---------
 
+Each bank's clock now arrives through its own leaf buffer. The table gives
+the stage's own figures, from placement parasitics, after repair, for the
+second run and for the run that went on to routing.
+
 =================================  ===============  ===============
-slow corner (SS), placement RC     second run       third run
+slow corner (SS), placement RC     second run       final run
 =================================  ===============  ===============
-macro clock arrival                372.6 ps         see note
-register clock arrival, mean       233.6 ps         233.2 ps
-register clock arrival, range      202.3 to 278.0   210.0 to 254.3
-worst setup slack                  +9.3 ps          +10.1 ps
-worst hold slack, slow / fast      +15.3 / +15.0    +15.0 / +14.9
-hold buffers                       1,199            1,361
-utilization                        57.7 %           58.2 %
+registers                          3,940            3,979
+register clock arrival, mean       233.6 ps         247.1 ps
+register clock arrival, range      202.3 to 278.0   211.2 to 263.6
+worst setup slack                  +9.3 ps          +5.8 ps
+worst hold slack, slow / fast      +15.3 / +15.0    +18.7 / +15.0
+hold buffers                       1,199            1,438
+utilization                        57.7 %           58.8 %
 =================================  ===============  ===============
 
-The two runs differ in RTL revision as well (3,940 and 4,043 registers). Most
-hold buffers sit on the shift paths (QN to SI of neighbouring flops on
-different leaves) and on the macro inputs, with a hold margin of 15 ps kept
-for flat timing at the top. At the fast corner the registers' clock arrives
-between 116.6 and 143.1 ps (mean 132.0 ps).
+The two columns also differ in RTL revision. Before repair, the final run
+had a worst setup slack of -65.9 ps (TNS -603.5 ps) and a worst hold slack of
+-45.5 ps at the fast corner. Most hold buffers sit on the shift paths (QN to
+SI of neighbouring flops on different leaves) and on the macro inputs, with a
+hold margin of 15 ps kept for flat timing at the top. At the fast corner the
+registers' clock arrives between 118.6 and 151.7 ps (mean 140.7 ps).
 
 Port registers must lie within 5% of the period (47 ps) of the mean arrival.
-The whole register population lies within 24 ps of it at the slow corner in
-the third run, so the port registers do as well. That figure is the flow's
-own estimate, from placement parasitics.
+The whole register population lies within 36 ps of it at the slow corner, so
+the port registers do as well, by the flow's own estimate. Sign-off measures
+it again on extracted wires.

@@ -6,8 +6,8 @@ with a 25% adjustment on every layer, stops the stage on any overflow, so that
 the congestion is read before detailed routing starts. Setup and hold are
 repaired once more against the global routes. ASAP7's technology LEF states
 no antenna rule and the kit has no diode cell, so ``check_antennas`` stands
-where a repair would be. Filler and decap cells of all three flavors go in
-before detailed routing. The stage ends with the final database, its DEF,
+where a repair would be. Filler cells of all three flavors go in before
+detailed routing. The stage ends with the final database, its DEF,
 netlist and SPEF, and the GDS streamed by KLayout with the platform's
 technology and layer map (the macros have no layout and are allowed empty).
 
@@ -38,3 +38,18 @@ Global routing, before and after the move, had no overflow:
    M4              180832         77086           42.63%             0 /  0 /  0
    M5              182955         51501           28.15%             0 /  0 /  0
    M6              125490         36199           28.85%             0 /  0 /  0
+
+Decaps in the fill
+------------------
+
+The second detailed route, with the pins on their tracks, ran its first pass
+for 28 minutes on eight threads and left 13,894 violations::
+
+       Completing 100% with 11606 violations.
+       elapsed time = 00:27:39, memory = 9120.30 (MB).
+   [INFO DRT-0199]   Number of violations = 13894.
+
+The fill then held about 29,900 cells, most of them decaps, whose M1
+obstructions stand beside every cell's M1 pins. The run was stopped, and the
+fill now uses the plain fillers only, which draw the rails and the implants
+and no other metal.

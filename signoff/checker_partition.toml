@@ -58,3 +58,9 @@ input_ns = [0.02, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# partition on its own ports, the top's role played by the bench
+[[extra_bench]]
+top = "checker_partition_tb"
+files = ["tb/checker_partition_tb.sv"]
+plusargs = ["+test=crc", "+test=windows +seed=1", "+test=windows +seed=2", "+test=short", "+test=pause", "+test=forward", "+test=drain", "+test=limits"]

@@ -2,7 +2,7 @@ include = "signoff/fingerprint_checker.limits.toml"
 design = "designs/fingerprint_checker.json"
 
 # the flat top with four hardened partitions needs longer tool time-outs
-patience = 4
+patience = 2
 
 [files]
 synth = "build/fingerprint_checker/1_synth.v"

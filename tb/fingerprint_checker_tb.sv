@@ -230,6 +230,8 @@ module fingerprint_checker_tb;
   load_t       loads [CORES][$];
   response_t   responses [CORES][$];
   held_store_t held [CORES][$];
+  held_store_t rolled [CORES][$];
+  int          rolled_cycle [CORES][$];
   request_t    requests [CORES][$];
 
   // pairing as the bench last configured it
@@ -250,6 +252,7 @@ module fingerprint_checker_tb;
 
   // statistics
   int stores_accepted [CORES];
+  int allocated [CORES];
   int stores_arrived [CORES];
   int rollbacks [CORES];
   int releases [CORES];
@@ -438,6 +441,8 @@ module fingerprint_checker_tb;
     loads[c].delete();
     responses[c].delete();
     held[c].delete();
+    rolled[c].delete();
+    rolled_cycle[c].delete();
     requests[c].delete();
     open_count[c] = 0;
     since_store[c] = 0;
@@ -563,6 +568,15 @@ module fingerprint_checker_tb;
 
   // forwarding scoreboard
 
+  function automatic int requests_ahead(input int c, input int seq);
+    int count;
+    count = 0;
+    foreach (requests[c][i])
+      if (!requests[c][i].rolled && requests[c][i].seq < seq)
+        count++;
+    return count;
+  endfunction
+
   task automatic check_forward(input int c, input response_t r);
     int t;
     int n;
@@ -576,52 +590,81 @@ module fingerprint_checker_tb;
     bit ok;
     bit open_ok;
     int match_index [$];
+    held_store_t view [$];
     t = r.load_cycle;
-    n = 0;
-    low = 0;
-    for (int i = 0; i < held[c].size(); i++) begin
-      if (held[c][i].accept_cycle >= t)
-        break;
-      n = i + 1;
-      if (held[c][i].arrive_cycle <= t)
-        low = i + 1;
-      if (held[c][i].address == r.address)
-        match_index.push_back(i);
-    end
-    if (n - BUFFER_DEPTH > low)
-      low = n - BUFFER_DEPTH;
-    high = low;
-    for (int i = low; i < n; i++) begin
-      if (held[c][i].release_cycle <= t + 6)
-        high = i + 1;
-    end
-
     ok = 0;
-    for (int k = low; k <= high && !ok; k++) begin
-      first = -1;
-      foreach (match_index[j]) begin
-        if (first < 0 && match_index[j] >= k)
-          first = j;
+
+    // a rollback shown at the pins after the bank A read of this load leaves the
+    // rolled-back stores in its response, so they are tried as held at the load too
+    for (int variant = 0; variant < 2 && !ok; variant++) begin
+      view.delete();
+      match_index.delete();
+      foreach (held[c][i])
+        if (held[c][i].accept_cycle < t)
+          view.push_back(held[c][i]);
+      if (variant == 1) begin
+        if (rolled[c].size() == 0)
+          break;
+        foreach (rolled[c][i])
+          if (rolled[c][i].accept_cycle < t && rolled_cycle[c][i] >= t + 3)
+            view.push_back(rolled[c][i]);
       end
-      if (first < 0) begin
-        ok = !r.hit && !r.multiple && !r.open;
-      end else begin
-        count = match_index.size() - first;
-        youngest = match_index[match_index.size() - 1];
-        if (!r.hit) begin
-          ok = youngest < high && !r.multiple && !r.open;
-        end else begin
-          must_open = 0;
-          may_open = 0;
-          for (int j = first; j < match_index.size(); j++) begin
-            if (held[c][match_index[j]].close_cycle >= t + 2)
-              must_open = 1;
-            else if (held[c][match_index[j]].close_cycle >= t - 2)
-              may_open = 1;
+      n = 0;
+      low = 0;
+      for (int i = 0; i < view.size(); i++) begin
+        if (view[i].accept_cycle >= t)
+          break;
+        n = i + 1;
+        if (view[i].arrive_cycle <= t)
+          low = i + 1;
+        if (view[i].address == r.address)
+          match_index.push_back(i);
+      end
+      if (n - BUFFER_DEPTH > low)
+        low = n - BUFFER_DEPTH;
+      high = low;
+      for (int i = low; i < n; i++) begin
+        if (view[i].release_cycle <= t + 6)
+          high = i + 1;
+      end
+
+      // a store with more older requests short of L2 than the release queue, the output
+      // queue and the registers between them can hold is still in the partition
+      if (role[c] != MUTE && !role_unsure[c]) begin
+        for (int i = low; i < high; i++) begin
+          if (requests_ahead(c, view[i].seq) >= QUEUE_DEPTH + 12) begin
+            high = i;
+            break;
           end
-          open_ok = r.open ? (must_open || may_open) : !must_open;
-          ok = r.data == held[c][youngest].data && r.mask == held[c][youngest].mask
-               && r.multiple == (count >= 2) && open_ok;
+        end
+      end
+
+      for (int k = low; k <= high && !ok; k++) begin
+        first = -1;
+        foreach (match_index[j]) begin
+          if (first < 0 && match_index[j] >= k)
+            first = j;
+        end
+        if (first < 0) begin
+          ok = !r.hit && !r.multiple && !r.open;
+        end else begin
+          count = match_index.size() - first;
+          youngest = match_index[match_index.size() - 1];
+          if (!r.hit) begin
+            ok = youngest < high && !r.multiple && !r.open;
+          end else begin
+            must_open = 0;
+            may_open = 0;
+            for (int j = first; j < match_index.size(); j++) begin
+              if (view[match_index[j]].close_cycle >= t + 2)
+                must_open = 1;
+              else if (view[match_index[j]].close_cycle >= t - 2)
+                may_open = 1;
+            end
+            open_ok = r.open ? (must_open || may_open) : !must_open;
+            ok = r.data == view[youngest].data && r.mask == view[youngest].mask
+                 && r.multiple == (count >= 2) && open_ok;
+          end
         end
       end
     end
@@ -633,14 +676,19 @@ module fingerprint_checker_tb;
     if (r.hit && r.open) count_opens = count_opens + 1;
 
     if (!ok) begin
+      foreach (match_index[j])
+        $display("  matching held store seq %0d data %h mask %h accept %0d close %0d release %0d arrive %0d",
+                 view[match_index[j]].seq, view[match_index[j]].data, view[match_index[j]].mask,
+                 view[match_index[j]].accept_cycle, view[match_index[j]].close_cycle,
+                 view[match_index[j]].release_cycle, view[match_index[j]].arrive_cycle);
       if (match_index.size() > 0)
         $display("  youngest candidate seq %0d data %h mask %h close %0d release %0d arrive %0d",
-                 held[c][match_index[match_index.size() - 1]].seq,
-                 held[c][match_index[match_index.size() - 1]].data,
-                 held[c][match_index[match_index.size() - 1]].mask,
-                 held[c][match_index[match_index.size() - 1]].close_cycle,
-                 held[c][match_index[match_index.size() - 1]].release_cycle,
-                 held[c][match_index[match_index.size() - 1]].arrive_cycle);
+                 view[match_index[match_index.size() - 1]].seq,
+                 view[match_index[match_index.size() - 1]].data,
+                 view[match_index[match_index.size() - 1]].mask,
+                 view[match_index[match_index.size() - 1]].close_cycle,
+                 view[match_index[match_index.size() - 1]].release_cycle,
+                 view[match_index[match_index.size() - 1]].arrive_cycle);
       fail($sformatf("core %0d forward response to the load of cycle %0d (address %h) is hit %0d multiple %0d open %0d data %h mask %h; %0d held stores match, drain bounds %0d..%0d of %0d",
                      c, t, r.address, r.hit, r.multiple, r.open, r.data, r.mask, match_index.size(), low, high, n));
     end
@@ -729,6 +777,7 @@ module fingerprint_checker_tb;
       record.release_cycle = NEVER;
       record.arrive_cycle = NEVER;
       held[c].push_back(record);
+      allocated[c] = allocated[c] + 1;
       while (held[c].size() > BUFFER_DEPTH + 24)
         void'(held[c].pop_front());
 
@@ -858,6 +907,7 @@ module fingerprint_checker_tb;
   endtask
 
   task automatic take_rollback(input int c, input window_t w);
+    int rolled_base;
     bit found;
     int other;
     found = 0;
@@ -884,8 +934,16 @@ module fingerprint_checker_tb;
       if (!requests[c][i].is_read)
         requests[c][i].rolled = 1;
     end
-    while (held[c].size() > 0 && held[c][held[c].size() - 1].seq >= w.first_seq)
-      void'(held[c].pop_back());
+    while (rolled[c].size() > 0 && rolled_cycle[c][0] < cycle - 16) begin
+      void'(rolled[c].pop_front());
+      void'(rolled_cycle[c].pop_front());
+    end
+    rolled_base = rolled[c].size();
+    while (held[c].size() > 0 && held[c][held[c].size() - 1].seq >= w.first_seq) begin
+      rolled[c].insert(rolled_base, held[c].pop_back());
+      rolled_cycle[c].insert(rolled_base, cycle);
+      allocated[c] = allocated[c] - 1;
+    end
     closed_windows[c].delete();
 
     // the partition applies the rollback two cycles before the pins show it, so a
@@ -1816,6 +1874,11 @@ module fingerprint_checker_tb;
     ready_permille[0] = 400;
     ready_mode[1] = 1;
     ready_permille[1] = 700;
+    for (int c = 0; c < 2; c++) begin
+      last_every[c] = 4;
+      last_until[c] = 600;
+    end
+    halt_pc[1] = 150;
     start_core(0, 32'hAAAA, 2400);
     start_core(2, 32'hBBBB, 2400);
     wait_cycles(20);
@@ -1824,14 +1887,19 @@ module fingerprint_checker_tb;
     start_core(1, 32'hAAAA, 2400);
 
     // swap roles of pair A and split pair B mid-traffic, and try a second
-    // write while the change is pending
+    // write while the change is pending; core 1 is held inside a window
+    // several windows behind core 0, so partition 1 stops behind and needs a resume
     wait_cycles(450);
+    if (ordinal[0] < ordinal[1] + 4)
+      fail($sformatf("core 0 in window %0d is not ahead of core 1 in window %0d", ordinal[0], ordinal[1]));
     begin_pairing(pairing_word(1, 1, 0, 0, 0, 0));
     apb_read(REG_STATUS, status);
     if (status[0] !== 1'b1)
       fail("STATUS shows no change pending right after a pairing change against store traffic");
     apb_write(REG_PAIRING, pairing_word(1, 0, 1, 1, 2, 3), 1'b1);
     apb_expect(REG_PAIRING, pairing_word(1, 1, 0, 0, 0, 0), 32'hFFFF_FFFF);
+    wait_cycles(60);
+    halt_pc[1] = -1;
     finish_pairing(pairing_word(1, 1, 0, 0, 0, 0));
     wait_cycles(300);
 
@@ -1847,6 +1915,69 @@ module fingerprint_checker_tb;
     start_core(2, 32'hCCCC, 600);
     wait_idle(6000);
     apb_expect(REG_STATUS, {27'h0, 4'b1111, 1'b0}, 32'h1F);
+    finish_run();
+  endtask
+
+  task automatic run_held();
+    injection_t injection;
+    int low_tails;
+    int bits [10];
+    watchdog_cycles = 16000;
+    bits = '{3, 70, 104, 40, 99, 12, 66, 7, 101, 30};
+    foreach (bits[i]) begin
+      injection.core = i % 2 == 0 ? 1 : 2;
+      injection.partner = -1;
+      injection.pidx = 150 + 120 * i;
+      injection.bitpos = bits[i];
+      injection.state = INJECT_WAITING;
+      injection.ordinal = -1;
+      injection.seen = '0;
+      injections.push_back(injection);
+    end
+    set_pairing(pairing_word(1, 1, 0, 1, 2, 3));
+    for (int c = 0; c < CORES; c++) begin
+      profile(c, 600, 300, 70, 0, 15, 40, 0);
+      probe_permille[c] = 400;
+    end
+
+    // unique addresses on pair B give loads whose only held match is older than the tail
+    for (int c = 2; c < CORES; c++) begin
+      address_pool[c] = 0;
+      probe_permille[c] = 700;
+    end
+    ready_mode[0] = 1;
+    ready_permille[0] = 150;
+    ready_mode[1] = 1;
+    ready_permille[1] = 150;
+    start_core(1, 32'h5A5A, 1500);
+    start_core(2, 32'hA5A5, 1500);
+    wait_cycles(3);
+    start_core(0, 32'h5A5A, 1500);
+    start_core(3, 32'hA5A5, 1500);
+    wait_cycles(1200);
+
+    // full stalls freeze the buffers at different tail positions; a stall that fills
+    // partition 2 with its tail near entry 0 is held longer, so that its loads meet
+    // held stores on both sides of the wrap
+    low_tails = 0;
+    for (int stall = 0; stall < 12 && low_tails < 2; stall++) begin
+      ready_mode[0] = 2;
+      ready_mode[1] = 2;
+      wait_cycles(300);
+      if (allocated[2] % BUFFER_DEPTH <= 12) begin
+        low_tails = low_tails + 1;
+        wait_cycles(600);
+      end
+      ready_mode[0] = 1;
+      ready_mode[1] = 1;
+      wait_cycles(41 + 17 * stall);
+    end
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    wait_idle(8000);
+    if (count_multiples < 100 || rollbacks[0] < 2 || rollbacks[2] < 2)
+      fail($sformatf("full buffers not reached: %0d multiple hits, rollbacks %0d and %0d", count_multiples,
+                     rollbacks[0], rollbacks[2]));
     finish_run();
   endtask
 
@@ -2250,6 +2381,7 @@ module fingerprint_checker_tb;
       vocal_last_key[c] = -1;
       last_arrived_seq[c] = -1;
       stores_accepted[c] = 0;
+      allocated[c] = 0;
       stores_arrived[c] = 0;
       rollbacks[c] = 0;
       releases[c] = 0;
@@ -2296,6 +2428,7 @@ module fingerprint_checker_tb;
       "fabric_reset": run_fabric_reset();
       "apb_reset": run_apb_reset();
       "load_only": run_load_only();
+      "held": run_held();
       "resets": run_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

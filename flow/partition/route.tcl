@@ -21,7 +21,6 @@ set_global_routing_layer_adjustment M2-M6 0.25
 
 # Global routing stops on overflow, so that a congested placement never
 # reaches the detailed router.
-pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
 
 # repair against the global routes, then reroute what moved
@@ -40,14 +39,13 @@ report_stage 6_global_route
 # stands where a repair would be
 check_antennas -report_file $reports/6_global_route_antennas.txt
 
-# Fill goes in ahead of detailed routing, so that the router sees the
-# decaps' metal and no filler lands against a finished wire. Each flavor
-# needs its own fillers, so that the implant stays continuous along a row.
+# Fill goes in ahead of detailed routing, fillers only, which draw no metal
+# but the rails. With the decaps' M1 among them the first routing pass left
+# 13,894 violations after 28 minutes. Each flavor needs its own fillers, so
+# that the implant stays continuous along a row.
 set fillers {}
 foreach flavor {R L SL} {
-  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$flavor
-  }
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
 filler_placement $fillers
 check_placement -verbose

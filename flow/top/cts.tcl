@@ -11,6 +11,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # The tree is routed on M4 to M7, mostly M5 (19 ohm/um), where the
 # platform's average of 51 ohm/um would overbuild it.
 set_wire_rc -clock -layer M5
+keep_abutted_nets
 
 # Left on the tree, the queue memories would get a macro branch of their
 # own, clocked apart from the registers that face them. Their clock pins
@@ -95,15 +96,18 @@ foreach side {west east} indices {{1 0} {2 3}} {
       set net [add_buffer clkbuf_partition_${side}_[incr repeaters] BUFx12f_ASAP7_75t_L $at $channel_y $net]
     }
     set x $pin_x
-    set driven [add_buffer clkbuf_partition$index BUFx12f_ASAP7_75t_L $pin_x \
+    set driven [add_buffer clkbuf_partition$index BUFx24_ASAP7_75t_L $pin_x \
       [expr {[$box yMin] - 2 * $dbu}] $net]
     $pin connect $driven
     dict set drivers $index [$block findInst clkbuf_partition$index]
   }
 }
 
-# clock tree latency of the partition's view at each corner, in ps
+# Clock tree latency of the partition's view at each corner, in ps. Views
+# written from the placed partition time their arcs with an ideal clock,
+# so with VIEW_LATENCY=0 such views are balanced at their pins instead.
 proc view_latency {corner} {
+  if {!$::env(VIEW_LATENCY)} { return 0.0 }
   set handle [open [partition_lib $corner]]
   set text [read $handle]
   close $handle
@@ -241,6 +245,7 @@ foreach pin $memory_clock_pins {
 }
 
 estimate_parasitics -placement
+join_west_end
 detailed_placement
 
 # Port budgets follow the built tree: with clock_tree_built set, the
@@ -258,6 +263,7 @@ report_top_stage 5_cts_tree
 # setup first, then hold at both corners with a margin for the views
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 30
+join_west_end
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -265,6 +271,7 @@ check_placement -verbose
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -max_utilization 80
 repair_timing -hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 30
+join_west_end
 detailed_placement
 check_placement -verbose
 

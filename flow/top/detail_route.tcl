@@ -8,6 +8,7 @@ read_top_libs {slow fast}
 set_flow_rc
 set_wire_rc -clock -layer M5
 set_flow_dont_use
+keep_abutted_nets
 
 set ::clock_tree_built 1
 estimate_parasitics -global_routing

@@ -7,6 +7,7 @@ read_top_libs {slow fast}
 set_flow_rc
 set_wire_rc -clock -layer M5
 set_flow_dont_use
+keep_abutted_nets
 
 # constraints against the built tree, scan_enable free as in placement
 set ::clock_tree_built 1
@@ -30,10 +31,17 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/6_conges
 
 # repair against the global routes, then reroute what moved
 estimate_parasitics -global_routing
+
+# Partition 0's scan inputs face the west end region, which no other cell
+# may enter. Hold buffers at them found no legal site within reach
+# (DPL-0036 inside repair_timing), so their nets keep the buffers that
+# placement gave them.
+set_dont_touch [get_nets -of_objects [get_pins u_partition0/scan_in*]]
 repair_design -max_utilization 85
 repair_timing -setup -setup_margin 5 -max_utilization 85
 repair_timing -hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 30
 global_route -start_incremental
+join_west_end
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
 check_placement -verbose

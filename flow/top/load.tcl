@@ -22,3 +22,33 @@ proc read_top_libs {corners} {
 proc partition_lib {corner} {
   return [file join $::env(PARTITION_VIEWS) checker_partition_$corner.lib]
 }
+
+# Cells that the placer and the repairs left in the west end, the port
+# buffers at the die edge among them, join its group ahead of each
+# legalization, since the legalizer keeps every other cell out of it. So do
+# cells in the partition's keep-out beside it (hold buffers at partition
+# 0's scan inputs), which have no legal site nearer.
+proc join_west_end {} {
+  set block [ord::get_db_block]
+  set west_end [$block findRegion west_end]
+  set group [lindex [$west_end getGroups] 0]
+  set edge [[[$block findInst u_partition0] getBBox] xMin]
+  foreach box [$west_end getBoundaries] {
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      set bounds [$inst getBBox]
+      set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
+      set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+      if {$x < $edge && $y < [$box yMax]} {
+        $group addInst $inst
+      }
+    }
+  }
+}
+
+# The core ports meet the partitions' pins by abutment on the north edge,
+# and partition 3's scan outputs on the east edge, so those nets must stay
+# without buffers.
+proc keep_abutted_nets {} {
+  set_dont_touch [get_nets -of_objects [get_pins {u_partition*/core_* u_partition3/scan_out*}]]
+}

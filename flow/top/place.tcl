@@ -16,10 +16,7 @@ set_flow_rc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 
-# The core ports meet the partitions' pins by abutment on the north edge,
-# and partition 3's scan outputs on the east edge, so those nets must stay
-# without buffers.
-set_dont_touch [get_nets -of_objects [get_pins {u_partition*/core_* u_partition3/scan_out*}]]
+keep_abutted_nets
 
 estimate_parasitics -placement
 
@@ -30,29 +27,13 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 repair_design -slew_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin 0
 
-# Cells that the placer and the repairs left in the west end, the port
-# buffers at the die edge among them, join its group, since the legalizer
-# keeps every other cell out of it.
-set block [ord::get_db_block]
-set west_end [$block findRegion west_end]
-set group [lindex [$west_end getGroups] 0]
-foreach box [$west_end getBoundaries] {
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    set bounds [$inst getBBox]
-    set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
-    set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
-    if {$x < [$box xMax] && $y < [$box yMax]} {
-      $group addInst $inst
-    }
-  }
-}
-
+join_west_end
 detailed_placement
 
 # legalizing lengthens a few nets past the slew limit
 estimate_parasitics -placement
 repair_design -slew_margin 10
+join_west_end
 detailed_placement
 optimize_mirroring
 check_placement -verbose

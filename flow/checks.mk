@@ -1,0 +1,106 @@
+.PHONY: four-state scan-partition scan-top scan-check-fails flat-timing level-report level-report-fails signoff
+
+CHECKS_BUILD := build/checks
+# three cores beside the partition's and the top's flows
+CHECKS_CPUS ?= 8-10
+CHECKS_JOBS ?= 3
+CHECKS_RUN := taskset -c $(CHECKS_CPUS)
+
+# newest scan-stitched database of a level: routed, with its tree, or placed
+newest_odb = $$(ls -t $(foreach stage,6_final 5_cts 4_place,$(1)/$(stage).odb) 2>/dev/null | head -1)
+
+# no control output unknown after reset, rtl in Icarus
+four-state:
+	@$(CHECKS_RUN) bash checks/four_state.sh $(CHECKS_BUILD)/four_state
+
+# every chain flushed at scan_out, against the chain traced in the netlist
+scan-partition:
+	@odb=$(call newest_odb,build/checker_partition); \
+	if [ -z "$$odb" ]; then echo "scan_shift: FAIL, no placed database of checker_partition"; exit 1; fi; \
+	$(CHECKS_RUN) $(PYTHON) checks/scan_shift.py --odb $$odb --build $(CHECKS_BUILD)/scan/checker_partition \
+	  --jobs $(CHECKS_JOBS)
+
+scan-top:
+	@odb=$(call newest_odb,build/fingerprint_checker); \
+	partition=$(call newest_odb,build/checker_partition); \
+	if [ -z "$$odb" ]; then echo "scan_shift: FAIL, no scan-stitched (placed) database of fingerprint_checker"; exit 1; fi; \
+	if [ -z "$$partition" ]; then echo "scan_shift: FAIL, no placed database of checker_partition"; exit 1; fi; \
+	$(CHECKS_RUN) $(PYTHON) checks/scan_shift.py --odb $$odb --partition-odb $$partition \
+	  --build $(CHECKS_BUILD)/scan/fingerprint_checker --jobs $(CHECKS_JOBS)
+
+# the check must fail on a partition whose chain 3 takes its scan input from chain 4
+scan-check-fails:
+	@odb=$(call newest_odb,build/checker_partition); \
+	if [ -z "$$odb" ]; then echo "scan-check-fails: no placed database of checker_partition to break"; exit 1; fi; \
+	mkdir -p $(CHECKS_BUILD)/scan_broken; \
+	if $(CHECKS_RUN) $(PYTHON) checks/scan_shift.py --odb $$odb --build $(CHECKS_BUILD)/scan_broken --break-chain 3 \
+	    --jobs $(CHECKS_JOBS) > $(CHECKS_BUILD)/scan_broken/check.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/scan_broken/check.log; echo "scan-check-fails: the check passed a broken chain"; exit 1; \
+	fi; \
+	grep -E "moved from|FAIL|netlist: |simulation: " $(CHECKS_BUILD)/scan_broken/check.log; \
+	grep -q "simulation: scan_out\[3\] shows no delayed copy of scan_in\[3\]" $(CHECKS_BUILD)/scan_broken/check.log \
+	  || { echo "scan-check-fails: the check failed for another reason"; exit 1; }; \
+	echo "scan-check-fails: the check failed on the broken chain, as it must"
+
+# worst setup and hold across both levels' final netlists, one mode and corner a session
+flat-timing:
+	@mkdir -p $(CHECKS_BUILD)/flat_timing; \
+	failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=$(CHECKS_BUILD)/flat_timing/$${mode}_$${corner}.log; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(CHECKS_RUN) sta -exit -no_init -threads $(CHECKS_JOBS) \
+	      checks/flat_timing.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep "^flat_timing:" $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^flat_timing: PASS" $$log; then \
+	      grep -q "^flat_timing: FAIL" $$log || { tail -5 $$log; echo "flat_timing: FAIL, $$mode $$corner: no verdict, see $$log"; }; \
+	      failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	echo "flat_timing: timed the top's and the partition's signoff netlists and SPEF flat (setup at SS, hold at SS and FF, func and shift); not judged here: transition, capacitance and port budgets, which signoff judges per level"; \
+	exit $$failed
+
+# utilization, channels, slvt share, clock figures and core pin order of both levels
+level-report:
+	@mkdir -p $(CHECKS_BUILD)/level_report; \
+	$(CHECKS_RUN) openroad -exit -no_init -threads 1 -python checks/level_report.py \
+	  --facts $(CHECKS_BUILD)/level_report/facts.json
+
+# the report must fail on a partition over the slvt share, a wide channel and swapped pins above partition 2
+level-report-fails:
+	@mkdir -p $(CHECKS_BUILD)/level_report; \
+	$(PYTHON) checks/level_report.py --case tests/cases/level_report_bad.json > $(CHECKS_BUILD)/level_report/fails.txt; \
+	status=$$?; grep -E "miss:|FAIL|PASS" $(CHECKS_BUILD)/level_report/fails.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "miss: core2 pin order differs from u_partition2's" $(CHECKS_BUILD)/level_report/fails.txt \
+	    || ! grep -q "miss: checker_partition slvt share 31.2% over 28%" $(CHECKS_BUILD)/level_report/fails.txt; then \
+	  echo "level-report-fails: the report did not reject the bad levels"; exit 1; \
+	fi; \
+	echo "level-report-fails: the report rejected the bad levels, as it must"
+
+# every level to GDS, both signoff runs and the project's own scripts; runs every step and fails if any
+# step failed, outside CI (hours)
+signoff:
+	@mkdir -p $(CHECKS_BUILD); \
+	record=$(CHECKS_BUILD)/signoff_steps.txt; : > $$record; \
+	step() { \
+	  echo "== $$*"; start=$$SECONDS; \
+	  if "$$@"; then echo "PASS  $$* ($$((SECONDS - start)) s)" >> $$record; \
+	  else echo "FAIL  $$* ($$((SECONDS - start)) s)" >> $$record; fi; \
+	}; \
+	step $(MAKE) --no-print-directory checker_partition-route; \
+	step $(MAKE) --no-print-directory checker_partition-views; \
+	step $(MAKE) --no-print-directory top-gds; \
+	step signoff run signoff/checker_partition.toml; \
+	step signoff run signoff/fingerprint_checker.toml; \
+	step $(MAKE) --no-print-directory four-state; \
+	step $(MAKE) --no-print-directory scan-partition; \
+	step $(MAKE) --no-print-directory scan-top; \
+	step $(MAKE) --no-print-directory scan-check-fails; \
+	step $(MAKE) --no-print-directory flat-timing; \
+	step $(MAKE) --no-print-directory level-report; \
+	step $(MAKE) --no-print-directory level-report-fails; \
+	step $(MAKE) --no-print-directory top-ir-total; \
+	echo; cat $$record; \
+	! grep -q "^FAIL" $$record
