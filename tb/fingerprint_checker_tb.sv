@@ -1936,13 +1936,13 @@ module fingerprint_checker_tb;
     end
     set_pairing(pairing_word(1, 1, 0, 1, 2, 3));
     for (int c = 0; c < CORES; c++) begin
-      profile(c, 600, 300, 70, 0, 15, 40, 0);
+      profile(c, 600, 300, 0, 0, 15, 40, 0);
       probe_permille[c] = 400;
     end
 
-    // unique addresses on pair B give loads whose only held match is older than the tail
+    // unique addresses and full windows on pair B give loads whose only held match is older than the tail
     for (int c = 2; c < CORES; c++) begin
-      address_pool[c] = 0;
+      profile(c, 600, 300, 0, 0, 0, 0, 0);
       probe_permille[c] = 700;
     end
     ready_mode[0] = 1;

@@ -31,15 +31,12 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/6_conges
 
 # repair against the global routes, then reroute what moved
 estimate_parasitics -global_routing
-
-# Partition 0's scan inputs face the west end region, which no other cell
-# may enter. Hold buffers at them found no legal site within reach
-# (DPL-0036 inside repair_timing), so their nets keep the buffers that
-# placement gave them.
-set_dont_touch [get_nets -of_objects [get_pins u_partition0/scan_in*]]
 repair_design -max_utilization 85
 repair_timing -setup -setup_margin 5 -max_utilization 85
-repair_timing -hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 30
+
+# Hold is repaired after the tree only, with its 10 ps margin. Here eight
+# of its buffers found no legal site within the legalizer's reach and
+# stopped the stage (DPL-0036 inside repair_timing -hold).
 global_route -start_incremental
 join_west_end
 detailed_placement
