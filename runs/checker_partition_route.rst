@@ -53,3 +53,30 @@ The fill then held about 29,900 cells, most of them decaps, whose M1
 obstructions stand beside every cell's M1 pins. The run was stopped, and the
 fill now uses the plain fillers only, which draw the rails and the implants
 and no other metal.
+
+Third run and what is open
+--------------------------
+
+With plain fillers the stage reached detailed routing again after the same
+global routing (no overflow, 43.9% of the resources used). Against global
+route parasitics, after repair, the worst setup slack at SS was +1.5 ps and
+the worst hold slack +21.3 ps at SS and +10.4 ps at FF, at 58.8%
+utilization and 22,060 cells.
+
+=============================  ==================  ==================
+global route, after repair     slow (SS)           fast (FF)
+=============================  ==================  ==================
+worst setup slack              +1.5 ps             +213.2 ps
+worst hold slack               +21.3 ps            +10.4 ps
+register clock arrival, mean   255.8 ps            146.6 ps
+register clock arrival, range  215.7 to 272.7 ps   120.7 to 159.5 ps
+=============================  ==================  ==================
+
+The detailed routing of this run had not ended 25 minutes after it started,
+so no routed database, GDS or router violation count is recorded here, and the
+sign-off of the layout, timing and deck checks was not run. The function
+checks (lock, design, bench, coverage, mutants) were run on the same RTL and
+passed. If the first pass again leaves thousands of violations, the next
+steps are the pin channels between the banks, where the placer put the port
+buffers of the core inputs beside the macro pins, and a lower global routing
+adjustment on M2.

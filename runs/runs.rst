@@ -1,0 +1,106 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is the worst setup slack at SS (0.63 V, 100 C) and the
+worst hold slack at the corner named, with 5% on-chip variation, 10% on the SRAMs and 28 ps and 8 ps of
+uncertainty. Clocks are ideal before the clock tree and propagated after it. Figures that rest on the SRAMs'
+typical-only views are estimates. The records beside this table give causes and fixes.
+
+Both levels reached placement at full size from their first synthesis. The partition's window buffer depth
+stays at 64 entries, the upper end of the specification's 48 to 64, because the partition synthesized below the
+estimate of 24,000 cells at that depth (16,754 cells and 3,979 flops in the run of commit 94c3aa0; at 48 entries
+the RTL's own trial synthesis gave 14,772 cells against 17,191 at 64).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - Partition, first synthesis and placement
+     - working tree before 7a5aaa6
+     - placement
+     - +8.0
+     - 0
+     - +9.1 (SS)
+     - not routed
+     - not routed
+     - 20,125 (18,208 synthesized)
+     - 3,147 at 52.9%
+   * - Partition, CI run
+     - 94c3aa0
+     - placement
+     - -45.8
+     - -45.8
+     - +13.6 (SS, FF)
+     - not routed
+     - not routed
+     - 19,925 (16,754 synthesized)
+     - 3,231 at 55.3% (50.8% at the floorplan)
+   * - Partition, clock tree (``checker_partition_cts.rst``)
+     - RTL of 94c3aa0
+     - clock tree
+     - +5.8
+     - 0
+     - +18.7 (SS), +15.0 (FF)
+     - not routed
+     - not routed
+     - 22,021
+     - 3,495 at 58.8%
+   * - Partition, routing (``checker_partition_route.rst``)
+     - RTL of 94c3aa0
+     - global route, detailed route stopped
+     - +1.5
+     - 0
+     - +21.3 (SS), +10.4 (FF)
+     - 0
+     - 13,121 after the first pass
+     - 22,060
+     - 3,500 at 58.8%
+   * - Top, first placement
+     - working tree before 7a5aaa6
+     - placement
+     - +6.7
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 13,519 own cells
+     - 2,033 own cells
+   * - Top, clock tree (``fingerprint_checker_clock_tree.rst``)
+     - RTL of a8a5c2e
+     - clock tree
+     - +8.9
+     - 0
+     - -57.0 (SS), -87.4 (FF)
+     - not routed
+     - not routed
+     - 18,774 own cells
+     - 2,819
+   * - Top, global route (``fingerprint_checker_pin_grid.rst``)
+     - RTL of a8a5c2e
+     - global route
+     - +5.0
+     - 0
+     - -103.4 (SS), -154.7 (FF)
+     - see record
+     - not routed
+     - 18,842 own cells
+     - 2,832
+
+Run records
+-----------
+
+- ``checker_partition_scan_enable.rst``: the scan enable's load inside the partition view.
+- ``checker_partition_cts.rst``: the partition's clock tree and the SRAM clock pins.
+- ``checker_partition_route.rst``: SRAM pins off the M4 tracks, and the detailed routing that did not converge.
+- ``fingerprint_checker_scan.rst``: scan at the top.
+- ``fingerprint_checker_clock_tree.rst``: the top's tree balanced against the partitions' view latency.
+- ``fingerprint_checker_pin_grid.rst``: partition and queue memory pins on the top's track grid.

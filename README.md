@@ -16,11 +16,42 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the runs named in [runs/runs.rst](runs/runs.rst). "CI" is the run of `make ci` on a clean
+clone of commit 94c3aa0; the bench figures are from that run's sign-off checks. The partition's clock tree and
+global route ran on the same RTL. Figures from the SRAMs' typical-only views are estimates.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| fabric clock at SS, setup | 0.937 ns, slack not negative | partition +1.5 ps at global route; top +5.0 ps at global route | partition and top routing runs |
+| placed timing at SS | within 5% of the period (-47 ps) | partition -45.8 ps, top +6.7 ps | CI; top first placement |
+| hold at SS and FF | slack not negative | partition +21.3 ps (SS), +10.4 ps (FF) at global route; top -103.4 ps (SS), -154.7 ps (FF) | partition and top routing runs |
+| store rate, sustained two-pair workload | at least 0.97 per core per cycle | 0.9885 | CI, bench run workload |
+| comparison latency | 8 cycles to release (12 at the core pins) | 8 to 10 cycles at the core pins | CI, bench run workload |
+| partition size | about 24,000 cells | 16,754 synthesized, 22,060 after clock tree and repair | CI; partition routing run |
+| top's own size | about 12,000 cells | 12,772 synthesized, 18,842 after clock tree and repair | CI; top global route |
+| SRAMs | 24 | 16 `fakeregfile_64x64` in the partitions, 8 `fakeregfile_128x64` at the top | RTL |
+| partition utilization | 51% at the start | 50.8% at the floorplan, 55.3% placed | CI |
+| channels between partitions | at most 10 um | 6.37 um | top floorplan |
+| strip | about 5:1 | 513.3 by 97.5 um (5.27:1) | top floorplan |
+| SLVT share | at most 28% at each level | partition 2.0%, top 1.7% | CI; top global route |
+| static IR drop | at most 3% per rail (2% top, 1% partition) | not measured | |
+| layers | M1 to M6 in partitions, M7 at the top, M8 and M9 power | set in the flow, held by the floorplan checks | CI |
+| coverage | 90% of lines and branches | partition 99.6% and 98.2%, top 99.6% and 99.0% | sign-off coverage check on 94c3aa0 |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 20 of 20; top 24 of 30 and 15 of 20 | CI |
 
 ## Status
 
-STATUS_TEXT
+Closed: the specification, interface and review documents; the reference model (31 tests) and the two Murphi
+models (`make model`, about four minutes, no error); the RTL of both levels at full size; the top-level bench
+(twelve runs, about 4 s) and the partition bench (eight runs), both passing; the flow of both levels through
+placement with timing within 5% of the period at SS; scan swapped and stitched (eight `clk` chains through all
+four partitions and an `apb_clk` chain) and flushed in simulation; the four-state simulation; and CI.
+
+Open, each with its figure in [signoff/pending](signoff/pending) or in the runs: the partition's detailed
+routing, which had 13,121 router violations after its first pass and did not finish; the top's hold after its
+clock tree (-154.7 ps at FF); therefore no GDS, no full `signoff run` at either level, no IR drop, DRC, LVS or
+flat timing figure yet; the top's mutants at 24 of 30 against 26; the RTL freeze; and the final revision.
+Nothing is signed off: only SIGNOFF PASS at every level would sign it off.
 
 ## Tools
 
