@@ -74,6 +74,16 @@ the RTL's own trial synthesis gave 14,772 cells against 17,191 at 64).
      - not routed
      - 13,519 own cells
      - 2,033 own cells
+   * - Top, placement with scan (``fingerprint_checker_scan.rst``)
+     - RTL of a8a5c2e
+     - placement
+     - -1.0
+     - -1.0
+     - not judged
+     - not routed
+     - not routed
+     - 14,735 own cells after the clock tree
+     - 74.5% of the top's rows
    * - Top, clock tree (``fingerprint_checker_clock_tree.rst``)
      - RTL of a8a5c2e
      - clock tree
@@ -84,14 +94,14 @@ the RTL's own trial synthesis gave 14,772 cells against 17,191 at 64).
      - not routed
      - 18,774 own cells
      - 2,819
-   * - Top, global route (``fingerprint_checker_pin_grid.rst``)
+   * - Top, routing (``fingerprint_checker_route.rst``)
      - RTL of a8a5c2e
-     - global route
+     - global route, detailed route stopped
      - +5.0
      - 0
      - -103.4 (SS), -154.7 (FF)
-     - see record
-     - not routed
+     - 0
+     - 1,838 at 80% of the first pass, stopped
      - 18,842 own cells
      - 2,832
 
@@ -104,3 +114,4 @@ Run records
 - ``fingerprint_checker_scan.rst``: scan at the top.
 - ``fingerprint_checker_clock_tree.rst``: the top's tree balanced against the partitions' view latency.
 - ``fingerprint_checker_pin_grid.rst``: partition and queue memory pins on the top's track grid.
+- ``fingerprint_checker_route.rst``: the top's global route and the detailed route stopped in its first pass.

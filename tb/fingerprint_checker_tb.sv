@@ -287,7 +287,7 @@ module fingerprint_checker_tb;
   bit held_valid [2];
   logic [127:0] held_data [2];
 
-  // failure and random helpers
+  // failure and random routines
 
   task automatic fail(input string message);
     if (!failed) begin
@@ -1492,7 +1492,7 @@ module fingerprint_checker_tb;
     finish_pairing(word);
   endtask
 
-  // test helpers
+  // test routines
 
   task automatic profile(input int c, input int stores, input int loads_permille, input int reads,
                          input int ends, input int last, input int pool, input int masks);

@@ -10,6 +10,9 @@ Pairing, mismatch counts and the error interrupt are on APB3.
 
 ![placed top level](runs/fingerprint_checker_placed.png)
 
+The placed top level: four partitions (purple) under their cores, the eight queue memories at the center, and
+the top's own cells in the south channel and the west end (top placement with scan, RTL of commit a8a5c2e).
+
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
 [doc/design_review.rst](doc/design_review.rst). The run records are in [runs/](runs/).
@@ -23,7 +26,7 @@ global route ran on the same RTL. Figures from the SRAMs' typical-only views are
 | target | specification | measured | run |
 |---|---|---|---|
 | fabric clock at SS, setup | 0.937 ns, slack not negative | partition +1.5 ps at global route; top +5.0 ps at global route | partition and top routing runs |
-| placed timing at SS | within 5% of the period (-47 ps) | partition -45.8 ps, top +6.7 ps | CI; top first placement |
+| placed timing at SS | within 5% of the period (-47 ps) | partition -45.8 ps, top -1.0 ps | CI; top placement with scan |
 | hold at SS and FF | slack not negative | partition +21.3 ps (SS), +10.4 ps (FF) at global route; top -103.4 ps (SS), -154.7 ps (FF) | partition and top routing runs |
 | store rate, sustained two-pair workload | at least 0.97 per core per cycle | 0.9885 | CI, bench run workload |
 | comparison latency | 8 cycles to release (12 at the core pins) | 8 to 10 cycles at the core pins | CI, bench run workload |
@@ -49,7 +52,8 @@ four partitions and an `apb_clk` chain) and flushed in simulation; the four-stat
 
 Open, each with its figure in [signoff/pending](signoff/pending) or in the runs: the partition's detailed
 routing, which had 13,121 router violations after its first pass and did not finish; the top's hold after its
-clock tree (-154.7 ps at FF); therefore no GDS, no full `signoff run` at either level, no IR drop, DRC, LVS or
+clock tree (-154.7 ps at FF) and its detailed routing, stopped with 1,838 violations at 80% of the first
+pass; therefore no GDS, no full `signoff run` at either level, no IR drop, DRC, LVS or
 flat timing figure yet; the top's mutants at 24 of 30 against 26; the RTL freeze; and the final revision.
 Nothing is signed off: only SIGNOFF PASS at every level would sign it off.
 
