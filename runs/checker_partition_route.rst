@@ -72,11 +72,22 @@ register clock arrival, mean   255.8 ps            146.6 ps
 register clock arrival, range  215.7 to 272.7 ps   120.7 to 159.5 ps
 =============================  ==================  ==================
 
-The detailed routing of this run had not ended 25 minutes after it started,
-so no routed database, GDS or router violation count is recorded here, and the
-sign-off of the layout, timing and deck checks was not run. The function
-checks (lock, design, bench, coverage, mutants) were run on the same RTL and
-passed. If the first pass again leaves thousands of violations, the next
-steps are the pin channels between the banks, where the placer put the port
-buffers of the core inputs beside the macro pins, and a lower global routing
-adjustment on M2.
+The first pass of this run's detailed routing took 28 minutes and left about
+as many violations as before, so the plain fillers were not the cause::
+
+   [INFO DRT-0199]   Number of violations = 13121.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   EOL                  0    740      0    260      0    130      0     17      0      0
+   Metal Spacing       48    350      0    913      0    317      0    104      0      4
+   Short                0   1270     54    462     10    287     21    116      2     29
+   eolKeepOut           0   4098      0    837      0    636      0     75      0      0
+
+The run was ended after that pass, so no routed database, GDS or final router
+violation count exists, and the sign-off of the layout, timing and deck checks
+was not run. The function checks (lock, design, bench, coverage, mutants) were
+run on the same RTL and passed. Most violations are M2 end-of-line keep-outs
+and shorts. The next run should keep cells out of the pin channels between
+the banks, where the placer put the port buffers of the core inputs beside the
+macro pins, and raise the global routing adjustment on M2, so that global
+routing leaves the M2 tracks that pin access needs and the congestion shows
+before detailed routing.
