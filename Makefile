@@ -16,6 +16,8 @@ PYTHON_EXE ?= python3
 all: place
 
 include flow/checker_partition.mk
+# the routed views come from the timing ECO's final database
+checker_partition.view_target := $(patsubst route,eco,$(checker_partition.view_target))
 -include flow/fingerprint_checker.mk
 -include flow/ci.mk
 -include flow/checks.mk
@@ -30,7 +32,7 @@ $(1).common := flow/stage.py flow/platform.tcl $$($(1).json) flow/$(1).mk
 $(1).run := taskset -c $$($(1).cpus)
 $(1).openroad := $$($(1).run) openroad -exit -no_init -threads $$(THREADS)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-views $(1)-check $(1)-ci-checks $(1)-early $(1)-ci
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-views $(1)-check $(1)-ci-checks $(1)-early $(1)-ci
 
 $(1)-synth:
 	@$$(STAGE) 1_synth --build $$($(1).build) \
@@ -84,10 +86,19 @@ $(1)-cts: $(1)-place
 	  "export $$($(1).environment); \
 	   $$($(1).openroad) $$($(1).scripts)/cts.tcl"
 
-$(1)-route: $(1)-cts
+$(1)-grt: $(1)-cts
+	@$$(STAGE) 6_1_global_route --build $$($(1).build) \
+	  --inputs $$($(1).build)/5_cts.odb $$($(1).sdc) $$($(1).common) $$($(1).scripts)/global_route.tcl \
+	    flow/report_stage.tcl \
+	  --outputs $$($(1).build)/6_1_global_route.odb $$($(1).build)/6_1_global_route.guide \
+	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) \
+	  "export $$($(1).environment); \
+	   $$($(1).openroad) $$($(1).scripts)/global_route.tcl"
+
+$(1)-route: $(1)-grt
 	@$$(STAGE) 6_route --build $$($(1).build) \
-	  --inputs $$($(1).build)/5_cts.odb $$($(1).sdc) $$($(1).common) $$($(1).scripts)/route.tcl \
-	    flow/report_stage.tcl flow/gds.sh flow/gds_image.py \
+	  --inputs $$($(1).build)/6_1_global_route.odb $$($(1).build)/6_1_global_route.guide $$($(1).sdc) \
+	    $$($(1).common) $$($(1).scripts)/route.tcl flow/report_stage.tcl flow/gds.sh flow/gds_image.py \
 	  --outputs $$($(1).build)/6_final.odb $$($(1).build)/6_final.gds $$($(1).build)/6_final.v \
 	    $$($(1).build)/6_final.png \
 	  --setting threads=$$($(1).route_threads) --setting cpus=$$($(1).route_cpus) \
@@ -96,14 +107,29 @@ $(1)-route: $(1)-cts
 	   $$($(1).run) bash flow/gds.sh $$($(1).build) $$($(1).design) '$$($(1).macros)'; \
 	   $$($(1).run) $$(PYTHON_EXE) flow/gds_image.py $$($(1).build)/6_final.gds $$($(1).build)/6_final.png"
 
+# timing ECO on the routed database: repair against extracted parasitics,
+# legalize the new cells, reroute the nets they touch, then fill. It writes
+# the final database, netlist, SPEF and GDS over the route stage's.
+$(1)-eco: $(1)-route
+	@$$(STAGE) 6_3_eco --build $$($(1).build) \
+	  --inputs $$($(1).build)/6_2_route.odb $$($(1).build)/6_1_global_route.guide $$($(1).sdc) \
+	    $$($(1).common) flow/eco.tcl $$($(1).scripts)/eco.tcl flow/report_stage.tcl flow/gds.sh flow/gds_image.py \
+	  --outputs $$($(1).build)/6_final.odb $$($(1).build)/6_final.gds $$($(1).build)/6_final.v \
+	    $$($(1).build)/6_final.spef $$($(1).build)/6_final.png \
+	  --setting threads=$$($(1).route_threads) --setting cpus=$$($(1).route_cpus) \
+	  "export $$($(1).environment); \
+	   taskset -c $$($(1).route_cpus) openroad -exit -no_init -threads $$($(1).route_threads) $$($(1).scripts)/eco.tcl; \
+	   $$($(1).run) bash flow/gds.sh $$($(1).build) $$($(1).design) '$$($(1).macros)'; \
+	   $$($(1).run) $$(PYTHON_EXE) flow/gds_image.py $$($(1).build)/6_final.gds $$($(1).build)/6_final.png"
+
 # timing and abstract views for the level above, one corner a session
 $(1)-views: $(1)-$$($(1).view_target)
-	@$$(STAGE) views --build $$($(1).build) \
+	@$$(STAGE) views_$$($(1).view_stage) --build $$($(1).build) \
 	  --inputs $$($(1).build)/$$($(1).view_stage).odb $$($(1).sdc) $$($(1).common) flow/views.tcl \
-	  --outputs $$($(1).build)/views/$(1).lef $$($(1).build)/views/$(1)_slow.lib \
-	    $$($(1).build)/views/$(1)_fast.lib $$($(1).build)/views/$(1)_typical.lib \
+	  --outputs $$($(1).view_dir)/$(1).lef $$($(1).view_dir)/$(1)_slow.lib \
+	    $$($(1).view_dir)/$(1)_fast.lib $$($(1).view_dir)/$(1)_typical.lib \
 	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) --setting source=$$($(1).view_stage) \
-	  "export $$($(1).environment) VIEW_SOURCE=$$($(1).view_stage); \
+	  "export $$($(1).environment) VIEW_SOURCE=$$($(1).view_stage) VIEW_DIR=$$($(1).view_dir); \
 	   for corner in slow fast typical; do \
 	     VIEW_CORNER=\$$$$corner $$($(1).openroad) flow/views.tcl; \
 	   done"

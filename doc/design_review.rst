@@ -66,7 +66,9 @@ and flow checks that exercise the case, which are described in the specification
        M4 and M6 tracks after the router's reduction, with M2 taken by repeaters and registers, so it
        overflows after the outline has frozen.
      - high
-     - The south channel is 69 rows (18.6 um), paid for by a lower partition, so the strip stays at 5:1.
+     - The south channel is 69 rows (18.6 um) in the estimate and 72 rows (19.44 um) as built, the next
+       height that keeps the partitions' M4 scan pins on the top's tracks, paid for by a lower partition, so
+       the strip stays at 5:1.
      - the top's global route, the top floorplan check in CI
    * - R8
      - Cells and SRAMs in a 101 by 90 um partition give 47.3% utilization for the base and 50.2% for the

@@ -950,6 +950,17 @@ mute suppression, and checks deadlock as a state with no enabled rule rather tha
 buffer model leaves out stored data and short windows. Short-window commands and pairing changes together,
 and two load addresses in the window buffer model, have not been run.
 
+RTL freeze
+~~~~~~~~~~
+
+The base revision's RTL is frozen at commit a8a5c2e, the last commit that changed ``rtl/`` or ``macros/``.
+Coverage met its bar there: in the sign-off coverage check of the CI run of commit 94c3aa0, 99.6% of lines
+and 98.2% of branches in the partition and 99.6% and 99.0% in the top, against 90% of each. The coverage
+check runs in every CI run. The flow runs of the first full pass (placement, clock trees, global and
+detailed routing) have asked for no RTL change so far. A later change to the frozen RTL names its reason in
+its commit: a timing, layout or sign-off report, a review finding or a failing test. The final revision is a
+patch applied to a copy of the frozen RTL.
+
 Implementation figures
 ----------------------
 

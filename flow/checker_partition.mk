@@ -11,11 +11,14 @@ checker_partition.settings := flow/partition/floorplan.tcl flow/partition/taps.t
 # four threads, pinned to their own cores
 checker_partition.cpus ?= 0-3
 
-# views from the routed database; VIEW_STAGE=4_place gives early ones
+# views from the routed database; VIEW_STAGE=4_place or 6_1_global_route
+# gives early ones, which VIEW_DIR keeps apart from the routed views
 VIEW_STAGE ?= 6_final
+VIEW_DIR ?= build/checker_partition/views
 checker_partition.view_stage := $(VIEW_STAGE)
-checker_partition.view_target := $(if $(filter 4_place,$(VIEW_STAGE)),place,route)
+checker_partition.view_dir := $(VIEW_DIR)
+checker_partition.view_target := $(if $(filter 4_place,$(VIEW_STAGE)),place,$(if $(filter 6_1_global_route,$(VIEW_STAGE)),grt,route))
 
 # routing alone takes eight threads
 checker_partition.route_threads ?= 8
-checker_partition.route_cpus ?= 0-7
+checker_partition.route_cpus ?= 3-10

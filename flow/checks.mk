@@ -89,7 +89,7 @@ signoff:
 	  if "$$@"; then echo "PASS  $$* ($$((SECONDS - start)) s)" >> $$record; \
 	  else echo "FAIL  $$* ($$((SECONDS - start)) s)" >> $$record; fi; \
 	}; \
-	step $(MAKE) --no-print-directory checker_partition-route; \
+	step $(MAKE) --no-print-directory checker_partition-eco; \
 	step $(MAKE) --no-print-directory checker_partition-views; \
 	step $(MAKE) --no-print-directory top-gds; \
 	step signoff run signoff/checker_partition.toml; \

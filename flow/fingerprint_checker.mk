@@ -5,7 +5,9 @@ fingerprint_checker.partition_files := $(shell python3 -c 'import json; print(" 
 # the top's own rtl and the partition's header, which is all that synthesis reads
 fingerprint_checker.own_files := $(filter-out $(filter-out %_pkg.sv,$(fingerprint_checker.partition_files)),\
   $(fingerprint_checker.files)) rtl/checker_partition.sv
-fingerprint_checker.build := build/fingerprint_checker
+# TOP_BUILD keeps a trial run apart from the top's own build folder
+TOP_BUILD ?= build/fingerprint_checker
+fingerprint_checker.build := $(TOP_BUILD)
 fingerprint_checker.sdc := constraints/fingerprint_checker_func.sdc
 fingerprint_checker.period_ps := 937
 
@@ -56,7 +58,7 @@ top.environment := DESIGN=fingerprint_checker BUILD_DIR=$(fingerprint_checker.bu
 top.common := flow/stage.py flow/platform.tcl flow/top/load.tcl $(fingerprint_checker.json) \
   flow/fingerprint_checker.mk
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-gds top-pictures top-picture
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-gds top-pictures top-picture
 .PHONY: top-ir-total top-ir-total-fails top-check top-check-fails top-early
 .PHONY: fingerprint_checker-synth fingerprint_checker-floorplan fingerprint_checker-pdn
 .PHONY: fingerprint_checker-place fingerprint_checker-check
@@ -133,12 +135,22 @@ top-route: top-grt
 	  --inputs $(fingerprint_checker.build)/6_1_global_route.odb $(fingerprint_checker.build)/6_1_global_route.guide \
 	    $(fingerprint_checker.sdc) $(top.common) $(fingerprint_checker.partition) \
 	    $(PARTITION_VIEWS)/checker_partition_fast.lib flow/top/detail_route.tcl flow/top/report.tcl \
-	  --outputs $(fingerprint_checker.build)/6_final.odb $(fingerprint_checker.build)/6_final.def \
-	    $(fingerprint_checker.build)/6_final.v \
+	  --outputs $(fingerprint_checker.build)/6_2_route.odb \
 	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
 	  "export $(top.environment); $(TOP_OPENROAD) flow/top/detail_route.tcl"
 
-top-gds: top-route
+# timing ECO on the routed database against extracted parasitics, then fill
+top-eco: top-route
+	@$(STAGE) 6_3_eco --build $(fingerprint_checker.build) \
+	  --inputs $(fingerprint_checker.build)/6_2_route.odb $(fingerprint_checker.build)/6_1_global_route.guide \
+	    $(fingerprint_checker.sdc) $(top.common) $(fingerprint_checker.partition) \
+	    $(PARTITION_VIEWS)/checker_partition_fast.lib flow/eco.tcl flow/top/eco.tcl flow/top/report.tcl \
+	  --outputs $(fingerprint_checker.build)/6_final.odb $(fingerprint_checker.build)/6_final.def \
+	    $(fingerprint_checker.build)/6_final.v $(fingerprint_checker.build)/6_final.spef \
+	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
+	  "export $(top.environment); $(TOP_OPENROAD) flow/top/eco.tcl"
+
+top-gds: top-eco
 	@$(STAGE) 6_gds --build $(fingerprint_checker.build) \
 	  --inputs $(fingerprint_checker.build)/6_final.def $(PARTITION_VIEWS)/checker_partition.lef $(PARTITION_GDS) \
 	    flow/top/gds.sh $(top.common) \
@@ -146,7 +158,7 @@ top-gds: top-route
 	  --setting cpus=$(TOP_CPUS) \
 	  "$(TOP_RUN) bash flow/top/gds.sh $(fingerprint_checker.build) $(PARTITION_VIEWS)/checker_partition.lef $(PARTITION_GDS)"
 
-top-pictures: top-picture top-route
+top-pictures: top-picture top-eco
 	@$(STAGE) pictures --build $(fingerprint_checker.build) \
 	  --inputs $(fingerprint_checker.build)/6_final.odb $(top.common) flow/layout_boxes.py flow/top/picture.py \
 	  --outputs $(fingerprint_checker.build)/6_final.png \

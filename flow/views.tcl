@@ -3,7 +3,7 @@ set build $::env(BUILD_DIR)
 set design $::env(DESIGN)
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_SOURCE)
-set views $build/views
+set views $::env(VIEW_DIR)
 file mkdir $views
 
 read_db $build/$stage.odb

@@ -224,10 +224,26 @@ foreach net [$block getNets] {
 }
 puts "cts: [llength $leaves] register leaves of clk on the free tree"
 
+# Each memory hangs on a buffer of its own, a sibling of its nearest leaf's
+# buffer on the same input net, so that its arrival is the leaf's and the
+# leaf's registers keep theirs. Hung on the leaf itself, the four clock pins
+# of a queue's two memories slowed that leaf by about 100 ps and set its
+# registers 140 ps after the mean (skew 210 ps at global route).
+set memories [dict create]
 foreach pin $memory_clock_pins {
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend memories [[$pin getInst] getName] $pin
+}
+set memory_buffers 0
+dict for {name pins} $memories {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [$pin getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -238,10 +254,13 @@ foreach pin $memory_clock_pins {
       set best_distance $distance
     }
   }
-  if {$best eq ""} { error "cts: no register leaf for [[$pin getInst] getName]/[[$pin getMTerm] getName]" }
-  $pin connect $best
-  puts [format "cts: %s/%s on %s, %.1f um away" [[$pin getInst] getName] [[$pin getMTerm] getName] \
-    [$best getName] [expr {$best_distance / 1000.0}]]
+  if {$best eq ""} { error "cts: no register leaf for $name" }
+  set leaf_buffer [[output_pin $best] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set net [add_buffer clkbuf_memory_[incr memory_buffers] [[$leaf_buffer getMaster] getName] $x $y $parent]
+  foreach pin $pins { $pin connect $net }
+  puts [format "cts: %s on its own buffer beside %s, %.1f um from the leaf" $name [$best getName] \
+    [expr {$best_distance / 1000.0}]]
 }
 
 estimate_parasitics -placement

@@ -19,20 +19,9 @@ set_false_path -setup -from [get_ports scan_enable]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 
-# Fill goes in ahead of detailed routing, so that the router sees the
-# decaps' metal and no filler lands against a finished wire. Every flavor
-# is offered, since a gap takes the threshold implant of its neighbours.
-set fill_cells {}
-foreach flavor {R L SL} {
-  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-  foreach size {1 2 4 6 10} {
-    lappend fill_cells DECAPx${size}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
+# Fill goes in after routing and the timing ECO (flow/top/eco.tcl), as in
+# the partition, so that the ECO's cells find room and no filler or decap
+# stands against a finished wire.
 detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
 set markers 0
 set drc [open $reports/6_route_drc.rpt]
@@ -43,13 +32,4 @@ close $drc
 puts "6_route: $markers router violations"
 check_antennas -report_file $reports/6_route_antennas.txt
 
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
-
-# figures from extracted wires; the kit has one rule set, read for each corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
-report_top_stage 6_route
+write_db $build/6_2_route.odb

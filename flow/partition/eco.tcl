@@ -1,0 +1,68 @@
+source flow/platform.tcl
+source flow/report_stage.tcl
+source flow/eco.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+read_db $build/6_2_route.odb
+read_guides $build/6_1_global_route.guide
+read_platform_libs {slow fast}
+set_flow_rc
+set_wire_rc -clock -layer M5
+set_flow_dont_use
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+set ::clock_tree_built 1
+eco_extract $build/6_2_route.spef
+eco_read_spef $build/6_2_route.spef
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_enable]
+eco_read_spef $build/6_2_route.spef
+
+# The repair alone holds the core inputs to a tighter hold budget than the
+# constraints. The top drives them by abutment from its core ports, whose
+# hold budget is 0 ps after the top's mean clock arrival (the constraints
+# here allow 20 ps of top wiring that does not exist), and its tree, balanced
+# at SS, clocks the partitions up to 26 ps after its own registers at FF
+# (trial top clock tree against global-route views). The core inputs are
+# registered at the pins, so the delay that this adds has setup to spare.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk] -min -30 [get_ports -filter "direction == input" core_*]
+
+# Hold keeps 10 ps here, since the top times the partition's flops 4 to 6 ps
+# worse than the partition alone does.
+set eco_setup_margin 2
+set eco_hold_margin 10
+proc eco_legalize {} { detailed_placement }
+eco_repair
+
+detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+set markers 0
+set drc [open $reports/6_eco_drc.rpt]
+foreach line [split [read $drc] \n] {
+  if {[string match "violation type*" $line]} { incr markers }
+}
+close $drc
+puts "6_eco: $markers router violations"
+
+# Fill goes in after routing. The plain fillers draw only the rails and the
+# implants; decaps are left out, since their M1 stands beside the cells' pins.
+# Each flavor has its own fillers, so that the implant stays continuous along
+# a row.
+set fillers {}
+foreach flavor {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# figures from extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+eco_read_spef $build/6_final.spef
+report_stage 6_eco

@@ -1,0 +1,52 @@
+source flow/platform.tcl
+source flow/report_stage.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+read_db $build/5_cts.odb
+read_platform_libs {slow fast}
+set_flow_rc
+set_wire_rc -clock -layer M5
+set_flow_dont_use
+
+# constraints against the built tree, scan_enable free as in placement
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_enable]
+
+# M7 and above belong to the top; M1 serves pin access only
+set_routing_layers -signal M2-M6 -clock M4-M6
+# M2 carries every cell pin's access, and the first detailed route left most
+# of its 13,121 violations on M2 (4,098 end-of-line keep-outs, 1,270 shorts)
+# where global routing had used 57.8% of it at a flat 25% adjustment. Half of
+# M2 and 30% of M3 are kept back, so that longer wires move to M4 to M6
+# (28 to 43% used) and pin access keeps its tracks.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M6 0.25
+
+# Global routing stops on overflow, so that a congested placement never
+# reaches the detailed router.
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
+
+# repair against the global routes, then reroute what moved
+estimate_parasitics -global_routing
+repair_design -max_utilization 85
+repair_timing -setup -setup_margin 5 -max_utilization 85
+repair_timing -hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage 6_global_route
+
+# ASAP7's LEF states no antenna rule and the kit has no diode, so the check
+# stands where a repair would be
+check_antennas -report_file $reports/6_global_route_antennas.txt
+
+global_connect
+write_db $build/6_1_global_route.odb
+write_guides $build/6_1_global_route.guide

@@ -1,0 +1,62 @@
+source flow/top/load.tcl
+source flow/top/report.tcl
+source flow/eco.tcl
+set reports $build/reports
+file mkdir $reports
+read_db $build/6_2_route.odb
+read_guides $build/6_1_global_route.guide
+read_top_libs {slow fast}
+set_flow_rc
+set_wire_rc -clock -layer M5
+set_flow_dont_use
+keep_abutted_nets
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+
+set ::clock_tree_built 1
+eco_extract $build/6_2_route.spef
+eco_read_spef $build/6_2_route.spef
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_enable]
+# the enable's setup is judged in signoff's shift mode, as in placement
+set_false_path -setup -from [get_ports scan_enable]
+eco_read_spef $build/6_2_route.spef
+
+set eco_setup_margin 2
+set eco_hold_margin 5
+proc eco_legalize {} {
+  join_west_end
+  detailed_placement
+}
+eco_repair
+
+detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+set markers 0
+set drc [open $reports/6_eco_drc.rpt]
+foreach line [split [read $drc] \n] {
+  if {[string match "violation type*" $line]} { incr markers }
+}
+close $drc
+puts "6_eco: $markers router violations"
+check_antennas -report_file $reports/6_eco_antennas.txt
+
+# Plain fillers of every flavor, since a gap takes the threshold implant of
+# its neighbours. Decaps are left out: placed after routing, their M1 can
+# break spacing to the finished wires.
+set fill_cells {}
+foreach flavor {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# figures from extracted wires; the kit has one rule set, read for each corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+eco_read_spef $build/6_final.spef
+report_top_stage 6_eco
