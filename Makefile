@@ -113,11 +113,13 @@ $(1)-route: $(1)-grt
 $(1)-eco: $(1)-route
 	@$$(STAGE) 6_3_eco --build $$($(1).build) \
 	  --inputs $$($(1).build)/6_2_route.odb $$($(1).build)/6_1_global_route.guide $$($(1).sdc) \
-	    $$($(1).common) flow/eco.tcl $$($(1).scripts)/eco.tcl flow/report_stage.tcl flow/gds.sh flow/gds_image.py \
+	    $$($(1).common) flow/extract.tcl flow/eco.tcl $$($(1).scripts)/eco.tcl flow/report_stage.tcl flow/gds.sh \
+	    flow/gds_image.py \
 	  --outputs $$($(1).build)/6_final.odb $$($(1).build)/6_final.gds $$($(1).build)/6_final.v \
 	    $$($(1).build)/6_final.spef $$($(1).build)/6_final.png \
 	  --setting threads=$$($(1).route_threads) --setting cpus=$$($(1).route_cpus) \
 	  "export $$($(1).environment); \
+	   EXTRACT_STAGE=6_2_route $$($(1).openroad) flow/extract.tcl; \
 	   taskset -c $$($(1).route_cpus) openroad -exit -no_init -threads $$($(1).route_threads) $$($(1).scripts)/eco.tcl; \
 	   $$($(1).run) bash flow/gds.sh $$($(1).build) $$($(1).design) '$$($(1).macros)'; \
 	   $$($(1).run) $$(PYTHON_EXE) flow/gds_image.py $$($(1).build)/6_final.gds $$($(1).build)/6_final.png"

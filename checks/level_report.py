@@ -11,7 +11,9 @@ CHANNEL_LIMIT_UM = 10.0
 PARTITIONS = [f"u_partition{index}" for index in range(4)]
 STAGES = ["6_final", "5_cts", "4_place"]
 # report of the flow's stage that wrote each database
-REPORTS = {"6_final": ["6_route_summary.txt"], "5_cts": ["5_cts_summary.txt"], "4_place": []}
+# (the final database comes from the timing ECO, or from the route stage
+# where the ECO did not run; the newer report is the one that wrote it)
+REPORTS = {"6_final": ["6_eco_summary.txt", "6_route_summary.txt"], "5_cts": ["5_cts_summary.txt"], "4_place": []}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -66,10 +68,8 @@ def extract(database):
 
 def clock_figures(reports, stage):
     figures = {}
-    for name in REPORTS[stage]:
-        path = f"{reports}/{name}"
-        if not os.path.exists(path):
-            continue
+    found = [f"{reports}/{name}" for name in REPORTS[stage] if os.path.exists(f"{reports}/{name}")]
+    for path in sorted(found, key=os.path.getmtime)[-1:]:
         with open(path) as text:
             for line in text:
                 match = re.match(r"^(\S+)\s+(slow|fast)\s+mean\s+(-?[\d.]+)\s+min\s+(-?[\d.]+)\s+max\s+(-?[\d.]+)"

@@ -22,14 +22,10 @@ proc eco_snapshot {} {
   return [list $cells $nets]
 }
 
-# parasitics of the routed wires, extracted once and read for each corner;
-# the constraints measure the mean clock arrival, so the level's script
-# reads them before its SDC and again after it
-proc eco_extract {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-}
+# parasitics of the routed wires, extracted by flow/extract.tcl in a session
+# of its own and read for each corner; the constraints measure the mean
+# clock arrival, so the level's script reads them before its SDC and again
+# after it
 proc eco_read_spef {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
@@ -80,6 +76,33 @@ proc eco_repair {} {
       dict set moved $name 1
     }
   }
+  # A cell placed against an old one can take the old cell's pin access: the
+  # first partition ECO stopped 17 minutes into routing with DRT-1231 on the
+  # scan enable pin of an untouched flop beside new hold buffers. The nets of
+  # every cell in the same row within a micron of a new or moved cell are
+  # routed again too.
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set reach $dbu
+  set neighbours {}
+  dict for {name state} $moved {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry low high other
+      if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach && ![dict exists $moved $other]} {
+        dict set neighbours $other 1
+      }
+    }
+  }
+  set touched_cells [dict merge $moved $neighbours]
   set destroyed 0
   set changed 0
   foreach net [$block getNets] {
@@ -88,7 +111,7 @@ proc eco_repair {} {
     set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
     if {!$touched} {
       foreach pin [dict get $nets_after $name] {
-        if {[dict exists $moved [file dirname $pin]]} { set touched 1; break }
+        if {[dict exists $touched_cells [file dirname $pin]]} { set touched 1; break }
       }
     }
     if {!$touched} continue
@@ -99,6 +122,7 @@ proc eco_repair {} {
       incr destroyed
     }
   }
-  puts "eco: [dict size $moved] cells new, moved or resized, $changed nets changed, $destroyed wires removed"
+  puts "eco: [dict size $moved] cells new, moved or resized, [dict size $neighbours] beside them,\
+    $changed nets changed, $destroyed wires removed"
   global_route -end_incremental
 }

@@ -144,7 +144,8 @@ top-eco: top-route
 	@$(STAGE) 6_3_eco --build $(fingerprint_checker.build) \
 	  --inputs $(fingerprint_checker.build)/6_2_route.odb $(fingerprint_checker.build)/6_1_global_route.guide \
 	    $(fingerprint_checker.sdc) $(top.common) $(fingerprint_checker.partition) \
-	    $(PARTITION_VIEWS)/checker_partition_fast.lib flow/eco.tcl flow/top/eco.tcl flow/top/report.tcl \
+	    $(PARTITION_VIEWS)/checker_partition_fast.lib flow/extract.tcl flow/eco.tcl flow/top/eco.tcl \
+	    flow/top/report.tcl \
 	  --outputs $(fingerprint_checker.build)/6_final.odb $(fingerprint_checker.build)/6_final.def \
 	    $(fingerprint_checker.build)/6_final.v $(fingerprint_checker.build)/6_final.spef \
 	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \

@@ -1,9 +1,10 @@
 checker_partition: routing
 ==========================
 
-Routing starts from the clock tree database. Global routing on M2 to M6,
-with a 25% adjustment on every layer, stops the stage on any overflow, so that
-the congestion is read before detailed routing starts. Setup and hold are
+Routing starts from the clock tree database. Global routing on M2 to M6
+stops the stage on any overflow, so that the congestion is read before
+detailed routing starts. The first three runs below used a 25% adjustment on
+every layer; the fourth keeps back 50% of M2 and 30% of M3. Setup and hold are
 repaired once more against the global routes. ASAP7's technology LEF states
 no antenna rule and the kit has no diode cell, so ``check_antennas`` stands
 where a repair would be. Filler cells of all three flavors go in before
@@ -91,3 +92,86 @@ the banks, where the placer put the port buffers of the core inputs beside the
 macro pins, and raise the global routing adjustment on M2, so that global
 routing leaves the M2 tracks that pin access needs and the congestion shows
 before detailed routing.
+
+Fourth run: M2 kept for pin access, fill after routing
+------------------------------------------------------
+
+The first pass's violations were mostly on M2 (4,098 end-of-line keep-outs
+and 1,270 shorts of 13,121), where global routing had used 57.8% of the
+tracks left after a flat 25% adjustment, and M2 carries every cell pin's
+access. The fourth run keeps back half of M2 and 30% of M3 in global routing
+(``flow/partition/global_route.tcl``), runs ``pin_access`` before it, and
+places the fillers after detailed routing, which now writes the routed
+database (``6_2_route.odb``) before any fill. Global routing moved the longer wires up:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              109086         70520           64.65%             0 /  0 /  0
+   M3              216516        126998           58.66%             0 /  0 /  0
+   M4              182412         94270           51.68%             0 /  0 /  0
+   M5              184450         66131           35.85%             0 /  0 /  0
+   M6              126558         45435           35.90%             0 /  0 /  0
+
+After repair against the global routes the worst setup slack at SS was
+-11.3 ps (the load match, ``u_address_array.load_address`` to
+``stage_youngest``), hold +27.9 ps at SS and +10.0 ps at FF, 22,199 cells
+at 59.0%.
+
+Detailed routing on eight threads converged to no violation in nine passes
+and 2 h 12 min (pin access 2 minutes):
+
+=====  ==================  ==========  ==========
+pass   kind                violations  time
+=====  ==================  ==========  ==========
+0      optimization        11,150      20:46
+1      optimization        2,556       31:57
+2      optimization        2,113       30:32
+3      optimization        61          17:28
+4      guides tiles        13          5:18
+5      guides tiles        12          2:27
+6      guides tiles        12          1:41
+7      stubborn tiles      1           21:21
+8      guides tiles        1           0:06
+9      stubborn tiles      0           0:45
+=====  ==================  ==========  ==========
+
+Against extracted parasitics, the routed database (before the timing ECO)
+has a worst setup slack of -19.0 ps at SS (TNS -280.8 ps, the same load
+match path) and a worst hold slack of +27.0 ps at SS and +1.0 ps at FF. This database, filled, is the one that
+the partition's sign-off run judged (the run table and ``runs.rst``).
+
+Timing ECO
+----------
+
+The ECO stage (``flow/eco.tcl`` with ``flow/partition/eco.tcl``) reads the
+routed database with parasitics extracted in a session of its own, repairs
+slew, setup (margin 2 ps) and hold (margin 10 ps, and 50 ps more on the core
+inputs for the top), legalizes the new and resized cells around locked ones,
+removes the wires of the nets they touch, and routes again. Its repair on the
+extracted parasitics:
+
+::
+
+   eco before: slow setup -19.0 ps (tns -280.8), hold -29.6 ps (tns -1984.1)
+   eco before: fast setup 220.7 ps (tns 0.0), hold -32.7 ps (tns -4286.3)
+   setup repair: worst slack +2.05 ps, 52 cells resized and 12 pin swaps
+   hold repair: 713 hold buffers, worst slack +10.0 ps
+
+(the hold figures before repair count the core inputs' tighter budget).
+Three attempts at its routing:
+
+- The first extracted the parasitics in the same session. Its router then
+  reported 480,673 violations at half of the first pass: extraction drops the
+  router's patches from the wires it reads. Extraction now runs in a session
+  of its own (``flow/extract.tcl``).
+- The second stopped 17 minutes into its first pass with DRT-1231, no access
+  point for the scan enable pin of ``fingerprint_epoch``, an untouched flop
+  beside new hold buffers. The nets of every cell within a micron of a new or
+  moved cell in its row are now routed again too (761 cells changed, 844
+  beside them, 2,036 wires removed).
+- The third reached 70% of its first pass (3,834 violations) after about 17
+  minutes, and was stopped: its first three passes would have taken about as
+  long as the first full route's (1 h 23 min), which did not fit the time
+  left before the sign-off runs. No ECO database exists yet, so sign-off judged
+  the route stage's database.

@@ -104,14 +104,50 @@ the RTL's own trial synthesis gave 14,772 cells against 17,191 at 64).
      - 1,838 at 80% of the first pass, stopped
      - 18,842 own cells
      - 2,832
+   * - Partition, first full pass (``checker_partition_route.rst``)
+     - a8a5c2e, flow of 45b9565
+     - detailed route, sign-off
+     - -19.0
+     - -280.8
+     - +20.0 (SS), +2.6 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 22,199
+     - 3,511 at 59.0%
+   * - Top, first full pass on the partition's global-route views (``fingerprint_checker_route.rst``)
+     - a8a5c2e, flow of 45b9565
+     - detailed route, filled without ECO, sign-off
+     - TOP_WNS
+     - TOP_TNS
+     - TOP_HOLDS
+     - 0
+     - 0 router, 0 deck
+     - 19,592 own cells
+     - 2,884
 
 Run records
 -----------
 
 - ``checker_partition_scan_enable.rst``: the scan enable's load inside the partition view.
 - ``checker_partition_cts.rst``: the partition's clock tree and the SRAM clock pins.
-- ``checker_partition_route.rst``: SRAM pins off the M4 tracks, and the detailed routing that did not converge.
+- ``checker_partition_route.rst``: SRAM pins off the M4 tracks, the first detailed routing that did not converge,
+  the fourth run that routed clean with M2 kept for pin access, and the timing ECO's three attempts.
 - ``fingerprint_checker_scan.rst``: scan at the top.
 - ``fingerprint_checker_clock_tree.rst``: the top's tree balanced against the partitions' view latency.
 - ``fingerprint_checker_pin_grid.rst``: partition and queue memory pins on the top's track grid.
-- ``fingerprint_checker_route.rst``: the top's global route and the detailed route stopped in its first pass.
+- ``fingerprint_checker_route.rst``: the top's global route and the detailed route stopped in its first pass, the
+  first full pass on the partition's global-route views, its ECO attempt and the renamed clock nets.
+
+Sign-off runs
+-------------
+
+Both levels had a full ``signoff run --record`` (no ``--only``) on the first full pass; ``runs/signoff.csv``
+holds their main figures, and every failed item is in ``signoff/pending`` with its figure.
+
+- ``checker_partition``: SIGNOFF FAIL, 22 checks passed (lock, design, bench, coverage, mutants, gatesim, size,
+  equiv, structure, crossings, placement, macros, grid, routing, power, drc, lvs, corners, parasitics, sdc,
+  constrained, exceptions); failed: slack (setup -19.0 ps at SS), electrical (6 slew pins at SS), clocks
+  (clock-pin slew 69.7 ps at TT), ir (1.54%) and rtl (register pairing). Power 39.0 mW, clock latency 250 ps
+  and skew 67 ps at SS, port-register skew 42 ps, wire length 233,741 um, 299,372 vias.
+- ``fingerprint_checker``: TOP_VERDICT
+

@@ -4,10 +4,14 @@ design = "designs/checker_partition.json"
 # longer time-outs for gate-level runs of the ten bench tests on 20,000 cells
 patience = 2
 
+# the folder of the final database and GDS; -D layout=FOLDER judges a copy
+[vars]
+layout = "build/checker_partition"
+
 [files]
 synth = "build/checker_partition/1_synth.v"
-odb = "build/checker_partition/6_final.odb"
-gds = "build/checker_partition/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -17,6 +21,21 @@ model = ["macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+
+# The base revision's register-write port: ready tied low, the rest unread
+# (the specification's final revision section), and the reserved and core
+# number bits of the release request, which the top sets.
+[[allow]]
+what = "constant_output"
+names = ["core_regwrite_ready", "release_request[118]", "release_request[119]", "release_request[120]",
+         "release_request[121]", "release_request[122]", "release_request[123]", "release_request[124]",
+         "release_request[125]", "release_request[126]", "release_request[127]"]
+reason = "core_regwrite_ready is tied low in the base revision; release_request bits 119:118 are the core number, set by the top, and 127:120 are reserved 0"
+
+[[allow]]
+what = "unread_input"
+names = ["core_regwrite_valid", "core_regwrite_index", "core_regwrite_data", "core_regwrite_epoch", "test_mode"]
+reason = "the register-write port is read only in the final revision; test_mode is reserved, since the clock gates take scan_enable as their test enable"
 
 [[mode]]
 name = "func"

@@ -13,7 +13,6 @@ set_flow_dont_use
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 set ::clock_tree_built 1
-eco_extract $build/6_2_route.spef
 eco_read_spef $build/6_2_route.spef
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_enable]
@@ -36,7 +35,11 @@ set eco_hold_margin 10
 proc eco_legalize {} { detailed_placement }
 eco_repair
 
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+# Eight passes at most: the partition's first full route took nine passes
+# and 2 h 12 min, of which 49 minutes went to the last 2,113 violations and
+# 21 minutes to the last 12. An ECO starts from a clean route, and what an
+# eighth pass leaves stays in the report.
+detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 8 -verbose 1
 set markers 0
 set drc [open $reports/6_eco_drc.rpt]
 foreach line [split [read $drc] \n] {

@@ -66,7 +66,10 @@ proc add_buffer {name master x y input} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  # the net takes a name of its own: a Verilog netlist cannot hold a cell
+  # and a wire of one name (gate simulation of the final netlist stopped on
+  # clkbuf_memory_1)
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output

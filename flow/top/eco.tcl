@@ -3,6 +3,11 @@ source flow/top/report.tcl
 source flow/eco.tcl
 set reports $build/reports
 file mkdir $reports
+# Parasitics of the routed wires come from a session of its own
+# (flow/extract.tcl): extract_parasitics drops the router's patches from the
+# wires it reads, so this session, which routes again, must not run it first.
+exec -ignorestderr env EXTRACT_STAGE=6_2_route openroad -exit -no_init -threads $::env(THREADS) \
+  flow/extract.tcl >@ stdout
 read_db $build/6_2_route.odb
 read_guides $build/6_1_global_route.guide
 read_top_libs {slow fast}
@@ -14,7 +19,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 
 set ::clock_tree_built 1
-eco_extract $build/6_2_route.spef
 eco_read_spef $build/6_2_route.spef
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_enable]
@@ -28,16 +32,27 @@ proc eco_legalize {} {
   join_west_end
   detailed_placement
 }
-eco_repair
-
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
-set markers 0
-set drc [open $reports/6_eco_drc.rpt]
-foreach line [split [read $drc] \n] {
-  if {[string match "violation type*" $line]} { incr markers }
+# ECO_REPAIR=0 fills and writes the routed database as it stands, without
+# repair or routing again, for a run whose ECO routing cannot finish in time
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {$repair} {
+  eco_repair
 }
-close $drc
-puts "6_eco: $markers router violations"
+
+if {$repair} {
+  # Eight passes at most: the partition's first full route took nine passes
+  # and 2 h 12 min, of which 49 minutes went to the last 2,113 violations and
+  # 21 minutes to the last 12. An ECO starts from a clean route, and what an
+  # eighth pass leaves stays in the report.
+  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 8 -verbose 1
+  set markers 0
+  set drc [open $reports/6_eco_drc.rpt]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type*" $line]} { incr markers }
+  }
+  close $drc
+  puts "6_eco: $markers router violations"
+}
 check_antennas -report_file $reports/6_eco_antennas.txt
 
 # Plain fillers of every flavor, since a gap takes the threshold implant of

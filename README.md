@@ -8,10 +8,12 @@ window into a CRC-32C fingerprint and forwards held data to the core's loads. Th
 released stores and the cores' L2 reads in order, and writes them to the L2 fabric through two 128-bit ports.
 Pairing, mismatch counts and the error interrupt are on APB3.
 
-![placed top level](runs/fingerprint_checker_placed.png)
+![routed top level](runs/fingerprint_checker_routed.png)
 
-The placed top level: four partitions (purple) under their cores, the eight queue memories at the center, and
-the top's own cells in the south channel and the west end (top placement with scan, RTL of commit a8a5c2e).
+The routed top level: four partitions (purple) under their cores, the eight queue memories at the center, and
+the top's own cells in the south channel and the west end (final database of the top's first full pass, flow of
+commit 45b9565, RTL of a8a5c2e). The routed partition's GDS is in
+[runs/checker_partition_routed.png](runs/checker_partition_routed.png).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
@@ -19,43 +21,54 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets and results
 
-Figures come from the runs named in [runs/runs.rst](runs/runs.rst). "CI" is the run of `make ci` on a clean
-clone of commit 94c3aa0; the bench figures are from that run's sign-off checks. The partition's clock tree and
-global route ran on the same RTL. Figures from the SRAMs' typical-only views are estimates.
+Figures come from the runs named in [runs/runs.rst](runs/runs.rst). "Sign-off" is the full `signoff run` of
+each level (no `--only`) on the first full pass: both levels routed with the flow of commit 45b9565 on the RTL of
+commit a8a5c2e, the partition judged on the database of its route stage and the top on its routed database
+filled without the timing ECO (`ECO_REPAIR=0`) and with its clock nets renamed (`flow/top/net_names.tcl`), as
+[runs/runs.rst](runs/runs.rst) describes. "CI" is the run of `make ci` on a clean clone of commit 94c3aa0.
+Figures from the SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock at SS, setup | 0.937 ns, slack not negative | partition +1.5 ps at global route; top +5.0 ps at global route | partition and top routing runs |
+| fabric clock at SS, setup | 0.937 ns, slack not negative | partition -19.0 ps; top TOP_SETUP | sign-off |
+| hold at SS and FF | slack not negative | partition +20.0 ps (SS), +2.6 ps (FF); top TOP_HOLD | sign-off |
 | placed timing at SS | within 5% of the period (-47 ps) | partition -45.8 ps, top -1.0 ps | CI; top placement with scan |
-| hold at SS and FF | slack not negative | partition +21.3 ps (SS), +10.4 ps (FF) at global route; top -103.4 ps (SS), -154.7 ps (FF) | partition and top routing runs |
-| store rate, sustained two-pair workload | at least 0.97 per core per cycle | 0.9885 | CI, bench run workload |
+| store rate, sustained two-pair workload | at least 0.97 per core per cycle | 0.9885 | sign-off bench at both levels |
 | comparison latency | 8 cycles to release (12 at the core pins) | 8 to 10 cycles at the core pins | CI, bench run workload |
-| partition size | about 24,000 cells | 16,754 synthesized, 22,060 after clock tree and repair | CI; partition routing run |
-| top's own size | about 12,000 cells | 12,772 synthesized, 18,842 after clock tree and repair | CI; top global route |
+| partition size | about 24,000 cells | 16,750 synthesized, 22,199 placed and routed | sign-off |
+| top's own size | about 12,000 cells | 12,772 synthesized, 19,592 placed and routed | CI; top routing run |
 | SRAMs | 24 | 16 `fakeregfile_64x64` in the partitions, 8 `fakeregfile_128x64` at the top | RTL |
-| partition utilization | 51% at the start | 50.8% at the floorplan, 55.3% placed | CI |
-| channels between partitions | at most 10 um | 6.37 um | top floorplan |
+| partition utilization | 51% at the start | 50.8% at the floorplan, 59.0% routed | CI; sign-off |
+| channels between partitions | at most 10 um | 6.37 um | level report |
 | strip | about 5:1 | 513.3 by 97.5 um (5.27:1) | top floorplan |
-| SLVT share | at most 28% at each level | partition 2.0%, top 1.7% | CI; top global route |
-| static IR drop | at most 3% per rail (2% top, 1% partition) | not measured | |
+| SLVT share | at most 28% at each level | partition 3.0%, top 2.7% | level report |
+| clock tree | port registers within 5% of the period or 30 ps of the mean | partition 41.8 ps (fails only the clock-pin slew of 60 ps, 69.7 ps behind clock gates); top passes | sign-off clocks |
+| static IR drop | at most 3% per rail (2% top, 1% partition) | partition 1.54% (VSS), 1.44% (VDD); top TOP_IR | sign-off |
+| power | | partition 39.0 mW; top TOP_POWER | sign-off |
+| routing | no router violation, DRC and LVS clean | partition 0, DRC 0, LVS passes; top 0, DRC 0, LVS passes | sign-off |
 | layers | M1 to M6 in partitions, M7 at the top, M8 and M9 power | set in the flow, held by the floorplan checks | CI |
-| coverage | 90% of lines and branches | partition 99.6% and 98.2%, top 99.6% and 99.0% | sign-off coverage check on 94c3aa0 |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 20 of 20; top 24 of 30 and 15 of 20 | CI |
+| coverage | 90% of lines and branches | partition 99.6% and 98.2%, top 99.6% and 99.0% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 20 of 20; top 24 of 30 and 15 of 20 | sign-off |
 
 ## Status
 
+The RTL is frozen at commit a8a5c2e (the specification's RTL freeze section): a later RTL change names its
+reason from a report, a review or a failing test in its commit.
+
 Closed: the specification, interface and review documents; the reference model (31 tests) and the two Murphi
 models (`make model`, about four minutes, no error); the RTL of both levels at full size; the top-level bench
-(twelve runs, about 4 s) and the partition bench (eight runs), both passing; the flow of both levels through
-placement with timing within 5% of the period at SS; scan swapped and stitched (eight `clk` chains through all
-four partitions and an `apb_clk` chain) and flushed in simulation; the four-state simulation; and CI.
+(twelve runs) and the partition bench (eight runs), both passing, with coverage and mutants in CI; the first full
+pass of both levels to a routed GDS with no router violation, DRC and LVS clean, and a full `signoff run` of each;
+scan swapped and stitched (eight `clk` chains through all four partitions and an `apb_clk` chain) and flushed in
+simulation of the routed netlists at both levels; the four-state simulation; the level report; and CI.
 
-Open, each with its figure in [signoff/pending](signoff/pending) or in the runs: the partition's detailed
-routing, which had 13,121 router violations after its first pass and did not finish; the top's hold after its
-clock tree (-154.7 ps at FF) and its detailed routing, stopped with 1,838 violations at 80% of the first
-pass; therefore no GDS, no full `signoff run` at either level, no IR drop, DRC, LVS or
-flat timing figure yet; the top's mutants at 24 of 30 against 26; the RTL freeze; and the final revision.
-Nothing is signed off: only SIGNOFF PASS at every level would sign it off.
+Open, each with its figure in [signoff/pending](signoff/pending): the partition's setup (-19.0 ps, the load match)
+and hold at the top (TOP_HOLD_SHORT), which the timing ECO stage repairs but whose routing did not finish in
+this pass; the partition's IR drop over its 1% budget and the clock-pin slew behind its clock gates; the top's
+skew (TOP_SKEW), slew and the core inputs into partition 3; the top's abutted core ports, which sign-off reads as
+ports without buffer or parasitics (a tool row, with the top floorplan check standing in); the RTL proof, whose
+register pairing is incomplete; the top's mutants at 24 of 30 against 26; and the final revision. Nothing is
+signed off: both levels end SIGNOFF FAIL, and only SIGNOFF PASS at every level would sign them off.
 
 ## Tools
 
@@ -70,6 +83,10 @@ package `rumur` and a C compiler.
 |---|---|
 | `make ci` | the test command: model tests, bench and mutants at both levels, the partition flow through placement with its checks, the top through placement with its checks, and the early sign-off of both levels |
 | `make checker_partition-place`, `make top-place` | the flow of one level up to a placed database, in `build/LEVEL/` |
+| `make checker_partition-grt`, `-route`, `-eco`, `-views` | the partition's global route, detailed route (2 h 12 min on eight threads in the first pass), timing ECO with fill and GDS, and its abstract and timing views (one corner a session) |
+| `make top-grt`, `top-route`, `top-eco`, `top-gds` | the same for the top, against the views in `PARTITION_VIEWS` (default the routed partition's), with the partition's GDS merged in |
+| `make signoff` | every level to GDS, both `signoff run`s and the project's own scripts (four-state, scan shift at both levels and its failing case, flat timing, level report and its failing case, IR total); outside CI, hours |
+| `make handoff REVISION=base` | the views handed to chip integration, with the pin order file |
 | `make model` | the Murphi models of the protocol and the window buffer pipeline (outside CI, about four minutes) |
 
 `.ci/run` installs what CI uses and calls `make ci`. `build/` is where every result goes. It is not committed,
