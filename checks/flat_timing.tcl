@@ -27,8 +27,9 @@ foreach vt {RVT LVT SLVT} {
 # the register files have a typical view only, read at every corner
 lappend libraries $lib_dir/fakeregfile_64x64.lib $lib_dir/fakeregfile_128x64.lib
 set netlists [list $partition_dir/layout/final.v $top_dir/layout/final.v]
-set top_spef $top_dir/parasitics/$corner.spef
-set partition_spef $partition_dir/parasitics/$corner.spef
+# signoff names its parasitics by the kit's corner: SS and FF
+set top_spef $top_dir/parasitics/$process.spef
+set partition_spef $partition_dir/parasitics/$process.spef
 set sdc constraints/fingerprint_checker_$mode.sdc
 
 set routed [list build/checker_partition/6_final.odb build/fingerprint_checker/6_final.odb]

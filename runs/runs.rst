@@ -117,9 +117,9 @@ the RTL's own trial synthesis gave 14,772 cells against 17,191 at 64).
    * - Top, first full pass on the partition's global-route views (``fingerprint_checker_route.rst``)
      - a8a5c2e, flow of 45b9565
      - detailed route, filled without ECO, sign-off
-     - TOP_WNS
-     - TOP_TNS
-     - TOP_HOLDS
+     - -34.6
+     - -65.0
+     - -54.2 (SS), -64.7 (FF)
      - 0
      - 0 router, 0 deck
      - 19,592 own cells
@@ -149,5 +149,13 @@ holds their main figures, and every failed item is in ``signoff/pending`` with i
   constrained, exceptions); failed: slack (setup -19.0 ps at SS), electrical (6 slew pins at SS), clocks
   (clock-pin slew 69.7 ps at TT), ir (1.54%) and rtl (register pairing). Power 39.0 mW, clock latency 250 ps
   and skew 67 ps at SS, port-register skew 42 ps, wire length 233,741 um, 299,372 vias.
-- ``fingerprint_checker``: TOP_VERDICT
+- ``fingerprint_checker``: SIGNOFF FAIL, 21 checks passed (bench, coverage, gatesim, structure, crossings,
+  placement, macros, grid, routing, power, drc, lvs, clocks, corners, sdc, constrained, exceptions among them);
+  failed: slack (setup -34.6 ps, hold -64.7 ps at FF), electrical (42 slew pins at SS and the abutted ports),
+  parasitics (the abutted nets), ir (VSS 19.6%), equiv and rtl (partition 2's stitched scan inputs only), levels;
+  open: mutants (24 of 30). Power 226.8 mW with the partitions, clock latency 652 ps and skew 177 ps at SS,
+  port-register skew 43 ps, wire length 234,072 um. The deck ran on 104 of the die's 520 windows. This was the
+  fourth sign-off run of the top: the first stopped on the netlist's name clash, and the second and third were
+  stopped for configuration fixes (the reserved bits and crossings, then an [[inserted]] entry that named
+  block pins, which sign-off does not accept).
 

@@ -18,10 +18,11 @@ fingerprint_checker,core_area_um2,48545.4
 fingerprint_checker,die_area_um2,49202.1
 fingerprint_checker,excepted_endpoints,560
 fingerprint_checker,exceptions,20
-fingerprint_checker,hold_slack_ns,-0.072463
+fingerprint_checker,hold_slack_ns,-0.064698
 fingerprint_checker,max_delays_ns,0.937
 fingerprint_checker,period_ns,0.937
-fingerprint_checker,setup_slack_ns,-0.048619
+fingerprint_checker,power_mw,226.835
+fingerprint_checker,setup_slack_ns,-0.034558
 fingerprint_checker,synth_cells,12760
 fingerprint_checker,timed_endpoints,19284
 fingerprint_checker,wire_length_um,234072

@@ -24,14 +24,15 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 Figures come from the runs named in [runs/runs.rst](runs/runs.rst). "Sign-off" is the full `signoff run` of
 each level (no `--only`) on the first full pass: both levels routed with the flow of commit 45b9565 on the RTL of
 commit a8a5c2e, the partition judged on the database of its route stage and the top on its routed database
-filled without the timing ECO (`ECO_REPAIR=0`) and with its clock nets renamed (`flow/top/net_names.tcl`), as
-[runs/runs.rst](runs/runs.rst) describes. "CI" is the run of `make ci` on a clean clone of commit 94c3aa0.
+filled without the timing ECO (`ECO_REPAIR=0`) and with its clock nets renamed (`flow/top/net_names.tcl`). The top
+was placed and routed against the partition's global-route views (the same abstract as the routed one) and signed
+off against the routed partition's views, as [runs/runs.rst](runs/runs.rst) describes. "CI" is the run of `make ci` on a clean clone of commit 94c3aa0.
 Figures from the SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock at SS, setup | 0.937 ns, slack not negative | partition -19.0 ps; top TOP_SETUP | sign-off |
-| hold at SS and FF | slack not negative | partition +20.0 ps (SS), +2.6 ps (FF); top TOP_HOLD | sign-off |
+| fabric clock at SS, setup | 0.937 ns, slack not negative | partition -19.0 ps (38 endpoints); top -34.6 ps (5 endpoints, the core input `core3_store_valid` into partition 3) | sign-off |
+| hold at SS and FF | slack not negative | partition +20.0 ps (SS), +2.6 ps (FF); top -54.2 ps (SS), -64.7 ps (FF), 474 endpoints | sign-off |
 | placed timing at SS | within 5% of the period (-47 ps) | partition -45.8 ps, top -1.0 ps | CI; top placement with scan |
 | store rate, sustained two-pair workload | at least 0.97 per core per cycle | 0.9885 | sign-off bench at both levels |
 | comparison latency | 8 cycles to release (12 at the core pins) | 8 to 10 cycles at the core pins | CI, bench run workload |
@@ -40,12 +41,12 @@ Figures from the SRAMs' typical-only views are estimates.
 | SRAMs | 24 | 16 `fakeregfile_64x64` in the partitions, 8 `fakeregfile_128x64` at the top | RTL |
 | partition utilization | 51% at the start | 50.8% at the floorplan, 59.0% routed | CI; sign-off |
 | channels between partitions | at most 10 um | 6.37 um | level report |
-| strip | about 5:1 | 513.3 by 97.5 um (5.27:1) | top floorplan |
+| strip | about 5:1 | 513.3 by 95.9 um (5.36:1) | sign-off |
 | SLVT share | at most 28% at each level | partition 3.0%, top 2.7% | level report |
 | clock tree | port registers within 5% of the period or 30 ps of the mean | partition 41.8 ps (fails only the clock-pin slew of 60 ps, 69.7 ps behind clock gates); top passes | sign-off clocks |
-| static IR drop | at most 3% per rail (2% top, 1% partition) | partition 1.54% (VSS), 1.44% (VDD); top TOP_IR | sign-off |
-| power | | partition 39.0 mW; top TOP_POWER | sign-off |
-| routing | no router violation, DRC and LVS clean | partition 0, DRC 0, LVS passes; top 0, DRC 0, LVS passes | sign-off |
+| static IR drop | at most 3% per rail (2% top, 1% partition) | partition 1.54% (VSS), 1.44% (VDD); top 19.6% (VSS), 2.66% (VDD); both added 21.1% and 4.1% (IR total) | sign-off |
+| power | | partition 39.0 mW; top 226.8 mW with the four partitions | sign-off |
+| routing | no router violation, DRC and LVS clean | partition 0, DRC 0, LVS passes; top 0, DRC 0 in the 104 of 520 windows that the deck sampled, LVS passes | sign-off |
 | layers | M1 to M6 in partitions, M7 at the top, M8 and M9 power | set in the flow, held by the floorplan checks | CI |
 | coverage | 90% of lines and branches | partition 99.6% and 98.2%, top 99.6% and 99.0% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 20 of 20; top 24 of 30 and 15 of 20 | sign-off |
@@ -58,17 +59,29 @@ reason from a report, a review or a failing test in its commit.
 Closed: the specification, interface and review documents; the reference model (31 tests) and the two Murphi
 models (`make model`, about four minutes, no error); the RTL of both levels at full size; the top-level bench
 (twelve runs) and the partition bench (eight runs), both passing, with coverage and mutants in CI; the first full
-pass of both levels to a routed GDS with no router violation, DRC and LVS clean, and a full `signoff run` of each;
+pass of both levels to a routed GDS with no router violation, DRC clean (at the top in the 104 of 520 windows
+that the deck sampled) and LVS clean, and a full `signoff run` of each;
 scan swapped and stitched (eight `clk` chains through all four partitions and an `apb_clk` chain) and flushed in
 simulation of the routed netlists at both levels; the four-state simulation; the level report; and CI.
 
 Open, each with its figure in [signoff/pending](signoff/pending): the partition's setup (-19.0 ps, the load match)
-and hold at the top (TOP_HOLD_SHORT), which the timing ECO stage repairs but whose routing did not finish in
-this pass; the partition's IR drop over its 1% budget and the clock-pin slew behind its clock gates; the top's
-skew (TOP_SKEW), slew and the core inputs into partition 3; the top's abutted core ports, which sign-off reads as
+and the top's hold (-64.7 ps at FF), which the timing ECO stage's repair brought to +2.0 ps and -5.0 ps on the
+routed databases before its routing, which did not finish in this pass; the partition's IR drop over its 1% budget and the clock-pin slew behind its clock gates; the top's
+clock skew (177 ps), slew, its VSS drop and the core inputs into partition 3; the top's abutted core ports, which sign-off reads as
 ports without buffer or parasitics (a tool row, with the top floorplan check standing in); the RTL proof, whose
 register pairing is incomplete; the top's mutants at 24 of 30 against 26; and the final revision. Nothing is
-signed off: both levels end SIGNOFF FAIL, and only SIGNOFF PASS at every level would sign them off.
+signed off: both full runs ended SIGNOFF FAIL, before their failed items were entered in
+[signoff/pending](signoff/pending), where each now has a row; only SIGNOFF PASS at every level would sign
+them off.
+
+The project's own scripts on the first full pass: four-state, scan shift of the routed netlists at both levels
+(eight partition chains, nine top chains) and its failing case, the level report and its failing case, and the
+IR total's failing case pass; the IR total fails (VSS 21.1% added over 3%); flat timing fails before it times
+anything (734 drivers without parasitics in the flat view, listed in pending). `make signoff` was not run as a
+whole in this pass: its steps ran one by one, with the top's ECO replaced by `ECO_REPAIR=0` as described above.
+The timing ECO stage (`make checker_partition-eco`, `make top-eco`) has not yet finished a run.
+
+CI (`make ci`, 8 passed and 0 failed in about 14 minutes) last ran on a clean clone of commit CI_COMMIT.
 
 ## Tools
 
