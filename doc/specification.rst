@@ -1001,3 +1001,9 @@ The following figures depend on the RTL or the flow. Each measured value names t
    * - Scan chain lengths, ``clk`` chains and ``apb_clk`` chain
      - 497 or 498 flops in each partition, 2,437 to 2,442 through the four partitions and the top, and 132,
        scan check of the top at placement
+   * - Partition after routing
+     - 22,199 cells at 59.0%, 233,741 um of wire, clock latency 250 ps and skew 67 ps at SS, 39.0 mW,
+       sign-off run of the first full pass
+   * - Top after routing, partitions aside
+     - 19,592 cells, 234,072 um of wire, clock latency 652 ps and skew 177 ps at SS, 226.8 mW with the
+       four partitions, sign-off run of the first full pass

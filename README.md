@@ -81,7 +81,7 @@ anything (734 drivers without parasitics in the flat view, listed in pending). `
 whole in this pass: its steps ran one by one, with the top's ECO replaced by `ECO_REPAIR=0` as described above.
 The timing ECO stage (`make checker_partition-eco`, `make top-eco`) has not yet finished a run.
 
-CI (`make ci`, 8 passed and 0 failed in about 14 minutes) last ran on a clean clone of commit CI_COMMIT.
+CI (`make ci`, 8 passed and 0 failed in about 8 minutes) last ran on a clean clone of commit d653325; the commit after it changed only the README and the specification.
 
 ## Tools
 
