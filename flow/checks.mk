@@ -1,4 +1,4 @@
-.PHONY: four-state scan-partition scan-top scan-check-fails flat-timing level-report level-report-fails signoff
+.PHONY: four-state scan-partition scan-top scan-check-fails flat-timing flat-timing-fails level-report level-report-fails signoff
 
 CHECKS_BUILD := build/checks
 # three cores beside the partition's and the top's flows
@@ -59,8 +59,22 @@ flat-timing:
 	    fi; \
 	  done; \
 	done; \
-	echo "flat_timing: timed the top's and the partition's signoff netlists and SPEF flat (setup at SS, hold at SS and FF, func and shift); not judged here: transition, capacitance and port budgets, which signoff judges per level"; \
+	echo "flat_timing: timed the top's and the partition's signoff netlists and SPEF flat (setup and hold at SS and FF, func and shift); not judged here: transition, capacitance and port budgets, which signoff judges per level"; \
 	exit $$failed
+
+# the check must fail on a top net whose parasitics were dropped from the SPEF
+flat-timing-fails:
+	@mkdir -p $(CHECKS_BUILD)/flat_timing/dropped; \
+	log=$(CHECKS_BUILD)/flat_timing/dropped/func_slow.log; \
+	if FLAT_MODE=func FLAT_CORNER=slow FLAT_CASE=tests/cases/flat_timing_dropped_net.txt \
+	    FLAT_WORK_DIR=$(CHECKS_BUILD)/flat_timing/dropped $(CHECKS_RUN) sta -exit -no_init -threads $(CHECKS_JOBS) \
+	    checks/flat_timing.tcl > $$log 2>&1; then \
+	  grep "^flat_timing:" $$log; echo "flat-timing-fails: the check passed with a net's parasitics dropped"; exit 1; \
+	fi; \
+	grep "^flat_timing:" $$log; \
+	grep -q "^flat_timing: unextracted: " $$log && grep -q "^flat_timing: FAIL, func slow: unextracted nets with loads: [1-9]" $$log \
+	  || { echo "flat-timing-fails: the check failed for another reason"; exit 1; }; \
+	echo "flat-timing-fails: the check failed on the dropped net, as it must"
 
 # utilization, channels, slvt share, clock figures and core pin order of both levels
 level-report:
@@ -80,7 +94,8 @@ level-report-fails:
 	echo "level-report-fails: the report rejected the bad levels, as it must"
 
 # every level to GDS, both signoff runs and the project's own scripts; runs every step and fails if any
-# step failed, outside CI (hours)
+# step failed, outside CI (hours). SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p $(CHECKS_BUILD); \
 	record=$(CHECKS_BUILD)/signoff_steps.txt; : > $$record; \
@@ -92,13 +107,14 @@ signoff:
 	step $(MAKE) --no-print-directory checker_partition-eco; \
 	step $(MAKE) --no-print-directory checker_partition-views; \
 	step $(MAKE) --no-print-directory top-gds; \
-	step signoff run signoff/checker_partition.toml; \
-	step signoff run signoff/fingerprint_checker.toml; \
+	step signoff run signoff/checker_partition.toml $(SIGNOFF_FLAGS); \
+	step signoff run signoff/fingerprint_checker.toml $(SIGNOFF_FLAGS); \
 	step $(MAKE) --no-print-directory four-state; \
 	step $(MAKE) --no-print-directory scan-partition; \
 	step $(MAKE) --no-print-directory scan-top; \
 	step $(MAKE) --no-print-directory scan-check-fails; \
 	step $(MAKE) --no-print-directory flat-timing; \
+	step $(MAKE) --no-print-directory flat-timing-fails; \
 	step $(MAKE) --no-print-directory level-report; \
 	step $(MAKE) --no-print-directory level-report-fails; \
 	step $(MAKE) --no-print-directory top-ir-total; \
