@@ -30,6 +30,11 @@ foreach lib [concat $rvt_libs $lvt_libs $macro_libs] {
 read_slang -D SYNTHESIS --top $design {*}$::env(VERILOG_FILES)
 hierarchy -check -top $design
 
+# Keep every register in its own flop, because opt_merge would fold equal ones
+# (open_window into status_window, the epoch copies) and leave the rtl
+# comparison without partners for them.
+yosys proc
+setattr -set keep 1 t:$*dff*
 synth -top $design -flatten
 opt -purge
 
