@@ -80,7 +80,7 @@ $(1)-place: $(1)-pdn
 $(1)-cts: $(1)-place
 	@$$(STAGE) 5_cts --build $$($(1).build) \
 	  --inputs $$($(1).build)/4_place.odb $$($(1).sdc) $$($(1).common) $$($(1).scripts)/cts.tcl \
-	    flow/report_stage.tcl \
+	    $$($(1).scripts)/core_hold.tcl flow/report_stage.tcl \
 	  --outputs $$($(1).build)/5_cts.odb \
 	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) \
 	  "export $$($(1).environment); \
@@ -89,7 +89,7 @@ $(1)-cts: $(1)-place
 $(1)-grt: $(1)-cts
 	@$$(STAGE) 6_1_global_route --build $$($(1).build) \
 	  --inputs $$($(1).build)/5_cts.odb $$($(1).sdc) $$($(1).common) $$($(1).scripts)/global_route.tcl \
-	    flow/report_stage.tcl \
+	    $$($(1).scripts)/core_hold.tcl flow/report_stage.tcl \
 	  --outputs $$($(1).build)/6_1_global_route.odb $$($(1).build)/6_1_global_route.guide \
 	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) \
 	  "export $$($(1).environment); \
@@ -113,7 +113,8 @@ $(1)-route: $(1)-grt
 $(1)-eco: $(1)-route
 	@$$(STAGE) 6_3_eco --build $$($(1).build) \
 	  --inputs $$($(1).build)/6_2_route.odb $$($(1).build)/6_1_global_route.guide $$($(1).sdc) \
-	    $$($(1).common) flow/extract.tcl flow/eco.tcl $$($(1).scripts)/eco.tcl flow/report_stage.tcl flow/gds.sh \
+	    $$($(1).common) flow/extract.tcl flow/eco.tcl $$($(1).scripts)/eco.tcl $$($(1).scripts)/core_hold.tcl \
+	    flow/report_stage.tcl flow/gds.sh \
 	    flow/gds_image.py \
 	  --outputs $$($(1).build)/6_final.odb $$($(1).build)/6_final.gds $$($(1).build)/6_final.v \
 	    $$($(1).build)/6_final.spef $$($(1).build)/6_final.png \

@@ -1,7 +1,8 @@
 # Timing ECO on a routed database, shared by both levels. The level's own
 # script loads the database, the libraries of both corners and the
 # constraints with the extracted parasitics, sets eco_setup_margin, eco_hold_margin and eco_legalize (a
-# procedure that legalizes the placement), and then calls eco_repair.
+# procedure that legalizes the placement), and then calls eco_repair, which
+# returns the number of cells that are new, moved or resized.
 # Only the nets whose pins changed or whose cells moved lose their wires;
 # every other wire stays as the router left it.
 
@@ -125,4 +126,5 @@ proc eco_repair {} {
   puts "eco: [dict size $moved] cells new, moved or resized, [dict size $neighbours] beside them,\
     $changed nets changed, $destroyed wires removed"
   global_route -end_incremental
+  return [dict size $moved]
 }

@@ -111,6 +111,70 @@ foreach {read_pin write_pin} $macro_clock_pins {
     [[$write_pin getMTerm] getName] $name [$parent getName]]
 }
 
+# Leaves behind the address array's clock gates reach across the partition
+# (up to 82 um), and on the first routed run three flops on a 69 um leaf saw
+# 70 ps of clock slew at TT, over the 60 ps limit. A leaf of flops wider than
+# 50 um is split in two along its longer side: the half away from the leaf
+# buffer gets a copy of that buffer on the same input net, so that both
+# halves keep the tree's depth.
+set dbu [$block getDbUnitsPerMicron]
+set wide_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [output_pin $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {$pin eq $driver} continue
+    if {![string match SDFH* [[[$pin getInst] getMaster] getName]]} {
+      set sinks {}
+      break
+    }
+    lappend sinks [list $pin {*}[[$pin getInst] getLocation]]
+  }
+  if {[llength $sinks] < 2} continue
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height > 50 * $dbu} {
+    lappend wide_leaves [list $net [$driver getInst] [expr {$width >= $height ? 1 : 2}] $sinks]
+  }
+}
+proc centre {group} {
+  set x 0
+  set y 0
+  foreach sink $group {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+set index 0
+foreach leaf $wide_leaves {
+  lassign $leaf net buffer axis sinks
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set near [lrange $sinks 0 [expr {$half - 1}]]
+  set far [lrange $sinks $half end]
+  set name clkbuf_split_$index
+  incr index
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  set branch [odb::dbNet_create $block ${name}_clk]
+  $branch setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $branch
+  foreach sink $far {
+    set pin [lindex $sink 0]
+    $pin disconnect
+    $pin connect $branch
+  }
+  $buffer setLocation {*}[centre $near]
+  $copy setLocation {*}[centre $far]
+  $copy setPlacementStatus PLACED
+}
+puts "cts: [llength $wide_leaves] leaves wider than 50 um split in two"
+
 estimate_parasitics -placement
 detailed_placement
 
@@ -122,6 +186,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_enable]
+source flow/partition/core_hold.tcl
 estimate_parasitics -placement
 report_stage 5_cts_tree
 
@@ -133,7 +198,7 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -max_utilization 80
+repair_timing -setup -setup_margin 10 -max_utilization 80
 repair_timing -hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

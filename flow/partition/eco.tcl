@@ -18,35 +18,32 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_enable]
 eco_read_spef $build/6_2_route.spef
 
-# The repair alone holds the core inputs to a tighter hold budget than the
-# constraints. The top drives them by abutment from its core ports, whose
-# hold budget is 0 ps after the top's mean clock arrival (the constraints
-# here allow 20 ps of top wiring that does not exist), and its tree, balanced
-# at SS, clocks the partitions up to 26 ps after its own registers at FF
-# (trial top clock tree against global-route views). The core inputs are
-# registered at the pins, so the delay that this adds has setup to spare.
-source /opt/signoff/sdc.tcl
-set_input_delay {*}[at_mean_arrival clk] -min -30 [get_ports -filter "direction == input" core_*]
+source flow/partition/core_hold.tcl
 
 # Hold keeps 10 ps here, since the top times the partition's flops 4 to 6 ps
 # worse than the partition alone does.
 set eco_setup_margin 2
 set eco_hold_margin 10
 proc eco_legalize {} { detailed_placement }
-eco_repair
+set changed [eco_repair]
 
 # Eight passes at most: the partition's first full route took nine passes
 # and 2 h 12 min, of which 49 minutes went to the last 2,113 violations and
 # 21 minutes to the last 12. An ECO starts from a clean route, and what an
-# eighth pass leaves stays in the report.
-detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 8 -verbose 1
-set markers 0
-set drc [open $reports/6_eco_drc.rpt]
-foreach line [split [read $drc] \n] {
-  if {[string match "violation type*" $line]} { incr markers }
+# eighth pass leaves stays in the report. With no cell changed, the route
+# stands as it is.
+if {$changed} {
+  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 8 -verbose 1
+  set markers 0
+  set drc [open $reports/6_eco_drc.rpt]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type*" $line]} { incr markers }
+  }
+  close $drc
+  puts "6_eco: $markers router violations"
+} else {
+  puts "6_eco: no cell changed, no routing"
 }
-close $drc
-puts "6_eco: $markers router violations"
 
 # Fill goes in after routing. The plain fillers draw only the rails and the
 # implants; decaps are left out, since their M1 stands beside the cells' pins.

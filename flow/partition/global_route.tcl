@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_enable]
+source flow/partition/core_hold.tcl
 
 # M7 and above belong to the top; M1 serves pin access only
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -33,8 +34,8 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/6_conges
 
 # repair against the global routes, then reroute what moved
 estimate_parasitics -global_routing
-repair_design -max_utilization 85
-repair_timing -setup -setup_margin 5 -max_utilization 85
+repair_design -slew_margin 10 -max_utilization 85
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 85
 repair_timing -hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
