@@ -155,9 +155,11 @@ proc pad {net loads count x y} {
 # trunk after the partition root's tap, and every partition branch is
 # padded to the registers' mean arrival.
 lassign [$root getLocation] root_x root_y
-# Each run is cut short of the gap and the delay of one buffer is measured
-# on the trunk's run, so that no branch overshoots and sets the registers
-# back again. What is left is under one buffer's delay.
+# The trunk's run is cut short of the gap and the delay of one buffer is
+# measured on it, so that no branch overshoots and sets the registers back
+# again. Partition branches take the nearest whole number of buffers: cut
+# short, partition 3 stayed 26 ps ahead of the registers and its core inputs
+# missed setup by 35 ps. What is left is under half a buffer's delay.
 set pad_ps 18.0
 for {set round 1} {$round <= 6} {incr round} {
   set found [arrivals slow]
@@ -178,10 +180,10 @@ for {set round 1} {$round <= 6} {incr round} {
   } else {
     foreach index {0 1 2 3} {
       set gap [expr {$registers - [dict get $found $index]}]
-      if {$gap >= $pad_ps} {
+      if {$gap >= $pad_ps / 2} {
         set driver [[dict get $drivers $index] findITerm A]
         lassign [[dict get $drivers $index] getLocation] x y
-        pad [$driver getNet] [list $driver] [expr {int($gap / $pad_ps)}] $x $y
+        pad [$driver getNet] [list $driver] [expr {int(round($gap / $pad_ps))}] $x $y
         set changed 1
       }
     }
