@@ -68,10 +68,12 @@ def extract(database, facts_file):
                 inst = driver.getInst()
                 if inst.getMaster().getName() == PARTITION:
                     return inst.getName(), driver.getMTerm().getName()
-                if level < depth:
+                # buffers from timing repair add no logic level
+                step = 0 if inst.getMaster().getName().startswith(("BUF", "HB")) else 1
+                if level + step <= depth:
                     for pin in inst.getITerms():
                         if pin.isInputSignal() and pin.getMTerm().getName() not in ("CLK", "SE", "SI"):
-                            frontier.append((pin, level + 1))
+                            frontier.append((pin, level + step))
         return None, None
 
     for inst in block.getInsts():

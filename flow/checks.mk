@@ -1,4 +1,4 @@
-.PHONY: four-state scan-partition scan-top scan-check-fails flat-timing flat-timing-fails level-report level-report-fails signoff
+.PHONY: top-check-final four-state scan-partition scan-top scan-check-fails flat-timing flat-timing-fails level-report level-report-fails signoff
 
 CHECKS_BUILD := build/checks
 # three cores beside the partition's and the top's flows
@@ -76,6 +76,11 @@ flat-timing-fails:
 	  || { echo "flat-timing-fails: the check failed for another reason"; exit 1; }; \
 	echo "flat-timing-fails: the check failed on the dropped net, as it must"
 
+# the top's floorplan rules on its final database
+top-check-final:
+	@$(CHECKS_RUN) $(PYTHON) checks/top_floorplan_check.py --settings flow/fingerprint_checker.mk \
+	  --odb $(TOP_BUILD)/6_final.odb
+
 # utilization, channels, slvt share, clock figures and core pin order of both levels
 level-report:
 	@mkdir -p $(CHECKS_BUILD)/level_report; \
@@ -117,6 +122,9 @@ signoff:
 	step $(MAKE) --no-print-directory flat-timing-fails; \
 	step $(MAKE) --no-print-directory level-report; \
 	step $(MAKE) --no-print-directory level-report-fails; \
+	step $(MAKE) --no-print-directory top-check-final; \
+	step $(MAKE) --no-print-directory top-check-fails; \
 	step $(MAKE) --no-print-directory top-ir-total; \
+	step $(MAKE) --no-print-directory top-ir-total-fails; \
 	echo; cat $$record; \
 	! grep -q "^FAIL" $$record
