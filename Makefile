@@ -113,7 +113,8 @@ $(1)-route: $(1)-grt
 $(1)-eco: $(1)-route
 	@$$(STAGE) 6_3_eco --build $$($(1).build) \
 	  --inputs $$($(1).build)/6_2_route.odb $$($(1).build)/6_1_global_route.guide $$($(1).sdc) \
-	    $$($(1).common) flow/extract.tcl flow/eco.tcl $$($(1).scripts)/eco.tcl $$($(1).scripts)/core_hold.tcl \
+	    $$($(1).common) flow/extract.tcl flow/eco.tcl flow/eco_neighbours.tcl $$($(1).scripts)/eco.tcl \
+	    $$($(1).scripts)/core_hold.tcl \
 	    flow/report_stage.tcl flow/gds.sh \
 	    flow/gds_image.py \
 	  --outputs $$($(1).build)/6_final.odb $$($(1).build)/6_final.gds $$($(1).build)/6_final.v \

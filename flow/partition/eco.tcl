@@ -1,6 +1,7 @@
 source flow/platform.tcl
 source flow/report_stage.tcl
 source flow/eco.tcl
+source flow/eco_neighbours.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
@@ -25,7 +26,9 @@ source flow/partition/core_hold.tcl
 set eco_setup_margin 2
 set eco_hold_margin 10
 proc eco_legalize {} { detailed_placement }
+lassign [eco_snapshot] cells_before nets_before
 set changed [eco_repair]
+eco_clear_around $cells_before 3
 
 # Eight passes at most: the partition's first full route took nine passes
 # and 2 h 12 min, of which 49 minutes went to the last 2,113 violations and

@@ -36,7 +36,57 @@ proc eco_legalize {} {
 # repair or routing again, for a run whose ECO routing cannot finish in time
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 if {$repair} {
+  lassign [eco_snapshot] cells_before nets_before
   eco_repair
+
+  # The first routed ECO stopped in its third pass with DRT-1231 on an
+  # untouched flop (u_compare.spare[27]) beside new cells, out of the shared
+  # script's reach of a micron in the same row. Here the nets of every cell
+  # within two microns, in the rows above and below as well, lose their
+  # wires too and are routed again along their old guides.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+  set reach [expr {2 * $dbu}]
+  set moved {}
+  set near_rows {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+    dict set moved $name 1
+    set box [$inst getBBox]
+    dict lappend near_rows [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax]]
+  }
+  set destroyed 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $moved [$inst getName]] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    set near 0
+    foreach other [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+      if {![dict exists $near_rows $other]} continue
+      foreach span [dict get $near_rows $other] {
+        lassign $span low high
+        if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} break
+    }
+    if {!$near} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+  }
+  puts "eco: $destroyed more wires removed within two microns and a row of the changed cells"
 }
 
 if {$repair} {
