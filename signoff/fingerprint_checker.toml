@@ -4,6 +4,12 @@ design = "designs/fingerprint_checker.json"
 # the flat top with four hardened partitions needs longer tool time-outs
 patience = 2
 
+# the partition's views and GDS; -D partition_views=FOLDER and
+# -D partition_gds=FILE judge the top against copies
+[vars]
+partition_views = "build/checker_partition/views"
+partition_gds = "build/checker_partition/6_final.gds"
+
 [files]
 synth = "build/fingerprint_checker/1_synth.v"
 odb = "build/fingerprint_checker/6_final.odb"
@@ -19,9 +25,9 @@ model = ["macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "checker_partition"
-lef = "build/checker_partition/views/checker_partition.lef"
-gds = "build/checker_partition/6_final.gds"
-lib = { slow = "build/checker_partition/views/checker_partition_slow.lib", fast = "build/checker_partition/views/checker_partition_fast.lib", typical = "build/checker_partition/views/checker_partition_typical.lib" }
+lef = "$partition_views/checker_partition.lef"
+gds = "$partition_gds"
+lib = { slow = "$partition_views/checker_partition_slow.lib", fast = "$partition_views/checker_partition_fast.lib", typical = "$partition_views/checker_partition_typical.lib" }
 
 [[mode]]
 name = "func"
