@@ -76,7 +76,12 @@ Power
 The block has one supply pair, VDD and VSS. The chip's bumps feed the M9 straps. The top's M8 and M9 mesh,
 its M7 straps and the partitions' M6 supply pins form one grid. The specification shares the static IR drop
 limit of 3% per rail as 2% for the top from the bumps to the partition pins and 1% inside each partition.
-SRAM power is taken as 2 mW for each ``fakeregfile_64x64`` and 1.5 mW for each ``fakeregfile_128x64``.
+SRAM power is taken as 2 mW for each ``fakeregfile_64x64`` and 1.5 mW for each ``fakeregfile_128x64`` in the
+plan, but the sign-off power run of the second pass gives the four ``fakeregfile_64x64`` of a partition 31.6 mW
+of its 39.1 mW, so both SRAM types have M5 straps at 1.08 um over their M4 supply bars. Over each partition the
+top's M7 straps come in touching VDD and VSS pairs, one pair at the middle of the partition's M6 pins, and M8
+and M9 straps are 2 um wide. The second pass's sign-off runs gave 0.67% inside the partition and 1.74% at the
+top.
 
 Test
 ----

@@ -956,8 +956,8 @@ RTL freeze
 The base revision's RTL is frozen at commit a8a5c2e, the last commit that changed ``rtl/`` or ``macros/``.
 Coverage met its bar there: in the sign-off coverage check of the CI run of commit 94c3aa0, 99.6% of lines
 and 98.2% of branches in the partition and 99.6% and 99.0% in the top, against 90% of each. The coverage
-check runs in every CI run. The flow runs of the first full pass (placement, clock trees, global and
-detailed routing) have asked for no RTL change so far. A later change to the frozen RTL names its reason in
+check runs in every CI run. The flow runs of the first and second full passes (placement, clock trees,
+global and detailed routing) have asked for no RTL change so far; the second pass changed synthesis only. A later change to the frozen RTL names its reason in
 its commit: a timing, layout or sign-off report, a review finding or a failing test. The final revision is a
 patch applied to a copy of the frozen RTL.
 
@@ -992,8 +992,8 @@ The following figures depend on the RTL or the flow. Each measured value names t
    * - ``apb_clk`` cycles from a mismatch to the new count in MISMATCH_A or MISMATCH_B
      - not yet measured
    * - Partition cells and area after synthesis
-     - 16,754 cells, 3,558 um2 and 3,979 flops, CI run of commit 94c3aa0 (18,208 cells at the first
-       synthesis of an earlier RTL)
+     - 16,833 cells, 3,561 um2 and 3,990 flops, synthesis of the second pass (16,754 cells and 3,979
+       flops in the CI run of commit 94c3aa0, before synthesis kept equal registers apart)
    * - Partition core outline from the synthesized area at 51%
      - 100.980 by 75.330 um (279 rows), CI run of commit 94c3aa0
    * - Modelled bumps of the M8 and M9 mesh
@@ -1002,8 +1002,8 @@ The following figures depend on the RTL or the flow. Each measured value names t
      - 497 or 498 flops in each partition, 2,437 to 2,442 through the four partitions and the top, and 132,
        scan check of the top at placement
    * - Partition after routing
-     - 22,199 cells at 59.0%, 233,741 um of wire, clock latency 250 ps and skew 67 ps at SS, 39.0 mW,
-       sign-off run of the first full pass
+     - 22,697 cells at 59.3%, 233,848 um of wire, clock latency 242 ps and skew 78 ps at SS, 39.1 mW,
+       sign-off run of the second full pass
    * - Top after routing, partitions aside
-     - 19,592 cells, 234,072 um of wire, clock latency 652 ps and skew 177 ps at SS, 226.8 mW with the
-       four partitions, sign-off run of the first full pass
+     - 19,530 cells, 234,496 um of wire, clock latency 624 ps and skew 156 ps at SS, 227.0 mW with the
+       four partitions, sign-off run of the second full pass

@@ -175,3 +175,55 @@ Three attempts at its routing:
   long as the first full route's (1 h 23 min), which did not fit the time
   left before the sign-off runs. No ECO database exists yet, so sign-off judged
   the route stage's database.
+
+Second pass
+-----------
+
+The second pass ran the partition from synthesis with the flow of commit 4a43ee6 on the RTL of a8a5c2e, with
+the first pass's failed sign-off items as its list of changes:
+
+- Synthesis keeps every register in its own flop (the RTL proof lacked partners for registers that opt_merge
+  had folded): 16,833 cells and 3,990 flops, 3,561 um2.
+- The window buffer macros get M5 straps at 1.08 um. Each draws about 8 mW, and its M4 supply bars met only one
+  or two of the core's M5 straps, which dropped 10.8 mV (1.54%) at the macro against 3 mV elsewhere.
+- Gated leaves of the tree wider than 50 um are split, the far half on a copy of the leaf buffer (14 leaves):
+  the first pass's 70 ps clock-pin slew at TT was on a 69 um leaf behind an address array clock gate.
+- The core inputs' tighter hold budget for the top is repaired from the tree on, and global routing repairs
+  setup with 15 ps of margin and slew with 10%.
+
+=============================  ==========  ==========  ===========  ==========
+stage                          setup SS    hold SS     hold FF      tree max
+=============================  ==========  ==========  ===========  ==========
+tree, repaired                 +10.2 ps    +23.8 ps    +15.0 ps     261.5 ps
+global route, repaired         +9.3 ps     +22.7 ps    -11.1 ps     293.6 ps
+detailed route, extracted      -4.4 ps     +27.2 ps    -6.4 ps      281.2 ps
+=============================  ==========  ==========  ===========  ==========
+
+The hold figure on the global routes counts the core inputs' tighter budget; the routed one does not. The first
+pass stood at -11.3 ps after global routing and -19.0 ps after detailed routing.
+
+Detailed routing on eight threads converged to no violation in 2 h 10 min:
+
+=====  ==========================  ==========  ==========
+pass   kind                        violations  time
+=====  ==========================  ==========  ==========
+0      optimization                11,109      24:49
+1      optimization                2,352       39:11
+2      optimization                2,184       31:43
+3      optimization                76          15:30
+4-19   guides and stubborn tiles   13 to 0     15:00
+=====  ==========================  ==========  ==========
+
+The ECO on the routed database:
+
+::
+
+   eco before: slow setup -4.4 ps (tns -5.2), hold 25.1 ps (tns 0.0)
+   eco before: fast setup 216.6 ps (tns 0.0), hold -6.8 ps (tns -6.8)
+   eco: 23 cells new, moved or resized, 66 beside them, 254 nets changed, 234 wires removed
+
+Its router stopped in its first pass with DRT-1231, no access point on the scan enable of
+``u_address_array.entry_address[371]``, a flop that the repair had not touched. A second attempt also removed
+the wires of all 394 cells within 3 um of a changed cell, in its own and the adjacent rows (879 more wires), and
+stopped on the same pin. The cause is not a neighbour's wire and is open. The final database of this pass is the
+route stage's, and its views were written from it.

@@ -140,3 +140,74 @@ Verilog netlist cannot hold a cell and a wire of one name (``clkbuf_memory_1``).
 nets NAME_clock. The final database of this pass had its 45 such nets renamed by ``flow/top/net_names.tcl``
 (nets only; wires, cells and shapes unchanged), its netlist and DEF written again and its GDS streamed again,
 and sign-off ran again on that.
+
+Second pass
+-----------
+
+The second pass ran the top from synthesis with the flow of commit 6d67ff0 (RTL of a8a5c2e). It was placed,
+clocked and routed against the first pass's routed partition views, since the second pass's partition was
+still routing when the top started; the abstract is the same file, and the clock latency of those views is
+262 ps at SS against 268 ps for the second pass's routed partition. Sign-off judged it against the second
+pass's views.
+
+The first sign-off's VSS drop (19.6%) came from the rail at y 18.9 um. The floorplan gives the partitions a
+two-row halo, whose south edge falls on that VSS rail, and pdngen stopped every south-channel M5 strap one row
+short of it, so the rail had no via under the four partitions and carried a row's current on 18 nm of M1 and M2
+for up to 100 um. A one-row south halo in the partitions' macro grid lets the straps reach it. The next worst
+points were the partitions' own supply pins, which the drop analysis feeds at their middle, 4.2 um from the
+nearest VSS strap on partition 1, and the memory channels, fed from one strap pair at their west end. Over the
+partitions the M7 straps now come in touching pairs, one pair at that middle, the top's M5 straps are offset to
+centre a pair in each memory channel, the queue memories get M5 straps at 1.08 um, and M8 and M9 are 2 um wide.
+A rebuild of the first pass's final grid with these commands, solved by sign-off's own drop script with its
+powers and bump sources, gave:
+
+==========================  ===========  ===========
+grid                        VSS          VDD
+==========================  ===========  ===========
+first pass                  19.59%       2.66%
+south halo of one row       3.18%        2.44%
+all of the above            1.74%        1.68%
+==========================  ===========  ===========
+
+The M7 share over each partition went from 188 to 180 of its 1,595 tracks.
+
+The tree now pads each partition branch by the nearest whole number of delay buffers, where the first pass cut
+each run short: partition 3 then stayed 26 ps ahead of the registers at SS, which cost its core inputs 35 ps of
+setup. At SS the registers' mean arrival is 628.7 ps and the partitions with their view latency stand at 634.8,
+623.2, 625.8 and 636.7 ps. The register tree's own skew did not improve (123 ps after the tree, 165 ps on the
+global routes). Trials of the builder's options on the same placement, each judged after the tree, left it at
+124 to 151 ps: sink clusters of 12 within 40 um, buffers every 40 um, no clock net repair. Splitting every wide
+net of leaves in two, as the partition does, moved the long wire a level up (132 ps). The latest registers sit
+behind level-three and level-four nets of the tree that span a partition's width; this stays open.
+
+Hold repair on the global routes was tried again on a copy: every buffer that repair_timing inserted brought a
+legalization of the whole top, and after 45 minutes it had not finished its first pass, so it was stopped. Hold
+is repaired after the tree and in the ECO.
+
+Detailed routing on four threads converged to no violation in five passes and 1 h 04 min:
+
+=====  ==================  ==========  ==========
+pass   kind                violations  time
+=====  ==================  ==========  ==========
+0      optimization        7,031       19:28
+1      optimization        897         24:19
+2      optimization        592         12:24
+3      optimization        7           6:52
+4      guides tiles        0           1:00
+=====  ==================  ==========  ==========
+
+The ECO on the routed database, against extracted parasitics and the first pass's routed partition views:
+
+::
+
+   eco before: slow setup -11.9 ps (tns -15.4), hold -3.2 ps (tns -3.5)
+   eco before: fast setup 217.0 ps (tns 0.0), hold -30.1 ps (tns -8248.1)
+   eco: 379 cells new, moved or resized, 815 beside them, 2261 nets changed, 1885 wires removed
+
+Its router stopped in its third pass (477 violations left) with DRT-1231, no access point on
+``u_compare.spare[27]`` D, a flop that the repair had not touched. A second attempt removed the wires of every
+cell within 2 um of a changed cell in its own and the adjacent rows as well (2,760 more wires); it stopped
+again with DRT-1231, on the scan enable of ``g_channel[3].g_registered.u_north.data_out[90]``. The partition's
+ECO stopped the same way twice on one pin, so the cause is not a neighbour's wire; it is open. The final
+database of this pass is the routed one, filled without repair (``ECO_REPAIR=0``), with the second pass's routed
+partition merged into its GDS.

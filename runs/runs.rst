@@ -124,6 +124,26 @@ the RTL's own trial synthesis gave 14,772 cells against 17,191 at 64).
      - 0 router, 0 deck
      - 19,592 own cells
      - 2,884
+   * - Partition, second pass (``checker_partition_route.rst``)
+     - a8a5c2e, flow of 1fa16e4
+     - detailed route, sign-off
+     - -4.4
+     - -5.2
+     - +25.5 (SS), -6.8 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 22,697
+     - 3,534 at 59.3%
+   * - Top, second pass on the first pass's routed partition views (``fingerprint_checker_route.rst``)
+     - a8a5c2e, flow of 6d67ff0
+     - detailed route, filled without ECO, sign-off
+     - -11.9
+     - -15.4
+     - -20.7 (SS), -30.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 19,530 own cells
+     - 2,880
 
 Run records
 -----------
@@ -131,31 +151,44 @@ Run records
 - ``checker_partition_scan_enable.rst``: the scan enable's load inside the partition view.
 - ``checker_partition_cts.rst``: the partition's clock tree and the SRAM clock pins.
 - ``checker_partition_route.rst``: SRAM pins off the M4 tracks, the first detailed routing that did not converge,
-  the fourth run that routed clean with M2 kept for pin access, and the timing ECO's three attempts.
+  the fourth run that routed clean with M2 kept for pin access, the timing ECO's three attempts, and the second
+  pass with its synthesis, grid, tree and repair changes and its ECO stopped by DRT-1231.
 - ``fingerprint_checker_scan.rst``: scan at the top.
 - ``fingerprint_checker_clock_tree.rst``: the top's tree balanced against the partitions' view latency.
 - ``fingerprint_checker_pin_grid.rst``: partition and queue memory pins on the top's track grid.
 - ``fingerprint_checker_route.rst``: the top's global route and the detailed route stopped in its first pass, the
-  first full pass on the partition's global-route views, its ECO attempt and the renamed clock nets.
+  first full pass on the partition's global-route views, its ECO attempt and the renamed clock nets, and the
+  second pass with its grid and tree changes, the tree trials and its ECO stopped by DRT-1231.
 
 Sign-off runs
 -------------
 
-Both levels had a full ``signoff run --record`` (no ``--only``) on the first full pass; ``runs/signoff.csv``
-holds their main figures, and every failed item is in ``signoff/pending`` with its figure.
+Both levels had a full ``signoff run --record`` (no ``--only``) on each full pass; ``runs/signoff.csv`` holds
+the second pass's main figures, and every failed or open item is in ``signoff/pending`` with its figure.
 
-- ``checker_partition``: SIGNOFF FAIL, 22 checks passed (lock, design, bench, coverage, mutants, gatesim, size,
-  equiv, structure, crossings, placement, macros, grid, routing, power, drc, lvs, corners, parasitics, sdc,
-  constrained, exceptions); failed: slack (setup -19.0 ps at SS), electrical (6 slew pins at SS), clocks
-  (clock-pin slew 69.7 ps at TT), ir (1.54%) and rtl (register pairing). Power 39.0 mW, clock latency 250 ps
-  and skew 67 ps at SS, port-register skew 42 ps, wire length 233,741 um, 299,372 vias.
-- ``fingerprint_checker``: SIGNOFF FAIL, 21 checks passed (bench, coverage, gatesim, structure, crossings,
-  placement, macros, grid, routing, power, drc, lvs, clocks, corners, sdc, constrained, exceptions among them);
-  failed: slack (setup -34.6 ps, hold -64.7 ps at FF), electrical (42 slew pins at SS and the abutted ports),
-  parasitics (the abutted nets), ir (VSS 19.6%), equiv and rtl (partition 2's stitched scan inputs only), levels;
-  open: mutants (24 of 30). Power 226.8 mW with the partitions, clock latency 652 ps and skew 177 ps at SS,
-  port-register skew 43 ps, wire length 234,072 um. The deck ran on 104 of the die's 520 windows. This was the
-  fourth sign-off run of the top: the first stopped on the netlist's name clash, and the second and third were
-  stopped for configuration fixes (the reserved bits and crossings, then an [[inserted]] entry that named
-  block pins, which sign-off does not accept).
+Second pass:
 
+- ``checker_partition``: SIGNOFF OPEN, 25 checks passed (lock, design, bench, coverage, mutants, gatesim, size,
+  equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
+  clocks, sdc, constrained, exceptions); open: slack (setup -4.4 ps at SS, hold -6.8 ps at FF) and electrical
+  (10 slew pins at SS). Power 39.1 mW, IR 0.67%, clock latency 242 ps and skew 78 ps at SS, port-register skew
+  36 ps, clock-pin slew 41.8 ps, wire length 233,848 um, 302,001 vias. The deck ran on 36 of the die's 88
+  windows. A first run of it ended SIGNOFF FAIL only on the pending rows of the items that now pass (rtl, ir,
+  clocks), which were then removed.
+- ``fingerprint_checker``: SIGNOFF OPEN, 21 checks passed (bench, coverage, gatesim, structure, crossings,
+  placement, macros, grid, routing, power, ir with VSS 1.74% and VDD 1.68%, drc, lvs, corners, sdc, constrained
+  and exceptions among them). Open: slack (setup -11.9 ps, hold -30.1 ps at FF), electrical (43 slew pins and
+  the abutted ports), clocks (one clock pin at 60.8 ps at TT), parasitics (the abutted nets), equiv and rtl
+  (partition 2's stitched scan inputs), mutants (24 of 30) and levels. Power 227.0 mW, clock latency 624 ps and
+  skew 156 ps at SS, port-register skew 41 ps, wire length 234,496 um. The deck ran on 104 of 520 windows. A
+  first run of it ended SIGNOFF FAIL on the pending row of its drop, which now passes, and on the new clock-pin
+  slew item; both rows were then updated.
+
+First pass:
+
+- ``checker_partition``: SIGNOFF FAIL, 22 checks passed; failed: slack (setup -19.0 ps at SS), electrical (6 slew
+  pins), clocks (clock-pin slew 69.7 ps at TT), ir (1.54%) and rtl (register pairing).
+- ``fingerprint_checker``: SIGNOFF FAIL, 21 checks passed; failed: slack (setup -34.6 ps, hold -64.7 ps at FF),
+  electrical, parasitics, ir (VSS 19.6%), equiv and rtl (partition 2's stitched scan inputs), levels; open:
+  mutants (24 of 30). The first three sign-off runs of that top stopped on the netlist's name clash and on
+  configuration fixes.
