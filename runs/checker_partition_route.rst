@@ -225,5 +225,5 @@ The ECO on the routed database:
 Its router stopped in its first pass with DRT-1231, no access point on the scan enable of
 ``u_address_array.entry_address[371]``, a flop that the repair had not touched. A second attempt also removed
 the wires of all 394 cells within 3 um of a changed cell, in its own and the adjacent rows (879 more wires), and
-stopped on the same pin. The cause is not a neighbour's wire and is open. The final database of this pass is the
+stopped on the same pin. Removing the neighbours' wires did not cure it, and the cause is open. The final database of this pass is the
 route stage's, and its views were written from it.

@@ -208,6 +208,7 @@ Its router stopped in its third pass (477 violations left) with DRT-1231, no acc
 ``u_compare.spare[27]`` D, a flop that the repair had not touched. A second attempt removed the wires of every
 cell within 2 um of a changed cell in its own and the adjacent rows as well (2,760 more wires); it stopped
 again with DRT-1231, on the scan enable of ``g_channel[3].g_registered.u_north.data_out[90]``. The partition's
-ECO stopped the same way twice on one pin, so the cause is not a neighbour's wire; it is open. The final
+ECO stopped the same way twice on one pin, so removing the neighbours' wires does not cure it; the cause is
+open. The final
 database of this pass is the routed one, filled without repair (``ECO_REPAIR=0``), with the second pass's routed
 partition merged into its GDS.

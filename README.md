@@ -77,7 +77,8 @@ on a flop that the repair did not touch (wider wire removal around the changed c
 of the top's register tree (156 ps at SS), whose late leaves hold the top's setup and hold misses; the top's
 abutted core ports, which sign-off reads as ports without buffer or parasitics, and partition 2's stitched scan
 inputs in the equivalence and RTL proofs (tool rows, with the top floorplan check and the scan shift simulation
-standing in); the top's mutants at 24 of 30 against 26; and the final revision. Nothing is signed off: the
+standing in); the partition floorplan check, which judges edge pins against the core grid's straps only and
+counts the 37 above the upper macros; the top's mutants at 24 of 30 against 26; and the final revision. Nothing is signed off: the
 partition's run ends SIGNOFF OPEN with 25 checks passed and the top's SIGNOFF OPEN with 21, and only SIGNOFF PASS at every level would sign them off.
 
 The project's own scripts on the second pass: four-state, scan shift of the routed netlists at both levels
@@ -87,7 +88,7 @@ fails on slack (the paths above) and its failing case passes. `make signoff` was
 ran one by one, the partition's views were written from its route stage and the top's final database without
 the ECO, as described above.
 
-CI (`make ci`, 8 passed and 0 failed in about 8 minutes) last ran on a clean clone of commit d653325; the commit after it changed only the README and the specification.
+CI (`make ci`, 8 passed and 0 failed in about 5 minutes) last ran on a clean clone of commit e2432b8; the commit after it changed only the run records, `signoff/pending` and the README.
 
 ## Tools
 
