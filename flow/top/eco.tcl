@@ -40,8 +40,8 @@ if {$repair} {
   eco_repair
 
   # The first routed ECO stopped in its third pass with DRT-1231 on an
-  # untouched flop (u_compare.spare[27]) beside new cells, out of the shared
-  # script's reach of a micron in the same row. Here the nets of every cell
+  # untouched flop (u_compare.spare[27]) beside new cells, out of the reach
+  # of flow/eco.tcl, a micron in the same row. Here the nets of every cell
   # within two microns, in the rows above and below as well, lose their
   # wires too and are routed again along their old guides.
   set block [ord::get_db_block]
