@@ -88,7 +88,7 @@ fails on slack (the paths above) and its failing case passes. `make signoff` was
 ran one by one, the partition's views were written from its route stage and the top's final database without
 the ECO, as described above.
 
-CI (`make ci`, 8 passed and 0 failed in about 5 minutes) last ran on a clean clone of commit e2432b8; the commit after it changed only the run records, `signoff/pending` and the README.
+CI (`make ci`, 8 passed and 0 failed in about 5 minutes) last ran on a clean clone of commit e2432b8; the commits after it changed only the run records, `signoff/pending`, the README and a comment in `flow/top/eco.tcl`.
 
 ## Tools
 
