@@ -198,28 +198,19 @@ for before, after, position, following in zip(north, north[1:], positions, posit
     if following <= position:
         miss(f"core pin order broken: {after} is not east of {before}")
         break
-# Edge pins on M5 stay off the core grid's M5 straps, which run the core's
-# height, so that each reaches the core straight. The macro grid's straps
-# end over their macro, which a pin above it crosses on M5 or M6 in any
-# case; pins on their tracks are counted, not judged.
-core_box = block.getCoreArea()
+# Edge pins on M5 stay off the track of every M5 strap, of the core grid and
+# of the macro grids, so that each reaches the core straight.
 straps = []
-macro_straps = []
 for net in block.getNets():
     if not net.isSpecial():
         continue
     for wire in net.getSWires():
         for box in wire.getWires():
-            if box.isVia() or box.getTechLayer().getName() != "M5":
-                continue
-            if box.yMax() - box.yMin() >= 0.9 * (core_box.yMax() - core_box.yMin()):
+            if not box.isVia() and box.getTechLayer().getName() == "M5":
                 straps.append((box.xMin(), box.xMax()))
-            else:
-                macro_straps.append((box.xMin(), box.xMax()))
 if not straps:
-    miss("no M5 straps of the core grid found")
+    miss("no M5 straps found")
 spacing = int(0.024 * dbu)
-over_macros = 0
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue
@@ -229,9 +220,6 @@ for bterm in block.getBTerms():
                 continue
             if any(low - spacing < box.xMax() and box.xMin() < high + spacing for low, high in straps):
                 miss(f"pin {bterm.getName()} lies on an M5 strap's track")
-            elif any(low - spacing < box.xMax() and box.xMin() < high + spacing for low, high in macro_straps):
-                over_macros += 1
-print(f"floorplan_check: {over_macros} edge pins on the track of a macro grid's M5 strap (counted, not judged)")
 
 middle = (die.xMin() + die.xMax()) / 2
 for name in ("clk", "rst_n"):

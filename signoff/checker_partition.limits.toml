@@ -35,3 +35,10 @@ uncertainty_ns = [0.008, 0.028]
 name = "*"
 modes = ["func"]
 uncertainty_ns = [0.008, 0.028]
+
+# frozen partition outline: the cell and SRAM area of the frozen RTL at 51%
+# utilization, about 102.1 by 76.4 um with its margins
+[[goal]]
+figure = "die_area_um2"
+min = 7700.0
+max = 7800.0

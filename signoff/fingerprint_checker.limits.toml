@@ -92,3 +92,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_store_rate"
 min = 0.97
+
+# strip outline, about 5:1: four partitions at 51% utilization, channels
+# of at most 10 um, the center, the south channel and room for the top's
+# own port buffers
+[[goal]]
+figure = "die_area_um2"
+max = 51300.0

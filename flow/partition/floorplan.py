@@ -129,18 +129,26 @@ def track_positions(layer_name, vertical, low, high):
     return [point for point in points if low <= point <= high]
 
 
-# M5 straps of pdn.tcl: VDD and VSS 0.12 wide and 0.072 apart, every 5.4 um,
-# the first centred 0.3 um into the core. Pins keep off their tracks, so
-# that each reaches the core on M5 without a jog.
-strap_pitch = microns(5.4)
-strap_start = microns(0.3 - 0.06)
-strap_end = strap_start + microns(0.12 + 0.072 + 0.12)
+# M5 straps of pdn.tcl. The core grid's VDD and VSS are 0.12 wide and
+# 0.072 apart, every 5.4 um, the first centred 0.3 um into the core; the
+# macro grid's have the same shape every 1.08 um, the first centred 0.3 um
+# into each macro. Pins keep off every strap's track, so that each reaches
+# the core on M5 without a jog.
+strap_width = microns(0.12)
+strap_pair = microns(0.12 + 0.072)
 strap_clearance = microns(0.048)
+strap_spans = []
+for start, end, pitch in [(core.xMin(), core.xMax(), microns(5.4))] + \
+        [(inst.getBBox().xMin(), inst.getBBox().xMax(), microns(1.08)) for inst in srams]:
+    centre = start + microns(0.3)
+    while centre - strap_width // 2 < end:
+        strap_spans.append((centre - strap_width // 2 - strap_clearance,
+                            centre - strap_width // 2 + strap_pair + strap_width + strap_clearance))
+        centre += pitch
 
 
 def clear_of_straps(x):
-    offset = (x - core.xMin()) % strap_pitch
-    return not (strap_start - strap_clearance <= offset <= strap_end + strap_clearance)
+    return not any(low <= x <= high for low, high in strap_spans)
 
 
 def spread(names, slots):

@@ -26,18 +26,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# the core keeps the partition's width of about 101 um and takes the height
-# that gives 51% utilization, rounded up to whole rows, unless CORE_ROWS
-# holds a frozen outline
+# Frozen outline: 1,870 sites by 279 rows (100.98 by 75.33 um), the frozen
+# RTL's cells with scan and its macros at 51% utilization, rounded up to
+# whole rows. The final revision is implemented in the same outline.
 set utilization 0.51
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {round(101.0 / $site_width) * $site_width}]
+set core_width [expr {1870 * $site_width}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
-if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
-  set rows $::env(CORE_ROWS)
-}
+set rows 279
 set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: cells %.1f um2 with scan, macros %.1f um2, at %.0f%% %.1f um2" \
   $cell_area $macro_area [expr {$utilization * 100}] $core_area]
