@@ -1,7 +1,5 @@
 SHELL := /bin/bash
 THREADS ?= 4
-# empty: the floorplan derives the core height from the synthesized area
-CORE_ROWS ?=
 LEVEL ?= checker_partition
 PYTHON ?= python3
 STAGE := $(PYTHON) flow/stage.py
@@ -12,10 +10,12 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan pdn place cts route views check ci-partition test-floorplan-check test-ci-checks
+.PHONY: all synth floorplan pdn place cts route views check ci-partition test-floorplan-check test-floorplan-check-pins test-ci-checks
 all: place
 
 include flow/checker_partition.mk
+checker_partition.floorplan_script := flow/partition/floorplan.py
+checker_partition.makefile := flow/checker_partition.mk
 # the routed views come from the timing ECO's final database
 checker_partition.view_target := $(patsubst route,eco,$(checker_partition.view_target))
 -include flow/fingerprint_checker.mk
@@ -27,8 +27,8 @@ checker_partition.view_target := $(patsubst route,eco,$(checker_partition.view_t
 define level_stages
 $(1).build := build/$(1)
 $(1).environment := DESIGN=$$($(1).design) BUILD_DIR=$$($(1).build) \
-  MACROS='$$($(1).macros)' SDC_FILE=$$($(1).sdc) SHIFT_SDC_FILE=$$($(1).shift_sdc)
-$(1).common := flow/stage.py flow/platform.tcl $$($(1).json) flow/$(1).mk
+  MACROS='$$($(1).macros)' SDC_FILE=$$($(1).sdc) SHIFT_SDC_FILE=$$($(1).shift_sdc)$$(if $$($(1).extra_environment), $$($(1).extra_environment))
+$(1).common := flow/stage.py flow/platform.tcl $$($(1).json) $$($(1).makefile)
 $(1).run := taskset -c $$($(1).cpus)
 $(1).openroad := $$($(1).run) openroad -exit -no_init -threads $$(THREADS)
 
@@ -45,13 +45,13 @@ $(1)-synth:
 $(1)-floorplan: $(1)-synth
 	@$$(STAGE) 2_floorplan --build $$($(1).build) \
 	  --inputs $$($(1).build)/1_synth.v $$($(1).sdc) $$($(1).common) \
-	    $$($(1).scripts)/floorplan.tcl $$($(1).scripts)/floorplan.py \
+	    $$($(1).scripts)/floorplan.tcl $$($(1).floorplan_script) $$($(1).floorplan_inputs) \
 	    $$($(1).scripts)/taps.tcl flow/scan_replace.py \
 	  --outputs $$($(1).build)/2_floorplan.odb \
-	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) --setting core_rows=$$(CORE_ROWS) \
-	  "export $$($(1).environment) CORE_ROWS=$$(CORE_ROWS); \
+	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) \
+	  "export $$($(1).environment); \
 	   $$($(1).openroad) $$($(1).scripts)/floorplan.tcl; \
-	   $$($(1).openroad) -python $$($(1).scripts)/floorplan.py; \
+	   $$($(1).openroad) -python $$($(1).floorplan_script); \
 	   $$($(1).openroad) $$($(1).scripts)/taps.tcl; \
 	   $$($(1).openroad) -python flow/scan_replace.py"
 
@@ -89,7 +89,7 @@ $(1)-cts: $(1)-place
 $(1)-grt: $(1)-cts
 	@$$(STAGE) 6_1_global_route --build $$($(1).build) \
 	  --inputs $$($(1).build)/5_cts.odb $$($(1).sdc) $$($(1).common) $$($(1).scripts)/global_route.tcl \
-	    $$($(1).scripts)/core_hold.tcl flow/report_stage.tcl \
+	    $$($(1).scripts)/core_hold.tcl flow/report_stage.tcl flow/hold_mend.tcl \
 	  --outputs $$($(1).build)/6_1_global_route.odb $$($(1).build)/6_1_global_route.guide \
 	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) \
 	  "export $$($(1).environment); \
@@ -112,9 +112,9 @@ $(1)-route: $(1)-grt
 # the final database, netlist, SPEF and GDS over the route stage's.
 $(1)-eco: $(1)-route
 	@$$(STAGE) 6_3_eco --build $$($(1).build) \
-	  --inputs $$($(1).build)/6_2_route.odb $$($(1).build)/6_1_global_route.guide $$($(1).sdc) \
+	  --inputs $$($(1).build)/6_2_route.odb $$($(1).sdc) \
 	    $$($(1).common) flow/extract.tcl flow/eco.tcl flow/eco_neighbours.tcl $$($(1).scripts)/eco.tcl \
-	    $$($(1).scripts)/core_hold.tcl \
+	    $$($(1).scripts)/core_hold.tcl flow/hold_mend.tcl \
 	    flow/report_stage.tcl flow/gds.sh \
 	    flow/gds_image.py \
 	  --outputs $$($(1).build)/6_final.odb $$($(1).build)/6_final.gds $$($(1).build)/6_final.v \
@@ -161,6 +161,9 @@ endef
 
 $(eval $(call level_stages,checker_partition))
 
+# the final revision, built from the base's databases
+include flow/final.mk
+
 synth: $(LEVEL)-synth
 floorplan: $(LEVEL)-floorplan
 pdn: $(LEVEL)-pdn
@@ -170,7 +173,7 @@ route: $(LEVEL)-route
 views: $(LEVEL)-views
 check: $(LEVEL)-check
 
-ci-partition: checker_partition-ci test-floorplan-check test-ci-checks
+ci-partition: checker_partition-ci test-floorplan-check test-floorplan-check-pins test-ci-checks
 
 # the floorplan check must fail on a settings file that routes on M7
 test-floorplan-check: checker_partition-place
@@ -183,6 +186,20 @@ test-floorplan-check: checker_partition-place
 	@grep -q "routing layers reach M7" build/checker_partition/logs/test_floorplan_check.log \
 	  || { echo "test-floorplan-check: the check failed for another reason"; tail build/checker_partition/logs/test_floorplan_check.log; exit 1; }
 	@echo "test-floorplan-check: the check failed on the bad input, as it must"
+
+# the floorplan check must fail on a pin moved onto a macro strap's track
+test-floorplan-check-pins: checker_partition-place
+	@openroad -exit -no_init -python tests/cases/floorplan_pin_on_strap.py build/checker_partition/4_place.odb \
+	  build/checker_partition/test_pin_on_strap.odb > build/checker_partition/logs/test_floorplan_check_pins.log 2>&1 \
+	  || { echo "test-floorplan-check-pins: the bad input was not written"; tail build/checker_partition/logs/test_floorplan_check_pins.log; exit 1; }
+	@if openroad -exit -no_init -python checks/floorplan_check.py --odb build/checker_partition/test_pin_on_strap.odb \
+	    --design designs/checker_partition.json --settings $(checker_partition.settings) \
+	    >> build/checker_partition/logs/test_floorplan_check_pins.log 2>&1; then \
+	  echo "test-floorplan-check-pins: the check passed a bad input"; exit 1; \
+	fi
+	@grep -q "lies on an M5 strap's track" build/checker_partition/logs/test_floorplan_check_pins.log \
+	  || { echo "test-floorplan-check-pins: the check failed for another reason"; tail build/checker_partition/logs/test_floorplan_check_pins.log; exit 1; }
+	@echo "test-floorplan-check-pins: the check failed on the bad input, as it must"
 
 # the CI checks must fail on constraints that name a missing port
 test-ci-checks: checker_partition-place

@@ -98,15 +98,18 @@ level-report-fails:
 	fi; \
 	echo "level-report-fails: the report rejected the bad levels, as it must"
 
-# every level to GDS, both signoff runs and the project's own scripts; runs every step and fails if any
-# step failed, outside CI (hours). SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+# every level of both revisions to GDS, their signoff runs and the project's own scripts; runs every
+# step and fails if any step failed, outside CI (hours). SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv. Each step's wall time, and each flow stage's, go to build/checks/signoff_steps.txt.
 SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p $(CHECKS_BUILD); \
 	record=$(CHECKS_BUILD)/signoff_steps.txt; : > $$record; \
 	step() { \
 	  echo "== $$*"; start=$$SECONDS; \
-	  if "$$@"; then echo "PASS  $$* ($$((SECONDS - start)) s)" >> $$record; \
+	  "$$@" 2>&1 | tee $(CHECKS_BUILD)/signoff_step.log; status=$${PIPESTATUS[0]}; \
+	  grep -E "^[0-9a-z_]+: done in [0-9]+ s" $(CHECKS_BUILD)/signoff_step.log | sed 's/^/      stage /' >> $$record; \
+	  if [ $$status -eq 0 ]; then echo "PASS  $$* ($$((SECONDS - start)) s)" >> $$record; \
 	  else echo "FAIL  $$* ($$((SECONDS - start)) s)" >> $$record; fi; \
 	}; \
 	step $(MAKE) --no-print-directory checker_partition-eco; \
@@ -114,6 +117,9 @@ signoff:
 	step $(MAKE) --no-print-directory top-gds; \
 	step signoff run signoff/checker_partition.toml $(SIGNOFF_FLAGS); \
 	step signoff run signoff/fingerprint_checker.toml $(SIGNOFF_FLAGS); \
+	step $(MAKE) --no-print-directory final; \
+	step signoff run signoff/checker_partition_final.toml $(SIGNOFF_FLAGS); \
+	step signoff run signoff/fingerprint_checker_final.toml $(SIGNOFF_FLAGS); \
 	step $(MAKE) --no-print-directory four-state; \
 	step $(MAKE) --no-print-directory scan-partition; \
 	step $(MAKE) --no-print-directory scan-top; \
@@ -122,6 +128,9 @@ signoff:
 	step $(MAKE) --no-print-directory flat-timing-fails; \
 	step $(MAKE) --no-print-directory level-report; \
 	step $(MAKE) --no-print-directory level-report-fails; \
+	step $(MAKE) --no-print-directory checker_partition-check; \
+	step $(MAKE) --no-print-directory test-floorplan-check; \
+	step $(MAKE) --no-print-directory test-floorplan-check-pins; \
 	step $(MAKE) --no-print-directory top-check-final; \
 	step $(MAKE) --no-print-directory top-check-fails; \
 	step $(MAKE) --no-print-directory top-ir-total; \

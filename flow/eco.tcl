@@ -53,6 +53,7 @@ proc eco_repair {} {
   repair_design -max_utilization 90
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 90
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 90 -max_buffer_percent 10
+  mend_hold fast $eco_hold_margin 100 -placement
 
   # Cells that kept their master stay where they are; new and resized cells
   # are legalized around them.
@@ -127,4 +128,55 @@ proc eco_repair {} {
     $changed nets changed, $destroyed wires removed"
   global_route -end_incremental
   return [dict size $moved]
+}
+
+# Incremental global routing gives new guides to nearly every net (12,764 of
+# 23,082 in the partition), not only to the changed ones, and the detailed
+# router then routes every net that has guides: the first ECO runs rerouted
+# the whole block around the old wires. Nets that keep their wires lose
+# their guides here, so that only the nets without a wire are routed. The
+# router can still stop with DRT-1231 on the pin of a net that kept its
+# wire; that net loses its wire, gets its guides back and the route is run
+# again.
+proc eco_route {drc_report max_iterations} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set saved [$net getName] $guides
+    $net clearGuides
+  }
+  puts "eco: [dict size $saved] routed nets keep their wires"
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    # the error names only its number, so the router's log is read back
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $max_iterations -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 on $pin_name, which is not a connected pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] eq "NULL" || ![dict exists $saved [$net getName]]} {
+      error "eco: DRT-1231 on $pin_name, whose net [$net getName] is already being routed"
+    }
+    odb::dbWire_destroy [$net getWire]
+    foreach guide [dict get $saved [$net getName]] {
+      lassign $guide layer via x0 y0 x1 y1
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    puts "eco: route attempt $attempt stopped with DRT-1231 on $pin_name; net [$net getName] is routed again"
+  }
+  error "eco: detailed routing stopped with DRT-1231 six times"
 }

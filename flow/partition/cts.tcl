@@ -190,15 +190,17 @@ source flow/partition/core_hold.tcl
 estimate_parasitics -placement
 report_stage 5_cts_tree
 
-# setup first, then hold at both corners with a margin for flat timing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
+# Setup first, then hold at both corners with a margin for flat timing. The
+# setup margin covers the 14 ps that the load match lost between the global
+# route estimate and sign-off's extraction.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -max_utilization 80
+repair_timing -setup -setup_margin 20 -max_utilization 80
 repair_timing -hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

@@ -2,11 +2,11 @@ source flow/platform.tcl
 source flow/report_stage.tcl
 source flow/eco.tcl
 source flow/eco_neighbours.tcl
+source flow/hold_mend.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 read_db $build/6_2_route.odb
-read_guides $build/6_1_global_route.guide
 read_platform_libs {slow fast}
 set_flow_rc
 set_wire_rc -clock -layer M5
@@ -30,13 +30,11 @@ lassign [eco_snapshot] cells_before nets_before
 set changed [eco_repair]
 eco_clear_around $cells_before 3
 
-# Eight passes at most: the partition's first full route took nine passes
-# and 2 h 12 min, of which 49 minutes went to the last 2,113 violations and
-# 21 minutes to the last 12. An ECO starts from a clean route, and what an
-# eighth pass leaves stays in the report. With no cell changed, the route
-# stands as it is.
+# Eight passes at most: an ECO starts from a clean route, and what an eighth
+# pass leaves stays in the report. With no cell changed, the route stands as
+# it is.
 if {$changed} {
-  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 8 -verbose 1
+  eco_route $reports/6_eco_drc.rpt 8
   set markers 0
   set drc [open $reports/6_eco_drc.rpt]
   foreach line [split [read $drc] \n] {

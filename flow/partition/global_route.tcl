@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/report_stage.tcl
+source flow/hold_mend.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
@@ -32,14 +33,21 @@ set_global_routing_layer_adjustment M4-M6 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
 
-# repair against the global routes, then reroute what moved
+# Repair against the global routes, then reroute what moved. Margins come
+# from the second pass, where sign-off's extraction read routed slews up to
+# 20% over this estimate and the load match 14 ps slower. Endpoints that
+# hold repair leaves (RSZ-0064) get a buffer of their own.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -max_utilization 85
-repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 85
+repair_design -slew_margin 25 -max_utilization 85
+repair_timing -setup -setup_margin 25 -repair_tns 100 -max_utilization 85
 repair_timing -hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+estimate_parasitics -global_routing
+foreach corner {fast slow} {
+  mend_hold $corner 10 100 -global_routing
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage 6_global_route

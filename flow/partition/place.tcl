@@ -15,9 +15,11 @@ unset_case_analysis [get_ports scan_enable]
 # one buffer at every port, so that the top sees a single input or driver
 buffer_ports -inputs -outputs -max_utilization 80
 
-# slew, capacitance and fanout repair, with buffers kept out of the fullest bins
+# Slew, capacitance and fanout repair, with buffers kept out of the fullest
+# bins. Routed slews came out up to 20% over the global-route estimate (347
+# ps against 288), so slew keeps a margin of a quarter from here on.
 estimate_parasitics -placement
-repair_design -max_utilization 80
+repair_design -slew_margin 25 -max_utilization 80
 
 detailed_placement
 optimize_mirroring

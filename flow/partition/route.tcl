@@ -18,7 +18,9 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 
 # The router takes its layers from set_routing_layers, M2 to M6 as in
 # global routing: M7 and above belong to the top.
-detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+# a violation report after every pass, to show where the passes spend
+# their time
+detailed_route -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 set markers 0
 set drc [open $reports/6_route_drc.rpt]
 foreach line [split [read $drc] \n] {

@@ -1,6 +1,8 @@
 source flow/top/load.tcl
 source flow/top/report.tcl
 source flow/eco.tcl
+source flow/eco_neighbours.tcl
+source flow/hold_mend.tcl
 set reports $build/reports
 file mkdir $reports
 # Parasitics of the routed wires come from a session of its own
@@ -9,7 +11,6 @@ file mkdir $reports
 exec -ignorestderr env EXTRACT_STAGE=6_2_route openroad -exit -no_init -threads $::env(THREADS) \
   flow/extract.tcl >@ stdout
 read_db $build/6_2_route.odb
-read_guides $build/6_1_global_route.guide
 read_top_libs {slow fast}
 set_flow_rc
 set_wire_rc -clock -layer M5
@@ -37,71 +38,20 @@ proc eco_legalize {} {
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 if {$repair} {
   lassign [eco_snapshot] cells_before nets_before
-  eco_repair
-
-  # The first routed ECO stopped in its third pass with DRT-1231 on an
-  # untouched flop (u_compare.spare[27]) beside new cells, out of the reach
-  # of flow/eco.tcl, a micron in the same row. Here the nets of every cell
-  # within two microns, in the rows above and below as well, lose their
-  # wires too and are routed again along their old guides.
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
-  set reach [expr {2 * $dbu}]
-  set moved {}
-  set near_rows {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
-    dict set moved $name 1
-    set box [$inst getBBox]
-    dict lappend near_rows [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax]]
-  }
-  set destroyed 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $moved [$inst getName]] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    set near 0
-    foreach other [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-      if {![dict exists $near_rows $other]} continue
-      foreach span [dict get $near_rows $other] {
-        lassign $span low high
-        if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
-          set near 1
-          break
-        }
-      }
-      if {$near} break
+  set changed [eco_repair]
+  eco_clear_around $cells_before 2
+  if {$changed} {
+    # eight passes at most: an ECO starts from a clean route, and what an
+    # eighth pass leaves stays in the report
+    eco_route $reports/6_eco_drc.rpt 8
+    set markers 0
+    set drc [open $reports/6_eco_drc.rpt]
+    foreach line [split [read $drc] \n] {
+      if {[string match "violation type*" $line]} { incr markers }
     }
-    if {!$near} continue
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
-    }
+    close $drc
+    puts "6_eco: $markers router violations"
   }
-  puts "eco: $destroyed more wires removed within two microns and a row of the changed cells"
-}
-
-if {$repair} {
-  # Eight passes at most: the partition's first full route took nine passes
-  # and 2 h 12 min, of which 49 minutes went to the last 2,113 violations and
-  # 21 minutes to the last 12. An ECO starts from a clean route, and what an
-  # eighth pass leaves stays in the report.
-  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 8 -verbose 1
-  set markers 0
-  set drc [open $reports/6_eco_drc.rpt]
-  foreach line [split [read $drc] \n] {
-    if {[string match "violation type*" $line]} { incr markers }
-  }
-  close $drc
-  puts "6_eco: $markers router violations"
 }
 check_antennas -report_file $reports/6_eco_antennas.txt
 

@@ -1,0 +1,85 @@
+# final revision: a copy of the frozen sources with every ECO patch applied in name order
+final.source := build/final/src
+final.directories := rtl macros tb model tests constraints designs
+final.patches := $(sort $(wildcard eco/*.patch))
+
+.PHONY: final-sources
+
+# --force and --forward make patch ask nothing: a patch that looks applied or reversed, or whose file is
+# missing, fails like a hunk that does not match
+final-sources:
+	rm -rf $(final.source)
+	mkdir -p $(final.source)
+	cp -R $(final.directories) $(final.source)/
+	for patch in $(final.patches); do \
+	  echo "final-sources: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch --force --forward -d $(final.source) < $$patch || exit 1; \
+	done
+	python3 flow/final_designs.py $(final.source)
+
+# The final revision's partition is implemented in the base revision's
+# final database: its outline, pins, macro places and blockages are copied
+# from it (flow/final/floorplan.py), and every later stage is the base's.
+# Its sources exist only after final-sources, so make reads them in a
+# second pass (final-partition).
+FINAL_DESIGNS := $(final.source)/designs
+checker_partition_final.design := checker_partition
+checker_partition_final.json := $(FINAL_DESIGNS)/checker_partition.json
+checker_partition_final.files := $(if $(wildcard $(FINAL_DESIGNS)/checker_partition.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FINAL_DESIGNS)/checker_partition.json"))["files"]))'))
+checker_partition_final.macros := $(checker_partition.macros)
+checker_partition_final.period_ps := $(checker_partition.period_ps)
+checker_partition_final.sdc := $(checker_partition.sdc)
+checker_partition_final.shift_sdc := $(checker_partition.shift_sdc)
+checker_partition_final.scripts := flow/partition
+checker_partition_final.makefile := flow/final.mk
+checker_partition_final.floorplan_script := flow/final/floorplan.py
+checker_partition_final.floorplan_inputs := build/checker_partition/6_final.odb
+checker_partition_final.extra_environment := BASE_DB=build/checker_partition/6_final.odb
+checker_partition_final.settings := $(checker_partition.settings)
+checker_partition_final.cpus := $(checker_partition.cpus)
+checker_partition_final.route_threads := $(checker_partition.route_threads)
+checker_partition_final.route_cpus := $(checker_partition.route_cpus)
+checker_partition_final.view_stage := 6_final
+checker_partition_final.view_dir := build/checker_partition_final/views
+checker_partition_final.view_target := eco
+
+$(eval $(call level_stages,checker_partition_final))
+
+.PHONY: final-partition
+final-partition: final-sources
+	$(MAKE) --no-print-directory checker_partition_final-views
+
+# The final revision's top is the base top's routed database: its timing ECO
+# runs against the final partition's views, and its GDS merges the final
+# partition's. The top's own logic and pins are the base's.
+FINAL_TOP_BUILD := build/fingerprint_checker_final
+FINAL_VIEWS := $(checker_partition_final.view_dir)
+final.top_environment := $(top.environment) BUILD_DIR=$(FINAL_TOP_BUILD) \
+  PARTITION_LEF=$(FINAL_VIEWS)/checker_partition.lef PARTITION_VIEWS=$(FINAL_VIEWS) ECO_REPAIR=1
+
+.PHONY: final-top-eco final-top-gds final
+final-top-eco:
+	@mkdir -p $(FINAL_TOP_BUILD)
+	@$(STAGE) 6_3_eco --build $(FINAL_TOP_BUILD) \
+	  --inputs $(fingerprint_checker.build)/6_2_route.odb $(fingerprint_checker.sdc) $(top.common) \
+	    $(FINAL_VIEWS)/checker_partition.lef $(FINAL_VIEWS)/checker_partition_slow.lib \
+	    $(FINAL_VIEWS)/checker_partition_fast.lib flow/extract.tcl flow/eco.tcl flow/top/eco.tcl \
+	    flow/eco_neighbours.tcl flow/hold_mend.tcl flow/top/report.tcl \
+	  --outputs $(FINAL_TOP_BUILD)/6_final.odb $(FINAL_TOP_BUILD)/6_final.def \
+	    $(FINAL_TOP_BUILD)/6_final.v $(FINAL_TOP_BUILD)/6_final.spef \
+	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
+	  "cp $(fingerprint_checker.build)/6_2_route.odb $(FINAL_TOP_BUILD)/6_2_route.odb; \
+	   export $(final.top_environment); $(TOP_OPENROAD) flow/top/eco.tcl"
+
+final-top-gds: final-top-eco
+	@$(STAGE) 6_gds --build $(FINAL_TOP_BUILD) \
+	  --inputs $(FINAL_TOP_BUILD)/6_final.def $(FINAL_VIEWS)/checker_partition.lef \
+	    build/checker_partition_final/6_final.gds flow/top/gds.sh $(top.common) \
+	  --outputs $(FINAL_TOP_BUILD)/6_final.gds \
+	  --setting cpus=$(TOP_CPUS) \
+	  "$(TOP_RUN) bash flow/top/gds.sh $(FINAL_TOP_BUILD) $(FINAL_VIEWS)/checker_partition.lef \
+	     build/checker_partition_final/6_final.gds"
+
+# both levels of the final revision, from the base revision's databases
+final: final-partition
+	$(MAKE) --no-print-directory final-top-gds

@@ -1,0 +1,47 @@
+# repair_timing -hold stops with RSZ-0064 on a few endpoints whose driver
+# also feeds setup-critical logic, such as the address array's scan path
+# from QN into the next entry's SI. Those endpoints get a buffer of their
+# own on the load pin, one per round, where the endpoint's setup slack
+# allows it. Returns the number of buffers inserted.
+proc mend_hold {corner margin_ps setup_room_ps estimate} {
+  set inserted 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 500 \
+                    -endpoint_path_count 1 -slack_max $margin_ps] {
+      set pin [get_property $path endpoint]
+      if {![get_property $pin is_port]} { lappend endpoints [get_full_name $pin] }
+    }
+    # path ends of one search are gone after the next, so setup is read after
+    set pins {}
+    foreach name $endpoints {
+      set setup [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0]
+      if {$setup ne "" && [get_property $setup slack] < $setup_room_ps} continue
+      lappend pins $name
+    }
+    if {![llength $pins]} break
+    # Against global routes the new nets are routed incrementally.
+    # insert_buffer stops with a floating-point exception while parasitics
+    # come from global routes, so the edits are made under placement ones.
+    set routed [expr {$estimate eq "-global_routing"}]
+    if {$routed} {
+      global_route -start_incremental
+      estimate_parasitics -placement
+    }
+    set buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+    foreach name $pins {
+      set index [incr ::mend_hold_count]
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $name] \
+        -buffer_name hold_mend_$index -net_name hold_mend_net_$index
+      incr inserted
+    }
+    if {$routed} {
+      detailed_placement
+      global_route -end_incremental
+    }
+    estimate_parasitics $estimate
+    puts "mend_hold: round $round, [llength $pins] endpoints under $margin_ps ps at $corner buffered"
+  }
+  return $inserted
+}
+set ::mend_hold_count 0
