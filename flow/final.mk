@@ -28,8 +28,8 @@ checker_partition_final.json := $(FINAL_DESIGNS)/checker_partition.json
 checker_partition_final.files := $(if $(wildcard $(FINAL_DESIGNS)/checker_partition.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FINAL_DESIGNS)/checker_partition.json"))["files"]))'))
 checker_partition_final.macros := $(checker_partition.macros)
 checker_partition_final.period_ps := $(checker_partition.period_ps)
-checker_partition_final.sdc := $(checker_partition.sdc)
-checker_partition_final.shift_sdc := $(checker_partition.shift_sdc)
+checker_partition_final.sdc := $(final.source)/$(checker_partition.sdc)
+checker_partition_final.shift_sdc := $(final.source)/$(checker_partition.shift_sdc)
 checker_partition_final.scripts := flow/partition
 checker_partition_final.makefile := flow/final.mk
 checker_partition_final.floorplan_script := flow/final/floorplan.py
@@ -54,14 +54,15 @@ final-partition: final-sources
 # partition's. The top's own logic and pins are the base's.
 FINAL_TOP_BUILD := build/fingerprint_checker_final
 FINAL_VIEWS := $(checker_partition_final.view_dir)
-final.top_environment := $(top.environment) BUILD_DIR=$(FINAL_TOP_BUILD) \
+final.top_sdc := $(final.source)/$(fingerprint_checker.sdc)
+final.top_environment := $(top.environment) BUILD_DIR=$(FINAL_TOP_BUILD) SDC_FILE=$(final.top_sdc) \
   PARTITION_LEF=$(FINAL_VIEWS)/checker_partition.lef PARTITION_VIEWS=$(FINAL_VIEWS) ECO_REPAIR=1
 
 .PHONY: final-top-eco final-top-gds final
 final-top-eco:
 	@mkdir -p $(FINAL_TOP_BUILD)
 	@$(STAGE) 6_3_eco --build $(FINAL_TOP_BUILD) \
-	  --inputs $(fingerprint_checker.build)/6_2_route.odb $(fingerprint_checker.sdc) $(top.common) \
+	  --inputs $(fingerprint_checker.build)/6_2_route.odb $(final.top_sdc) $(top.common) \
 	    $(FINAL_VIEWS)/checker_partition.lef $(FINAL_VIEWS)/checker_partition_slow.lib \
 	    $(FINAL_VIEWS)/checker_partition_fast.lib flow/extract.tcl flow/eco.tcl flow/top/eco.tcl \
 	    flow/eco_neighbours.tcl flow/hold_mend.tcl flow/top/report.tcl \

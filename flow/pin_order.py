@@ -7,34 +7,53 @@ database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
-die = block.getDieArea()
 
-# each signal pin's edge, layer and position along that edge, west to east
-# and south to north; supply pins are bump areas and are left out
+
+def outline():
+    area = block.getDieArea()
+    return area.xMin(), area.yMin(), area.xMax(), area.yMax()
+
+
+west, south, east, north = outline()
+
+
+def um(value):
+    return f"{value / dbu:.3f}"
+
+
+# Signal pins take the edge they lie on and their place along it, west to
+# east and south to north. Supply pins (the partition's M6 straps, the
+# top's bump areas on M9 and the ends of its M7 straps) follow them, south
+# to north and west to east.
 rows = []
 for bterm in block.getBTerms():
-    if bterm.getSigType() in ("POWER", "GROUND"):
-        continue
+    supply = bterm.getSigType() in ("POWER", "GROUND")
     for bpin in bterm.getBPins():
         for box in bpin.getBoxes():
-            x = (box.xMin() + box.xMax()) / 2
-            y = (box.yMin() + box.yMax()) / 2
-            distances = {
-                "north": die.yMax() - box.yMax(),
-                "south": box.yMin() - die.yMin(),
-                "west": box.xMin() - die.xMin(),
-                "east": die.xMax() - box.xMax(),
-            }
-            edge = min(distances, key=distances.get)
-            along = x if edge in ("north", "south") else y
-            rows.append((edge, along / dbu, bterm.getName(), box.getTechLayer().getName(), x / dbu, y / dbu))
+            if supply:
+                edge, along = "supply", (box.yMin(), box.xMin())
+            else:
+                distances = {
+                    "north": north - box.yMax(),
+                    "south": box.yMin() - south,
+                    "west": box.xMin() - west,
+                    "east": east - box.xMax(),
+                }
+                edge = min(distances, key=distances.get)
+                along = (box.xMin() + box.xMax(),) if edge in ("north", "south") else (box.yMin() + box.yMax(),)
+            rows.append((edge, along, bterm.getName(), bterm.getIoType(), box.getTechLayer().getName(),
+                         box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 
-rows.sort()
+edges = ["north", "south", "west", "east", "supply"]
+rows.sort(key=lambda row: (edges.index(row[0]), row[1], row[2]))
 with open(sys.argv[2], "w", newline="") as handle:
-    writer = csv.writer(handle)
-    writer.writerow(["edge", "order", "pin", "layer", "x_um", "y_um"])
+    writer = csv.writer(handle, lineterminator="\n")
+    writer.writerow(["edge", "order", "pin", "direction", "layer", "x_min_um", "y_min_um", "x_max_um", "y_max_um"])
     order = {}
-    for edge, along, name, layer, x, y in rows:
+    for edge, along, name, direction, layer, x_min, y_min, x_max, y_max in rows:
         order[edge] = order.get(edge, -1) + 1
-        writer.writerow([edge, order[edge], name, layer, f"{x:.3f}", f"{y:.3f}"])
-print(f"pin_order: {len(rows)} pins written to {sys.argv[2]}")
+        writer.writerow([edge, order[edge], name, direction.lower(), layer, um(x_min), um(y_min), um(x_max), um(y_max)])
+
+counts = ", ".join(f"{edge} {order[edge] + 1}" for edge in edges if edge in order)
+print(f"pin_order: {block.getName()} {um(east - west)} by {um(north - south)} um, {len(rows)} pin shapes ({counts}) "
+      f"written to {sys.argv[2]}")

@@ -42,11 +42,11 @@ reason = "test_mode is reserved, since the clock gates take scan_enable as their
 
 [[mode]]
 name = "func"
-sdc = ["constraints/checker_partition_func.sdc"]
+sdc = ["build/final/src/constraints/checker_partition_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/checker_partition_shift.sdc"]
+sdc = ["build/final/src/constraints/checker_partition_shift.sdc"]
 
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }

@@ -38,11 +38,11 @@ lib = { slow = "$partition_views/checker_partition_slow.lib", fast = "$partition
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fingerprint_checker_func.sdc"]
+sdc = ["build/final/src/constraints/fingerprint_checker_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fingerprint_checker_shift.sdc"]
+sdc = ["build/final/src/constraints/fingerprint_checker_shift.sdc"]
 
 # Reserved request bits 127:120 of both L2 ports are 0, and PAIRING and
 # IRQ_ENABLE leave their reserved write bits unread (the interface document's

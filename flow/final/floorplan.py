@@ -49,9 +49,9 @@ for base_blockage in base.getBlockages():
     if base_blockage.isSoft():
         blockage.setSoft()
 
-# pins, shape by shape
+# signal pins, shape by shape; the supply pins come with the power grid
 ports = {bterm.getName(): bterm for bterm in block.getBTerms()}
-base_ports = {bterm.getName(): bterm for bterm in base.getBTerms()}
+base_ports = {bterm.getName(): bterm for bterm in base.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")}
 if set(ports) != set(base_ports):
     fail(f"ports differ from the base revision's: {sorted(set(ports) ^ set(base_ports))[:10]}")
 for name, base_bterm in base_ports.items():
