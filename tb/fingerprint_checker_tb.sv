@@ -180,6 +180,11 @@ module fingerprint_checker_tb;
   bit first_read [CORES];
   int program_end [CORES];
   int halt_pc [CORES];
+  int window_ends [CORES][$];
+  int read_points [CORES][$];
+  int shared_from [CORES];
+  int shared_until [CORES];
+  logic [36:0] shared_address [CORES];
 
   // timing of each core, free to differ between partners
   int gap_permille [CORES];
@@ -190,6 +195,8 @@ module fingerprint_checker_tb;
   logic [31:0] reset_seed [CORES];
   int reset_length [CORES];
   bit probe_at_start [CORES];
+  bit probe_pinned [CORES];
+  logic [36:0] pinned_address [CORES];
   logic [63:0] timing_state [CORES];
 
   // core state
@@ -236,6 +243,7 @@ module fingerprint_checker_tb;
 
   // pairing as the bench last configured it
   int role [CORES];
+  int old_roles_until [CORES];
   int partner [CORES];
   bit role_unsure [CORES];
   bit unsure_mute [CORES];
@@ -269,6 +277,7 @@ module fingerprint_checker_tb;
   int count_opens;
   int count_misses;
   int count_open_ends;
+  int count_late_rollbacks;
   int count_waits;
   int count_checked;
   int latency_checked;
@@ -328,6 +337,9 @@ module fingerprint_checker_tb;
     r = int'(program_hash(c, index, 64'h0) % 64'd1000);
     if (index == 0 && first_read[c])
       return KIND_READ;
+    foreach (read_points[c][i])
+      if (read_points[c][i] == index)
+        return KIND_READ;
     if (index < last_until[c])
       return KIND_STORE;
     if (index >= store_until[c])
@@ -349,6 +361,8 @@ module fingerprint_checker_tb;
   function automatic logic [36:0] program_address(input int c, input int index);
     logic [63:0] h;
     logic [36:0] base;
+    if (index >= shared_from[c] && index < shared_until[c])
+      return shared_address[c];
     h = program_hash(c, index, 64'h5151_7A7A_0F0F_3C3C);
     base = {5'd3, seed[c][15:0], 16'h0000};
     if (address_pool[c] > 0)
@@ -374,6 +388,9 @@ module fingerprint_checker_tb;
 
   function automatic bit program_last(input int c, input int index);
     logic [63:0] h;
+    foreach (window_ends[c][i])
+      if (window_ends[c][i] == index)
+        return 1;
     if (index < last_until[c])
       return ((index + 1) % last_every[c]) == 0;
     h = program_hash(c, index, 64'h0BAD_CAFE_F00D_D00D);
@@ -384,8 +401,8 @@ module fingerprint_checker_tb;
     return phase[c] * PHASE_STRIDE + index;
   endfunction
 
-  function automatic int send_rule(input int c);
-    if (role_unsure[c])
+  function automatic int send_rule(input int c, input int index);
+    if (role_unsure[c] && index >= old_roles_until[c])
       return unsure_mute[c] ? SEND_MAY : SEND_MUST;
     if (role[c] == MUTE)
       return SEND_NEVER;
@@ -559,7 +576,9 @@ module fingerprint_checker_tb;
     if (!probe_showing[c] && running && showing[c] != SHOW_LOAD && showing[c] != SHOW_LOAD_WAIT
         && int'(core_random(c) % 1000) < probe_permille[c]) begin
       probe_showing[c] = 1;
-      if (held[c].size() > 0 && core_random(c) % 2 == 0)
+      if (probe_pinned[c])
+        probe_address[c] = pinned_address[c];
+      else if (held[c].size() > 0 && core_random(c) % 2 == 0)
         probe_address[c] = held[c][core_random(c) % held[c].size()].address;
       else
         probe_address[c] = program_address(c, int'(core_random(c) % 4096));
@@ -593,6 +612,20 @@ module fingerprint_checker_tb;
     held_store_t view [$];
     t = r.load_cycle;
     ok = 0;
+
+    // a matching store rolled back between the match and the bank A read was the youngest hit,
+    // because a rollback discards the youngest windows, so the load must miss
+    foreach (rolled[c][i]) begin
+      if (rolled[c][i].accept_cycle < t && rolled_cycle[c][i] == t + 2 && rolled[c][i].address == r.address) begin
+        count_checked = count_checked + 1;
+        count_misses = count_misses + 1;
+        count_late_rollbacks = count_late_rollbacks + 1;
+        if (r.hit || r.multiple || r.open)
+          fail($sformatf("core %0d load of cycle %0d (address %h) is hit %0d multiple %0d open %0d data %h, but its youngest hit (store seq %0d) was rolled back between the match and the bank A read",
+                         c, t, r.address, r.hit, r.multiple, r.open, r.data, rolled[c][i].seq));
+        return;
+      end
+    end
 
     // a rollback shown at the pins after the bank A read of this load leaves the
     // rolled-back stores in its response, so they are tried as held at the load too
@@ -787,7 +820,7 @@ module fingerprint_checker_tb;
       request.data = store_data[c];
       request.mask = store_mask[c];
       request.tag = 8'h00;
-      request.send = send_rule(c);
+      request.send = send_rule(c, show_pc[c]);
       request.rolled = 0;
       request.order_key = pair_key(c, show_pc[c]);
       request.vocal = (role[c] == MUTE && !role_unsure[c]) ? partner[c] : -1;
@@ -829,14 +862,14 @@ module fingerprint_checker_tb;
     if (trace_cores[c])
       $display("%0d core %0d store pc %0d address %h mask %h last %0d window %0d count %0d short %0d close %0d send %0d",
                cycle, c, show_pc[c], store_address[c], store_mask[c], store_last[c], ordinal[c], open_count[c], window_short[c],
-               close, send_rule(c));
+               close, send_rule(c, show_pc[c]));
     pc[c] = next_pc;
     showing[c] = SHOW_NONE;
     if (close)
       close_window(c);
   endtask
 
-  task automatic take_read(input int c);
+  task automatic take_read(input int c, input bit rolled, input int shown);
     request_t request;
     request.seq = next_seq[c];
     request.is_read = 1;
@@ -852,6 +885,15 @@ module fingerprint_checker_tb;
     next_seq[c] = next_seq[c] + 1;
     if (first_read_cycle[c] < 0)
       first_read_cycle[c] = cycle;
+
+    // a read taken with the rollback still enters the release stream, and the core replays it
+    if (rolled) begin
+      if (shown == SHOW_EXTRA_READ)
+        extra_reads[c] = extra_reads[c] - 1;
+      else if (shown != SHOW_READ)
+        fail($sformatf("core %0d read port took a transfer that the core did not show", c));
+      return;
+    end
     if (showing[c] == SHOW_READ) begin
       pc[c] = show_pc[c] + 1;
       since_store[c] = since_store[c] + 1;
@@ -1031,6 +1073,7 @@ module fingerprint_checker_tb;
     bit load_fire;
     bit read_fire;
     bit rolled;
+    int shown;
     load_t load;
     response_t response;
 
@@ -1039,6 +1082,7 @@ module fingerprint_checker_tb;
     store_fire = store_valid[c] && store_ready[c];
     load_fire = load_valid[c] && load_ready[c];
     read_fire = read_valid[c] && read_ready[c];
+    shown = showing[c];
 
     if (window_short[c])
       short_seen[c] = 1;
@@ -1120,7 +1164,7 @@ module fingerprint_checker_tb;
       check_forward(c, responses[c].pop_front());
 
     if (read_fire)
-      take_read(c);
+      take_read(c, rolled, shown);
 
     if (showing[c] == SHOW_NOP) begin
       pc[c] = pc[c] + 1;
@@ -1508,6 +1552,24 @@ module fingerprint_checker_tb;
     store_until[c] = 32'h7fff_ffff;
     first_read[c] = 0;
     halt_pc[c] = -1;
+    window_ends[c].delete();
+    read_points[c].delete();
+    old_roles_until[c] = 0;
+    shared_from[c] = 0;
+    shared_until[c] = 0;
+    probe_pinned[c] = 0;
+  endtask
+
+  task automatic add_injection(input int c, input int index, input int bitpos);
+    injection_t injection;
+    injection.core = c;
+    injection.partner = -1;
+    injection.pidx = index;
+    injection.bitpos = bitpos;
+    injection.state = INJECT_WAITING;
+    injection.ordinal = -1;
+    injection.seen = '0;
+    injections.push_back(injection);
   endtask
 
   task automatic start_core(input int c, input logic [31:0] program_seed, input int length);
@@ -1703,6 +1765,9 @@ module fingerprint_checker_tb;
     injection_t injection;
     int resolved;
     int waited;
+    int rolled_before;
+    int mixed_from;
+    int index;
     watchdog_cycles = 9000;
     bits_a = '{101, 64, 0, 108, 100, 63, 104, 81, 31, 32, 69, 106, 47};
     bits_b = '{102, 103, 105, 107, 65, 76, 92, 99, 1, 8, 15, 62};
@@ -1798,6 +1863,65 @@ module fingerprint_checker_tb;
     apb_expect(REG_IRQ_STATUS, 32'h0, 32'h1);
     if (irq_error !== 1'b0) fail("irq_error high after the status was cleared");
     $display("rolled back %0d of %0d injected differences", resolved, injections.size());
+
+    // reads queued behind a rolled-back window of 8 stores
+    // the reads fill all four slots of the read queue, and once the rollback drops the stores
+    // they must reach L2 ahead of the replayed copies
+    for (int round = 0; round < 4; round++) begin
+      for (int c = 0; c < 2; c++) begin
+        profile(c, 1000, 0, 0, 0, 0, 0, 1);
+        window_ends[c] = '{7};
+        read_points[c] = '{8};
+        store_until[c] = 8;
+        gap_permille[c] = 0;
+      end
+      add_injection(0, 3, 20 + 11 * round);
+      rolled_before = rollbacks[1];
+      start_core(0, 32'h8080 + round, 9);
+      start_core(1, 32'h8080 + round, 9);
+      extra_reads[0] = 5 + round;
+      extra_reads[1] = 5 + round;
+      wait_idle(2000);
+      if (rollbacks[1] != rolled_before + 1)
+        fail($sformatf("%0d rollbacks for the one difference of round %0d", rollbacks[1] - rolled_before, round));
+    end
+
+    // reads, differences and full L2 stalls together
+    for (int c = 0; c < CORES; c++) begin
+      profile(c, 800, 0, 120, 20, 30, 0, 1);
+      gap_permille[c] = 0;
+    end
+    ready_mode[0] = 1;
+    ready_permille[0] = 400;
+    ready_mode[1] = 1;
+    ready_permille[1] = 400;
+    start_core(0, 32'h9191, 700);
+    start_core(1, 32'h9191, 700);
+    start_core(2, 32'h9292, 700);
+    start_core(3, 32'h9292, 700);
+    mixed_from = injections.size();
+    for (int i = 0; i < 8; i++) begin
+      index = 40 + 60 * i;
+      while (program_kind(i % 4, index) != KIND_STORE)
+        index = index + 1;
+      add_injection(i % 4, index, 13 + 12 * i);
+    end
+    for (int stall = 0; stall < 4; stall++) begin
+      wait_cycles(120);
+      ready_mode[0] = 2;
+      ready_mode[1] = 2;
+      wait_cycles(150 + 40 * stall);
+      ready_mode[0] = 1;
+      ready_mode[1] = 1;
+    end
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    wait_idle(4000);
+    for (int i = mixed_from; i < injections.size(); i++) begin
+      if (injections[i].state != INJECT_ROLLED && injections[i].state != INJECT_DISCARDED)
+        fail($sformatf("difference in bit %0d at core %0d program index %0d gave no rollback (state %0d)",
+                       injections[i].bitpos, injections[i].core, injections[i].pidx, injections[i].state));
+    end
     finish_run();
   endtask
 
@@ -1843,6 +1967,10 @@ module fingerprint_checker_tb;
 
   task automatic run_pairing();
     logic [31:0] status;
+    logic [31:0] word;
+    int rolled_before;
+    int started;
+    int accepted;
     watchdog_cycles = 12000;
 
     // refused and ignored writes
@@ -1915,6 +2043,61 @@ module fingerprint_checker_tb;
     start_core(2, 32'hCCCC, 600);
     wait_idle(6000);
     apb_expect(REG_STATUS, {27'h0, 4'b1111, 1'b0}, 32'h1F);
+
+    // rollback while core 1 is resumed toward core 0's window
+    // core 1's target holds across the rollback, so it never shows stopped before window 10,
+    // core 0 is not resumed before then, and core 0's replayed stores stay mute
+    for (int c = 0; c < 2; c++) begin
+      profile(c, 1000, 0, 0, 0, 0, 0, 1);
+      last_every[c] = 4;
+      last_until[c] = 200;
+      probe_permille[c] = 0;
+      gap_permille[c] = 0;
+      old_roles_until[c] = 40;
+    end
+    halt_pc[0] = 40;
+    halt_pc[1] = 18;
+    add_injection(1, 21, 44);
+    rolled_before = rollbacks[0];
+    start_core(0, 32'hDEDE, 120);
+    start_core(1, 32'hDEDE, 120);
+    started = cycle;
+    while (pc[0] != 40 || pc[1] != 18 || closed_windows[1].size() != 0) begin
+      wait_cycles(1);
+      if (cycle - started > 1000)
+        fail("cores 0 and 1 did not reach their halt points");
+    end
+    wait_cycles(20);
+    word = pairing_word(0, 0, 0, 1, 3, 2);
+    begin_pairing(word);
+
+    // core 1 runs on once its pause shows, so that it stops at the end of window 4
+    started = cycle;
+    while (store_ready[1] !== 1'b0) begin
+      wait_cycles(1);
+      if (cycle - started > 500)
+        fail("core 1 store_ready still high 500 cycles after the pairing write");
+    end
+    wait_cycles(4);
+    halt_pc[1] = -1;
+    started = cycle;
+    while (rollbacks[0] == rolled_before) begin
+      wait_cycles(1);
+      if (cycle - started > 1000)
+        fail("no rollback for the difference in core 1's window 5");
+    end
+    accepted = stores_accepted[0];
+    while (pc[1] < 40) begin
+      wait_cycles(1);
+      if (stores_accepted[0] != accepted)
+        fail($sformatf("core 0 took a store after the rollback while core 1 was still resumed toward window 10 (program index %0d)",
+                       pc[1]));
+      if (cycle - started > 2000)
+        fail("core 1 did not reach window 10 after the rollback");
+    end
+    finish_pairing(word);
+    halt_pc[0] = -1;
+    wait_idle(3000);
     finish_run();
   endtask
 
@@ -1922,6 +2105,9 @@ module fingerprint_checker_tb;
     injection_t injection;
     int low_tails;
     int bits [10];
+    int fillers;
+    int rolled_before;
+    int started;
     watchdog_cycles = 16000;
     bits = '{3, 70, 104, 40, 99, 12, 66, 7, 101, 30};
     foreach (bits[i]) begin
@@ -1978,12 +2164,52 @@ module fingerprint_checker_tb;
     if (count_multiples < 100 || rollbacks[0] < 2 || rollbacks[2] < 2)
       fail($sformatf("full buffers not reached: %0d multiple hits, rollbacks %0d and %0d", count_multiples,
                      rollbacks[0], rollbacks[2]));
+
+    // rollback between the match and the bank A read
+    // entries 52 and 53 of partition 0 hold one address, 52 in a released window and 53 alone in
+    // the next, which is rolled back while core 0 loads the address in every cycle
+    fillers = (52 - allocated[0] % BUFFER_DEPTH + BUFFER_DEPTH) % BUFFER_DEPTH;
+    if (fillers < 20)
+      fillers = fillers + BUFFER_DEPTH;
+    for (int c = 0; c < 2; c++) begin
+      profile(c, 1000, 0, 0, 0, 0, 0, 0);
+      window_ends[c] = '{fillers - 16, fillers, fillers + 1};
+      shared_from[c] = fillers;
+      shared_until[c] = fillers + 2;
+      shared_address[c] = 37'h05_2A2A_5353;
+      store_until[c] = fillers + 2;
+      halt_pc[c] = fillers + 2;
+      probe_permille[c] = 0;
+    end
+    probe_permille[0] = 1000;
+    probe_pinned[0] = 1;
+    pinned_address[0] = shared_address[0];
+    add_injection(1, fillers + 1, 9);
+    rolled_before = rollbacks[0];
+    start_core(0, 32'h5252, fillers + 40);
+    start_core(1, 32'h5252, fillers + 40);
+    started = cycle;
+    while (rollbacks[0] == rolled_before) begin
+      wait_cycles(1);
+      if (cycle - started > 1000)
+        fail("no rollback for the difference at entry 53");
+    end
+    wait_cycles(60);
+    halt_pc[0] = -1;
+    halt_pc[1] = -1;
+    wait_idle(3000);
+    if (count_late_rollbacks == 0)
+      fail("no load of core 0 was matched before the rollback and read bank A after it");
+    $display("loads whose youngest hit was rolled back between the match and the bank A read: %0d", count_late_rollbacks);
     finish_run();
   endtask
 
   task automatic run_l2port();
     int counted [CORES];
-    watchdog_cycles = 9000;
+    logic [31:0] word;
+    logic [31:0] status;
+    int started;
+    watchdog_cycles = 12000;
     set_pairing(pairing_word(1, 0, 1, 1, 2, 3));
     for (int c = 0; c < CORES; c++) begin
       profile(c, 950, 0, 50, 0, 5, 0, 1);
@@ -2027,6 +2253,31 @@ module fingerprint_checker_tb;
     if (stores_accepted[0] - counted[0] < 540 || stores_accepted[2] - counted[2] < 540)
       fail($sformatf("cores 0 and 2 took %0d and %0d stores in 600 cycles after port 1 recovered (at least 540 each)",
                      stores_accepted[0] - counted[0], stores_accepted[2] - counted[2]));
+    wait_idle(4000);
+
+    // pair B splits while mute reads held on port 1 keep pair A's order count above 0
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    @(negedge clk);
+    extra_reads[1] = 6;
+    wait_cycles(100);
+    ready_mode[0] = 0;
+    start_core(0, 32'hF2F2, 600);
+    start_core(1, 32'hF2F2, 600);
+    wait_cycles(200);
+    word = pairing_word(1, 0, 1, 0, 0, 0);
+    begin_pairing(word);
+    started = cycle;
+    do begin
+      repeat (3) @(posedge apb_clk);
+      apb_read(REG_STATUS, status);
+      if (cycle - started > 1500)
+        fail($sformatf("pair B change still pending %0d cycles after the write, while port 1 holds mute reads of pair A",
+                       cycle - started));
+    end while (status[0] !== 1'b0);
+    $display("measured: pair B change applied %0d cycles after the write with pair A's mute reads held", cycle - started);
+    finish_pairing(word);
+    ready_mode[1] = 0;
     wait_idle(4000);
     finish_run();
   endtask
@@ -2355,6 +2606,7 @@ module fingerprint_checker_tb;
     count_opens = 0;
     count_misses = 0;
     count_open_ends = 0;
+    count_late_rollbacks = 0;
     count_waits = 0;
     count_checked = 0;
     latency_checked = 0;
