@@ -13,13 +13,14 @@ PARTITION = "checker_partition"
 QUEUE_MEMORY = "fakeregfile_128x64"
 RTL = "rtl/fingerprint_checker.sv"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-WEST_PORTS = re.compile(r"^(clk|rst_n|apb_.+|irq_error|scan_enable|test_mode|scan_in\[\d+\])$")
+WEST_PORTS = re.compile(r"^(clk|rst_n|apb_.+|irq_error|scan_enable|test_mode|scan_in\[\d+\]|scan_out\[\d+\])$")
 
 # targets
 RATIO = (4.5, 5.5)
 MAX_CHANNEL_UM = 10.0
 SOUTH_CHANNEL_UM = (17.5, 20.0)
 WEST_END_UM = (9.0, 11.0)
+EAST_END_UM = (4.0, 10.0)
 CENTER_UM = (60.0, 90.0)
 L2_CENTERING_UM = 5.0
 TOP_ROUTING_LAYER = "M7"
@@ -100,9 +101,32 @@ def extract(database, facts_file):
                 facts["obstruction_layers"][master.getName()] = layers
         elif not master.getName().startswith(("TAPCELL", "FILL", "DECAP")):
             facts["cells"].append(rect(inst.getBBox()))
+            facts.setdefault("named_cells", []).append([inst.getName()] + rect(inst.getBBox()))
             # the apb registers and the synchronizers, the only flops with an asynchronous reset
             if inst.getName().startswith("u_registers.") or master.findMTerm("RESETN") is not None:
                 facts.setdefault("west_end_cells", []).append([inst.getName()] + rect(inst.getBBox()))
+    # the cells on each core port's net, and where each cell's other signal pins lead
+    facts["port_cells"] = {}
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("core") or bterm.getNet() is None:
+            continue
+        found = []
+        for iterm in bterm.getNet().getITerms():
+            inst = iterm.getInst()
+            if inst.getMaster().isBlock():
+                found.append({"name": inst.getName(), "pin": iterm.getMTerm().getName(), "block": True})
+                continue
+            beyond = []
+            for other in inst.getITerms():
+                if other.getMTerm().getName() == iterm.getMTerm().getName() or other.getNet() is None \
+                        or other.getSigType() in ("POWER", "GROUND"):
+                    continue
+                beyond += [f"{far.getInst().getName()}/{far.getMTerm().getName()}"
+                           for far in other.getNet().getITerms() if far.getInst() != inst]
+                beyond += [far.getName() for far in other.getNet().getBTerms()]
+            found.append({"name": inst.getName(), "master": inst.getMaster().getName(), "box": rect(inst.getBBox()),
+                          "dont_touch": inst.isDoNotTouch(), "status": inst.getPlacementStatus(), "beyond": beyond})
+        facts["port_cells"][bterm.getName()] = found
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -181,8 +205,6 @@ def judge(facts, settings, ports):
             misses.append(f"u_partition{index} is placed {macro['orient']}, not unmirrored (R0)")
         if macro["status"] not in ("FIRM", "LOCKED", "COVER"):
             misses.append(f"u_partition{index} is {macro['status']}, not fixed")
-        if box[3] != die[3]:
-            misses.append(f"u_partition{index} top edge {um(box[3]):.3f} is not at the north die edge")
         if (box[0] - die[0]) % site_width or (box[1] - die[1]) % row_height:
             misses.append(f"u_partition{index} at {um(box[0]):.3f} {um(box[1]):.3f} is off the site and row grid")
     order = sorted(partitions, key=lambda index: partitions[index]["box"][0])
@@ -190,6 +212,15 @@ def judge(facts, settings, ports):
         misses.append(f"partitions from west to east are {order}, not 0 1 2 3")
         return misses
     boxes = [partitions[index]["box"] for index in range(4)]
+    band_low = boxes[0][3]
+    if any(box[3] != band_low for box in boxes):
+        misses.append(f"partition top edges differ ({sorted({um(box[3]) for box in boxes})}), so no band runs above them")
+    if band_low >= die[3]:
+        misses.append("the partitions reach the north die edge, which leaves no band for the port buffers")
+    east_end = um(die[2] - boxes[3][2])
+    if not EAST_END_UM[0] <= east_end <= EAST_END_UM[1]:
+        misses.append(f"east end beside partition 3 is {east_end:.3f} um, outside {EAST_END_UM[0]} to "
+                      f"{EAST_END_UM[1]}, so its scan outputs have no room to reach the top")
     for west, east in ((0, 1), (2, 3)):
         channel = um(boxes[east][0] - boxes[west][2])
         if not 0 < channel <= MAX_CHANNEL_UM:
@@ -277,7 +308,7 @@ def judge(facts, settings, ports):
             if layer not in LAYERS or LAYERS.index(layer) > LAYERS.index(TOP_ROUTING_LAYER):
                 misses.append(f"pin {name} is on {layer}, above {TOP_ROUTING_LAYER}")
             expected = ("north" if name.startswith("core") else "south" if name.startswith("l2_")
-                        else "east" if name.startswith("scan_out") else "west" if WEST_PORTS.match(name) else "?")
+                        else "west" if WEST_PORTS.match(name) else "?")
             if side(box) != expected:
                 misses.append(f"pin {name} is on the {side(box)} edge, not the {expected}")
 
@@ -289,14 +320,58 @@ def judge(facts, settings, ports):
             misses.append(f"core {core} pins outside partition {core}'s width: {outside[:4]}")
         partition_pins = partitions[core].get("core_pins", {})
         unaligned = [name for name in names
-                     if [pins[name][0][0]] + pins[name][0][1] not in partition_pins.get("core_" + name.split("_", 1)[1], [])]
+                     if not any(shape[0] == pins[name][0][0] and shape[1] == pins[name][0][1][0]
+                                and shape[3] == pins[name][0][1][2] and shape[4] == band_low
+                                for shape in partition_pins.get("core_" + name.split("_", 1)[1], []))]
         if unaligned:
-            misses.append(f"core {core} pins not on the shape of partition {core}'s own pin: {unaligned[:4]}")
+            misses.append(f"core {core} pins not straight above partition {core}'s own pin on its layer: "
+                          f"{unaligned[:4]}")
         by_x = sorted(names, key=lambda name: pins[name][0][1][0])
         if by_x != names:
             first = next(index for index, (a, b) in enumerate(zip(by_x, names)) if a != b)
             misses.append(f"core {core} pins are out of the core's pin order from {names[first]} "
                           f"(found {by_x[first]} there)")
+    # Port buffers: every core port meets exactly one cell, a buffer of the
+    # top's own marked dont_touch, whose other side reaches its partition
+    # pin alone; it stands in the band, under the port's pin. The band holds
+    # nothing else.
+    faults = {}
+    port_cells = facts.get("port_cells", {})
+    buffers = {cell["name"] for cells in port_cells.values() for cell in cells if not cell.get("block")}
+    for name in ports:
+        match = re.fullmatch(r"core(\d)_(.+)", name)
+        if not match or name not in pins:
+            continue
+        target = f"u_partition{match.group(1)}/core_{match.group(2)}"
+        cells = port_cells.get(name, [])
+        pin = pins[name][0][1]
+        if any(cell.get("block") for cell in cells):
+            kind = "meet their partition pin with no buffer"
+        elif len(cells) != 1:
+            kind = f"meet {len(cells)} cells, not exactly one buffer"
+        elif not cells[0]["master"].startswith("BUF"):
+            kind = "meet a cell that is no buffer"
+        elif cells[0]["beyond"] != [target]:
+            kind = "have a buffer that does not lead to their partition pin alone"
+        elif not (band_low <= cells[0]["box"][1] and cells[0]["box"][3] <= die[3]):
+            kind = "have their buffer outside the band"
+        elif not (cells[0]["box"][0] <= pin[0] and pin[2] <= cells[0]["box"][2]):
+            kind = "have their buffer off the column under their pin"
+        elif not cells[0]["dont_touch"]:
+            kind = "have a buffer that repairs may change (no dont_touch)"
+        else:
+            continue
+        faults.setdefault(kind, []).append(name)
+    for kind, names in faults.items():
+        misses.append(f"core ports that {kind}: {len(names)}, for example {', '.join(names[:3])}")
+    if not port_cells:
+        misses.append("no cell facts for the core ports")
+    strangers = [name for name, *box in facts.get("named_cells", [])
+                 if name not in buffers and box[1] >= band_low and any(overlap(box, [span[0], band_low, span[2], die[3]])
+                                                                       for span in boxes)]
+    if strangers:
+        misses.append(f"cells other than port buffers in the band: {len(strangers)}, for example {strangers[:3]}")
+
     l2 = [pins[name][0][1] for name in ports if name.startswith("l2_") and name in pins]
     if l2:
         center = (min(box[0] for box in l2) + max(box[2] for box in l2)) / 2
@@ -332,6 +407,8 @@ def utilization(facts):
         "channel 0-1": [partitions[0][2], south, partitions[1][0], top],
         "center": [partitions[1][2], south, partitions[2][0], top],
         "channel 2-3": [partitions[2][2], south, partitions[3][0], top],
+        "east end": [partitions[3][2], south, die[2], die[3]],
+        "band": [partitions[0][0], top, partitions[3][2], die[3]],
     }
     cell_area = sum((cell[2] - cell[0]) * (cell[3] - cell[1]) for cell in facts["cells"])
     lines = [f"{len(facts['cells'])} cells of the top's own ({cell_area / dbu / dbu:.1f} um2), taps aside"]

@@ -161,7 +161,9 @@ The four cores have identical interfaces with the prefix ``coreN_`` (N = 0 to 3)
    * - ``coreN_regwrite_ready``
      - out
      - 1
-     - Tied to 0 in the base revision. In the final revision, low in reset and while stopped by a pause.
+     - Tied to 0 in the base revision. In the final revision, low in reset and while stopped by a pause,
+       and high whenever ``coreN_store_ready`` is high. It does not follow the other limits of the store
+       port.
    * - ``coreN_regwrite_index``
      - in
      - 6
@@ -173,7 +175,8 @@ The four cores have identical interfaces with the prefix ``coreN_`` (N = 0 to 3)
    * - ``coreN_regwrite_epoch``
      - in
      - 1
-     - Epoch that the core last saw, checked as for stores.
+     - Epoch that the core last saw, checked as for stores. A register write accepted in the 2 cycles
+       before a rollback is shown is discarded as well.
 
 L2, APB, clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -634,5 +637,6 @@ Where requests meet
      - The value crosses as a whole, so the read returns either the old or the new value.
    * - An IRQ_STATUS clear in the same cycle as a new mismatch
      - The set wins and bit 0 stays 1.
-   * - A register write and a store in the same cycle (final revision)
-     - The register write is older and is folded into the window that the store joins or ends.
+   * - A register write and a store, an empty-mask transfer or a read in the same cycle (final revision)
+     - The register write is older and is folded into the window that the transfer joins or ends. A
+       younger register write is presented only after the transfer has been accepted.

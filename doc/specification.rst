@@ -142,8 +142,8 @@ Store path
 
 The partition takes one store per cycle. A store is accepted when ``core_store_valid`` and
 ``core_store_ready`` are both high at a rising edge of ``clk``. Cycles below are counted from that transfer
-at the partition pins in cycle 0. The top's core pins connect straight to the partition pins, so the same
-count holds at the top.
+at the partition pins in cycle 0. Each of the top's core pins reaches its partition pin through one buffer
+and no register, so the same count holds at the top.
 
 .. list-table:: Store pipeline
    :header-rows: 1
@@ -622,7 +622,8 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The partition is signed off on its own, so its port budgets are derived from the top's. The top's core pins
-lie directly above the partition's, and the top wiring between them is taken as about 30 ps. The south-edge
+lie directly above the partition's, with one port buffer of the top's own between each pair, and the top's
+side of a core port, buffer and wiring, is taken as at most 30 ps. The south-edge
 ports are driven and captured by top flops. The longest top hop, from a south pin to the compare unit, a
 queue input register or a channel register, is about 100 um across plus the channel height. The top keeps
 600 ps for its flop, that wire and the skew between the levels, and the partition keeps the rest of the
@@ -637,12 +638,12 @@ cycle for a flop and a buffer.
      - Output delay
      - Left inside the partition at SS
    * - Core inputs
-     - top budget 500 ps plus 30 ps of top wiring
+     - top budget 500 ps plus 30 ps for the top's port buffer and wiring
      - 530 ps
      -
      - 937 − 28 − 530 = 379 ps to the input register
    * - Core outputs
-     - top budget 470 ps plus 30 ps of top wiring
+     - top budget 470 ps plus 30 ps for the top's port buffer and wiring
      -
      - 500 ps
      - 937 − 28 − 500 = 409 ps from clock to pin
@@ -673,7 +674,8 @@ Floorplan
 
 The strip is about 5:1. Partitions 0 and 1 sit west of the center and partitions 2 and 3 east of it, each
 below its core. The top owns the center, a south channel below all partitions, the vertical channels between
-them and a west end region. The figures below are the first estimate. The partition outline is redone from
+them, a west end region, an east end beside partition 3 and a band of rows for the port buffers above the
+partitions. The figures below are the first estimate. The partition outline is redone from
 the first synthesis with the same arithmetic, and each edge snaps to the site (0.054 um) and row (0.27 um)
 grid. Outline and pins then freeze with the base revision.
 
@@ -723,14 +725,17 @@ grid. Outline and pins then freeze with the base revision.
    * - Vertical channels
      - at most 10 um
      - 6 um
+   * - East end
+     - room for partition 3's scan outputs to reach the top's chain segments
+     - 6 um
    * - Strip width
-     - 10 um west end + 4 × 100.98 + 4 channels × 6 + 70 um center
-     - about 508 um
+     - 10 um west end + 4 × 100.98 + 4 channels × 6 + 70 um center + 6 um east end
+     - about 514 um
    * - Strip height
-     - 83.43 + 18.63
-     - about 102 um
+     - 83.43 + 18.63 + 1.62 um port buffer band
+     - about 104 um
    * - Aspect ratio
-     - 508 / 102
+     - 514 / 104
      - about 5:1
    * - Center
      - holds the eight queue SRAMs of 281 um² (8.36 × 33.6 um), 2,247 um², and at most 1,680 um² of the
@@ -739,6 +744,51 @@ grid. Outline and pins then freeze with the base revision.
 
 The mismatch counters are fabric-domain registers placed in the west end beside their crossing, so the
 channel carries their two increment wires instead of two 32-bit counts.
+
+Every core port has exactly one buffer of the top's own, ``BUFx3_ASAP7_75t_SL``, so each partition pin meets
+a top driver or load of known size and the top's side of the port is timed as the top's. The buffers stand in
+a band of top rows between the partitions and the north die edge, each directly under its port pin. Each top
+core pin keeps the layer, width and x position of the partition pin below it and lies on the north die edge,
+so the core's pin order holds. The floorplan reads the pin positions from the partition's abstract, so a pin
+that moves in the partition moves with it at the top. The band's height follows from the buffer count, the
+cell width and the pin pitch.
+
+.. list-table:: Port buffer band, as built
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Buffers
+     - one for each north core pin of a partition
+     - 353 a partition, 1,412 in all
+   * - Closest pin pitch
+     - 5 M5 tracks of 0.048 um
+     - 0.240 um
+   * - Buffer width
+     - 6 sites of 0.054 um
+     - 0.324 um
+   * - Buffer rows
+     - 0.324 / 0.240 = 1.35, rounded up, since a buffer under one pin covers the next pin's column and
+       neighbouring pins take turns between the rows
+     - 2
+   * - Row fill
+     - 353 × 0.324 / (2 × 102.06)
+     - 56%
+   * - Band height
+     - 2 buffer rows, 2 rows of keep-out above the partitions and 2 rows between the core edge and the die
+       edge, 6 × 0.27 um
+     - 1.62 um
+   * - Die
+     - 513.32 + 6.05 um east end by 95.85 + 1.62 um
+     - 519.37 × 97.47 um, 50,623 um² of at most 51,300 um², 5.33:1
+
+Going east, each buffer takes the row in which it can stand furthest west with its pin still over it, which
+leaves the most room for the next, and then moves back towards the middle of its pin as far as its neighbours
+allow. The band rows' taps stand one above the other every 25 um, so a tap under a buffer moves aside within
+its row by a few sites. The band is a placement region of its own that holds the port buffers alone, and the
+buffers and both nets of each are marked dont_touch, so no repair sizes, moves or removes them or buffers
+their nets again. The SLVT cell keeps the top's side of a core port inside its 30 ps at SS.
 
 Inside a partition, the core pins and input registers lie along the north edge, in the core's pin order, on
 M5. The address array lies below them and the fingerprint unit beside the store port. Bank A lies toward the
@@ -750,8 +800,8 @@ carry ``scan_in[7:0]`` and ``scan_out[7:0]``.
 At the center, the eight queue SRAMs stand in two rows of facing pairs, cores 0 and 1 to the west and
 cores 2 and 3 to the east. The compare unit, the arbiter and the L2 output registers lie below them, next to
 the L2 pins, which are centered on the south edge. The APB registers and the reset synchronizers lie in the
-west end, so only synchronized signals run along the channel. APB, clocks, resets and the interrupt are on
-the west edge.
+west end, so only synchronized signals run along the channel. APB, clocks, resets, the interrupt and the
+scan ports are on the west edge, with the scan outputs low beside ``clk`` and ``rst_n``.
 
 Partitions route on M1 to M6. The top routes on M1 to M7 and uses only M7 over the partitions, so top-level
 horizontal buses use the south channel. M8 and M9 carry power only.
@@ -767,15 +817,25 @@ are ``ICGx*`` cells behind the ``clock_gate`` wrapper and take ``scan_enable`` o
 ``apb_clk`` has a small tree in the west end.
 
 The partition grid has M1 and M2 rails, M5 and M6 straps and supply pins on M6. The top adds M7 straps,
-which also connect to the partitions, and an M8 and M9 mesh fed at modelled bump positions. Static IR drop
+which also connect to the partitions, and an M8 and M9 mesh fed at modelled bump positions. The port buffer
+band's rows have M1 and M2 rails like every top row. The top grid's M5 straps would stand on the tracks of
+the port pins there, so the band takes its M5 strap pairs in the gaps that each partition leaves between its
+north pins for its own straps, 19 a partition, and these join the rails to an M6 pair of 0.416 um lines along
+the band, which meets the top grid's M5 straps in the channels, the center and both ends. Static IR drop
 is at most 3% per rail in all, because the drops of the two levels add, and is shared as 2% for the top from
 the bumps to the partition supply pins and 1% inside the partition. SRAM power is 2 mW for each
 ``fakeregfile_64x64`` (8 mW per partition) and 1.5 mW for each ``fakeregfile_128x64`` (12 mW at the top).
 
 Scan replaces all flops except the synchronizer flops by an ``SDFH*`` scan flop through the project's
 OpenDB script, and chains are stitched by location. Eight ``clk`` chains run from ``scan_in[i]`` through
-partitions 0 and 1, the top and partitions 2 and 3 to ``scan_out[i]``. A ninth chain, ``scan_in[8]`` to
-``scan_out[8]``, holds the ``apb_clk`` flops. Both clocks shift at 10 ns.
+partitions 0, 1, 2 and 3, as the RTL connects them, and then through the top's own flops to ``scan_out[i]``,
+so stitching changes no partition input. The top's segment of chain i starts at partition 3's
+``scan_out[i]``, which the east end takes down to the south channel, and runs west along lane i of the south
+channel, the i-th eighth of its ``clk`` flops counted from the south. Where the lane passes under a region
+between the partitions, the segment goes up through the i-th eighth of that region's ``clk`` flops and back.
+It ends near ``scan_out[i]``, low on the west edge, so no link of a chain crosses a partition far from a
+channel, where a repair buffer would find no site. A ninth chain, ``scan_in[8]`` to ``scan_out[8]``, holds the
+``apb_clk`` flops. Both clocks shift at 10 ns.
 
 Final revision
 --------------
@@ -790,7 +850,28 @@ The register fold is a second CRC unit beside the first. It uses CRC-32 with gen
 0x04C11DB7, not reflected, with the initial value 0xFFFFFFFF at each window start and no final XOR, and
 folds the 70-bit word {``index[5:0]``, ``data[63:0]``} most significant bit first. The fingerprint is the
 store CRC XOR the register CRC, so ``fingerprint_crc`` stays 32 bits wide, and the top and all pins are
-unchanged.
+unchanged. A window without register writes has a register CRC of 0, so its fingerprint is the store CRC
+alone, as in the base revision. The initial value applies from the first register write of a window.
+
+A register write passes through the cycles of a store: the input register in cycle 0, the epoch check and
+the CRC input stage in cycle 1 and the CRC state in cycle 2. The fingerprint, 4 cycles after the
+window-ending transfer, therefore includes every register write accepted up to and including the cycle of
+that transfer. A register write accepted in the same cycle as a store, an empty-mask transfer or a read is
+older than that transfer and is folded into the window that the transfer joins or ends. The core presents a
+younger register write only after the transfer has been accepted, and it then belongs to the next window.
+Register writes accepted while the open window holds no store stay in that window until a store joins it,
+also across a pause, a resume and a restart.
+
+The epoch check and the discard rule of stores apply to register writes unchanged. A rollback discards the
+register writes of the rolled-back open window, and a register write accepted in the 2 cycles before the
+rollback is shown is discarded as well.
+
+``core_regwrite_ready`` is low only in reset and while the partition is stopped, that is while ``pause`` is
+high, the open window holds no store and no resume target is pending. The limits of the store port do not
+apply to it, so it is high whenever ``core_store_ready`` is high, and a register write presented together
+with a younger store is never left behind that store. Ready falls 2 cycles after the window-ending transfer
+at which a partition stops, so a register write accepted in the cycle between them is folded into the next
+window. The ready register takes ``rst_n`` directly, as the other ready registers do.
 
 The second polynomial is required because CRC is linear. A fault that corrupts a value before it is both
 written to a register and stored changes both folds. When the corrupted bits are followed by the same number

@@ -135,5 +135,9 @@ signoff:
 	step $(MAKE) --no-print-directory top-check-fails; \
 	step $(MAKE) --no-print-directory top-ir-total; \
 	step $(MAKE) --no-print-directory top-ir-total-fails; \
+	step $(MAKE) --no-print-directory handoff REVISION=base; \
+	step $(MAKE) --no-print-directory handoff REVISION=final; \
+	step $(MAKE) --no-print-directory pin-compare; \
+	step $(MAKE) --no-print-directory pin-compare-fails; \
 	echo; cat $$record; \
 	! grep -q "^FAIL" $$record

@@ -17,7 +17,10 @@ fingerprint_checker.partition := $(PARTITION_VIEWS)/checker_partition.lef \
   $(PARTITION_VIEWS)/checker_partition_slow.lib
 
 # strip arithmetic (floorplan.py): partitions of the abstract's size, 6 um
-# channels, a 10 um west end, a 70 um center and a 72-row south channel.
+# channels, a 10 um west end, a 70 um center, a 6 um east end that takes
+# partition 3's scan outputs to the top's chain segments, a 72-row south
+# channel and the port buffer band, whose rows floorplan.py derives from the
+# abstract's north pins and the buffer's width.
 # The partitions' west and east pins are on M4, so their y must be a
 # multiple of both the row (0.27 um) and the M4 pitch (0.048 um), which is
 # 2.16 um: 69 rows (18.63 um) left every such pin 6 nm off the top's tracks
@@ -26,7 +29,12 @@ TOP_WEST_END_UM ?= 10
 TOP_CHANNEL_UM ?= 6
 TOP_CENTER_UM ?= 70
 TOP_SOUTH_CHANNEL_ROWS ?= 72
+TOP_EAST_END_UM ?= 6
 TOP_PLACE_DENSITY ?= 0.60
+
+# one buffer of the top's own for each core port, in the band under its pin;
+# SLVT keeps it inside the partitions' 30 ps for the top's side at SS
+TOP_PORT_BUFFER ?= BUFx3_ASAP7_75t_SL
 
 # the top routes up to M7, and over the partitions only on M7, which their
 # abstracts leave open; M8 and M9 carry the supply mesh
@@ -52,7 +60,8 @@ top.environment := DESIGN=fingerprint_checker BUILD_DIR=$(fingerprint_checker.bu
   MACROS=fakeregfile_128x64 SDC_FILE=$(fingerprint_checker.sdc) \
   PARTITION_LEF=$(PARTITION_VIEWS)/checker_partition.lef PARTITION_VIEWS=$(PARTITION_VIEWS) \
   TOP_RTL=rtl/fingerprint_checker.sv WEST_END_UM=$(TOP_WEST_END_UM) CHANNEL_UM=$(TOP_CHANNEL_UM) \
-  CENTER_UM=$(TOP_CENTER_UM) SOUTH_CHANNEL_ROWS=$(TOP_SOUTH_CHANNEL_ROWS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+  CENTER_UM=$(TOP_CENTER_UM) EAST_END_UM=$(TOP_EAST_END_UM) SOUTH_CHANNEL_ROWS=$(TOP_SOUTH_CHANNEL_ROWS) \
+  PORT_BUFFER=$(TOP_PORT_BUFFER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
   MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
   BUMP_PITCH_UM=$(TOP_BUMP_PITCH_UM) BUMP_PAD_UM=$(TOP_BUMP_PAD_UM)
 top.common := flow/stage.py flow/platform.tcl flow/top/load.tcl $(fingerprint_checker.json) \
@@ -77,23 +86,27 @@ top-floorplan: top-synth
 	@$(STAGE) 2_floorplan --build $(fingerprint_checker.build) \
 	  --inputs $(fingerprint_checker.build)/1_synth.v $(fingerprint_checker.sdc) $(top.common) \
 	    $(fingerprint_checker.partition) flow/top/floorplan.tcl flow/top/floorplan.py flow/top/taps.tcl \
-	    flow/top/scan_replace.py \
+	    flow/top/scan_replace.py flow/top/port_buffers.py \
 	  --outputs $(fingerprint_checker.build)/2_floorplan.odb \
 	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
-	  --setting strip=$(TOP_WEST_END_UM),$(TOP_CHANNEL_UM),$(TOP_CENTER_UM),$(TOP_SOUTH_CHANNEL_ROWS) \
+	  --setting strip=$(TOP_WEST_END_UM),$(TOP_CHANNEL_UM),$(TOP_CENTER_UM),$(TOP_EAST_END_UM),$(TOP_SOUTH_CHANNEL_ROWS) \
+	  --setting port_buffer=$(TOP_PORT_BUFFER) \
 	  "export $(top.environment); \
 	   $(TOP_OPENROAD) flow/top/floorplan.tcl; \
 	   $(TOP_OPENROAD) -python flow/top/floorplan.py; \
 	   $(TOP_OPENROAD) flow/top/taps.tcl; \
-	   $(TOP_OPENROAD) -python flow/top/scan_replace.py"
+	   $(TOP_OPENROAD) -python flow/top/scan_replace.py; \
+	   $(TOP_OPENROAD) -python flow/top/port_buffers.py"
 
 top-pdn: top-floorplan
 	@$(STAGE) 3_pdn --build $(fingerprint_checker.build) \
-	  --inputs $(fingerprint_checker.build)/2_floorplan.odb $(top.common) flow/top/pdn.tcl flow/top/bumps.py \
+	  --inputs $(fingerprint_checker.build)/2_floorplan.odb $(top.common) flow/top/pdn.tcl flow/top/band_supply.py \
+	    flow/top/bumps.py \
 	  --outputs $(fingerprint_checker.build)/3_pdn.odb \
 	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
 	  --setting bumps=$(TOP_BUMP_PITCH_UM),$(TOP_BUMP_PAD_UM) \
 	  "export $(top.environment); $(TOP_OPENROAD) flow/top/pdn.tcl; \
+	   $(TOP_OPENROAD) -python flow/top/band_supply.py; \
 	   $(TOP_OPENROAD) -python flow/top/bumps.py"
 
 top-place: top-pdn
@@ -139,17 +152,19 @@ top-route: top-grt
 	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
 	  "export $(top.environment); $(TOP_OPENROAD) flow/top/detail_route.tcl"
 
-# timing ECO on the routed database against extracted parasitics, then fill
+# timing ECO on the routed database against extracted parasitics, then fill;
+# ECO_REPAIR=0 fills the routed database without repair
+ECO_REPAIR ?= 1
 top-eco: top-route
 	@$(STAGE) 6_3_eco --build $(fingerprint_checker.build) \
-	  --inputs $(fingerprint_checker.build)/6_2_route.odb $(fingerprint_checker.build)/6_1_global_route.guide \
+	  --inputs $(fingerprint_checker.build)/6_2_route.odb \
 	    $(fingerprint_checker.sdc) $(top.common) $(fingerprint_checker.partition) \
 	    $(PARTITION_VIEWS)/checker_partition_fast.lib flow/extract.tcl flow/eco.tcl flow/top/eco.tcl \
-	    flow/top/report.tcl \
+	    flow/eco_neighbours.tcl flow/hold_mend.tcl flow/top/report.tcl \
 	  --outputs $(fingerprint_checker.build)/6_final.odb $(fingerprint_checker.build)/6_final.def \
 	    $(fingerprint_checker.build)/6_final.v $(fingerprint_checker.build)/6_final.spef \
-	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
-	  "export $(top.environment); $(TOP_OPENROAD) flow/top/eco.tcl"
+	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) --setting eco_repair=$(ECO_REPAIR) \
+	  "export $(top.environment) ECO_REPAIR=$(ECO_REPAIR); $(TOP_OPENROAD) flow/top/eco.tcl"
 
 top-gds: top-eco
 	@$(STAGE) 6_gds --build $(fingerprint_checker.build) \
@@ -183,7 +198,8 @@ top-check: top-place
 	$(PYTHON) checks/top_floorplan_check.py --settings flow/fingerprint_checker.mk \
 	  --odb $(fingerprint_checker.build)/4_place.odb
 
-# the check must reject a placement that breaks the floorplan rules
+# the check must reject a placement that breaks the floorplan rules, and one
+# that breaks the port buffer band's
 top-check-fails:
 	@mkdir -p $(fingerprint_checker.build); \
 	$(PYTHON) checks/top_floorplan_check.py --settings flow/fingerprint_checker.mk \
@@ -192,7 +208,15 @@ top-check-fails:
 	if [ $$status -ne 1 ] || ! grep -q "^top_floorplan_check: FAIL, " $(fingerprint_checker.build)/check_fails.txt; then \
 	  echo "top-check-fails: the check did not reject the bad floorplan"; exit 1; \
 	fi; \
-	echo "top-check-fails: the check rejected the bad floorplan, as it must"
+	echo "top-check-fails: the check rejected the bad floorplan, as it must"; \
+	$(PYTHON) checks/top_floorplan_check.py --settings flow/fingerprint_checker.mk \
+	  --case tests/cases/top_floorplan_band_bad.json > $(fingerprint_checker.build)/check_band_fails.txt; \
+	status=$$?; cat $(fingerprint_checker.build)/check_band_fails.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^top_floorplan_check: FAIL, 9 misses" $(fingerprint_checker.build)/check_band_fails.txt \
+	    || ! grep -q "core ports that meet their partition pin with no buffer: 1" $(fingerprint_checker.build)/check_band_fails.txt; then \
+	  echo "top-check-fails: the check did not reject the bad port buffer band"; exit 1; \
+	fi; \
+	echo "top-check-fails: the check rejected the bad port buffer band, as it must"
 
 # static drop of both levels added per rail, from their signoff reports
 top-ir-total:

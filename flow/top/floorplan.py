@@ -58,14 +58,42 @@ if len(queues) != 8:
 
 # strip arithmetic: west end, partitions 0 and 1, center, partitions 2 and
 # 3, with a channel on each side of every partition that faces another
-# region; the south channel runs under all of them
+# region; the south channel runs under all of them, the port buffer band
+# over them, and an east end beside partition 3 takes its scan outputs
 partition_master = partitions[0].getMaster()
 partition_width = partition_master.getWidth()
 partition_height = partition_master.getHeight()
 west_end = nearest(microns(float(os.environ.get("WEST_END_UM", "10"))), pin_grid)
 channel = microns(float(os.environ.get("CHANNEL_UM", "6")))
 center_width = microns(float(os.environ.get("CENTER_UM", "70")))
+east_end = microns(float(os.environ.get("EAST_END_UM", "6")))
 south_channel = int(os.environ.get("SOUTH_CHANNEL_ROWS", "69")) * row_height
+
+# The rows stop two rows and ten sites short of the die edge, so that the
+# outer rails lie inside the die, and two rows short of every partition
+# (taps.tcl), which is also the partitions' placement halo.
+margin_x = 10 * site_width
+margin_y = 2 * row_height
+halo_rows = 2
+
+
+# Band rows: every core port has a buffer under its pin, and a buffer wider
+# than the closest pair of pins needs a second row, so the rows are the
+# buffer width over the closest pitch, rounded up, and never fewer than the
+# buffers' total width needs.
+pin_xs = sorted((shape.xMin() + shape.xMax()) // 2 for mterm in partition_master.getMTerms()
+                if mterm.getName().startswith("core_") for mpin in mterm.getMPins()
+                for shape in mpin.getGeometry() if shape.yMax() == partition_height)
+buffer_master = tech.getDB().findMaster(os.environ["PORT_BUFFER"])
+if buffer_master is None:
+    fail(f"no cell {os.environ['PORT_BUFFER']}")
+buffer_width = buffer_master.getWidth()
+closest = min(high - low for low, high in zip(pin_xs, pin_xs[1:]))
+band_rows = max(-(-buffer_width // closest), -(-len(pin_xs) * buffer_width // partition_width))
+band = (margin_y // row_height + band_rows + halo_rows) * row_height
+print(f"floorplan: {len(pin_xs)} north core pins a partition, closest {um(closest)} apart, "
+      f"{os.environ['PORT_BUFFER']} {um(buffer_width)} wide: {band_rows} buffer rows, "
+      f"{len(pin_xs) * buffer_width / (band_rows * partition_width):.0%} of them filled, band {um(band)}")
 
 x0 = west_end
 x1 = up(x0 + partition_width + channel, pin_grid)
@@ -73,21 +101,16 @@ center_low = up(x1 + partition_width + channel, site_width)
 x2 = up(center_low + center_width + channel, pin_grid)
 center_high = up(x2 - channel, site_width)
 x3 = up(x2 + partition_width + channel, pin_grid)
-die_width = up(x3 + partition_width, site_width)
-die_height = south_channel + up(partition_height, row_height)
-partition_y = die_height - partition_height
+die_width = up(x3 + partition_width + east_end, site_width)
+die_height = south_channel + up(partition_height, row_height) + band
+partition_y = die_height - band - partition_height
 print(f"floorplan: partition {um(partition_width)} by {um(partition_height)}, die {um(die_width)} by "
-      f"{um(die_height)}, ratio {die_width / die_height:.2f}")
+      f"{um(die_height)}, {die_width * die_height / dbu / dbu:.0f} um2, ratio {die_width / die_height:.2f}")
 print(f"floorplan: west end {um(x0)}, channels {um(x1 - x0 - partition_width)} "
       f"{um(center_low - x1 - partition_width)} {um(x2 - center_high)} {um(x3 - x2 - partition_width)}, "
       f"center {um(center_low)} to {um(center_high)} ({um(center_high - center_low)}), "
-      f"south channel {um(partition_y)}")
-
-# The rows stop two rows and ten sites short of the die edge, so that the
-# outer rails lie inside the die. The partitions reach past the core to the
-# north and east die edges, where their pins meet the top's.
-margin_x = 10 * site_width
-margin_y = 2 * row_height
+      f"east end {um(die_width - x3 - partition_width)}, south channel {um(partition_y)}, "
+      f"band {um(partition_y + partition_height)} to {um(die_height)}")
 design.evalTclString(f"initialize_floorplan -site asap7sc7p5t -die_area {{0 0 {um(die_width)} {um(die_height)}}} "
                      f"-core_area {{{um(margin_x)} {um(margin_y)} {um(die_width - margin_x)} "
                      f"{um(die_height - margin_y)}}}")
@@ -106,9 +129,9 @@ def place(inst, x, y, orient, halo_x, halo_y):
     print(f"floorplan: {inst.getName()} at {um(x)} {um(y)} {orient}")
 
 
-# partitions unmirrored, flush with the north edge under their cores
+# partitions unmirrored, under their cores and the band
 for index, x in enumerate((x0, x1, x2, x3)):
-    place(partitions[index], x, partition_y, "R0", 10 * site_width, 2 * row_height)
+    place(partitions[index], x, partition_y, "R0", 10 * site_width, halo_rows * row_height)
 
 
 # The APB registers and every synchronizer (the only flops with an
@@ -178,7 +201,7 @@ row_gap = 8 * row_height
 # their own origin, so each memory's y stays on both the row and the M4
 # grid; off it, the router found no path to them (DRT-0255).
 memory_grid = math.lcm(row_height, db_tech.findLayer("M4").getPitch())
-north_row = (die_height - memory_height) // memory_grid * memory_grid
+north_row = (partition_y + partition_height - memory_height) // memory_grid * memory_grid
 south_row = (north_row - row_gap - memory_height) // memory_grid * memory_grid
 pair_width = 2 * memory_span + pin_channel
 west_pair = center_low + edge_margin
@@ -211,18 +234,18 @@ def add_pin(name, layer, box):
     bpin.setPlacementStatus("FIRM")
 
 
-# Each core port takes the shape of its partition's pin of the same name on
-# the same layer, so the two abut on the north edge; partition 3's scan
-# outputs do the same on the east edge. The partitions are unmirrored, so
-# their pin shapes only shift by the origin.
+# Each core port's pin is its partition pin's shape, moved up the band to the
+# north die edge, so the top keeps the core's pin order and each port
+# buffer (port_buffers.py) stands between the two pins. The partitions are
+# unmirrored, so their pin shapes only shift by the origin.
 def partition_pin(inst, pin_name):
     mterm = inst.getMaster().findMTerm(pin_name)
     x, y = inst.getOrigin()
+    top = inst.getBBox().yMax()
     for mpin in mterm.getMPins() if mterm else []:
         for shape in mpin.getGeometry():
-            box = (shape.xMin() + x, shape.yMin() + y, shape.xMax() + x, shape.yMax() + y)
-            if box[3] == die.yMax() or box[2] == die.xMax():
-                return shape.getTechLayer(), box
+            if shape.yMax() + y == top:
+                return shape.getTechLayer(), (shape.xMin() + x, shape.xMax() + x, shape.yMax() - shape.yMin())
     return None, None
 
 
@@ -232,22 +255,18 @@ def wired_to(name, inst, pin_name):
                                    for iterm in net.getITerms())
 
 
-abutted = set()
 for name in declared:
     match = re.fullmatch(r"core(\d)_(.+)", name)
-    if match:
-        inst, pin_name = partitions[int(match.group(1))], f"core_{match.group(2)}"
-    elif re.fullmatch(r"scan_out\[[0-7]\]", name):
-        inst, pin_name = partitions[3], name
-    else:
+    if not match:
         continue
-    layer, box = partition_pin(inst, pin_name)
+    inst, pin_name = partitions[int(match.group(1))], f"core_{match.group(2)}"
+    layer, shape = partition_pin(inst, pin_name)
     if layer is None:
-        fail(f"{inst.getName()}/{pin_name} is not on a die edge")
+        fail(f"{inst.getName()}/{pin_name} is not on the partition's north edge")
     if not wired_to(name, inst, pin_name):
-        print(f"floorplan: warning: {name} is not wired to {inst.getName()}/{pin_name}, which it abuts")
-    add_pin(name, layer, box)
-    abutted.add(name)
+        fail(f"{name} is not wired to {inst.getName()}/{pin_name}")
+    low, high, length = shape
+    add_pin(name, layer, (low, die.yMax() - length, high, die.yMax()))
 
 
 def tracks(layer_name, vertical, low, high):
@@ -271,10 +290,8 @@ def edge_pin(name, layer_name, position, edge):
     half = layer.getWidth() // 2
     if edge == "south":
         box = (position - half, die.yMin(), position + half, die.yMin() + pin_length)
-    elif edge == "west":
-        box = (die.xMin(), position - half, die.xMin() + pin_length, position + half)
     else:
-        box = (die.xMax() - pin_length, position - half, die.xMax(), position + half)
+        box = (die.xMin(), position - half, die.xMin() + pin_length, position + half)
     add_pin(name, layer, box)
 
 
@@ -299,20 +316,16 @@ for name, x in spread(south, slots).items():
     edge_pin(name, "M5", x, "south")
 
 # West edge, from the south: the fabric clock and reset at the end of the
-# south channel, which carries the clock to the center, then APB, the
-# interrupt and the test controls above them in the west end region
-west_order = ["clk", "rst_n"] + [name for name in declared if name.startswith("apb_")] + ["irq_error"] + \
+# south channel, which carries the clock to the center, and the scan
+# outputs beside them, where the clk chains end after running west along
+# the south channel (scan_stitch.py); then APB, the interrupt and the test
+# inputs above them in the west end region.
+west_order = ["clk", "rst_n"] + [name for name in declared if name.startswith("scan_out")] + \
+    [name for name in declared if name.startswith("apb_")] + ["irq_error"] + \
     [name for name in declared if name in ("scan_enable", "test_mode") or name.startswith("scan_in")]
 slots = tracks("M4", False, die.yMin() + microns(2), die.yMax() - microns(2))
 for name, y in spread(west_order, slots).items():
     edge_pin(name, "M4", y, "west")
-
-# scan outputs that do not come straight from partition 3 leave at the east
-# end of the south channel
-east = [name for name in declared if name.startswith("scan_out") and name not in abutted]
-slots = tracks("M4", False, die.yMin() + microns(2), partition_y - microns(2))
-for name, y in spread(east, slots).items():
-    edge_pin(name, "M4", y, "east")
 
 unplaced = [name for name, bterm in ports.items() if not bterm.getBPins()]
 if unplaced:

@@ -1,5 +1,8 @@
 source flow/platform.tcl
 set build $::env(BUILD_DIR)
+# global_connect names every port buffer, which is dont_touch and has had
+# its supply since the floorplan
+suppress_message ODB 383
 
 proc read_top_lefs {} {
   read_platform_lefs
@@ -46,9 +49,13 @@ proc join_west_end {} {
   }
 }
 
-# The core ports meet the partitions' pins by abutment on the north edge,
-# and partition 3's scan outputs on the east edge, so those nets must stay
-# without buffers.
+# Each core port has exactly one buffer of the top's own, in the band
+# under its pin, which no repair may size, move or remove, nor buffer its
+# two nets again. port_buffers.py marks them in the database, and this
+# marks them again for the scripts that call it.
 proc keep_abutted_nets {} {
-  set_dont_touch [get_nets -of_objects [get_pins {u_partition*/core_* u_partition3/scan_out*}]]
+  set buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins u_partition*/core_*]]] \
+    -filter "ref_name != checker_partition"]
+  set_dont_touch $buffers
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffers]]
 }

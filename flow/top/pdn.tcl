@@ -33,9 +33,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # the VSS rail at y 18.9 um, so the south channel's M5 straps stopped a row
 # short of it and that rail had no via under the partitions (137 mV of drop
 # at the first sign-off). pdngen's halo replaces the instance's own, and one
-# row on the south side lets the straps reach the rail.
+# row on the south side lets the straps reach the rail. On the north side
+# the halo takes in the port buffer band, whose rows keep their rails but
+# get their straps from band_supply.py: the core grid's M5 straps there
+# would stand on the tracks of the port pins.
+set block [ord::get_db_block]
+set band [expr {double([[$block getCoreArea] yMax] - [[[$block findInst u_partition0] getBBox] yMax]) \
+  / [$block getDbUnitsPerMicron]}]
 define_pdn_grid -name partitions -macro -cells checker_partition -voltage_domains CORE \
-  -halo {0.54 0.27 0.54 0.54}
+  -halo [list 0.54 0.27 0.54 $band]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Sign-off's drop analysis feeds each partition at the middle of its M6 pins,

@@ -18,6 +18,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 keep_abutted_nets
 
+# Global placement kept the port buffer band free with placement blockages,
+# but the legalizer counts the buffers under them as off the rows. From
+# here a region of the band's own keeps every other cell out, as the west
+# end's does.
+set block [ord::get_db_block]
+set band [odb::dbRegion_create $block band]
+set band_group [odb::dbGroup_create $band band]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  odb::dbBox_create $band [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $band_group addInst $inst }
+}
+
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R

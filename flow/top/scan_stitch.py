@@ -98,28 +98,77 @@ def link(members, first_net, tag):
     return net
 
 
-# The rtl passes each clk chain from u_partition1 straight to
-# u_partition2. The top's own segment goes between them, the i-th eighth
-# of the clk flops counted from the south for chain i, to match the order
-# of the partitions' scan pins up their east and west edges.
-partition1 = block.findInst("u_partition1")
-partition2 = block.findInst("u_partition2")
-fabric = sorted(domains[("clk", "rise")], key=lambda inst: (center(inst)[1], center(inst)[0], inst.getName()))
+# Each clk chain runs through the four partitions as the rtl connects them
+# and then through the top's own segment to scan_out[i], so that stitching
+# changes no partition input. The segment enters the top at partition 3's
+# east edge and leaves at the scan outputs low on the west edge, so it runs
+# from east to west: along lane i of the south channel (the i-th eighth of
+# its clk flops counted from the south), and up into stripe i of each
+# region between the partitions (the i-th eighth of that region's clk flops)
+# as the lane passes under it. Repair buffers go on the straight line
+# between two pins, so no link may cross a partition far from a channel.
+partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "checker_partition"),
+                    key=lambda inst: inst.getBBox().xMin())
+partition3 = block.findInst("u_partition3")
+channel_top = min(inst.getBBox().yMin() for inst in partitions)
+die = block.getDieArea()
+edges = [die.xMin()] + [x for inst in partitions for x in (inst.getBBox().xMin(), inst.getBBox().xMax())] + [die.xMax()]
+regions = list(zip(edges[0::2], edges[1::2]))
+
+
+def eighth(members, index):
+    members = sorted(members, key=lambda inst: (center(inst)[1], center(inst)[0], inst.getName()))
+    return members[len(members) * index // chains:len(members) * (index + 1) // chains]
+
+
+fabric = domains[("clk", "rise")]
+south = [inst for inst in fabric if center(inst)[1] < channel_top]
+above = {}
+for inst in fabric:
+    x, y = center(inst)
+    if y >= channel_top:
+        nearest = min(range(len(regions)), key=lambda index: max(regions[index][0] - x, x - regions[index][1], 0))
+        above.setdefault(nearest, []).append(inst)
+
+longest = 0
 for index in range(chains):
-    band = serpentine(fabric[len(fabric) * index // chains:len(fabric) * (index + 1) // chains])
-    source = partition1.findITerm(f"scan_out[{index}]")
-    sink = partition2.findITerm(f"scan_in[{index}]")
+    excursions = sorted(((sum(regions[region]) // 2, serpentine(eighth(members, index))[::-1])
+                         for region, members in above.items()), key=lambda item: -item[0])
+    segment = []
+    for inst in serpentine(eighth(south, index))[::-1]:
+        while excursions and center(inst)[0] < excursions[0][0]:
+            segment += excursions.pop(0)[1]
+        segment.append(inst)
+    for middle, members in excursions:
+        segment += members
+
+    source = partition3.findITerm(f"scan_out[{index}]")
+    port = block.findBTerm(f"scan_out[{index}]")
     through = source.getNet()
-    if through is None or sink.getNet() != through:
-        fail(f"u_partition1/scan_out[{index}] does not reach u_partition2/scan_in[{index}]")
-    if any(pin.getInst() not in (partition1, partition2) for pin in through.getITerms()) or through.getBTerms():
-        fail(f"the net from u_partition1/scan_out[{index}] has other pins")
-    sink.disconnect()
-    last = link(band, through, f"chain{index}")
-    sink.connect(last)
-    x, y = center(band[0])
-    print(f"scan_stitch: chain {index} u_partition1/scan_out[{index}] -> {len(band)} flops -> "
-          f"u_partition2/scan_in[{index}], from {x / dbu:.1f} {y / dbu:.1f} um")
+    if through is None or port.getNet() != through:
+        fail(f"u_partition3/scan_out[{index}] does not reach the port scan_out[{index}]")
+    if len(through.getITerms()) != 1 or len(through.getBTerms()) != 1:
+        fail(f"the net from u_partition3/scan_out[{index}] has other pins")
+
+    # The port's own net goes, and partition 3's output takes a net of its
+    # own name: a net that kept the port's name would be the port again in
+    # the written Verilog, driven by partition 3 beside the last flop.
+    port.disconnect()
+    source.disconnect()
+    odb.dbNet_destroy(through)
+    entry = odb.dbNet_create(block, f"scan_chain{index}_top")
+    source.connect(entry)
+    last = link(segment, entry, f"chain{index}")
+    port.connect(last)
+
+    box = source.getBBox()
+    points = [((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)] + [center(inst) for inst in segment]
+    hops = [abs(xa - xb) + abs(ya - yb) for (xa, ya), (xb, yb) in zip(points, points[1:])]
+    longest = max(longest, max(hops))
+    x, y = center(segment[-1])
+    print(f"scan_stitch: chain {index} u_partition3/scan_out[{index}] -> {len(segment)} flops -> "
+          f"scan_out[{index}], first link {hops[0] / dbu:.1f} um, last flop at {x / dbu:.1f} {y / dbu:.1f} um, "
+          f"longest link {max(hops) / dbu:.1f} um")
 
 # the apb chain from scan_in[8] to scan_out[8]
 scan_in = block.findBTerm("scan_in[8]")
