@@ -99,7 +99,8 @@ level-report-fails:
 	echo "level-report-fails: the report rejected the bad levels, as it must"
 
 # every level of both revisions to GDS, their signoff runs and the project's own scripts; runs every
-# step and fails if any step failed, outside CI (hours). SIGNOFF_FLAGS=--record writes the figures to
+# step and fails if any step failed, outside CI (hours). The top is routed beside the partition's
+# detailed route, against its global route's views. SIGNOFF_FLAGS=--record writes the figures to
 # runs/signoff.csv. Each step's wall time, and each flow stage's, go to build/checks/signoff_steps.txt.
 SIGNOFF_FLAGS ?=
 signoff:
@@ -112,8 +113,7 @@ signoff:
 	  if [ $$status -eq 0 ]; then echo "PASS  $$* ($$((SECONDS - start)) s)" >> $$record; \
 	  else echo "FAIL  $$* ($$((SECONDS - start)) s)" >> $$record; fi; \
 	}; \
-	step $(MAKE) --no-print-directory checker_partition-eco; \
-	step $(MAKE) --no-print-directory checker_partition-views; \
+	step $(MAKE) --no-print-directory -j2 checker_partition-views top-route; \
 	step $(MAKE) --no-print-directory top-gds; \
 	step signoff run signoff/checker_partition.toml $(SIGNOFF_FLAGS); \
 	step signoff run signoff/fingerprint_checker.toml $(SIGNOFF_FLAGS); \

@@ -11,8 +11,12 @@ fingerprint_checker.build := $(TOP_BUILD)
 fingerprint_checker.sdc := constraints/fingerprint_checker_func.sdc
 fingerprint_checker.period_ps := 937
 
-# the hardened partition's abstract and timing views, written by its own flow
-PARTITION_VIEWS ?= build/checker_partition/views
+# The top is planned, clocked and routed against the partition's views from
+# its global route, which have the routed views' abstract (pins and
+# obstructions are fixed at the partition's floorplan) and come two hours
+# earlier. Its timing ECO, GDS and sign-off take the routed partition's views.
+PARTITION_VIEWS ?= build/checker_partition/views_grt
+PARTITION_FINAL_VIEWS ?= build/checker_partition/views
 fingerprint_checker.partition := $(PARTITION_VIEWS)/checker_partition.lef \
   $(PARTITION_VIEWS)/checker_partition_slow.lib
 
@@ -82,7 +86,16 @@ top-synth:
 	   PERIOD_PS=$(fingerprint_checker.period_ps) \
 	   $(TOP_RUN) yosys -q -l $(fingerprint_checker.build)/logs/1_synth.yosys.log -c flow/top/synth.tcl"
 
-top-floorplan: top-synth
+# the partition's views that the top is built against, when they are its own
+.PHONY: top-partition-views top-partition-final-views
+top-partition-views: $(if $(filter build/checker_partition/views_grt,$(PARTITION_VIEWS)),checker_partition-grt)
+	$(if $(filter build/checker_partition/views_grt,$(PARTITION_VIEWS)),@$(MAKE) --no-print-directory \
+	  checker_partition-views VIEW_STAGE=6_1_global_route VIEW_DIR=build/checker_partition/views_grt)
+top-partition-final-views: $(if $(filter build/checker_partition/views,$(PARTITION_FINAL_VIEWS)),checker_partition-eco)
+	$(if $(filter build/checker_partition/views,$(PARTITION_FINAL_VIEWS)),@$(MAKE) --no-print-directory \
+	  checker_partition-views)
+
+top-floorplan: top-synth top-partition-views
 	@$(STAGE) 2_floorplan --build $(fingerprint_checker.build) \
 	  --inputs $(fingerprint_checker.build)/1_synth.v $(fingerprint_checker.sdc) $(top.common) \
 	    $(fingerprint_checker.partition) flow/top/floorplan.tcl flow/top/floorplan.py flow/top/taps.tcl \
@@ -155,24 +168,26 @@ top-route: top-grt
 # timing ECO on the routed database against extracted parasitics, then fill;
 # ECO_REPAIR=0 fills the routed database without repair
 ECO_REPAIR ?= 1
-top-eco: top-route
+top-eco: top-route top-partition-final-views
 	@$(STAGE) 6_3_eco --build $(fingerprint_checker.build) \
 	  --inputs $(fingerprint_checker.build)/6_2_route.odb \
-	    $(fingerprint_checker.sdc) $(top.common) $(fingerprint_checker.partition) \
-	    $(PARTITION_VIEWS)/checker_partition_fast.lib flow/extract.tcl flow/eco.tcl flow/top/eco.tcl \
+	    $(fingerprint_checker.sdc) $(top.common) $(PARTITION_FINAL_VIEWS)/checker_partition.lef \
+	    $(PARTITION_FINAL_VIEWS)/checker_partition_slow.lib $(PARTITION_FINAL_VIEWS)/checker_partition_fast.lib \
+	    flow/extract.tcl flow/eco.tcl flow/top/eco.tcl \
 	    flow/eco_neighbours.tcl flow/hold_mend.tcl flow/top/report.tcl \
 	  --outputs $(fingerprint_checker.build)/6_final.odb $(fingerprint_checker.build)/6_final.def \
 	    $(fingerprint_checker.build)/6_final.v $(fingerprint_checker.build)/6_final.spef \
 	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) --setting eco_repair=$(ECO_REPAIR) \
-	  "export $(top.environment) ECO_REPAIR=$(ECO_REPAIR); $(TOP_OPENROAD) flow/top/eco.tcl"
+	  "export $(top.environment) ECO_REPAIR=$(ECO_REPAIR) PARTITION_VIEWS=$(PARTITION_FINAL_VIEWS) \
+	     PARTITION_LEF=$(PARTITION_FINAL_VIEWS)/checker_partition.lef; $(TOP_OPENROAD) flow/top/eco.tcl"
 
 top-gds: top-eco
 	@$(STAGE) 6_gds --build $(fingerprint_checker.build) \
-	  --inputs $(fingerprint_checker.build)/6_final.def $(PARTITION_VIEWS)/checker_partition.lef $(PARTITION_GDS) \
+	  --inputs $(fingerprint_checker.build)/6_final.def $(PARTITION_FINAL_VIEWS)/checker_partition.lef $(PARTITION_GDS) \
 	    flow/top/gds.sh $(top.common) \
 	  --outputs $(fingerprint_checker.build)/6_final.gds \
 	  --setting cpus=$(TOP_CPUS) \
-	  "$(TOP_RUN) bash flow/top/gds.sh $(fingerprint_checker.build) $(PARTITION_VIEWS)/checker_partition.lef $(PARTITION_GDS)"
+	  "$(TOP_RUN) bash flow/top/gds.sh $(fingerprint_checker.build) $(PARTITION_FINAL_VIEWS)/checker_partition.lef $(PARTITION_GDS)"
 
 top-pictures: top-picture top-eco
 	@$(STAGE) pictures --build $(fingerprint_checker.build) \
