@@ -2,7 +2,8 @@ Design review
 =============
 
 Each finding below is given with a concrete failing case, and the specification carries its fix. R1 to R16
-concern the architecture and R17 to R21 the design as built. The last column names the testbench runs, models
+concern the architecture, R17 to R21 the design as built, and R22 to R26 the second full pass and the
+floorplan change that followed it. The last column names the testbench runs, models
 and flow checks that exercise the case, which are described in the specification's verification section.
 
 .. list-table::
@@ -181,3 +182,45 @@ and flow checks that exercise the case, which are described in the specification
        order, so both partners end the window at the same read. Read ready shares the undecided limit
        with the store port, otherwise a read can close a ninth undecided window and the pair stops.
      - fabric_reset and pairing (where the deadlock appeared), workload, l2port, the reference model
+   * - R22
+     - The top's register tree is one builder tree across the 513 um strip (west end, channel registers
+       under partitions 0 and 3, center). Its skew is 156 ps at SS, and its late leaves give -11.9 ps of
+       setup in ``u_compare``, -30.1 ps of hold at FF on 165 endpoints, -33 ps of flat hold from
+       ``u_partition1`` status_window into ``u_pairing`` and a clock pin at 60.8 ps.
+     - high
+     - A local tree for each register region, each on its own branch of the hand-built trunk, with the
+       branches matched to each other and to the partitions' internal latency. Hold buffers are not used
+       to cover skew.
+     - top sign-off (clocks, slack), flat timing, flat clock figure (checks/flat_clock.tcl)
+   * - R23
+     - The partitions abut the north die edge, so each of the top's 1,412 core ports is a partition pin
+       with no wire and no buffer of the top's own. Sign-off finds 1,420 nets without parasitics and 1,416
+       ports without a buffer.
+     - medium
+     - A band of top rows between the north die edge and the partitions holds one top buffer for each
+       core port, under its pin, with the top's pins in the core's pin order above each partition.
+     - top floorplan check (band rules, and its failing case), top sign-off (parasitics, port buffers)
+   * - R24
+     - With the band, the top's side of a core port is about 21 ps of its 30 ps allowance at SS, but the
+       top times the core ports against its own registers' mean clock arrival, and the partitions'
+       registers sit up to 28 ps earlier. At global route ``coreN_store_valid`` misses setup in all four
+       partitions (-1.8 to -17.9 ps), and setup and hold together leave under 2 ps at each partition.
+     - high
+     - The boundary budget is the buffer plus the clock offset between the partitions' registers and the
+       top's mean plus variation, within 30 ps. The top's tree puts each partition's registers within
+       5 ps of the top registers' mean at SS, in the base revision, since the final revision keeps the
+       base's tree and buffers.
+     - top sign-off (core port setup and hold at SS and FF), flat timing, flat clock figure
+   * - R25
+     - The ``clk`` chains run P0, P1, the top's own flops, P2, P3, so top flops drive partition 2's scan
+       inputs. The top's equivalence and RTL proofs then see eight partition inputs changed.
+     - medium
+     - The top's own segment is stitched last: P0, P1, P2, P3, the top, then ``scan_out[i]``. Stitching
+       changes no partition input.
+     - scan shift of every chain at both levels on the routed netlists, top sign-off (equiv, rtl)
+   * - R26
+     - The floorplan tables still gave the first estimate, a 104 um high strip of 53,283 um², over the
+       51,300 um² limit, and one core pin every sixth track, which needs 2,112 tracks of the 2,103.
+     - low
+     - The tables give the frozen outline from the frozen RTL's synthesis and the strip as built.
+     - the specification's floorplan section, the floorplan checks of both levels

@@ -626,7 +626,7 @@ lie directly above the partition's, with one port buffer of the top's own betwee
 side of a core port, buffer and wiring, is taken as at most 30 ps. The south-edge
 ports are driven and captured by top flops. The longest top hop, from a south pin to the compare unit, a
 queue input register or a channel register, is about 100 um across plus the channel height. The top keeps
-600 ps for its flop, that wire and the skew between the levels, and the partition keeps the rest of the
+520 ps for its flop, that wire and the skew between the levels, and the partition keeps the rest of the
 cycle for a flop and a buffer.
 
 .. list-table::
@@ -648,15 +648,15 @@ cycle for a flop and a buffer.
      - 500 ps
      - 937 − 28 − 500 = 409 ps from clock to pin
    * - South-edge inputs
-     - top flop and wire, 600 ps
-     - 600 ps
+     - top flop and wire, 520 ps
+     - 520 ps
      -
-     - 937 − 28 − 600 = 309 ps to the input register
+     - 937 − 28 − 520 = 389 ps to the input register
    * - South-edge outputs
-     - top wire and flop, 600 ps
+     - top wire and flop, 520 ps
      -
-     - 600 ps
-     - 309 ps from clock to pin
+     - 520 ps
+     - 389 ps from clock to pin
    * - Scan ports in ``shift``
      - as the top
      - 5 ns
@@ -666,8 +666,11 @@ cycle for a flop and a buffer.
 Cells and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimate is 24,000 cells per partition and 12,000 cells of the top's own logic. At most 28% of the
-cells at each level are SLVT, which is the package's thermal budget.
+The first estimate was 24,000 cells per partition and 12,000 cells of the top's own logic. The frozen RTL,
+with the window buffer at its largest allowed depth of 64 entries, synthesizes to about 16,800 cells per
+partition, and placement, scan, the clock tree and repair bring it to about 22,700 placed and routed cells.
+The top's own logic synthesizes to about 12,800 cells. At most 28% of the cells at each level are SLVT,
+which is the package's thermal budget.
 
 Floorplan
 ---------
@@ -675,39 +678,48 @@ Floorplan
 The strip is about 5:1. Partitions 0 and 1 sit west of the center and partitions 2 and 3 east of it, each
 below its core. The top owns the center, a south channel below all partitions, the vertical channels between
 them, a west end region, an east end beside partition 3 and a band of rows for the port buffers above the
-partitions. The figures below are the first estimate. The partition outline is redone from
-the first synthesis with the same arithmetic, and each edge snaps to the site (0.054 um) and row (0.27 um)
-grid. Outline and pins then freeze with the base revision.
+partitions. The partition outline was first estimated from the requirements' cell count and then derived
+again from the synthesis of the frozen RTL with the same arithmetic, each edge snapped to the site
+(0.054 um) and row (0.27 um) grid. Outline and pins freeze with the base revision, and the flow gives the
+frozen core size instead of deriving it again, so that later synthesis changes cannot move it.
 
-.. list-table:: Partition outline, first estimate
+.. list-table:: Partition outline, frozen
    :header-rows: 1
 
    * - Item
      - Derivation
      - Value
    * - Standard cells
-     - 24,000 cells at about 0.14 um² each with scan
-     - 3,360 um²
+     - synthesis of the frozen RTL, 16,833 cells, each flop counted as its scan flop
+     - 2,935.0 um²
    * - SRAMs
-     - 4 × 234 um² (8.36 × 28 um)
-     - 936 um²
+     - 4 × 234.1 um² (8.36 × 28 um)
+     - 936.3 um²
    * - Placed area
-     - 3,360 + 936
-     - 4,296 um²
+     - 2,935.0 + 936.3
+     - 3,871.3 um²
    * - Core area at 51%
-     - 4,296 / 0.51
-     - 8,424 um²
-   * - Height
-     - 309 rows × 0.27 um
-     - 83.43 um
+     - 3,871.3 / 0.51
+     - 7,590.8 um²
    * - Width
-     - 8,424 / 83.43 = 100.97 um, snapped to 1,870 sites × 0.054 um
+     - about 101 um, 1,870 sites × 0.054 um
      - 100.98 um
+   * - Height
+     - 7,590.8 / 100.98 = 75.17 um, rounded up to 279 rows × 0.27 um
+     - 75.33 um
+   * - Die
+     - core and a margin of 10 sites and 2 rows on each side, 102.06 × 76.41 um
+     - 7,798.4 um², 50.9% at the floorplan
    * - Core pins
-     - 353 pins of one core interface in 100.98 um on M5 (0.048 um pitch, 2,103 tracks)
-     - one pin every sixth track
+     - 353 pins of one core interface in 100.98 um on M5 (0.048 um pitch, 2,103 tracks), clear of every M5
+       strap's track
+     - 177 gaps of 5 tracks, 156 of 6 and 19 wider ones over the straps
 
-.. list-table:: Strip, first estimate
+The first estimate, from 24,000 cells at about 0.14 um² each, gave 309 rows (83.43 um) at the same width.
+The final revision's register fold adds about 200 um² of cells in the same outline, 54.1% at the
+floorplan.
+
+.. list-table:: Strip, as built
    :header-rows: 1
 
    * - Item
@@ -718,29 +730,32 @@ grid. Outline and pins then freeze with the base revision.
        20 wires to the APB crossing under partitions 0 and 1
      - about 420
    * - South channel height
-     - 69 rows (18.63 um) give 388 M4 tracks (0.048 um) and 291 M6 tracks (0.064 um), 679 in all. 420 wires
-       use 62% of them, and 83% of the 509 left after the router's stock 0.25 reduction. A 12 um channel has
-       328 tracks after the reduction and would overflow.
-     - 18.6 um
+     - 72 rows give 405 M4 tracks (0.048 um) and 303 M6 tracks (0.064 um), 708 in all, so 420 wires use
+       59% of them, and 79% of the 531 left after the router's stock 0.25 reduction. The partitions' M4 pins
+       on the west and east edges need a y that is a multiple of both the row and the M4 pitch (2.16 um),
+       which 72 rows give and 69 do not.
+     - 19.44 um
    * - Vertical channels
-     - at most 10 um
-     - 6 um
-   * - East end
-     - room for partition 3's scan outputs to reach the top's chain segments
-     - 6 um
-   * - Strip width
-     - 10 um west end + 4 × 100.98 + 4 channels × 6 + 70 um center + 6 um east end
-     - about 514 um
-   * - Strip height
-     - 83.43 + 18.63 + 1.62 um port buffer band
-     - about 104 um
-   * - Aspect ratio
-     - 514 / 104
-     - about 5:1
+     - at most 10 um, snapped so that each partition's pins land on the top's M5 tracks (0.432 um)
+     - 5.99 to 6.37 um
+   * - West end
+     - APB registers and synchronizers
+     - 9.94 um
    * - Center
-     - holds the eight queue SRAMs of 281 um² (8.36 × 33.6 um), 2,247 um², and at most 1,680 um² of the
-       top's 12,000 cells, in 70 × 102 um
-     - 55% (3,927 of 7,140 um²) if all top cells sat there
+     - eight queue SRAMs of 281 um² (8.36 × 33.6 um), 2,247 um², and part of the top's 12,800 cells
+     - 70.36 um
+   * - East end
+     - room for partition 3's scan outputs to reach the top's chain segment
+     - 6.05 um
+   * - Strip width
+     - 9.94 + 4 × 102.06 + 6.37 + 6.05 + 70.36 + 5.99 + 6.37 + 6.05, on the site grid
+     - 519.372 um
+   * - Strip height
+     - 19.44 um south channel + 76.41 um partition + 1.62 um port buffer band
+     - 97.470 um
+   * - Die and aspect ratio
+     - 519.372 × 97.470 um, limit 51,300 um²
+     - 50,623 um², 5.33:1
 
 The mismatch counters are fabric-domain registers placed in the west end beside their crossing, so the
 channel carries their two increment wires instead of two 32-bit counts.

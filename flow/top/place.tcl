@@ -43,8 +43,10 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 repair_design -slew_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin 0
 
+# Global placement can leave a cell over the middle of a partition, 40 um or
+# more from the nearest row, beyond the legalizer's default reach of 27 um.
 join_west_end
-detailed_placement
+detailed_placement -max_displacement {60 60}
 
 # legalizing lengthens a few nets past the slew limit
 estimate_parasitics -placement
