@@ -85,4 +85,10 @@ load_ff = 4
 [[extra_bench]]
 top = "checker_partition_tb"
 files = ["build/final/src/tb/checker_partition_tb.sv"]
-plusargs = ["+test=crc", "+test=windows +seed=1", "+test=windows +seed=2", "+test=short", "+test=pause", "+test=forward", "+test=drain", "+test=limits"]
+plusargs = ["+test=crc", "+test=windows +seed=1", "+test=windows +seed=2", "+test=short", "+test=pause", "+test=forward", "+test=drain", "+test=limits", "+test=fingerprint +vectors=build/final/src/tests/cases/partition_fingerprint_vectors.hex", "+test=regwrite", "+test=reset"]
+
+# the top bench's register-write runs, on the patched partition inside the top
+[[extra_bench]]
+top = "fingerprint_checker_tb"
+files = ["build/final/src/rtl/apb_registers.sv", "build/final/src/rtl/channel_register.sv", "build/final/src/rtl/compare_unit.sv", "build/final/src/rtl/l2_arbiter.sv", "build/final/src/rtl/l2_output_queue.sv", "build/final/src/rtl/pair_order.sv", "build/final/src/rtl/pairing_control.sv", "build/final/src/rtl/release_queue.sv", "build/final/src/rtl/reset_synchronizer.sv", "build/final/src/rtl/sram_128x64.sv", "build/final/src/rtl/synchronizer.sv", "build/final/src/rtl/fingerprint_checker.sv", "build/final/src/tb/bench_pkg.sv", "build/final/src/tb/fingerprint_checker_tb.sv"]
+plusargs = ["+test=regwrite_workload", "+test=regwrite_mismatch", "+test=regwrite_order", "+test=regwrite_fabric_reset", "+test=regwrite_apb_reset", "+test=regwrite_fault"]

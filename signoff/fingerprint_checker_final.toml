@@ -95,3 +95,9 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# the register-write runs of the patched top bench
+[[extra_bench]]
+top = "fingerprint_checker_tb"
+files = ["build/final/src/tb/bench_pkg.sv", "build/final/src/tb/fingerprint_checker_tb.sv"]
+plusargs = ["+test=regwrite_workload", "+test=regwrite_mismatch", "+test=regwrite_order", "+test=regwrite_fabric_reset", "+test=regwrite_apb_reset", "+test=regwrite_fault"]
