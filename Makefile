@@ -21,6 +21,7 @@ checker_partition.view_target := $(patsubst route,eco,$(checker_partition.view_t
 -include flow/fingerprint_checker.mk
 -include flow/ci.mk
 -include flow/checks.mk
+-include flow/flat_clock.mk
 -include flow/handoff.mk
 
 # stages of one hardened level, from RTL to a routed database, its GDS and its views
@@ -112,7 +113,7 @@ $(1)-route: $(1)-grt
 # the final database, netlist, SPEF and GDS over the route stage's.
 $(1)-eco: $(1)-route
 	@$$(STAGE) 6_3_eco --build $$($(1).build) \
-	  --inputs $$($(1).build)/6_2_route.odb $$($(1).sdc) \
+	  --inputs $$($(1).build)/6_2_route.odb $$($(1).build)/6_1_global_route.guide $$($(1).sdc) \
 	    $$($(1).common) flow/extract.tcl flow/eco.tcl flow/eco_neighbours.tcl $$($(1).scripts)/eco.tcl \
 	    $$($(1).scripts)/core_hold.tcl flow/hold_mend.tcl \
 	    flow/report_stage.tcl flow/gds.sh \

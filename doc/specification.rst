@@ -824,12 +824,30 @@ horizontal buses use the south channel. M8 and M9 carry power only.
 Clock, power and scan
 ---------------------
 
-``clk`` enters at the west edge and runs along the south channel to a root at the center. Balanced branches
-reach the four partition clock pins, in the middle of each south edge, and the top's own tree. The tree
-builder balances the far partitions against the near ones with the insertion delay of each partition's
-timing view. The SRAM clock pins are connected to the register tree after clock tree synthesis. Clock gates
-are ``ICGx*`` cells behind the ``clock_gate`` wrapper and take ``scan_enable`` on their test enable.
-``apb_clk`` has a small tree in the west end.
+``clk`` enters at the west edge and runs along the south channel to a root at the center. From the root, one
+pair of runs west and east drives the four partition clock pins, in the middle of each south edge, and a
+second pair, behind a top root, drives the taps of the top's own tree. The top's registers are grouped into
+regions by where they are placed, one for each partition's span of the strip and one for the center, split
+where the registers leave a gap of more than 30 um. Each region has a tap for its free registers and one
+for its clock gates, each SRAM has a tap of its own, and a local tree is built below each tap and each
+clock gate. Delay buffers in front of the taps, the clock gates and the top root balance these groups
+against each other, at the mean of the slow arrival and the fast one scaled to the slow corner, and put
+the mean of each partition's registers on the mean of the top's registers at SS. A partition's registers
+are taken to arrive at its clock pin's arrival plus the middle of the shortest and longest clock path that
+its timing view states, which on the routed netlists of both levels lay within 2 ps of the mean of its
+registers. Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper and take ``scan_enable`` on
+their test enable. ``apb_clk`` has a small tree in the west end.
+
+Across both levels, the clock skew over every register of the top and of the four partitions is at most
+the partition's own clock skew plus 25 ps at SS and 20 ps at FF, and the mean clock arrival at each
+partition's registers lies within 10 ps of the top registers' mean at SS and 20 ps at FF. The partition's
+tree sets most of the figure and is signed off with the partition (78 ps at SS on the routed partition).
+The top's registers, whose own skew is under 35 ps, lie inside that spread when both levels share a mean.
+The core ports' boundary budget allows 5 ps between the means at SS after the clock tree, and 5 ps more
+is left for routing, which moves the branches apart, so 10 ps. The flat figure grows by the offsets on
+both sides, twice 10 ps, and by about 5 ps between the four partition pins, which gives 25 ps. At FF the
+partitions' branches, which hold more wire than the top's delay buffers, arrive up to 15 ps after the
+top's mean, which the 20 ps allow, while the partition's own spread shrinks with its delays.
 
 The partition grid has M1 and M2 rails, M5 and M6 straps and supply pins on M6. The top adds M7 straps,
 which also connect to the partitions, and an M8 and M9 mesh fed at modelled bump positions. The port buffer

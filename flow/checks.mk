@@ -126,6 +126,8 @@ signoff:
 	step $(MAKE) --no-print-directory scan-check-fails; \
 	step $(MAKE) --no-print-directory flat-timing; \
 	step $(MAKE) --no-print-directory flat-timing-fails; \
+	step $(MAKE) --no-print-directory flat-clock-routed; \
+	step $(MAKE) --no-print-directory flat-clock-fails; \
 	step $(MAKE) --no-print-directory level-report; \
 	step $(MAKE) --no-print-directory level-report-fails; \
 	step $(MAKE) --no-print-directory checker_partition-check; \

@@ -39,7 +39,7 @@ repair_timing -setup -setup_margin 5 -max_utilization 85
 # stopped the stage (DPL-0036 inside repair_timing -hold).
 global_route -start_incremental
 join_west_end
-detailed_placement
+detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
 check_placement -verbose
 

@@ -52,7 +52,7 @@ detailed_placement -max_displacement {60 60}
 estimate_parasitics -placement
 repair_design -slew_margin 10
 join_west_end
-detailed_placement
+detailed_placement -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
 
