@@ -51,7 +51,12 @@ proc eco_repair {} {
   # slew and capacitance first: a net that global routing detoured through a
   # crowded channel can leave its driver far over the slew limit
   repair_design -max_utilization 90
-  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 90
+  # Setup is repaired by sizing and threshold swaps only. Rebuffering and
+  # buffer removal want a global route tree for each net they touch, and on
+  # the routed database they stopped on nets whose guides do not reach all
+  # their pins (RSZ-0074) or crashed.
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 90 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 90 -max_buffer_percent 10
   mend_hold fast $eco_hold_margin 100 -placement
 
@@ -130,16 +135,17 @@ proc eco_repair {} {
   return [dict size $moved]
 }
 
-# Incremental global routing gives new guides to nearly every net (12,764 of
-# 23,082 in the partition), not only to the changed ones, and the detailed
-# router then routes every net that has guides: the first ECO runs rerouted
-# the whole block around the old wires. Nets that keep their wires lose
+# Incremental global routing gives new guides to nearly every net (12,764
+# of 23,082 in the partition), not only to the changed ones,
+# and the detailed router then routes every net that has guides: the first
+# ECO runs rerouted the whole block around the old wires. Nets that keep their wires lose
 # their guides here, so that only the nets without a wire are routed. The
 # router can still stop with DRT-1231 on the pin of a net that kept its
 # wire; that net loses its wire, gets its guides back and the route is run
 # again.
 proc eco_route {drc_report max_iterations} {
   set block [ord::get_db_block]
+
   set saved {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue

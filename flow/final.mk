@@ -62,14 +62,16 @@ final.top_environment := $(top.environment) BUILD_DIR=$(FINAL_TOP_BUILD) SDC_FIL
 final-top-eco:
 	@mkdir -p $(FINAL_TOP_BUILD)
 	@$(STAGE) 6_3_eco --build $(FINAL_TOP_BUILD) \
-	  --inputs $(fingerprint_checker.build)/6_2_route.odb $(final.top_sdc) $(top.common) \
+	  --inputs $(fingerprint_checker.build)/6_2_route.odb $(fingerprint_checker.build)/6_1_global_route.guide \
+	    $(final.top_sdc) $(top.common) \
 	    $(FINAL_VIEWS)/checker_partition.lef $(FINAL_VIEWS)/checker_partition_slow.lib \
 	    $(FINAL_VIEWS)/checker_partition_fast.lib flow/extract.tcl flow/eco.tcl flow/top/eco.tcl \
 	    flow/eco_neighbours.tcl flow/hold_mend.tcl flow/top/report.tcl \
 	  --outputs $(FINAL_TOP_BUILD)/6_final.odb $(FINAL_TOP_BUILD)/6_final.def \
 	    $(FINAL_TOP_BUILD)/6_final.v $(FINAL_TOP_BUILD)/6_final.spef \
 	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
-	  "cp $(fingerprint_checker.build)/6_2_route.odb $(FINAL_TOP_BUILD)/6_2_route.odb; \
+	  "cp $(fingerprint_checker.build)/6_2_route.odb $(fingerprint_checker.build)/6_1_global_route.guide \
+	     $(FINAL_TOP_BUILD)/; \
 	   export $(final.top_environment); $(TOP_OPENROAD) flow/top/eco.tcl"
 
 final-top-gds: final-top-eco

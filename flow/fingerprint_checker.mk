@@ -170,7 +170,7 @@ top-route: top-grt
 ECO_REPAIR ?= 1
 top-eco: top-route top-partition-final-views
 	@$(STAGE) 6_3_eco --build $(fingerprint_checker.build) \
-	  --inputs $(fingerprint_checker.build)/6_2_route.odb \
+	  --inputs $(fingerprint_checker.build)/6_2_route.odb $(fingerprint_checker.build)/6_1_global_route.guide \
 	    $(fingerprint_checker.sdc) $(top.common) $(PARTITION_FINAL_VIEWS)/checker_partition.lef \
 	    $(PARTITION_FINAL_VIEWS)/checker_partition_slow.lib $(PARTITION_FINAL_VIEWS)/checker_partition_fast.lib \
 	    flow/extract.tcl flow/eco.tcl flow/top/eco.tcl \

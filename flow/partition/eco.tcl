@@ -7,6 +7,7 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 read_db $build/6_2_route.odb
+read_guides $build/6_1_global_route.guide
 read_platform_libs {slow fast}
 set_flow_rc
 set_wire_rc -clock -layer M5

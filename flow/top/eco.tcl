@@ -11,6 +11,7 @@ file mkdir $reports
 exec -ignorestderr env EXTRACT_STAGE=6_2_route openroad -exit -no_init -threads $::env(THREADS) \
   flow/extract.tcl >@ stdout
 read_db $build/6_2_route.odb
+read_guides $build/6_1_global_route.guide
 read_top_libs {slow fast}
 set_flow_rc
 set_wire_rc -clock -layer M5
