@@ -206,7 +206,10 @@ close $channel
 # The joins go in after the top and before the partitions. A later top-level
 # D_NET on the same net replaces what the partitions' SPEF put there.
 read_spef [dict get $spef fingerprint_checker]
-read_spef $file
+# a SPEF without a net is a syntax error to the reader
+if {[llength $abutted]} {
+  read_spef $file
+}
 foreach instance $partitions {
   read_spef -path $instance [dict get $spef checker_partition]
 }
