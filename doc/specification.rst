@@ -1113,11 +1113,11 @@ The following figures depend on the RTL or the flow. Each measured value names t
    * - Modelled bumps of the M8 and M9 mesh
      - 16 um pads, each net's bumps 50 um apart, top flow settings
    * - Scan chain lengths, ``clk`` chains and ``apb_clk`` chain
-     - 497 or 498 flops in each partition, 2,437 to 2,442 through the four partitions and the top, and 132,
-       scan check of the top at placement
+     - 498 or 499 flops in each partition, 2,440 to 2,447 through the four partitions and then the top's own
+       segment, and 132 on the ``apb_clk`` chain, scan check of the routed top of the third pass
    * - Partition after routing
-     - 22,697 cells at 59.3%, 233,848 um of wire, clock latency 242 ps and skew 78 ps at SS, 39.1 mW,
-       sign-off run of the second full pass
+     - 22,430 cells at 59.1%, 234,279 um of wire, clock latency 227 ps and skew 43 ps at SS, 39.1 mW,
+       sign-off run of the third full pass
    * - Top after routing, partitions aside
-     - 19,530 cells, 234,496 um of wire, clock latency 624 ps and skew 156 ps at SS, 227.0 mW with the
-       four partitions, sign-off run of the second full pass
+     - 18,900 cells, 236,839 um of wire, clock latency 556 ps and skew 50 ps at SS, 228.5 mW with the
+       four partitions, sign-off run of the third full pass

@@ -153,6 +153,9 @@ Run records
 - ``checker_partition_route.rst``: SRAM pins off the M4 tracks, the first detailed routing that did not converge,
   the fourth run that routed clean with M2 kept for pin access, the timing ECO's three attempts, and the second
   pass with its synthesis, grid, tree and repair changes and its ECO stopped by DRT-1231.
+- ``closure_pass.rst``: the third full pass: the frozen outline, pins off every strap track, repair margins
+  from the measured gap, the ECO's guide fault, the detailed route's violation map, the top's port buffer band,
+  scan order and regional clock tree, and the final revision's first placement.
 - ``fingerprint_checker_scan.rst``: scan at the top.
 - ``fingerprint_checker_clock_tree.rst``: the top's tree balanced against the partitions' view latency.
 - ``fingerprint_checker_pin_grid.rst``: partition and queue memory pins on the top's track grid.
@@ -164,7 +167,14 @@ Sign-off runs
 -------------
 
 Both levels had a full ``signoff run --record`` (no ``--only``) on each full pass; ``runs/signoff.csv`` holds
-the second pass's main figures, and every failed or open item is in ``signoff/pending`` with its figure.
+the last pass's main figures, and every failed or open item is in ``signoff/pending`` with its figure.
+
+Third pass (``closure_pass.rst``; ``runs/signoff.csv`` holds its figures):
+
+- ``checker_partition``: SIGNOFF FAIL, 26 checks passed; failed: rtl (three registers unpaired, 16 bank inputs
+  undecided); open: slack (setup -1.2 ps at SS on one endpoint).
+- ``fingerprint_checker``: SIGNOFF OPEN, 26 checks passed; open: slack (hold -19.3 ps at FF), electrical (24 slew
+  pins at SS) and levels.
 
 Second pass:
 
