@@ -14,7 +14,7 @@ proc read_platform_lefs {} {
   }
 }
 
-# slow is SS 0.63 V 100 C, fast FF 0.77 V 25 C, typical TT 0.70 V 0 C; the
+# slow is SS 0.63 V 100 C, fast FF 0.77 V 0 C, typical TT 0.70 V 25 C; the
 # macros have their typical view at every corner
 proc corner_libs {corner} {
   global lib_dir
