@@ -61,7 +61,8 @@ patches in `eco/` that `make final-sources` applies to a copy.
 
 Nothing is signed off. The partition's third-pass run ends SIGNOFF FAIL with 26 checks passed: setup misses by
 1.2 ps on one endpoint (open), and the RTL proof leaves three `u_window_control` registers unpaired and 16
-macro inputs undecided, which the same synthesis netlist proved in the second pass (listed, cause not found).
+macro inputs undecided. The same signoff proves the second pass's routed netlist of the same synthesis, so the
+pairing breaks on what this pass's repairs changed around those registers (listed, exact cause not found).
 The top's run ends SIGNOFF OPEN with 26 checks passed; open: slack (hold -19.3 ps at FF on 93 endpoints, -5.0 ps at TT), electrical (24 slew pins at SS, worst 466.9 ps on channel register outputs into partition 3) and levels (the partition's run). Only SIGNOFF PASS at every level would sign them off.
 
 Closed by the third pass:
