@@ -43,14 +43,14 @@ is the base revision's unless a row says otherwise.
 | top outline | at most 51,300 um², about 5:1 | 519.372 by 97.470 um, 50,623 um², 5.33:1 | sign-off |
 | SRAMs | 24 | 16 `fakeregfile_64x64` in the partitions, 8 `fakeregfile_128x64` at the top | RTL |
 | partition utilization | 51% at the start | 50.9% at the floorplan, 59.1% routed | floorplan check; sign-off |
-| channels between partitions | at most 10 um | 5.99 to 6.37 um | top floorplan |
-| SLVT share | at most 28% at each level | partition 0.6%, top 9.2% (with the 1,412 SLVT port buffers) | level report |
+| channels between partitions | at most 10 um | 5.99 to 6.37 um | level report |
+| SLVT share | at most 28% at each level | partition 1.8%, top 9.0% (with the 1,412 SLVT port buffers) | level report |
 | clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | partition 21.1 ps, slew 33.2 ps; top 29.3 ps, slew 23.1 ps; register skew 50.2 ps at SS (156 ps before) | sign-off clocks |
 | static IR drop | at most 3% per rail (2% top, 1% partition) | partition 0.58%; top 1.92% (VDD), 1.84% (VSS); both added 2.48% and 2.43% | sign-off; IR total |
 | routing | no router violation, DRC and LVS clean | partition 0, DRC 0, LVS passes; top 0, DRC 0, LVS passes | sign-off |
 | coverage | 90% of lines and branches | partition 99.6% and 98.2%, top 99.6% and 99.0% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30; top 28 of 30 (24 before this pass) | sign-off |
-| final revision, partition | about 55% in the frozen outline | 54.1% at the floorplan, 57.5% placed (on the second pass's base database) | final floorplan check |
+| final revision, partition | about 55% in the frozen outline, every target above | 54.1% at the floorplan, 57.5% placed; setup -486.8 ps at global route (open, see Status) | final floorplan check; final global route |
 
 ## Status
 
@@ -101,7 +101,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 
 The project's own scripts on the third pass: four-state, scan shift of the routed netlists at both levels (eight partition chains, nine top chains in the new order) and its failing case, the level report and its failing case, the partition floorplan check and both its failing cases, the top floorplan check on the final database and both its failing cases, the IR total (2.48% VDD, 2.43% VSS) and its failing case, the hand-off of the base revision and the pin comparison's failing case pass; flat timing fails on the top's hold at FF (its failing case passes); the flat clock check fails at SS on the partitions' offset from the top's mean (its failing case passes). `make pin-compare` needs the final revision's hand-off and was not run.
 
-CI (`make ci`) passed, 8 of 8 steps in about 5 minutes, on a clean clone of commit c64f2a6; the commits after it changed only the README, the run records, the pictures and `signoff/pending`.
+CI (`make ci`) passed, 8 of 8 steps in about 5 minutes, on a clean clone of commit 5aef8a6; the commit after it changed only the README.
 
 ## Tools
 
