@@ -110,11 +110,14 @@ $(1)-route: $(1)-grt
 
 # timing ECO on the routed database: repair against extracted parasitics,
 # legalize the new cells, reroute the nets they touch, then fill. It writes
-# the final database, netlist, SPEF and GDS over the route stage's.
+# the final database, netlist, SPEF and GDS over the route stage's. An ECO
+# that fails or takes longer than ECO_TIME_LIMIT is not applied, and
+# reports/6_eco_status.txt says so (flow/eco_stage.sh).
+ECO_TIME_LIMIT ?= 40m
 $(1)-eco: $(1)-route
 	@$$(STAGE) 6_3_eco --build $$($(1).build) \
 	  --inputs $$($(1).build)/6_2_route.odb $$($(1).build)/6_1_global_route.guide $$($(1).sdc) \
-	    $$($(1).common) flow/extract.tcl flow/eco.tcl flow/eco_neighbours.tcl $$($(1).scripts)/eco.tcl \
+	    $$($(1).common) flow/extract.tcl flow/eco.tcl flow/eco_neighbours.tcl $$($(1).scripts)/eco.tcl flow/eco_stage.sh \
 	    $$($(1).scripts)/core_hold.tcl flow/hold_mend.tcl \
 	    flow/report_stage.tcl flow/gds.sh \
 	    flow/gds_image.py \
@@ -123,7 +126,8 @@ $(1)-eco: $(1)-route
 	  --setting threads=$$($(1).route_threads) --setting cpus=$$($(1).route_cpus) \
 	  "export $$($(1).environment); \
 	   EXTRACT_STAGE=6_2_route $$($(1).openroad) flow/extract.tcl; \
-	   taskset -c $$($(1).route_cpus) openroad -exit -no_init -threads $$($(1).route_threads) $$($(1).scripts)/eco.tcl; \
+	   bash flow/eco_stage.sh $$($(1).build) $$(ECO_TIME_LIMIT) \
+	     taskset -c $$($(1).route_cpus) openroad -exit -no_init -threads $$($(1).route_threads) $$($(1).scripts)/eco.tcl; \
 	   $$($(1).run) bash flow/gds.sh $$($(1).build) $$($(1).design) '$$($(1).macros)'; \
 	   $$($(1).run) $$(PYTHON_EXE) flow/gds_image.py $$($(1).build)/6_final.gds $$($(1).build)/6_final.png"
 

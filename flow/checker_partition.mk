@@ -19,6 +19,9 @@ checker_partition.view_stage := $(VIEW_STAGE)
 checker_partition.view_dir := $(VIEW_DIR)
 checker_partition.view_target := $(if $(filter 4_place,$(VIEW_STAGE)),place,$(if $(filter 6_1_global_route,$(VIEW_STAGE)),grt,route))
 
-# routing alone takes eight threads
-checker_partition.route_threads ?= 8
-checker_partition.route_cpus ?= 3-10
+# Routing takes seven threads, on cores of its own beside the final
+# revision's partition (7-13) and the top (11-14), which make signoff builds
+# at the same time; the two partitions' routes and the top's overlap on
+# three cores for about the top's detailed route.
+checker_partition.route_threads ?= 7
+checker_partition.route_cpus ?= 0-6

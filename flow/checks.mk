@@ -99,47 +99,47 @@ level-report-fails:
 	echo "level-report-fails: the report rejected the bad levels, as it must"
 
 # every level of both revisions to GDS, their signoff runs and the project's own scripts; runs every
-# step and fails if any step failed, outside CI (hours). The top is routed beside the partition's
-# detailed route, against its global route's views. SIGNOFF_FLAGS=--record writes the figures to
-# runs/signoff.csv. Each step's wall time, and each flow stage's, go to build/checks/signoff_steps.txt.
+# step and fails if any step failed, outside CI (hours). The base partition, the final revision's
+# partition (from the base's power-grid database) and the top (against the base partition's global
+# route views) are built side by side on cores of their own; then the top's ECO and the final top
+# beside the partitions' signoff runs; then the tops' signoff runs and the own scripts.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv. Each step's wall time, each flow
+# stage's and each ECO's outcome (reports/6_eco_status.txt) go to build/checks/signoff_steps.txt.
 SIGNOFF_FLAGS ?=
 signoff:
-	@mkdir -p $(CHECKS_BUILD); \
+	@mkdir -p $(CHECKS_BUILD)/signoff_logs; \
 	record=$(CHECKS_BUILD)/signoff_steps.txt; : > $$record; \
 	step() { \
+	  log=$(CHECKS_BUILD)/signoff_logs/$$1.log; shift; \
 	  echo "== $$*"; start=$$SECONDS; \
-	  "$$@" 2>&1 | tee $(CHECKS_BUILD)/signoff_step.log; status=$${PIPESTATUS[0]}; \
-	  grep -E "^[0-9a-z_]+: done in [0-9]+ s" $(CHECKS_BUILD)/signoff_step.log | sed 's/^/      stage /' >> $$record; \
-	  if [ $$status -eq 0 ]; then echo "PASS  $$* ($$((SECONDS - start)) s)" >> $$record; \
-	  else echo "FAIL  $$* ($$((SECONDS - start)) s)" >> $$record; fi; \
+	  "$$@" > $$log 2>&1; status=$$?; \
+	  { grep -E "^[0-9a-z_]+: done in [0-9]+ s" $$log | sed 's/^/      stage /'; \
+	    if [ $$status -eq 0 ]; then echo "PASS  $$* ($$((SECONDS - start)) s)"; \
+	    else echo "FAIL  $$* ($$((SECONDS - start)) s)"; fi; } >> $$record; \
+	  tail -n 3 $$log; \
 	}; \
-	step $(MAKE) --no-print-directory -j2 checker_partition-views top-route; \
-	step $(MAKE) --no-print-directory top-gds; \
-	step signoff run signoff/checker_partition.toml $(SIGNOFF_FLAGS); \
-	step signoff run signoff/fingerprint_checker.toml $(SIGNOFF_FLAGS); \
-	step $(MAKE) --no-print-directory final; \
-	step signoff run signoff/checker_partition_final.toml $(SIGNOFF_FLAGS); \
-	step signoff run signoff/fingerprint_checker_final.toml $(SIGNOFF_FLAGS); \
-	step $(MAKE) --no-print-directory four-state; \
-	step $(MAKE) --no-print-directory scan-partition; \
-	step $(MAKE) --no-print-directory scan-top; \
-	step $(MAKE) --no-print-directory scan-check-fails; \
-	step $(MAKE) --no-print-directory flat-timing; \
-	step $(MAKE) --no-print-directory flat-timing-fails; \
-	step $(MAKE) --no-print-directory flat-clock-routed; \
-	step $(MAKE) --no-print-directory flat-clock-fails; \
-	step $(MAKE) --no-print-directory level-report; \
-	step $(MAKE) --no-print-directory level-report-fails; \
-	step $(MAKE) --no-print-directory checker_partition-check; \
-	step $(MAKE) --no-print-directory test-floorplan-check; \
-	step $(MAKE) --no-print-directory test-floorplan-check-pins; \
-	step $(MAKE) --no-print-directory top-check-final; \
-	step $(MAKE) --no-print-directory top-check-fails; \
-	step $(MAKE) --no-print-directory top-ir-total; \
-	step $(MAKE) --no-print-directory top-ir-total-fails; \
-	step $(MAKE) --no-print-directory handoff REVISION=base; \
-	step $(MAKE) --no-print-directory handoff REVISION=final; \
-	step $(MAKE) --no-print-directory pin-compare; \
-	step $(MAKE) --no-print-directory pin-compare-fails; \
+	step build $(MAKE) --no-print-directory -j3 checker_partition-views top-route final-partition; \
+	for status in build/checker_partition/reports/6_eco_status.txt build/checker_partition_final/reports/6_eco_status.txt; do \
+	  echo "      $$status: $$(cat $$status 2>/dev/null || echo missing)" >> $$record; \
+	done; \
+	step tops $(MAKE) --no-print-directory -j2 top-gds final & \
+	step signoff_partition signoff run signoff/checker_partition.toml $(SIGNOFF_FLAGS) & \
+	step signoff_partition_final signoff run signoff/checker_partition_final.toml $(SIGNOFF_FLAGS) & \
+	wait; \
+	for status in build/fingerprint_checker/reports/6_eco_status.txt build/fingerprint_checker_final/reports/6_eco_status.txt; do \
+	  echo "      $$status: $$(cat $$status 2>/dev/null || echo missing)" >> $$record; \
+	done; \
+	step signoff_top signoff run signoff/fingerprint_checker.toml $(SIGNOFF_FLAGS) & \
+	step signoff_top_final signoff run signoff/fingerprint_checker_final.toml $(SIGNOFF_FLAGS) & \
+	wait; \
+	for target in four-state scan-partition scan-top scan-check-fails flat-timing flat-timing-fails \
+	    flat-clock-routed flat-clock-fails level-report level-report-fails checker_partition-check \
+	    test-floorplan-check test-floorplan-check-pins top-check-final top-check-fails top-ir-total \
+	    top-ir-total-fails pin-compare-fails; do \
+	  step $$target $(MAKE) --no-print-directory $$target; \
+	done; \
+	step handoff_base $(MAKE) --no-print-directory handoff REVISION=base; \
+	step handoff_final $(MAKE) --no-print-directory handoff REVISION=final; \
+	step pin-compare $(MAKE) --no-print-directory pin-compare; \
 	echo; cat $$record; \
 	! grep -q "^FAIL" $$record

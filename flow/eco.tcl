@@ -6,11 +6,20 @@
 # Only the nets whose pins changed or whose cells moved lose their wires;
 # every other wire stays as the router left it.
 
+# A threshold swap changes only the implant: the cell libraries of the three
+# flavors draw every pin and obstruction on the routing layers alike (their
+# LEFs differ only in the RVT, LVT and SLVT layers), so a swapped cell keeps
+# its wires. Cells are compared by their master without the flavor.
+proc eco_footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+  return $footprint
+}
+
 proc eco_snapshot {} {
   set block [ord::get_db_block]
   set cells {}
   foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set cells [$inst getName] [list [eco_footprint $inst] {*}[$inst getLocation] [$inst getOrient]]
   }
   set nets {}
   foreach net [$block getNets] {
@@ -47,14 +56,20 @@ proc eco_repair {} {
   eco_report before
 
   lassign [eco_snapshot] cells_before nets_before
+  set masters_before {}
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
   global_route -start_incremental
   # slew and capacitance first: a net that global routing detoured through a
   # crowded channel can leave its driver far over the slew limit
   repair_design -max_utilization 90
-  # Setup is repaired by sizing and threshold swaps only. Rebuffering and
-  # buffer removal want a global route tree for each net they touch, and on
-  # the routed database they stopped on nets whose guides do not reach all
-  # their pins (RSZ-0074) or crashed.
+  # Setup is repaired by threshold swaps first, which keep every wire, then
+  # by sizing for what is left. Rebuffering and buffer removal want a global
+  # route tree for each net they touch, and on the routed database they
+  # stopped on nets whose guides do not reach all their pins (RSZ-0074) or
+  # crashed.
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 90 -sequence vt_swap
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 90 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 90 -max_buffer_percent 10
@@ -67,7 +82,7 @@ proc eco_repair {} {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     if {[dict exists $cells_before $name] &&
-        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        [lindex [dict get $cells_before $name] 0] eq [eco_footprint $inst]} {
       $inst setPlacementStatus LOCKED
       lappend kept $inst
     }
@@ -129,6 +144,15 @@ proc eco_repair {} {
       incr destroyed
     }
   }
+  set swapped 0
+  dict for {name state} $cells_after {
+    if {[dict exists $moved $name]} continue
+    set inst [$block findInst $name]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
+  }
+  puts "eco: $swapped cells swapped to another threshold in place, wires kept"
   puts "eco: [dict size $moved] cells new, moved or resized, [dict size $neighbours] beside them,\
     $changed nets changed, $destroyed wires removed"
   global_route -end_incremental

@@ -13,7 +13,7 @@ proc eco_clear_around {cells_before reach_um} {
   set near_rows {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set state [list [eco_footprint $inst] {*}[$inst getLocation] [$inst getOrient]]
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
     dict set moved $name 1
     set box [$inst getBBox]

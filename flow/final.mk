@@ -18,10 +18,14 @@ final-sources:
 	python3 flow/final_designs.py $(final.source)
 
 # The final revision's partition is implemented in the base revision's
-# final database: its outline, pins, macro places and blockages are copied
-# from it (flow/final/floorplan.py), and every later stage is the base's.
-# Its sources exist only after final-sources, so make reads them in a
-# second pass (final-partition).
+# database: its outline, pins, macro places and blockages are copied from
+# the base's power-grid database (flow/final/floorplan.py), and every later
+# stage is the base's, its own grid built by the same script. No later base
+# stage moves any of them, so the final revision is built beside the base
+# one rather than after it; its sign-off compares ports, pins, pin order and
+# outline with the base's final database ([frozen]). Its sources exist only
+# after final-sources, so make reads them in a second pass (final-partition).
+# It runs on cores of its own, beside the base partition and the top.
 FINAL_DESIGNS := $(final.source)/designs
 checker_partition_final.design := checker_partition
 checker_partition_final.json := $(FINAL_DESIGNS)/checker_partition.json
@@ -33,12 +37,12 @@ checker_partition_final.shift_sdc := $(final.source)/$(checker_partition.shift_s
 checker_partition_final.scripts := flow/partition
 checker_partition_final.makefile := flow/final.mk
 checker_partition_final.floorplan_script := flow/final/floorplan.py
-checker_partition_final.floorplan_inputs := build/checker_partition/6_final.odb
-checker_partition_final.extra_environment := BASE_DB=build/checker_partition/6_final.odb
+checker_partition_final.floorplan_inputs := build/checker_partition/3_pdn.odb
+checker_partition_final.extra_environment := BASE_DB=build/checker_partition/3_pdn.odb
 checker_partition_final.settings := $(checker_partition.settings)
-checker_partition_final.cpus := $(checker_partition.cpus)
+checker_partition_final.cpus ?= 4-7
 checker_partition_final.route_threads := $(checker_partition.route_threads)
-checker_partition_final.route_cpus := $(checker_partition.route_cpus)
+checker_partition_final.route_cpus ?= 7-13
 checker_partition_final.view_stage := 6_final
 checker_partition_final.view_dir := build/checker_partition_final/views
 checker_partition_final.view_target := eco
@@ -46,7 +50,7 @@ checker_partition_final.view_target := eco
 $(eval $(call level_stages,checker_partition_final))
 
 .PHONY: final-partition
-final-partition: final-sources
+final-partition: final-sources checker_partition-pdn
 	$(MAKE) --no-print-directory checker_partition_final-views
 
 # The final revision's top is the base top's routed database: its timing ECO
@@ -59,6 +63,10 @@ final.top_environment := $(top.environment) BUILD_DIR=$(FINAL_TOP_BUILD) SDC_FIL
   PARTITION_LEF=$(FINAL_VIEWS)/checker_partition.lef PARTITION_VIEWS=$(FINAL_VIEWS) ECO_REPAIR=1
 
 .PHONY: final-top-eco final-top-gds final
+# cores of its own, beside the base top's ECO (make signoff runs both at once)
+FINAL_TOP_CPUS ?= 0-3
+FINAL_TOP_RUN := taskset -c $(FINAL_TOP_CPUS)
+FINAL_TOP_OPENROAD := $(FINAL_TOP_RUN) openroad -exit -no_init -threads $(THREADS)
 final-top-eco:
 	@mkdir -p $(FINAL_TOP_BUILD)
 	@$(STAGE) 6_3_eco --build $(FINAL_TOP_BUILD) \
@@ -66,21 +74,22 @@ final-top-eco:
 	    $(final.top_sdc) $(top.common) \
 	    $(FINAL_VIEWS)/checker_partition.lef $(FINAL_VIEWS)/checker_partition_slow.lib \
 	    $(FINAL_VIEWS)/checker_partition_fast.lib flow/extract.tcl flow/eco.tcl flow/top/eco.tcl \
-	    flow/eco_neighbours.tcl flow/hold_mend.tcl flow/top/report.tcl \
+	    flow/eco_neighbours.tcl flow/hold_mend.tcl flow/top/report.tcl flow/eco_stage.sh \
 	  --outputs $(FINAL_TOP_BUILD)/6_final.odb $(FINAL_TOP_BUILD)/6_final.def \
 	    $(FINAL_TOP_BUILD)/6_final.v $(FINAL_TOP_BUILD)/6_final.spef \
-	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
+	  --setting threads=$(THREADS) --setting cpus=$(FINAL_TOP_CPUS) \
 	  "cp $(fingerprint_checker.build)/6_2_route.odb $(fingerprint_checker.build)/6_1_global_route.guide \
 	     $(FINAL_TOP_BUILD)/; \
-	   export $(final.top_environment); $(TOP_OPENROAD) flow/top/eco.tcl"
+	   export $(final.top_environment); \
+	   bash flow/eco_stage.sh $(FINAL_TOP_BUILD) $(ECO_TIME_LIMIT) $(FINAL_TOP_OPENROAD) flow/top/eco.tcl"
 
 final-top-gds: final-top-eco
 	@$(STAGE) 6_gds --build $(FINAL_TOP_BUILD) \
 	  --inputs $(FINAL_TOP_BUILD)/6_final.def $(FINAL_VIEWS)/checker_partition.lef \
 	    build/checker_partition_final/6_final.gds flow/top/gds.sh $(top.common) \
 	  --outputs $(FINAL_TOP_BUILD)/6_final.gds \
-	  --setting cpus=$(TOP_CPUS) \
-	  "$(TOP_RUN) bash flow/top/gds.sh $(FINAL_TOP_BUILD) $(FINAL_VIEWS)/checker_partition.lef \
+	  --setting cpus=$(FINAL_TOP_CPUS) \
+	  "$(FINAL_TOP_RUN) bash flow/top/gds.sh $(FINAL_TOP_BUILD) $(FINAL_VIEWS)/checker_partition.lef \
 	     build/checker_partition_final/6_final.gds"
 
 # both levels of the final revision, from the base revision's databases

@@ -149,7 +149,7 @@ top-grt: top-cts
 	@$(STAGE) 6_1_global_route --build $(fingerprint_checker.build) \
 	  --inputs $(fingerprint_checker.build)/5_cts.odb $(fingerprint_checker.sdc) $(top.common) \
 	    $(fingerprint_checker.partition) $(PARTITION_VIEWS)/checker_partition_fast.lib \
-	    flow/top/global_route.tcl flow/top/report.tcl \
+	    flow/top/global_route.tcl flow/top/report.tcl flow/hold_mend.tcl \
 	  --outputs $(fingerprint_checker.build)/6_1_global_route.odb $(fingerprint_checker.build)/6_1_global_route.guide \
 	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) \
 	  "export $(top.environment); $(TOP_OPENROAD) flow/top/global_route.tcl"
@@ -174,12 +174,13 @@ top-eco: top-route top-partition-final-views
 	    $(fingerprint_checker.sdc) $(top.common) $(PARTITION_FINAL_VIEWS)/checker_partition.lef \
 	    $(PARTITION_FINAL_VIEWS)/checker_partition_slow.lib $(PARTITION_FINAL_VIEWS)/checker_partition_fast.lib \
 	    flow/extract.tcl flow/eco.tcl flow/top/eco.tcl \
-	    flow/eco_neighbours.tcl flow/hold_mend.tcl flow/top/report.tcl \
+	    flow/eco_neighbours.tcl flow/hold_mend.tcl flow/top/report.tcl flow/eco_stage.sh \
 	  --outputs $(fingerprint_checker.build)/6_final.odb $(fingerprint_checker.build)/6_final.def \
 	    $(fingerprint_checker.build)/6_final.v $(fingerprint_checker.build)/6_final.spef \
 	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) --setting eco_repair=$(ECO_REPAIR) \
 	  "export $(top.environment) ECO_REPAIR=$(ECO_REPAIR) PARTITION_VIEWS=$(PARTITION_FINAL_VIEWS) \
-	     PARTITION_LEF=$(PARTITION_FINAL_VIEWS)/checker_partition.lef; $(TOP_OPENROAD) flow/top/eco.tcl"
+	     PARTITION_LEF=$(PARTITION_FINAL_VIEWS)/checker_partition.lef; \
+	   bash flow/eco_stage.sh $(fingerprint_checker.build) $(ECO_TIME_LIMIT) $(TOP_OPENROAD) flow/top/eco.tcl"
 
 top-gds: top-eco
 	@$(STAGE) 6_gds --build $(fingerprint_checker.build) \

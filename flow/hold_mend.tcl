@@ -36,7 +36,7 @@ proc mend_hold {corner margin_ps setup_room_ps estimate} {
       incr inserted
     }
     if {$routed} {
-      detailed_placement
+      mend_hold_legalize
       global_route -end_incremental
     }
     estimate_parasitics $estimate
@@ -45,3 +45,9 @@ proc mend_hold {corner margin_ps setup_room_ps estimate} {
   return $inserted
 }
 set ::mend_hold_count 0
+
+# legalization of the new buffers; a level whose rows need more (the top's
+# west end and its cells beside the partitions) defines its own
+if {[info procs mend_hold_legalize] eq ""} {
+  proc mend_hold_legalize {} { detailed_placement }
+}

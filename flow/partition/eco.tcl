@@ -22,14 +22,25 @@ eco_read_spef $build/6_2_route.spef
 
 source flow/partition/core_hold.tcl
 
-# Hold keeps 10 ps here, since the top times the partition's flops 4 to 6 ps
-# worse than the partition alone does.
+# Hold keeps 2 ps here. Global routing repairs hold to 10 ps at both
+# corners; each buffer that the ECO adds costs a reroute, which in the third
+# pass took 35 minutes for 27 buffers added for the 10 ps margin and then
+# stopped (DRT-1231), while sign-off and flat timing found no partition
+# endpoint under 0 ps without them.
 set eco_setup_margin 2
-set eco_hold_margin 10
+set eco_hold_margin 2
 proc eco_legalize {} { detailed_placement }
-lassign [eco_snapshot] cells_before nets_before
-set changed [eco_repair]
-eco_clear_around $cells_before 3
+# ECO_REPAIR=0 fills and writes the routed database as it stands, without
+# repair or routing again, for a run whose ECO cannot finish
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {$repair} {
+  lassign [eco_snapshot] cells_before nets_before
+  set changed [eco_repair]
+  eco_clear_around $cells_before 3
+} else {
+  set changed 0
+  puts "6_eco: ECO_REPAIR=0, the routed database is filled without repair"
+}
 
 # Eight passes at most: an ECO starts from a clean route, and what an eighth
 # pass leaves stays in the report. With no cell changed, the route stands as
@@ -43,7 +54,7 @@ if {$changed} {
   }
   close $drc
   puts "6_eco: $markers router violations"
-} else {
+} elseif {$repair} {
   puts "6_eco: no cell changed, no routing"
 }
 

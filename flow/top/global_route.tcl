@@ -1,5 +1,6 @@
 source flow/top/load.tcl
 source flow/top/report.tcl
+source flow/hold_mend.tcl
 set reports $build/reports
 file mkdir $reports
 read_db $build/5_cts.odb
@@ -29,18 +30,33 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
 
-# repair against the global routes, then reroute what moved
+# Repair against the global routes, then reroute what moved. The third
+# pass repaired slew here with no margin and sign-off's extraction read 24
+# pins over the limit at SS (worst 466.9 ps on a south channel register's
+# inverter), so slew keeps the partition's margin of a quarter.
 estimate_parasitics -global_routing
-repair_design -max_utilization 85
+repair_design -slew_margin 25 -max_utilization 85
 repair_timing -setup -setup_margin 5 -max_utilization 85
 
-# Hold is repaired after the tree only, with its 10 ps margin. Here eight
-# of its buffers found no legal site within the legalizer's reach and
-# stopped the stage (DPL-0036 inside repair_timing -hold).
+# repair_timing -hold stopped this stage when eight of its buffers found no
+# legal site within the legalizer's reach (DPL-0036), so hold is repaired
+# here by mend_hold, which legalizes as the rest of the top does. The third
+# pass repaired hold after the tree only, on placement estimates, and
+# sign-off read -19.3 ps at FF on 93 endpoints after routing (the L2
+# arbiter's scan paths); global routes carry the clock's wires, and the
+# margin keeps the partition's 10 ps.
+proc mend_hold_legalize {} {
+  join_west_end
+  detailed_placement -max_displacement {60 60}
+}
 global_route -start_incremental
 join_west_end
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+estimate_parasitics -global_routing
+foreach corner {fast slow} {
+  mend_hold $corner 10 100 -global_routing
+}
 check_placement -verbose
 
 # ASAP7's LEF states no antenna rule and the kit has no diode, so the check
