@@ -35,8 +35,29 @@ hierarchy -check -top $design
 # comparison without partners for them.
 yosys proc
 setattr -set keep 1 t:$*dff*
-synth -top $design -flatten
+# Registers that memory inference folds into a read port come out again
+# under generated names (window_count's read address, issue_window, as
+# _28360_ and more), which the RTL proof cannot pair: -nordff leaves them
+# where the RTL has them.
+synth -top $design -flatten -nordff
 opt -purge
+
+# A register that feeds no output and no macro input is dead: the top bit of
+# issue_window counts past the slots that its low bits index. The keep above
+# holds such flops, and the RTL proof, which elaborates without them, then
+# finds the register's width differ. They go here, with the logic that only
+# they read. Nets are split to single bits first, since a selection takes a
+# bus whole.
+splitnets
+set roots {o:*}
+foreach macro $::env(MACROS) {
+  lappend roots t:$macro
+}
+yosys select -set live {*}$roots {*}[lrepeat [expr {[llength $roots] - 1}] %u] %ci*
+yosys select -set dead_flops {t:$_*DFF*} @live %d
+yosys select -count @dead_flops
+yosys delete @dead_flops
+opt_clean -purge
 
 # Clock gates for every enable shared by four flops or more, taken from the
 # fine-grained flops because the coarse ones hide most enables. The test
