@@ -99,12 +99,15 @@ level-report-fails:
 	echo "level-report-fails: the report rejected the bad levels, as it must"
 
 # every level of both revisions to GDS, their signoff runs and the project's own scripts; runs every
-# step and fails if any step failed, outside CI (hours). The base partition, the final revision's
-# partition (from the base's power-grid database) and the top (against the base partition's global
-# route views) are built side by side on cores of their own; then the top's ECO and the final top
-# beside the partitions' signoff runs; then the tops' signoff runs and the own scripts.
-# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv. Each step's wall time, each flow
-# stage's and each ECO's outcome (reports/6_eco_status.txt) go to build/checks/signoff_steps.txt.
+# step and fails if any step failed, outside CI (hours). After the base partition's floorplan and
+# power grid, the final revision's partition (built from them) runs in the background on cores of
+# its own, beside the base partition and the top (routed against the base partition's global-route
+# views); a failure of one does not stop the other. Then the top's ECO beside the partition's signoff
+# run, the final top's ECO beside the final partition's signoff run once that partition is built,
+# the tops' signoff runs side by side, and the own scripts. SIGNOFF_FLAGS=--record writes the figures
+# to runs/signoff.csv. Each step's wall time, each flow stage's and each ECO's outcome
+# (reports/6_eco_status.txt) go to build/checks/signoff_steps.txt, each step's output to
+# build/checks/signoff_logs/.
 SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p $(CHECKS_BUILD)/signoff_logs; \
@@ -113,22 +116,30 @@ signoff:
 	  log=$(CHECKS_BUILD)/signoff_logs/$$1.log; shift; \
 	  echo "== $$*"; start=$$SECONDS; \
 	  "$$@" > $$log 2>&1; status=$$?; \
-	  { grep -E "^[0-9a-z_]+: done in [0-9]+ s" $$log | sed 's/^/      stage /'; \
+	  { grep -E "^[0-9a-z_]+: (done in [0-9]+ s|failed after)" $$log | sed 's/^/      stage /'; \
 	    if [ $$status -eq 0 ]; then echo "PASS  $$* ($$((SECONDS - start)) s)"; \
 	    else echo "FAIL  $$* ($$((SECONDS - start)) s)"; fi; } >> $$record; \
 	  tail -n 3 $$log; \
 	}; \
-	step build $(MAKE) --no-print-directory -j3 checker_partition-views top-route final-partition; \
-	for status in build/checker_partition/reports/6_eco_status.txt build/checker_partition_final/reports/6_eco_status.txt; do \
-	  echo "      $$status: $$(cat $$status 2>/dev/null || echo missing)" >> $$record; \
-	done; \
-	step tops $(MAKE) --no-print-directory -j2 top-gds final & \
-	step signoff_partition signoff run signoff/checker_partition.toml $(SIGNOFF_FLAGS) & \
+	eco_status() { \
+	  for status in "$$@"; do \
+	    echo "      $$status: $$(cat $$status 2>/dev/null || echo missing)" >> $$record; \
+	  done; \
+	}; \
+	step base_floorplan $(MAKE) --no-print-directory checker_partition-pdn; \
+	step final_partition $(MAKE) --no-print-directory final-partition & final=$$!; \
+	step build $(MAKE) --no-print-directory -j2 checker_partition-views top-route; \
+	eco_status build/checker_partition/reports/6_eco_status.txt; \
+	step top $(MAKE) --no-print-directory top-gds & top=$$!; \
+	step signoff_partition signoff run signoff/checker_partition.toml $(SIGNOFF_FLAGS) & partition=$$!; \
+	wait $$final; \
+	eco_status build/checker_partition_final/reports/6_eco_status.txt; \
+	step final_top $(MAKE) --no-print-directory final-top-gds & final_top=$$!; \
 	step signoff_partition_final signoff run signoff/checker_partition_final.toml $(SIGNOFF_FLAGS) & \
-	wait; \
-	for status in build/fingerprint_checker/reports/6_eco_status.txt build/fingerprint_checker_final/reports/6_eco_status.txt; do \
-	  echo "      $$status: $$(cat $$status 2>/dev/null || echo missing)" >> $$record; \
-	done; \
+	  partition_final=$$!; \
+	wait $$top $$partition $$final_top $$partition_final; \
+	eco_status build/fingerprint_checker/reports/6_eco_status.txt \
+	  build/fingerprint_checker_final/reports/6_eco_status.txt; \
 	step signoff_top signoff run signoff/fingerprint_checker.toml $(SIGNOFF_FLAGS) & \
 	step signoff_top_final signoff run signoff/fingerprint_checker_final.toml $(SIGNOFF_FLAGS) & \
 	wait; \
