@@ -8,8 +8,10 @@
 
 # A threshold swap changes only the implant: the cell libraries of the three
 # flavors draw every pin and obstruction on the routing layers alike (their
-# LEFs differ only in the RVT, LVT and SLVT layers), so a swapped cell keeps
-# its wires. Cells are compared by their master without the flavor.
+# LEFs differ only in the RVT, LVT and SLVT layers), so a swapped cell needs
+# no room and its neighbours keep their wires. Cells are compared by their
+# master without the flavor. The repair does remove the wires of the swapped
+# cell's own nets, which eco_repair finds and routes again.
 proc eco_footprint {inst} {
   regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
   return $footprint
@@ -152,11 +154,22 @@ proc eco_repair {} {
       incr swapped
     }
   }
-  puts "eco: $swapped cells swapped to another threshold in place, wires kept"
+  puts "eco: $swapped cells swapped to another threshold in place, their neighbours kept"
   puts "eco: [dict size $moved] cells new, moved or resized, [dict size $neighbours] beside them,\
     $changed nets changed, $destroyed wires removed"
   global_route -end_incremental
-  return [dict size $moved]
+  # The repair itself removes the wires of every net on a cell that it
+  # swapped to another threshold (36 nets of 8 swapped cells in the first
+  # release run, which sign-off then found open), so every net that is
+  # left without a wire is routed again, not only those changed above.
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    incr unwired
+  }
+  puts "eco: $unwired nets without a wire after the repair are routed again"
+  return [expr {[dict size $moved] + $unwired}]
 }
 
 # Incremental global routing gives new guides to nearly every net (12,764
