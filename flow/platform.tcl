@@ -59,3 +59,17 @@ proc set_flow_rc {} {
   global platform_dir
   source $platform_dir/setRC.tcl
 }
+
+# Hold repair with the kit's hold buffers (HB1xp67 to HB4xp67) allowed. The
+# platform bars every *xp* cell; the hold buffers give more delay per area
+# than the BUFx2 chains that repair_timing -hold builds otherwise. They are
+# allowed for the hold repair only, so that no setup or slew repair picks a
+# slow cell, and barred again after it. HOLD_CELLS names them; where it is
+# unset or empty the repair uses the flow's buffers alone.
+proc repair_hold {args} {
+  if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  }
+  repair_timing -hold {*}$args
+  set_flow_dont_use
+}

@@ -194,14 +194,14 @@ report_stage 5_cts_tree
 # setup margin covers the 14 ps that the load match lost between the global
 # route estimate and sign-off's extraction.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 80
-repair_timing -hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
+repair_hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -max_utilization 80
-repair_timing -hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
+repair_hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 

@@ -40,7 +40,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/6_conges
 estimate_parasitics -global_routing
 repair_design -slew_margin 25 -max_utilization 85
 repair_timing -setup -setup_margin 25 -repair_tns 100 -max_utilization 85
-repair_timing -hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 30
+repair_hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt

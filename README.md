@@ -19,6 +19,26 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
 [doc/design_review.rst](doc/design_review.rst). The run records are in [runs/](runs/).
 
+## Release run
+
+The latest figures come from one `make signoff SIGNOFF_FLAGS=--record` of commit 2ffcf30 from a clean clone
+(5 h 43 min), recorded in [runs/release_run.rst](runs/release_run.rst), [runs/signoff_steps.txt](runs/signoff_steps.txt)
+and [runs/signoff.csv](runs/signoff.csv). Where they differ from the table below, which is the third pass's, this
+run's figures stand. Nothing is signed off:
+
+- `checker_partition`: SIGNOFF FAIL, 26 passed, failed only on setup (-43.0 ps at SS, 15 endpoints): its ECO ran
+  out of its 40-minute limit and was not applied. The RTL proof and equivalence now pass. Detailed route
+  5,649 s on seven threads, 0 violations.
+- `fingerprint_checker`: SIGNOFF FAIL, 25 passed; hold now passes at every corner, so its pending hold row
+  (removed after the run) failed the slack item; open: 15 slew pins at SS (worst 380 ps) and the partition's
+  verdict. Its ECO also ran out of its limit.
+- Own scripts: every one passes except flat timing (setup -38.7 ps at SS, hold -4.3 ps at FF); the flat clock
+  check now passes at every corner. The base hand-off builds.
+- Final revision: its partition's global route overflowed (71), so its sign-offs, hand-off and the pin
+  comparison fail. After the run, allowing the kit's hold buffers in its hold repair (committed after 2ffcf30,
+  final revision only) gave a global route with no overflow; its detailed route and everything after it were
+  not run.
+
 ## Targets and results
 
 Figures come from the runs named in [runs/runs.rst](runs/runs.rst) and
@@ -101,7 +121,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 
 The project's own scripts on the third pass: four-state, scan shift of the routed netlists at both levels (eight partition chains, nine top chains in the new order) and its failing case, the level report and its failing case, the partition floorplan check and both its failing cases, the top floorplan check on the final database and both its failing cases, the IR total (2.48% VDD, 2.43% VSS) and its failing case, the hand-off of the base revision and the pin comparison's failing case pass; flat timing fails on the top's hold at FF (its failing case passes); the flat clock check fails at SS on the partitions' offset from the top's mean (its failing case passes). `make pin-compare` needs the final revision's hand-off and was not run.
 
-CI (`make ci`) passed, 8 of 8 steps in about 5 minutes, on a clean clone of commit 5aef8a6; the commit after it changed only the README.
+CI (`make ci`) ran on a clean clone of the commit that carries this README; its result is in the commit's message history (see `git log`).
 
 ## Tools
 
