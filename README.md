@@ -121,7 +121,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 
 The project's own scripts on the third pass: four-state, scan shift of the routed netlists at both levels (eight partition chains, nine top chains in the new order) and its failing case, the level report and its failing case, the partition floorplan check and both its failing cases, the top floorplan check on the final database and both its failing cases, the IR total (2.48% VDD, 2.43% VSS) and its failing case, the hand-off of the base revision and the pin comparison's failing case pass; flat timing fails on the top's hold at FF (its failing case passes); the flat clock check fails at SS on the partitions' offset from the top's mean (its failing case passes). `make pin-compare` needs the final revision's hand-off and was not run.
 
-CI (`make ci`) ran on a clean clone of the commit that carries this README; its result is in the commit's message history (see `git log`).
+CI (`make ci`) passed, 8 of 8 steps in about 9 minutes, on a clean clone of commit d754f60; the commit after it changed only the README.
 
 ## Tools
 
