@@ -41,8 +41,10 @@ checker_partition_final.floorplan_inputs := build/checker_partition/3_pdn.odb
 # The final partition repairs hold with the kit's hold buffers as well: with the
 # flow's buffers alone its tree stage inserted 2,949 hold buffers and global
 # routing overflowed (71); with them, 1,474 and no overflow (runs/release_run.rst).
+# HOLD_CELLS is a pattern (HB1xp67 to HB4xp67) with no space in it, since make
+# passes the environment inside a quoted command.
 checker_partition_final.extra_environment := BASE_DB=build/checker_partition/3_pdn.odb \
-  HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R"
+  HOLD_CELLS=HB?xp67_ASAP7_75t_R
 checker_partition_final.settings := $(checker_partition.settings)
 checker_partition_final.cpus ?= 4-7
 checker_partition_final.route_threads := $(checker_partition.route_threads)
