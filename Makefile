@@ -108,11 +108,13 @@ $(1)-route: $(1)-grt
 	   $$($(1).run) bash flow/gds.sh $$($(1).build) $$($(1).design) '$$($(1).macros)'; \
 	   $$($(1).run) $$(PYTHON_EXE) flow/gds_image.py $$($(1).build)/6_final.gds $$($(1).build)/6_final.png"
 
-# timing ECO on the routed database: repair against extracted parasitics,
-# legalize the new cells, reroute the nets they touch, then fill. It writes
-# the final database, netlist, SPEF and GDS over the route stage's. An ECO
-# that fails or takes longer than ECO_TIME_LIMIT is not applied, and
-# reports/6_eco_status.txt says so (flow/eco_stage.sh).
+# timing ECO on the routed database: threshold swaps planned in a session of
+# their own and applied with every wire kept, then repair against extracted
+# parasitics, legalize the new cells, reroute the nets they touch, then fill.
+# It writes the final database, netlist, SPEF and GDS over the route stage's.
+# A repair that fails or takes longer than ECO_TIME_LIMIT is not applied (the
+# swaps alone are, where they can be), and reports/6_eco_status.txt says so
+# (flow/eco_stage.sh).
 ECO_TIME_LIMIT ?= 40m
 $(1)-eco: $(1)-route
 	@$$(STAGE) 6_3_eco --build $$($(1).build) \

@@ -1,8 +1,15 @@
 # Timing ECO on a routed database, shared by both levels. The level's own
 # script loads the database, the libraries of both corners and the
-# constraints with the extracted parasitics, sets eco_setup_margin, eco_hold_margin and eco_legalize (a
-# procedure that legalizes the placement), and then calls eco_repair, which
-# returns the number of cells that are new, moved or resized.
+# constraints with the extracted parasitics, sets eco_setup_margin,
+# eco_swap_margin, eco_hold_margin and eco_legalize (a procedure that
+# legalizes the placement) and runs in one of the modes that ECO_MODE names
+# (flow/eco_stage.sh runs them in turn):
+#   plan   plans threshold swaps (eco_plan_swaps) and writes no database;
+#   full   applies the planned swaps (eco_apply_swaps), then eco_repair,
+#          which returns the number of cells that are new, moved or resized,
+#          and routes them;
+#   swaps  applies the planned swaps and routes nothing;
+#   none   fills and writes the routed database as it stands.
 # Only the nets whose pins changed or whose cells moved lose their wires;
 # every other wire stays as the router left it.
 
@@ -10,8 +17,9 @@
 # flavors draw every pin and obstruction on the routing layers alike (their
 # LEFs differ only in the RVT, LVT and SLVT layers), so a swapped cell needs
 # no room and its neighbours keep their wires. Cells are compared by their
-# master without the flavor. The repair does remove the wires of the swapped
-# cell's own nets, which eco_repair finds and routes again.
+# master without the flavor. A swap by the resizer inside an incremental
+# global route does remove the wires of the swapped cell's own nets, which
+# eco_repair finds and routes again.
 proc eco_footprint {inst} {
   regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
   return $footprint
@@ -52,6 +60,96 @@ proc eco_report {label} {
   }
 }
 
+# Threshold swaps are planned in a session of their own (ECO_MODE=plan) and
+# applied by the ECO session with odb's swapMaster before anything else. The
+# resizer's swap inside an incremental global route marks the swapped cell's
+# nets for rerouting and removes their wires (36 nets of 8 swapped cells in
+# the first release run, whose detailed route then did not finish in the
+# ECO's 40 minutes); swapMaster alone keeps every wire, since the flavors
+# draw the same shapes on the routing layers. The planning session's
+# database, whatever the resizer did to its wires, is not written.
+proc eco_base_name {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} footprint
+  return $footprint
+}
+
+proc eco_wired_nets {} {
+  set wired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr wired }
+  }
+  return $wired
+}
+
+proc eco_plan_swaps {margin file} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  eco_report "before threshold swaps"
+  repair_timing -setup -setup_margin $margin -max_utilization 90 -sequence vt_swap
+  eco_report "planned threshold swaps"
+  set lines {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      error "eco: the threshold swap repair added cell $name"
+    }
+    set master [[$inst getMaster] getName]
+    set old [dict get $before $name]
+    if {$master eq $old} continue
+    if {[eco_base_name $master] ne [eco_base_name $old]} {
+      error "eco: the threshold swap repair changed $name from $old to $master"
+    }
+    lappend lines "$name $master"
+  }
+  if {[dict size $before] != [llength [$block getInsts]]} {
+    error "eco: the threshold swap repair removed cells"
+  }
+  set out [open $file w]
+  puts $out "# threshold swaps planned by the ECO's first session: instance and new master"
+  foreach line $lines { puts $out $line }
+  close $out
+  puts "eco: [llength $lines] threshold swaps planned in $file"
+}
+
+proc eco_apply_swaps {file} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  if {![file exists $file]} {
+    error "eco: no threshold swap plan $file"
+  }
+  set wired_before [eco_wired_nets]
+  set count 0
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 2} { error "eco: unparsed line in $file: $line" }
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "eco: $file names $name or $master_name, which the database does not hold"
+    }
+    if {[eco_base_name $master_name] ne [eco_footprint $inst]} {
+      error "eco: $name is [[$inst getMaster] getName], which is no flavor of $master_name"
+    }
+    if {![$inst swapMaster $master]} {
+      error "eco: swapMaster of $name to $master_name failed"
+    }
+    incr count
+  }
+  close $handle
+  set wired_after [eco_wired_nets]
+  if {$wired_after != $wired_before} {
+    error "eco: the threshold swaps removed [expr {$wired_before - $wired_after}] wires"
+  }
+  puts "eco: $count threshold swaps applied by swapMaster; all $wired_after routed nets keep their wires"
+  eco_report "after threshold swaps"
+  return $count
+}
+
 proc eco_repair {} {
   global eco_setup_margin eco_hold_margin
   set block [ord::get_db_block]
@@ -66,12 +164,11 @@ proc eco_repair {} {
   # slew and capacitance first: a net that global routing detoured through a
   # crowded channel can leave its driver far over the slew limit
   repair_design -max_utilization 90
-  # Setup is repaired by threshold swaps first, which keep every wire, then
-  # by sizing for what is left. Rebuffering and buffer removal want a global
-  # route tree for each net they touch, and on the routed database they
-  # stopped on nets whose guides do not reach all their pins (RSZ-0074) or
-  # crashed.
-  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 90 -sequence vt_swap
+  # Setup was repaired by threshold swaps before this (eco_apply_swaps);
+  # what is left is repaired by sizing. Rebuffering and buffer removal want a
+  # global route tree for each net they touch, and on the routed database
+  # they stopped on nets whose guides do not reach all their pins (RSZ-0074)
+  # or crashed.
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 90 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 90 -max_buffer_percent 10

@@ -1,10 +1,16 @@
 #!/bin/bash
 # Runs a level's timing ECO (the openroad command given after the build
-# folder and the time limit) and, if it fails or runs out of time, runs it
-# again with ECO_REPAIR=0, which fills and writes the routed database as it
-# stands. The outcome goes to reports/6_eco_status.txt, which make signoff
-# copies into its record, so that an ECO that was not applied is never
-# taken for one that was. With ECO_REPAIR=0 set already, only that is run.
+# folder and the time limit) in the modes of flow/eco.tcl, in turn:
+#   1. plan: threshold swaps are planned (reports/6_eco_swaps.txt);
+#   2. full: the swaps are applied and what is left is repaired and routed
+#      again, within TIME_LIMIT;
+#   3. swaps: if the full ECO fails or runs out of time, the swaps alone are
+#      applied, which route nothing;
+#   4. none: if that fails too, or no plan was made, the routed database is
+#      filled and written as it stands.
+# The outcome goes to reports/6_eco_status.txt, which make signoff copies
+# into its record, so that an ECO that was not applied, or applied in part,
+# is never taken for one that was. With ECO_REPAIR=0 set, only step 4 runs.
 # usage: eco_stage.sh BUILD_DIR TIME_LIMIT COMMAND...
 set -u
 build=$1
@@ -12,21 +18,37 @@ limit=$2
 shift 2
 mkdir -p "$build/reports"
 status_file=$build/reports/6_eco_status.txt
+swaps=$build/reports/6_eco_swaps.txt
 start=$SECONDS
 if [ "${ECO_REPAIR:-1}" = 0 ]; then
   echo "6_eco: NOT APPLIED: ECO_REPAIR=0 was set; the routed database is filled and written without repair" | tee "$status_file"
-  exec "$@"
+  ECO_MODE=none exec "$@"
 fi
-ECO_REPAIR=1 timeout "$limit" "$@"
+why() {
+  if [ "$1" -eq 124 ]; then echo "ran out of its $limit"; else echo "failed with status $1"; fi
+}
+rm -f "$swaps"
+ECO_MODE=plan timeout "$limit" "$@"
+status=$?
+if [ $status -ne 0 ] || [ ! -f "$swaps" ]; then
+  echo "6_eco: NOT APPLIED: the threshold swap plan $(why $status) after $((SECONDS - start)) s; the routed database is filled and written without repair" | tee "$status_file"
+  ECO_MODE=none exec "$@"
+fi
+planned=$(grep -vc '^#' "$swaps")
+plan_time=$((SECONDS - start))
+ECO_MODE=full timeout "$limit" "$@"
 status=$?
 if [ $status -eq 0 ]; then
-  echo "6_eco: applied, repaired and written in $((SECONDS - start)) s" | tee "$status_file"
+  echo "6_eco: applied, $planned threshold swaps planned in $plan_time s, applied, repaired and routed in $((SECONDS - start)) s" | tee "$status_file"
   exit 0
 fi
-if [ $status -eq 124 ]; then
-  why="ran out of its $limit"
-else
-  why="failed with status $status"
+full_why=$(why $status)
+full_time=$((SECONDS - start))
+ECO_MODE=swaps "$@"
+status=$?
+if [ $status -eq 0 ]; then
+  echo "6_eco: APPLIED IN PART: $planned threshold swaps applied; the repair that routes $full_why after $full_time s and was not applied" | tee "$status_file"
+  exit 0
 fi
-echo "6_eco: NOT APPLIED: the ECO $why after $((SECONDS - start)) s; the routed database is filled and written without repair" | tee "$status_file"
-ECO_REPAIR=0 "$@"
+echo "6_eco: NOT APPLIED: the full ECO $full_why after $full_time s and the threshold swaps alone $(why $status); the routed database is filled and written without repair" | tee "$status_file"
+ECO_MODE=none exec "$@"

@@ -29,17 +29,34 @@ source flow/partition/core_hold.tcl
 # endpoint under 0 ps without them.
 set eco_setup_margin 2
 set eco_hold_margin 2
+# Threshold swaps keep every wire, so they take a wider margin: 10 ps over the
+# 2 ps that the rerouting repair keeps.
+set eco_swap_margin 10
 proc eco_legalize {} { detailed_placement }
-# ECO_REPAIR=0 fills and writes the routed database as it stands, without
-# repair or routing again, for a run whose ECO cannot finish
-set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
-if {$repair} {
+# ECO_MODE (flow/eco.tcl): plan, full, swaps or none. ECO_REPAIR=0, kept from
+# earlier runs, means none.
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "full"}]
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} { set mode none }
+set swaps_file $reports/6_eco_swaps.txt
+puts "6_eco: mode $mode"
+if {$mode eq "plan"} {
+  eco_plan_swaps $eco_swap_margin $swaps_file
+  exit
+}
+set changed 0
+if {$mode in {full swaps}} {
+  eco_apply_swaps $swaps_file
+}
+if {$mode eq "full"} {
   lassign [eco_snapshot] cells_before nets_before
   set changed [eco_repair]
   eco_clear_around $cells_before 3
+} elseif {$mode eq "swaps"} {
+  puts "6_eco: threshold swaps only, no repair that needs routing"
+} elseif {$mode eq "none"} {
+  puts "6_eco: the routed database is filled without repair"
 } else {
-  set changed 0
-  puts "6_eco: ECO_REPAIR=0, the routed database is filled without repair"
+  error "6_eco: unknown ECO_MODE $mode"
 }
 
 # Eight passes at most: an ECO starts from a clean route, and what an eighth
@@ -54,7 +71,7 @@ if {$changed} {
   }
   close $drc
   puts "6_eco: $markers router violations"
-} elseif {$repair} {
+} elseif {$mode eq "full"} {
   puts "6_eco: no cell changed, no routing"
 }
 

@@ -8,8 +8,12 @@ file mkdir $reports
 # Parasitics of the routed wires come from a session of its own
 # (flow/extract.tcl): extract_parasitics drops the router's patches from the
 # wires it reads, so this session, which routes again, must not run it first.
-exec -ignorestderr env EXTRACT_STAGE=6_2_route openroad -exit -no_init -threads $::env(THREADS) \
-  flow/extract.tcl >@ stdout
+# flow/eco_stage.sh runs the planning session first, which extracts; the
+# sessions after it read the same parasitics.
+if {![info exists ::env(ECO_MODE)] || $::env(ECO_MODE) eq "plan" || ![file exists $build/6_2_route.spef]} {
+  exec -ignorestderr env EXTRACT_STAGE=6_2_route openroad -exit -no_init -threads $::env(THREADS) \
+    flow/extract.tcl >@ stdout
+}
 read_db $build/6_2_route.odb
 read_guides $build/6_1_global_route.guide
 read_top_libs {slow fast}
@@ -30,14 +34,26 @@ eco_read_spef $build/6_2_route.spef
 
 set eco_setup_margin 2
 set eco_hold_margin 5
+# Threshold swaps keep every wire, so they take a wider margin: 10 ps over the
+# 2 ps that the rerouting repair keeps.
+set eco_swap_margin 10
 proc eco_legalize {} {
   join_west_end
   detailed_placement
 }
-# ECO_REPAIR=0 fills and writes the routed database as it stands, without
-# repair or routing again, for a run whose ECO routing cannot finish in time
-set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
-if {$repair} {
+# ECO_MODE (flow/eco.tcl): plan, full, swaps or none. ECO_REPAIR=0 means none.
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "full"}]
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} { set mode none }
+set swaps_file $reports/6_eco_swaps.txt
+puts "6_eco: mode $mode"
+if {$mode eq "plan"} {
+  eco_plan_swaps $eco_swap_margin $swaps_file
+  exit
+}
+if {$mode in {full swaps}} {
+  eco_apply_swaps $swaps_file
+}
+if {$mode eq "full"} {
   lassign [eco_snapshot] cells_before nets_before
   set changed [eco_repair]
   eco_clear_around $cells_before 2
@@ -53,6 +69,8 @@ if {$repair} {
     close $drc
     puts "6_eco: $markers router violations"
   }
+} elseif {$mode ni {swaps none}} {
+  error "6_eco: unknown ECO_MODE $mode"
 }
 check_antennas -report_file $reports/6_eco_antennas.txt
 
