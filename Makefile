@@ -10,7 +10,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan pdn place cts route views check ci-partition test-floorplan-check test-floorplan-check-pins test-ci-checks
+.PHONY: all synth floorplan pdn place cts route views check ci-partition test-floorplan-check test-floorplan-check-pins test-ci-checks test-eco-swaps
 all: place
 
 include flow/checker_partition.mk
@@ -180,7 +180,7 @@ route: $(LEVEL)-route
 views: $(LEVEL)-views
 check: $(LEVEL)-check
 
-ci-partition: checker_partition-ci test-floorplan-check test-floorplan-check-pins test-ci-checks
+ci-partition: checker_partition-ci test-floorplan-check test-floorplan-check-pins test-ci-checks test-eco-swaps
 
 # the floorplan check must fail on a settings file that routes on M7
 test-floorplan-check: checker_partition-place
@@ -207,6 +207,16 @@ test-floorplan-check-pins: checker_partition-place
 	@grep -q "lies on an M5 strap's track" build/checker_partition/logs/test_floorplan_check_pins.log \
 	  || { echo "test-floorplan-check-pins: the check failed for another reason"; tail build/checker_partition/logs/test_floorplan_check_pins.log; exit 1; }
 	@echo "test-floorplan-check-pins: the check failed on the bad input, as it must"
+
+# the ECO's swap step applies a flavor swap and fails on a plan that changes
+# a footprint or that it cannot read (flow/test_eco_swaps.tcl)
+test-eco-swaps: checker_partition-place
+	@$(checker_partition.environment) CHECK_DB=build/checker_partition/4_place.odb \
+	  openroad -exit -no_init -threads $(THREADS) flow/test_eco_swaps.tcl \
+	  > build/checker_partition/logs/test_eco_swaps.log 2>&1 \
+	  || { echo "test-eco-swaps: failed"; grep test-eco-swaps build/checker_partition/logs/test_eco_swaps.log; \
+	       tail build/checker_partition/logs/test_eco_swaps.log; exit 1; }
+	@grep test-eco-swaps build/checker_partition/logs/test_eco_swaps.log
 
 # the CI checks must fail on constraints that name a missing port
 test-ci-checks: checker_partition-place

@@ -1,0 +1,63 @@
+# The ECO's swap step (eco_apply_swaps in flow/eco.tcl) on the placed
+# partition: a plan of flavor swaps is applied, and a plan that changes a
+# cell's footprint, or has a line it cannot read, stops it with an error.
+# Exits 1 if any of the three cases goes otherwise.
+source flow/platform.tcl
+source flow/eco.tcl
+read_db $::env(CHECK_DB)
+read_platform_libs {slow fast}
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set dir [file dirname $::env(CHECK_DB)]/test_eco_swaps
+file mkdir $dir
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_R"} { lappend buffers [$inst getName] }
+  if {[llength $buffers] == 2} break
+}
+if {[llength $buffers] < 2} {
+  puts "test-eco-swaps: the placed partition has fewer than two BUFx2_ASAP7_75t_R cells"
+  exit 1
+}
+lassign $buffers first second
+proc plan {file lines} {
+  set handle [open $file w]
+  puts $handle "# written by flow/test_eco_swaps.tcl"
+  foreach line $lines { puts $handle $line }
+  close $handle
+}
+set failures 0
+
+plan $dir/good.txt [list "$first BUFx2_ASAP7_75t_SL"]
+if {[catch {eco_apply_swaps $dir/good.txt} message]} {
+  puts "test-eco-swaps: FAIL: a flavor swap was refused: $message"
+  incr failures
+} elseif {[[[$block findInst $first] getMaster] getName] ne "BUFx2_ASAP7_75t_SL"} {
+  puts "test-eco-swaps: FAIL: the flavor swap was not applied"
+  incr failures
+} else {
+  puts "test-eco-swaps: a flavor swap ($first to BUFx2_ASAP7_75t_SL) is applied"
+}
+
+plan $dir/footprint.txt [list "$second BUFx4_ASAP7_75t_R"]
+if {![catch {eco_apply_swaps $dir/footprint.txt} message]} {
+  puts "test-eco-swaps: FAIL: a plan that changes $second's footprint was applied"
+  incr failures
+} elseif {![string match "*no flavor of*" $message]} {
+  puts "test-eco-swaps: FAIL: the footprint plan failed for another reason: $message"
+  incr failures
+} else {
+  puts "test-eco-swaps: a plan that changes a footprint fails: $message"
+}
+
+plan $dir/unparsed.txt [list "$second BUFx2_ASAP7_75t_SL extra"]
+if {![catch {eco_apply_swaps $dir/unparsed.txt} message]} {
+  puts "test-eco-swaps: FAIL: a plan with an unparsed line was applied"
+  incr failures
+} elseif {![string match "*unparsed line*" $message]} {
+  puts "test-eco-swaps: FAIL: the unparsed plan failed for another reason: $message"
+  incr failures
+} else {
+  puts "test-eco-swaps: a plan with an unparsed line fails: $message"
+}
+exit [expr {$failures ? 1 : 0}]
