@@ -81,14 +81,34 @@ proc eco_wired_nets {} {
   return $wired
 }
 
-proc eco_plan_swaps {margin file} {
+# The resizer judges a swap on parasitics that it estimates from placement
+# for the swapped cell's nets: on the partition of the second release run,
+# 32 swaps that it judged to reach +10.0 ps gave -19.1 ps once applied with
+# the extracted parasitics kept. Each round therefore reads the extracted
+# parasitics again and repeats the repair, until setup holds the margin on
+# them or a round swaps nothing more.
+proc eco_plan_swaps {margin file spef} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   eco_report "before threshold swaps"
-  repair_timing -setup -setup_margin $margin -max_utilization 90 -sequence vt_swap
+  set swapped -1
+  for {set round 1} {$round <= 8} {incr round} {
+    repair_timing -setup -setup_margin $margin -max_utilization 90 -sequence vt_swap
+    eco_read_spef $spef
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]] &&
+          [[$inst getMaster] getName] ne [dict get $before [$inst getName]]} { incr count }
+    }
+    set slack [sta::worst_slack -scene slow -max]
+    puts [format "eco: threshold swap round %d: %d cells swapped, setup %.1f ps at slow on extracted parasitics" \
+      $round $count $slack]
+    if {$slack >= $margin || $count == $swapped} break
+    set swapped $count
+  }
   eco_report "planned threshold swaps"
   set lines {}
   foreach inst [$block getInsts] {

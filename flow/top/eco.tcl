@@ -47,7 +47,7 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} { set mode none }
 set swaps_file $reports/6_eco_swaps.txt
 puts "6_eco: mode $mode"
 if {$mode eq "plan"} {
-  eco_plan_swaps $eco_swap_margin $swaps_file
+  eco_plan_swaps $eco_swap_margin $swaps_file $build/6_2_route.spef
   exit
 }
 if {$mode in {full swaps}} {
