@@ -137,8 +137,8 @@ $(1)-eco: $(1)-route
 $(1)-views: $(1)-$$($(1).view_target)
 	@$$(STAGE) views_$$($(1).view_stage) --build $$($(1).build) \
 	  --inputs $$($(1).build)/$$($(1).view_stage).odb $$($(1).sdc) $$($(1).common) flow/views.tcl \
-	  --outputs $$($(1).view_dir)/$(1).lef $$($(1).view_dir)/$(1)_slow.lib \
-	    $$($(1).view_dir)/$(1)_fast.lib $$($(1).view_dir)/$(1)_typical.lib \
+	  --outputs $$($(1).view_dir)/$$($(1).design).lef $$($(1).view_dir)/$$($(1).design)_slow.lib \
+	    $$($(1).view_dir)/$$($(1).design)_fast.lib $$($(1).view_dir)/$$($(1).design)_typical.lib \
 	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) --setting source=$$($(1).view_stage) \
 	  "export $$($(1).environment) VIEW_SOURCE=$$($(1).view_stage) VIEW_DIR=$$($(1).view_dir); \
 	   for corner in slow fast typical; do \

@@ -95,8 +95,24 @@ proc eco_plan_swaps {margin file spef} {
   }
   eco_report "before threshold swaps"
   set swapped -1
+  set db [ord::get_db]
   for {set round 1} {$round <= 8} {incr round} {
     repair_timing -setup -setup_margin $margin -max_utilization 90 -sequence vt_swap
+    # The swap repair also takes cells of another footprint as equivalent
+    # (a hold buffer HB4xp67 for a BUFx4 in the final partition), which
+    # would need routing: such a cell gets its master back and is kept
+    # from the next rounds.
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name]} continue
+      set old [dict get $before $name]
+      set master [[$inst getMaster] getName]
+      if {$master ne $old && [eco_base_name $master] ne [eco_base_name $old]} {
+        $inst swapMaster [$db findMaster $old]
+        set_dont_touch [get_cells $name]
+        puts "eco: $name kept as $old, not $master, which has another footprint"
+      }
+    }
     eco_read_spef $spef
     set count 0
     foreach inst [$block getInsts] {
