@@ -116,6 +116,10 @@ $(1)-route: $(1)-grt
 # swaps alone are, where they can be), and reports/6_eco_status.txt says so
 # (flow/eco_stage.sh).
 ECO_TIME_LIMIT ?= 40m
+# ECO_FULL=0 leaves out the repair that routes again: the ECO applies its
+# threshold swaps only (flow/eco_stage.sh)
+ECO_FULL ?= 1
+export ECO_FULL
 $(1)-eco: $(1)-route
 	@$$(STAGE) 6_3_eco --build $$($(1).build) \
 	  --inputs $$($(1).build)/6_2_route.odb $$($(1).build)/6_1_global_route.guide $$($(1).sdc) \
@@ -125,7 +129,7 @@ $(1)-eco: $(1)-route
 	    flow/gds_image.py \
 	  --outputs $$($(1).build)/6_final.odb $$($(1).build)/6_final.gds $$($(1).build)/6_final.v \
 	    $$($(1).build)/6_final.spef $$($(1).build)/6_final.png \
-	  --setting threads=$$($(1).route_threads) --setting cpus=$$($(1).route_cpus) \
+	  --setting threads=$$($(1).route_threads) --setting cpus=$$($(1).route_cpus) --setting eco_full=$$(ECO_FULL) \
 	  "export $$($(1).environment); \
 	   EXTRACT_STAGE=6_2_route $$($(1).openroad) flow/extract.tcl; \
 	   bash flow/eco_stage.sh $$($(1).build) $$(ECO_TIME_LIMIT) \

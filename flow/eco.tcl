@@ -87,6 +87,13 @@ proc eco_wired_nets {} {
 # the extracted parasitics kept. Each round therefore reads the extracted
 # parasitics again and repeats the repair, until setup holds the margin on
 # them or a round swaps nothing more.
+#
+# Even so, on the final partition 142 swaps that the plan read at +9.0 ps
+# gave -39.8 ps once applied in a new session. A plan session therefore
+# starts from the swaps of an earlier plan in FILE, applied by swapMaster
+# and measured as they will be applied, plans more from there and writes
+# them all; flow/eco_stage.sh runs it until the applied swaps hold the
+# margin or a session adds none.
 proc eco_plan_swaps {margin file spef} {
   set block [ord::get_db_block]
   set before {}
@@ -94,6 +101,19 @@ proc eco_plan_swaps {margin file spef} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   eco_report "before threshold swaps"
+  set applied 0
+  if {[file exists $file]} {
+    set applied [eco_apply_swaps $file]
+  }
+  global eco_hold_margin
+  set applied_slack [sta::worst_slack -scene slow -max]
+  set applied_hold [sta::worst_slack -scene fast -min]
+  puts [format "eco: plan session starts from %d applied swaps, setup %.1f ps at slow, hold %.1f ps at fast" \
+    $applied $applied_slack $applied_hold]
+  if {$applied && $applied_slack >= $margin && $applied_hold >= $eco_hold_margin} {
+    puts "eco: the applied swaps hold the margins; the plan stands"
+    return
+  }
   set swapped -1
   set db [ord::get_db]
   for {set round 1} {$round <= 8} {incr round} {
@@ -125,6 +145,16 @@ proc eco_plan_swaps {margin file spef} {
     if {$slack >= $margin || $count == $swapped} break
     set swapped $count
   }
+  # then hold, by swaps to slower flavors where setup has room (25 ps)
+  for {set round 1} {$round <= 4} {incr round} {
+    set hold [sta::worst_slack -scene fast -min]
+    if {$hold >= $eco_hold_margin} break
+    set count [eco_hold_swaps $eco_hold_margin 25]
+    # the swapped cells' nets lose their extracted parasitics in this session
+    eco_read_spef $spef
+    puts [format "eco: hold swap round %d: %d cells to a slower flavor, hold was %.1f ps at fast" $round $count $hold]
+    if {$count == 0} break
+  }
   eco_report "planned threshold swaps"
   set lines {}
   foreach inst [$block getInsts] {
@@ -144,10 +174,55 @@ proc eco_plan_swaps {margin file spef} {
     error "eco: the threshold swap repair removed cells"
   }
   set out [open $file w]
-  puts $out "# threshold swaps planned by the ECO's first session: instance and new master"
+  puts $out "# threshold swaps planned by the ECO's plan sessions: instance and new master"
   foreach line $lines { puts $out $line }
   close $out
   puts "eco: [llength $lines] threshold swaps planned in $file"
+}
+
+# Hold by threshold swaps: a cell on a hold path at the fast corner goes to
+# the next slower flavor (SLVT to LVT, LVT to RVT) where setup through its
+# output keeps ROOM ps at the slow corner. Like every swap, it keeps its
+# wires (swapMaster), where a hold buffer needs new routing. On the routed
+# top of the second release run, 12 endpoints held -3.4 ps at FF, on paths
+# of two or three LVT gates between registers. Returns the number of cells
+# swapped in this round.
+proc eco_slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> base]} {
+    set next ${base}_ASAP7_75t_L
+  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    set next ${base}_ASAP7_75t_R
+  } else {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $next]
+}
+
+proc eco_hold_swaps {margin room} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      dict set candidates [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+    }
+  }
+  set swapped 0
+  dict for {name pin_name} $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] findMTerm CLK] ne "NULL"} continue
+    set master [eco_slower_master $inst]
+    if {$master eq "NULL"} continue
+    set setup [get_property [get_pins $pin_name] slack_max]
+    if {$setup eq "" || $setup < $room} continue
+    $inst swapMaster $master
+    incr swapped
+  }
+  return $swapped
 }
 
 proc eco_apply_swaps {file} {
