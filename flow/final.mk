@@ -83,7 +83,7 @@ final-top-eco:
 	    flow/eco_neighbours.tcl flow/hold_mend.tcl flow/top/report.tcl flow/eco_stage.sh \
 	  --outputs $(FINAL_TOP_BUILD)/6_final.odb $(FINAL_TOP_BUILD)/6_final.def \
 	    $(FINAL_TOP_BUILD)/6_final.v $(FINAL_TOP_BUILD)/6_final.spef \
-	  --setting threads=$(THREADS) --setting cpus=$(FINAL_TOP_CPUS) --setting eco_full=$(ECO_FULL) \
+	  --setting threads=$(THREADS) --setting cpus=$(FINAL_TOP_CPUS) \
 	  "cp $(fingerprint_checker.build)/6_2_route.odb $(fingerprint_checker.build)/6_1_global_route.guide \
 	     $(FINAL_TOP_BUILD)/; \
 	   export $(final.top_environment); \
