@@ -8,7 +8,9 @@ the four core interfaces, its south edge the two L2 write ports, and its west ed
 resets, the interrupt and the scan ports. The chip feeds its supply on the M9 straps of its mesh. The
 partition's own views are handed over as well, for timing the block as a hierarchy.
 
-Neither level is signed off yet. Measured figures below come from the second full pass (RTL of commit
+In the second release run (the run record ``runs/release_run.rst``) the base partition ends SIGNOFF PASS; the base top ends SIGNOFF OPEN with hold (-3.1 ps at FF on 4 endpoints) and slew (2 pins, worst 327.5 ps) open, and the final revision is not signed off at either level. The hand-off views of both revisions build from that run's databases, and the two revisions' pins are the same (``make pin-compare``). The top's north channel registers of partitions 0 and 3 now sit under the partition pins that drive them.
+
+Measured figures below come from the second full pass (RTL of commit
 a8a5c2e), whose sign-off runs ended SIGNOFF OPEN at both levels, and each names its run. The present flow
 differs from that pass in four ways that integration sees: the top has a band of port buffers above the
 partitions, its scan outputs are on the west edge, its scan chains run through the partitions before the top's

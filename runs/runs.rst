@@ -169,7 +169,16 @@ Sign-off runs
 Both levels had a full ``signoff run --record`` (no ``--only``) on each full pass; ``runs/signoff.csv`` holds
 the last pass's main figures, and every failed or open item is in ``signoff/pending`` with its figure.
 
-Third pass (``closure_pass.rst``; ``runs/signoff.csv`` holds its figures):
+Second release run (``release_run.rst``; ``runs/signoff.csv`` holds its figures):
+
+- ``checker_partition``: SIGNOFF PASS, 27 checks passed (setup +10.3 ps at SS, hold +5.5 ps at FF).
+- ``fingerprint_checker``: SIGNOFF OPEN, 26 checks passed; open: slack (hold -3.1 ps at FF on 4 endpoints), electrical (2 slew
+  pins, worst 327.5 ps); setup +1.2 ps at SS.
+- final revision: ``checker_partition_final`` SIGNOFF FAIL, 25 passed (slack: setup -39.9 ps; clocks; electrical);
+  ``fingerprint_checker_final`` SIGNOFF FAIL, 25 passed (frozen: its layout is the base top's, byte for byte,
+  since the ECO made the same 43 swaps against the final partition's views; slack; electrical; levels).
+
+Third pass (``closure_pass.rst``):
 
 - ``checker_partition``: SIGNOFF FAIL, 26 checks passed; failed: rtl (three registers unpaired, 16 bank inputs
   undecided); open: slack (setup -1.2 ps at SS on one endpoint).
