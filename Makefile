@@ -137,16 +137,18 @@ $(1)-eco: $(1)-route
 	   $$($(1).run) bash flow/gds.sh $$($(1).build) $$($(1).design) '$$($(1).macros)'; \
 	   $$($(1).run) $$(PYTHON_EXE) flow/gds_image.py $$($(1).build)/6_final.gds $$($(1).build)/6_final.png"
 
-# timing and abstract views for the level above, one corner a session
+# timing and abstract views for the level above, one corner a session, each
+# written by the timing model and then corrected by the partition's own timing
 $(1)-views: $(1)-$$($(1).view_target)
 	@$$(STAGE) views_$$($(1).view_stage) --build $$($(1).build) \
-	  --inputs $$($(1).build)/$$($(1).view_stage).odb $$($(1).sdc) $$($(1).common) flow/views.tcl \
+	  --inputs $$($(1).build)/$$($(1).view_stage).odb $$($(1).sdc) $$($(1).common) flow/views.tcl flow/view_timing.tcl flow/view_lib.tcl \
 	  --outputs $$($(1).view_dir)/$$($(1).design).lef $$($(1).view_dir)/$$($(1).design)_slow.lib \
 	    $$($(1).view_dir)/$$($(1).design)_fast.lib $$($(1).view_dir)/$$($(1).design)_typical.lib \
 	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) --setting source=$$($(1).view_stage) \
 	  "export $$($(1).environment) VIEW_SOURCE=$$($(1).view_stage) VIEW_DIR=$$($(1).view_dir); \
 	   for corner in slow fast typical; do \
-	     VIEW_CORNER=\$$$$corner $$($(1).openroad) flow/views.tcl; \
+	     VIEW_CORNER=\$$$$corner $$($(1).openroad) flow/views.tcl && \
+	     VIEW_CORNER=\$$$$corner $$($(1).openroad) flow/view_timing.tcl || exit 1; \
 	   done"
 
 # the placed database against the floorplan and scan targets
