@@ -10,6 +10,101 @@ set_wire_rc -clock -layer M5
 set_flow_dont_use
 keep_abutted_nets
 
+# the buffers of a partition's clock branch: its own buffer and the delay
+# buffers in front of it
+proc partition_branch {inst} {
+  set block [ord::get_db_block]
+  set tap [$block findInst clkbuf_[$inst getName]]
+  if {$tap eq "NULL"} { error "trim_partition_clocks: no clkbuf_[$inst getName]" }
+  set buffers [list $tap]
+  set pin [$tap findITerm A]
+  while {1} {
+    set driver ""
+    foreach term [[$pin getNet] getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq "" || ![string match clkbuf_pad_* [[$driver getInst] getName]]} break
+    lappend buffers [$driver getInst]
+    set pin [[$driver getInst] findITerm A]
+  }
+  return $buffers
+}
+
+# the master one flavor slower (step 1) or faster (-1), or {} at the end
+proc flavor_step {master step} {
+  set order {SL L R}
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem flavor]} { return {} }
+  set index [expr {[lsearch -exact $order $flavor] + $step}]
+  if {$index < 0 || $index >= [llength $order]} { return {} }
+  set found [[ord::get_db] findMaster $stem[lindex $order $index]]
+  return [expr {$found eq "NULL" ? {} : $found}]
+}
+
+proc partition_clock_arrivals {} {
+  # arrivals are read from the graph once timing is brought up to date
+  sta::worst_slack_cmd max
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst findITerm clk] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/clk]
+    set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $at clk slow]} { error "trim_partition_clocks: no clk arrival at SS on [$inst getName]/clk" }
+    dict set found $inst [expr {1e12 * [dict get $at clk slow]}]
+  }
+  return $found
+}
+
+proc partition_clock_spread {arrivals} {
+  set values [dict values $arrivals]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# Rounds of one swap a partition: each buffer of its branch is tried one
+# flavor either way, and the swap that brings its pin nearest the latest
+# pin at SS is kept if it gains at least 1 ps.
+proc trim_partition_clocks {} {
+  estimate_parasitics -global_routing
+  set arrivals [partition_clock_arrivals]
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts [format "trim_partition_clocks: before, SS %s, spread %.1f ps" \
+    [join [lmap {inst at} $arrivals {format "%s %.1f" [$inst getName] $at}] ", "] \
+    [partition_clock_spread $arrivals]]
+  for {set round 1} {$round <= 4} {incr round} {
+    set swaps 0
+    foreach inst [dict keys $arrivals] {
+      set error [expr {abs([dict get $arrivals $inst] - $target)}]
+      if {$error < 2.5} continue
+      set best {}
+      foreach buffer [partition_branch $inst] {
+        set master [$buffer getMaster]
+        foreach step {1 -1} {
+          set other [flavor_step $master $step]
+          if {$other eq {}} continue
+          $buffer swapMaster $other
+          estimate_parasitics -global_routing
+          set at [dict get [partition_clock_arrivals] $inst]
+          $buffer swapMaster $master
+          if {abs($at - $target) < $error - 1.0} {
+            set error [expr {abs($at - $target)}]
+            set best [list $buffer $other]
+          }
+        }
+      }
+      if {$best eq {}} continue
+      lassign $best buffer other
+      $buffer swapMaster $other
+      incr swaps
+      puts [format "trim_partition_clocks: round %d, %s %s" $round [$buffer getName] [$other getName]]
+    }
+    estimate_parasitics -global_routing
+    set arrivals [partition_clock_arrivals]
+    if {!$swaps} break
+  }
+  puts [format "trim_partition_clocks: after, SS %s, spread %.1f ps" \
+    [join [lmap {inst at} $arrivals {format "%s %.1f" [$inst getName] $at}] ", "] \
+    [partition_clock_spread $arrivals]]
+}
+
 # constraints against the built tree, scan_enable free as in placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -37,6 +132,23 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/6_conges
 estimate_parasitics -global_routing
 repair_design -slew_margin 25 -max_utilization 85
 repair_timing -setup -setup_margin 5 -max_utilization 85
+# Setup repair clones and resizes after the slew repair: the second release
+# run's global route ended with 2 slew misses (clone5024/A 332 ps), which
+# sign-off found again after routing. The slew repair runs again after it.
+repair_design -slew_margin 25 -max_utilization 85
+
+# The partitions' clock pins against each other, on the global routes. The
+# tree is balanced at placement on estimated wires, and the trunk's branches
+# to the partitions came out of global routing up to 13.5 ps apart at SS
+# (partition 0 at 364.4 ps, partition 2 at 350.9 ps); routed, they were 16.6
+# ps apart, so the global routes foretell them. Each partition's branch is
+# trimmed towards the latest pin by swapping its own buffer and its delay
+# buffers to slower flavors, which keeps every footprint and wire. The
+# latest and not the mean, since an early partition is what fails: against
+# the corrected partition views, sign-off read setup -14.2 ps at SS on the
+# core inputs of partition 2, the earliest, and hold -6.6 ps at FF from
+# partition 3's outputs into the channel registers beside its pins.
+trim_partition_clocks
 
 # repair_timing -hold stopped this stage when eight of its buffers found no
 # legal site within the legalizer's reach (DPL-0036), so hold is repaired
@@ -54,8 +166,12 @@ join_west_end
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
 estimate_parasitics -global_routing
-foreach corner {fast slow} {
-  mend_hold $corner 10 100 -global_routing
+# A margin of 15 ps: the second release run mended to 10 ps and left four
+# rounds' last endpoints at 5.1 ps on the global routes, which sign-off read
+# at -3.1 ps (scan_in[7] into partition 0). The fast corner gets a second
+# call, that is up to eight rounds.
+foreach corner {fast fast slow} {
+  mend_hold $corner 15 100 -global_routing
 }
 check_placement -verbose
 
