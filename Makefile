@@ -10,7 +10,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS
 PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan pdn place cts route views check ci-partition test-floorplan-check test-floorplan-check-pins test-ci-checks test-eco-swaps
+.PHONY: all synth floorplan pdn place cts route views check ci-partition test-floorplan-check test-floorplan-check-pins test-ci-checks test-eco-swaps test-view-lib
 all: place
 
 include flow/checker_partition.mk
@@ -186,7 +186,7 @@ route: $(LEVEL)-route
 views: $(LEVEL)-views
 check: $(LEVEL)-check
 
-ci-partition: checker_partition-ci test-floorplan-check test-floorplan-check-pins test-ci-checks test-eco-swaps
+ci-partition: checker_partition-ci test-floorplan-check test-floorplan-check-pins test-ci-checks test-eco-swaps test-view-lib
 
 # the floorplan check must fail on a settings file that routes on M7
 test-floorplan-check: checker_partition-place
@@ -223,6 +223,15 @@ test-eco-swaps: checker_partition-place
 	  || { echo "test-eco-swaps: failed"; grep test-eco-swaps build/checker_partition/logs/test_eco_swaps.log; \
 	       tail build/checker_partition/logs/test_eco_swaps.log; exit 1; }
 	@grep test-eco-swaps build/checker_partition/logs/test_eco_swaps.log
+
+# the view edits that correct the partition's timing models move a table and
+# set a constraint as they must, and fail on groups that they cannot read
+# (flow/test_view_lib.tcl)
+test-view-lib:
+	@mkdir -p build/checker_partition/logs
+	@openroad -exit -no_init flow/test_view_lib.tcl > build/checker_partition/logs/test_view_lib.log 2>&1 \
+	  || { echo "test-view-lib: failed"; grep test-view-lib build/checker_partition/logs/test_view_lib.log; exit 1; }
+	@grep test-view-lib build/checker_partition/logs/test_view_lib.log
 
 # the CI checks must fail on constraints that name a missing port
 test-ci-checks: checker_partition-place
