@@ -170,9 +170,59 @@ estimate_parasitics -global_routing
 # rounds' last endpoints at 5.1 ps on the global routes, which sign-off read
 # at -3.1 ps (scan_in[7] into partition 0). The fast corner gets a second
 # call, that is up to eight rounds.
+# The nets between the port buffer band and the partitions' core pins are
+# dont_touch, so the hold mend leaves their pins to the band's own step below.
+rename insert_buffer insert_buffer_anywhere
+proc insert_buffer {args} {
+  set index [lsearch -exact $args -load_pins]
+  if {$index >= 0} {
+    foreach pin [lindex $args [expr {$index + 1}]] {
+      if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] isDoNotTouch]} {
+        puts "mend_hold: [get_full_name $pin] is on a kept band net, left to the band's hold step"
+        return
+      }
+    }
+  }
+  insert_buffer_anywhere {*}$args
+}
 foreach corner {fast fast slow} {
   mend_hold $corner 15 100 -global_routing
 }
+rename insert_buffer {}
+rename insert_buffer_anywhere insert_buffer
+
+# Hold at the partitions' core pins, which the corrected partition views
+# time with the partition's derates: each band buffer in front of a pin
+# under the margin at FF goes one flavor slower (SLVT to LVT to RVT), which
+# keeps its footprint and wires, where setup through it keeps 25 ps at SS.
+proc band_hold_swaps {margin room} {
+  set total 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set swaps 0
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} continue
+      set net [get_nets -of_objects $pin]
+      if {$net eq "" || ![[sta::sta_to_db_net $net] isDoNotTouch]} continue
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} continue
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {![string match band_* [$inst getName]]} continue
+      set setup [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0]
+      if {$setup eq "" || [get_property $setup slack] < $room} continue
+      set other [flavor_step [$inst getMaster] 1]
+      if {$other eq {}} continue
+      $inst swapMaster $other
+      incr swaps
+    }
+    incr total $swaps
+    puts "band_hold_swaps: round $round, $swaps band buffers one flavor slower"
+    if {!$swaps} break
+  }
+  return $total
+}
+band_hold_swaps 15 25
 check_placement -verbose
 
 # ASAP7's LEF states no antenna rule and the kit has no diode, so the check
