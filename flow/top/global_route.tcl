@@ -213,7 +213,10 @@ proc band_hold_swaps {margin room} {
       if {$setup eq "" || [get_property $setup slack] < $room} continue
       set other [flavor_step [$inst getMaster] 1]
       if {$other eq {}} continue
+      # the kept buffer is released for the swap alone
+      $inst setDoNotTouch 0
       $inst swapMaster $other
+      $inst setDoNotTouch 1
       incr swaps
     }
     incr total $swaps
