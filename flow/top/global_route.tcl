@@ -198,11 +198,16 @@ rename insert_buffer_anywhere insert_buffer
 proc band_hold_swaps {margin room} {
   set total 0
   for {set round 1} {$round <= 3} {incr round} {
-    set swaps 0
+    # path ends of one search are gone after the next, and after a swap
+    set names {}
     foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 \
                     -endpoint_path_count 1 -slack_max $margin] {
       set pin [get_property $path endpoint]
-      if {[get_property $pin is_port]} continue
+      if {![get_property $pin is_port]} { lappend names [get_full_name $pin] }
+    }
+    set chosen {}
+    foreach name $names {
+      set pin [get_pins $name]
       set net [get_nets -of_objects $pin]
       if {$net eq "" || ![[sta::sta_to_db_net $net] isDoNotTouch]} continue
       set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -212,16 +217,18 @@ proc band_hold_swaps {margin room} {
       set setup [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0]
       if {$setup eq "" || [get_property $setup slack] < $room} continue
       set other [flavor_step [$inst getMaster] 1]
-      if {$other eq {}} continue
+      if {$other ne {} && ![dict exists $chosen $inst]} { dict set chosen $inst $other }
+    }
+    dict for {inst other} $chosen {
       # the kept buffer is released for the swap alone
       $inst setDoNotTouch 0
       $inst swapMaster $other
       $inst setDoNotTouch 1
-      incr swaps
     }
-    incr total $swaps
-    puts "band_hold_swaps: round $round, $swaps band buffers one flavor slower"
-    if {!$swaps} break
+    incr total [dict size $chosen]
+    puts "band_hold_swaps: round $round, [llength $names] endpoints under $margin ps at FF,\
+      [dict size $chosen] band buffers one flavor slower"
+    if {![dict size $chosen]} break
   }
   return $total
 }
