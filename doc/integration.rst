@@ -59,6 +59,28 @@ The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT at 0.70
 memories have a typical view only, so their arcs are the typical ones at every corner and timing through them
 is an estimate.
 
+The timing models are corrected after they are written (``flow/view_timing.tcl``, in the same make stage).
+OpenROAD's ``write_timing_model`` leaves out the constraints' timing derates (0.95 early, 1.05 late on cells
+and wires), and it writes an output's clk-to-output arc from the output's late path. A timing run at the top
+derates the model's arcs as it derates its own cells, but not the model's setup and hold constraints. As
+written, every input's constraints were therefore 6 to 26 ps short of what the partition needs with its
+derates, and the FF model's outputs arrived 5 to 12 ps late, which a hold check at the top reads as
+margin. The correction times the partition alone at each corner from its clk pin and writes:
+
+- each input's setup and hold constraints, rise and fall, with the derates (the period less the worst setup
+  slack from the input, and its worst hold slack negated, with no clock uncertainty, which the top adds);
+- in the FF model only, which the top's hold checks read, each output's clk-to-output table moved so that it
+  gives the output's earliest arrival without derates at the constraints' 4 fF load; the table's slope over
+  load and its transitions stay as written. The SS and TT models keep the late arcs, so hold read at the top
+  at SS or TT through a partition output is optimistic by up to the same 5 to 12 ps; flat timing checks hold
+  at SS and FF with the netlists, and nothing checks it at TT.
+
+On the second release run's routed partition the correction moved the SS constraints by 9.7 to 26.4 ps
+(median 19.4), the FF ones by 5.8 to 14.7 ps and the FF output arcs by -11.8 to -5.0 ps. Against the
+corrected models, sign-off of that run's routed top reads setup -14.2 ps at SS (core inputs of partition 2)
+and hold -11.4 ps at FF, the misses that flat timing had found, where the uncorrected models gave setup
++1.2 ps and hold -3.1 ps (``runs/release_run.rst``, third run).
+
 The kit has one extraction rule file, and it holds a single extraction model. OpenRCX cannot extract a second
 corner from it: asked for three corners, it stops with RCX-0222 and writes nothing. The three SPEF files of
 a level are therefore one and the same extraction, written under each corner's name, and their SHA256 sums
