@@ -1,6 +1,132 @@
 Release runs
 ============
 
+Third release run
+-----------------
+
+This run took the second run's clone forward from commit 91df18e to d88a9d1 on the same machine (15 cores,
+48 GB), from 20:26 to 00:05 UTC. The base partition's routed database and its sign-off stand from the second
+run; the partition's views and the whole top were made again. It was not one ``make signoff``: its steps ran
+one by one as make targets in the clone. Every figure below comes from this run unless it names another.
+
+How the run went
+~~~~~~~~~~~~~~~~
+
+- Partition views, commit d887acb: 188 s for the three corners, written by the timing model and corrected by
+  the partition's own timing (below); the global-route views the same way.
+- Top, commits 9a8e4bf to c8fcbe8: floorplan unchanged (its output the same in bytes), placement 43 s, clock
+  tree 248 s, global route 480 s, detailed route 2,989 s on four threads (0 violations), ECO 249 s (36
+  threshold swaps, ``ECO_FULL=0``), GDS 12 s. The global route stopped twice on the new band hold step before
+  it ran through (RSZ-3017 on a kept band net, then ODB-0368 on a kept buffer's swap, then an STA assertion
+  from path ends read after a swap); each cause was fixed in the commit named in the step list.
+- The top's make also ran the partition's ECO again (260 s), since ``ECO_FULL=0`` on its command line changed
+  that stage's settings: the same 43 swaps, a database that differs in bytes, and the same views' figures. Its
+  sub-make then started the partition's detailed route, which was stopped at once; the later steps ran with
+  ``PARTITION_FINAL_VIEWS=./build/checker_partition/views``, which keeps the top's make from calling the
+  partition's, as in the second run.
+- Sign-off: partition 442 s, top 1,003 s, then the top again (below); flat timing 258 s; flat clock after the
+  top's second sign-off.
+
+Changes in this run
+~~~~~~~~~~~~~~~~~~~
+
+Partition views corrected by the partition's own timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The second run's top passed setup (+1.2 ps) where flat timing failed it (-19.7 ps), and flat timing found a
+hold miss at partition 3's outputs that the top's own sign-off did not. The cause is in the partition's
+timing models. On the routed partition at FF, ``release_request[57]`` fell 174.6 ps after clk at the 4 fF
+load in the model, while the partition alone, timed from its clk pin, gave::
+
+   min path, with derates     157.9 ps   (clock 100.4, QN 136.7)
+   min path, without derates  166.2 ps
+   max path, with derates     184.9 ps
+   max path, with the late derate set to 0.95
+                              167.3 ps
+
+and the model's constraint for ``core_load_valid`` (setup 21.8 ps, hold 29.4 ps) equalled the partition's own
+figures without derates, where with them it needs 30.1 ps and 43.9 ps. ``write_timing_model`` leaves the
+derates out and writes each output from its late path. The top derates the model's arcs but not its
+constraints, so it read every core input 6 to 26 ps too well and, at FF, every output 5 to 12 ps too late.
+``flow/view_timing.tcl`` now rewrites each corner's model in a session of its own (every input's setup and
+hold constraints with the derates; the FF model's outputs on the earliest path without derates)::
+
+   view_timing: slow: 223 inputs, constraints moved by 9.7 to 26.4 ps (median 19.4)
+   view_timing: fast: 223 inputs, constraints moved by 5.8 to 14.7 ps (median 10.8)
+   view_timing: fast: 260 outputs, arcs moved by -11.8 to -5.0 ps (median -9.0) at 4 fF
+   view_timing: typical: 223 inputs, constraints moved by 7.2 to 18.9 ps (median 13.9)
+
+Against the corrected views, sign-off of the second run's routed top (``--only slack``) read setup -14.2 ps
+at SS (core2_load_valid into partition 2, 3 endpoints) and hold -11.4 ps at FF (35 endpoints: the scan_in
+ports into partition 0, partition 3's outputs into the channel registers at -6.6 ps, and partition 2's into
+``g_release[2]``), the misses that flat timing had found. ``make test-view-lib`` (in CI) shows the edits and
+their failures on unreadable input.
+
+Partition clock branches trimmed on the global routes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's tree balances at placement on estimated wires. On the second run's top the partitions' clock pins
+were 2.3 ps apart at the tree (337.5, 335.2, 335.3, 337.1 ps at SS), 13.5 ps apart on the global routes
+(364.4, 360.2, 350.9, 355.6) and 16.6 ps apart routed (366.0, 362.6, 349.4, 354.6): the global routes foretell
+the routed branches. The global route stage now swaps each early partition's clock buffer and delay buffers
+to slower flavors towards the latest pin, keeping every footprint and wire::
+
+   trim_partition_clocks: before, SS u_partition0 363.6, u_partition1 359.7, u_partition2 351.9, u_partition3 356.3, spread 11.8 ps
+   trim_partition_clocks: round 1, clkbuf_pad_81 BUFx4_ASAP7_75t_R
+   trim_partition_clocks: after, SS u_partition0 363.6, u_partition1 359.7, u_partition2 360.9, u_partition3 356.3, spread 7.4 ps
+
+Partition 3's branch is one RVT buffer with no slower flavor left, and partition 1 (3.9 ps early) had no
+single swap that brought it 1 ps nearer: each went past the target by more.
+
+Hold and slew at the top's global route
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Hold is mended to 15 ps (10 before) in up to eight rounds at FF. Core pins whose band nets are kept take no
+hold buffer; their band buffers go one flavor slower instead where setup keeps 25 ps (70 and 52 swaps in two
+rounds, then none left with room). The slew repair runs again after the setup repair, whose clones had left
+2 slew misses in the second run. The global route ended at setup -26.4 ps at SS (the four core load-valid
+inputs), hold +4.7 ps at FF and no slew miss on its estimate.
+
+Verdicts
+~~~~~~~~
+
+- ``checker_partition``: SIGNOFF PASS, 27 passed, setup +10.3 ps at SS and hold +5.5 ps at FF, as in the
+  second run.
+- ``fingerprint_checker``: SIGNOFF OPEN, 26 passed; open: slack (setup -4.0 ps at SS on 2 endpoints, core1 and
+  core3 load-valid inputs; hold -9.8 ps at FF on 7, partition 0's scan inputs and ``u_arbiter.u_port1``),
+  electrical (1 slew pin, 322.1 ps at ``_11514_/Y``), each in ``signoff/pending`` with its cause. Judged against
+  the corrected partition views; the second run's +1.2 ps setup and -3.1 ps hold were read against the
+  uncorrected ones. Its first sign-off in this run also failed ``levels``, because it started while the
+  partition's run had not yet written its report; run again after it, ``levels`` passed.
+- Flat timing: func fails with setup -13.3 ps at SS on 4 endpoints (core1, core3 and core2 load-valid inputs
+  into their partitions' clock gate enables, -13.3, -12.7 and -9.2 ps) and hold -3.0 ps at FF on 4 endpoints
+  (``u_arbiter.u_port1`` staging to head_request registers, the top's own); shift passes (hold +8.6 ps at FF).
+  The second run had setup -19.7 ps and hold -7.3 ps (27 endpoints); partition 3's outputs into the channel
+  registers now pass.
+- Flat clock: fails at every corner on the partitions' offset from the top's mean, 11.8 ps at SS (partition 0;
+  at most 10), 18.6 ps at TT (15) and 22.3 ps at FF (20), all four partitions later than the top's registers;
+  the flat skew at FF (74.4 ps) is now within its limit (77.4). The partitions' clock pins are within 5.1 ps of
+  each other at SS (16.6 ps in the second run). The top's own registers came out 19.6 ps earlier routed (mean
+  574.4 ps at SS) than on the global routes (594.0 ps), on which the tree and the trim balance; their leaf
+  wires are estimated as M5 wire. A first attempt at this check failed for want of the top's TT and FF SPEF,
+  since the top's second sign-off run, started beside it, had emptied its folder.
+
+Causes read but not yet fixed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The core load-valid setup misses are the partition's. The input reaches a clock gate's enable through hold
+  buffers that the partition's hold repair put on the shared input ahead of its fanout: the routed partition
+  has five (hold8050, hold7487, hold8051, hold5708, hold7488; 156 ps at SS), while the gate's enable has 78.1
+  ps of hold slack at FF with them (62 ps of them at FF) and only the register behind it (``u_address_array.load_valid_q``)
+  needs the delay. At the top, the input delay's reference register takes the late derate over its whole
+  clock latency with no reconvergence credit on the trunk that it shares with the partition's clock (about
+  20 ps at SS), which the partition's 530 ps budget does not carry. A global-route trial of the partition
+  (``flow/partition/cts.tcl`` and ``global_route.tcl`` with the core inputs' budget 25 ps tighter for repair
+  only, in a scratch clone from the second run's placement) kept 45.5 ps over the tighter budget on that
+  path with three hold buffers on the input; it was not routed. The fix needs a partition run.
+- The top's hold misses at partition 0's scan inputs lie on cells already RVT, and the top's ECO adds no
+  buffer without the reroute that it leaves out.
+
 Second release run
 ------------------
 
