@@ -105,7 +105,7 @@ Open, each with its figure in [signoff/pending](signoff/pending) where a row can
 - `make signoff` as one run from a clean checkout, which the issue of the closure asks for, was not run in this
   state; release 1.0 is not made and no release note is written.
 
-CI (`make ci`) status: passed, 8 of 8 steps in about 9 minutes, on a clean clone of commit be5c5e2; the commit after it changes only this line.
+CI (`make ci`) status: passed, 8 of 8 steps in about 7 minutes (test-view-lib among them), on a clean clone of commit c6899d9; the commit after it changes only this line.
 
 ## Tools
 
