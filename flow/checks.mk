@@ -107,8 +107,16 @@ level-report-fails:
 # the tops' signoff runs side by side, and the own scripts. SIGNOFF_FLAGS=--record writes the figures
 # to runs/signoff.csv. Each step's wall time, each flow stage's and each ECO's outcome
 # (reports/6_eco_status.txt) go to build/checks/signoff_steps.txt, each step's output to
-# build/checks/signoff_logs/.
+# build/checks/signoff_logs/. SIGNOFF_REVISIONS=base leaves the final revision's steps out (its
+# partition is the longest step, and the base levels' run then fits a working session); the record
+# then lists each left-out step as SKIP.
 SIGNOFF_FLAGS ?=
+SIGNOFF_REVISIONS ?= base final
+ifeq ($(filter final,$(SIGNOFF_REVISIONS)),final)
+signoff.final = step
+else
+signoff.final = skip
+endif
 signoff:
 	@mkdir -p $(CHECKS_BUILD)/signoff_logs; \
 	record=$(CHECKS_BUILD)/signoff_steps.txt; : > $$record; \
@@ -121,27 +129,28 @@ signoff:
 	    else echo "FAIL  $$* ($$((SECONDS - start)) s)"; fi; } >> $$record; \
 	  tail -n 3 $$log; \
 	}; \
+	skip() { shift; echo "SKIP  $$* (SIGNOFF_REVISIONS=$(SIGNOFF_REVISIONS))" >> $$record; }; \
 	eco_status() { \
 	  for status in "$$@"; do \
 	    echo "      $$status: $$(cat $$status 2>/dev/null || echo missing)" >> $$record; \
 	  done; \
 	}; \
 	step base_floorplan $(MAKE) --no-print-directory checker_partition-pdn; \
-	step final_partition $(MAKE) --no-print-directory final-partition & final=$$!; \
+	$(signoff.final) final_partition $(MAKE) --no-print-directory final-partition & final=$$!; \
 	step build $(MAKE) --no-print-directory -j2 checker_partition-views top-route; \
 	eco_status build/checker_partition/reports/6_eco_status.txt; \
 	step top $(MAKE) --no-print-directory top-gds & top=$$!; \
 	step signoff_partition signoff run signoff/checker_partition.toml $(SIGNOFF_FLAGS) & partition=$$!; \
 	wait $$final; \
-	eco_status build/checker_partition_final/reports/6_eco_status.txt; \
-	step final_top $(MAKE) --no-print-directory final-top-gds & final_top=$$!; \
-	step signoff_partition_final signoff run signoff/checker_partition_final.toml $(SIGNOFF_FLAGS) & \
+	$(if $(filter final,$(SIGNOFF_REVISIONS)),eco_status build/checker_partition_final/reports/6_eco_status.txt,:); \
+	$(signoff.final) final_top $(MAKE) --no-print-directory final-top-gds & final_top=$$!; \
+	$(signoff.final) signoff_partition_final signoff run signoff/checker_partition_final.toml $(SIGNOFF_FLAGS) & \
 	  partition_final=$$!; \
 	wait $$top $$partition $$final_top $$partition_final; \
 	eco_status build/fingerprint_checker/reports/6_eco_status.txt \
-	  build/fingerprint_checker_final/reports/6_eco_status.txt; \
+	  $(if $(filter final,$(SIGNOFF_REVISIONS)),build/fingerprint_checker_final/reports/6_eco_status.txt); \
 	step signoff_top signoff run signoff/fingerprint_checker.toml $(SIGNOFF_FLAGS) & \
-	step signoff_top_final signoff run signoff/fingerprint_checker_final.toml $(SIGNOFF_FLAGS) & \
+	$(signoff.final) signoff_top_final signoff run signoff/fingerprint_checker_final.toml $(SIGNOFF_FLAGS) & \
 	wait; \
 	for target in four-state scan-partition scan-top scan-check-fails flat-timing flat-timing-fails \
 	    flat-clock-routed flat-clock-fails level-report level-report-fails checker_partition-check \
@@ -150,7 +159,7 @@ signoff:
 	  step $$target $(MAKE) --no-print-directory $$target; \
 	done; \
 	step handoff_base $(MAKE) --no-print-directory handoff REVISION=base; \
-	step handoff_final $(MAKE) --no-print-directory handoff REVISION=final; \
-	step pin-compare $(MAKE) --no-print-directory pin-compare; \
+	$(signoff.final) handoff_final $(MAKE) --no-print-directory handoff REVISION=final; \
+	$(signoff.final) pin-compare $(MAKE) --no-print-directory pin-compare; \
 	echo; cat $$record; \
 	! grep -q "^FAIL" $$record

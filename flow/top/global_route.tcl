@@ -188,6 +188,12 @@ proc insert_buffer {args} {
 foreach corner {fast fast slow} {
   mend_hold $corner 15 100 -global_routing
 }
+# The calls above leave an endpoint whose setup keeps less than 100 ps; in
+# the third release run those were the L2 arbiter's staging to head_request
+# paths (4.7 ps on the global routes, -3.0 ps at sign-off). A last call
+# buffers them where setup keeps 50 ps, since a BUFx2 takes about 30 ps of
+# it at SS.
+mend_hold fast 15 50 -global_routing
 rename insert_buffer {}
 rename insert_buffer_anywhere insert_buffer
 
