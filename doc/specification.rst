@@ -832,7 +832,10 @@ where the registers leave a gap of more than 30 um. Each region has a tap for it
 for its clock gates, each SRAM has a tap of its own, and a local tree is built below each tap and each
 clock gate. Delay buffers in front of the taps, the clock gates and the top root balance these groups
 against each other, at the mean of the slow arrival and the fast one scaled to the slow corner, and put
-the mean of each partition's registers on the mean of the top's registers at SS. A partition's registers
+the mean of each partition's registers 12 ps ahead of the mean of the top's registers at SS. The lead is
+what routing moved them apart in the third release run: balanced within 2.1 ps at the clock tree, the
+partitions ended 12.4 to 17.5 ps after the top's mean routed, since the top's registers came 19.6 ps earlier
+routed than on the global routes. A partition's registers
 are taken to arrive at its clock pin's arrival plus the middle of the shortest and longest clock path that
 its timing view states, which on the routed netlists of both levels lay within 2 ps of the mean of its
 registers. Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper and take ``scan_enable`` on
@@ -843,8 +846,8 @@ the partition's own clock skew plus 25 ps at SS and 20 ps at FF, and the mean cl
 partition's registers lies within 10 ps of the top registers' mean at SS and 20 ps at FF. The partition's
 tree sets most of the figure and is signed off with the partition (78 ps at SS on the routed partition).
 The top's registers, whose own skew is under 35 ps, lie inside that spread when both levels share a mean.
-The core ports' boundary budget allows 5 ps between the means at SS after the clock tree, and 5 ps more
-is left for routing, which moves the branches apart, so 10 ps. The flat figure grows by the offsets on
+The core ports' boundary budget allows 5 ps between the routed means at SS, and 5 ps more is left for
+what routing moves beyond the tree's lead, so 10 ps. The flat figure grows by the offsets on
 both sides, twice 10 ps, and by about 5 ps between the four partition pins, which gives 25 ps. At FF the
 partitions' branches, which hold more wire than the top's delay buffers, arrive up to 15 ps after the
 top's mean, which the 20 ps allow, while the partition's own spread shrinks with its delays.

@@ -155,6 +155,9 @@ proc eco_plan_swaps {margin file spef} {
     puts [format "eco: hold swap round %d: %d cells to a slower flavor, hold was %.1f ps at fast" $round $count $hold]
     if {$count == 0} break
   }
+  # then slew, by swaps to faster flavors
+  set count [eco_slew_swaps 0.95 $eco_hold_margin]
+  if {$count} { eco_read_spef $spef }
   eco_report "planned threshold swaps"
   set lines {}
   foreach inst [$block getInsts] {
@@ -223,6 +226,65 @@ proc eco_hold_swaps {margin room} {
     incr swapped
   }
   return $swapped
+}
+
+# Slew by threshold swaps: the driver of a pin over FRACTION of the kit's
+# 320 ps limit on the extracted wires goes to the next faster flavor (RVT to
+# LVT, LVT to SLVT), which drives harder in the same footprint, where hold
+# through its output keeps ROOM ps at the fast corner. The third release
+# run's top kept one pin over the limit after the global route's repair with
+# its margin (322.1 ps at SS on an RVT inverter). A pin that the report
+# names but the database does not know is listed and left. Returns the
+# number of cells swapped.
+proc eco_faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
+    set next ${base}_ASAP7_75t_L
+  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    set next ${base}_ASAP7_75t_SL
+  } else {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $next]
+}
+
+proc eco_slew_swaps {fraction room} {
+  global reports
+  set limit_ps 320.0
+  set file $reports/6_eco_slew_check.txt
+  set_max_transition [expr {$limit_ps * $fraction}] [current_design]
+  report_check_types -max_slew -violators > $file
+  set_max_transition $limit_ps [current_design]
+  set channel [open $file]
+  set names {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name]} {
+      dict set names $name 1
+    }
+  }
+  close $channel
+  set chosen {}
+  foreach name [dict keys $names] {
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    set driver [expr {$net eq "" ? "" : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+    if {[llength $driver] != 1} {
+      puts "eco: slew at $name: no single driving cell pin found, left"
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [dict exists $chosen $inst]} continue
+    set master [eco_faster_master $inst]
+    if {$master eq "NULL"} continue
+    set hold [get_property $driver slack_min]
+    if {$hold ne "" && $hold < $room} continue
+    puts "eco: slew at $name, [$inst getName] to [$master getName]"
+    dict set chosen $inst $master
+  }
+  dict for {inst master} $chosen { $inst swapMaster $master }
+  puts "eco: slew swaps: [dict size $names] pins over [format %.0f [expr {$limit_ps * $fraction}]] ps,\
+    [dict size $chosen] cells to a faster flavor"
+  return [dict size $chosen]
 }
 
 proc eco_apply_swaps {file} {

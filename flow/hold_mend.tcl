@@ -3,20 +3,55 @@
 # from QN into the next entry's SI. Those endpoints get a buffer of their
 # own on the load pin, one per round, where the endpoint's setup slack
 # allows it. Returns the number of buffers inserted.
+#
+# With ::mend_hold_branches set, an endpoint whose setup keeps less than the
+# room gets its buffer instead on the first data pin back along its hold
+# path through which setup keeps the room: a register fed through a gate
+# whose other input is setup-critical is delayed on its own branch only.
+set ::mend_hold_branches 0
 proc mend_hold {corner margin_ps setup_room_ps estimate} {
   set inserted 0
   for {set round 1} {$round <= 4} {incr round} {
     set endpoints {}
+    set branches {}
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 500 \
                     -endpoint_path_count 1 -slack_max $margin_ps] {
       set pin [get_property $path endpoint]
-      if {![get_property $pin is_port]} { lappend endpoints [get_full_name $pin] }
+      if {[get_property $pin is_port]} continue
+      set name [get_full_name $pin]
+      lappend endpoints $name
+      if {$::mend_hold_branches} {
+        # data input pins along the path, from the endpoint back, before its
+        # launching register's output
+        set inputs {}
+        foreach point [lreverse [get_property $path points]] {
+          set point_pin [get_property $point pin]
+          if {[get_property $point_pin is_port]} break
+          if {[get_property $point_pin direction] ne "input"} {
+            set master [[sta::sta_to_db_inst [$point_pin instance]] getMaster]
+            if {[$master findMTerm CLK] ne "NULL"} break
+            continue
+          }
+          if {[get_full_name $point_pin] ne $name} { lappend inputs [get_full_name $point_pin] }
+        }
+        dict set branches $name $inputs
+      }
     }
     # path ends of one search are gone after the next, so setup is read after
     set pins {}
     foreach name $endpoints {
       set setup [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0]
-      if {$setup ne "" && [get_property $setup slack] < $setup_room_ps} continue
+      if {$setup ne "" && [get_property $setup slack] < $setup_room_ps} {
+        if {![dict exists $branches $name]} continue
+        foreach input [dict get $branches $name] {
+          set through [get_property [get_pins $input] slack_max]
+          if {$through ne "" && $through >= $setup_room_ps} {
+            if {$input ni $pins} { lappend pins $input }
+            break
+          }
+        }
+        continue
+      }
       lappend pins $name
     }
     if {![llength $pins]} break

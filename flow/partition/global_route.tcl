@@ -10,13 +10,6 @@ set_flow_rc
 set_wire_rc -clock -layer M5
 set_flow_dont_use
 
-# constraints against the built tree, scan_enable free as in placement
-set ::clock_tree_built 1
-estimate_parasitics -placement
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_enable]
-source flow/partition/core_hold.tcl
-
 # M7 and above belong to the top; M1 serves pin access only
 set_routing_layers -signal M2-M6 -clock M4-M6
 # M2 carries every cell pin's access, and the first detailed route left most
@@ -32,6 +25,17 @@ set_global_routing_layer_adjustment M4-M6 0.25
 # reaches the detailed router.
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
+
+# Constraints against the built tree, scan_enable free as in placement, read
+# on the global routes: the port budgets take their reference register at
+# the registers' mean arrival when they are read, so read on placement
+# estimates, as before, they were timed from a register whose arrival the
+# global routes then moved (at the top, 46.6 ps after the mean at SS).
+set ::clock_tree_built 1
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_enable]
+source flow/partition/core_hold.tcl
 
 # Repair against the global routes, then reroute what moved. Margins come
 # from the second pass, where sign-off's extraction read routed slews up to

@@ -377,8 +377,15 @@ proc pad {group count} {
 # whose branches hold more wire than buffers, came 15 ps late at the fast
 # corner. Each partition's registers are put on the mean of the top's
 # registers at the slow corner, which the boundary budget of the core
-# ports needs (design review, R24).
+# ports needs (design review, R24), less a lead for what routing moves:
+# in the third release run the partitions, balanced here within 2.1 ps of
+# the top's mean at SS, ended 12.4 to 17.5 ps after it routed (the flow's
+# extraction; sign-off's flat clock figure read 11.8 ps for partition 0),
+# where the flat clock figure allows 10. The top's registers came 19.6 ps
+# earlier routed than on the global routes, the partitions' pins within 2.0
+# ps of theirs. The partitions are balanced 12 ps ahead of the top's mean.
 set ratio 0.6
+set partition_lead 12.0
 proc balance_values {found} {
   global ratio group_size
   set registers 0
@@ -397,7 +404,9 @@ proc balance_values {found} {
   }
   set offset [expr {($combined_sum - $slow_sum) / $registers}]
   dict for {group times} $found {
-    if {[lindex $group 0] eq "partition"} { dict set values $group [expr {[lindex $times 0] + $offset}] }
+    if {[lindex $group 0] eq "partition"} {
+      dict set values $group [expr {[lindex $times 0] + $offset + $::partition_lead}]
+    }
   }
   return $values
 }

@@ -105,14 +105,6 @@ proc trim_partition_clocks {} {
     [partition_clock_spread $arrivals]]
 }
 
-# constraints against the built tree, scan_enable free as in placement
-set ::clock_tree_built 1
-estimate_parasitics -placement
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_enable]
-# the enable's setup is judged in signoff's shift mode, as in placement
-set_false_path -setup -from [get_ports scan_enable]
-
 # The partitions' abstracts block M1 to M6, so only M7 crosses them and
 # every horizontal bus below it takes the south channel. M1 serves pin
 # access only.
@@ -124,6 +116,19 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # reaches the detailed router.
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
+
+# Constraints against the built tree, scan_enable free as in placement, read
+# on the global routes: the port budgets take their reference register at
+# the registers' mean arrival when they are read. Read on placement
+# estimates, as before, they took u_compare.spare[164], whose arrival the
+# global routes put 46.6 ps after the mean at SS, and the stage repaired the
+# ports' paths against that register (a test run of this stage).
+set ::clock_tree_built 1
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_enable]
+# the enable's setup is judged in signoff's shift mode, as in placement
+set_false_path -setup -from [get_ports scan_enable]
 
 # Repair against the global routes, then reroute what moved. The third
 # pass repaired slew here with no margin and sign-off's extraction read 24
@@ -190,10 +195,14 @@ foreach corner {fast fast slow} {
 }
 # The calls above leave an endpoint whose setup keeps less than 100 ps; in
 # the third release run those were the L2 arbiter's staging to head_request
-# paths (4.7 ps on the global routes, -3.0 ps at sign-off). A last call
+# paths (4.7 ps on the global routes, -3.0 ps at sign-off), whose AO21 in
+# front of the register also takes the setup-critical select. A last call
 # buffers them where setup keeps 50 ps, since a BUFx2 takes about 30 ps of
-# it at SS.
+# it at SS, on the endpoint or else on the first pin back along the hold
+# path (the AO21's data input) through which setup keeps it.
+set ::mend_hold_branches 1
 mend_hold fast 15 50 -global_routing
+set ::mend_hold_branches 0
 rename insert_buffer {}
 rename insert_buffer_anywhere insert_buffer
 
