@@ -104,7 +104,8 @@ $(1)-route: $(1)-grt
 	    $$($(1).build)/6_final.png \
 	  --setting threads=$$($(1).route_threads) --setting cpus=$$($(1).route_cpus) \
 	  "export $$($(1).environment); \
-	   taskset -c $$($(1).route_cpus) openroad -exit -no_init -threads $$($(1).route_threads) $$($(1).scripts)/route.tcl; \
+	   THREADS=$$($(1).route_threads) taskset -c $$($(1).route_cpus) openroad -exit -no_init \
+	     -threads $$($(1).route_threads) $$($(1).scripts)/route.tcl; \
 	   $$($(1).run) bash flow/gds.sh $$($(1).build) $$($(1).design) '$$($(1).macros)'; \
 	   $$($(1).run) $$(PYTHON_EXE) flow/gds_image.py $$($(1).build)/6_final.gds $$($(1).build)/6_final.png"
 
@@ -136,7 +137,8 @@ $(1)-eco: $(1)-route
 	  "export $$($(1).environment); \
 	   EXTRACT_STAGE=6_2_route $$($(1).openroad) flow/extract.tcl; \
 	   bash flow/eco_stage.sh $$($(1).build) $$(ECO_TIME_LIMIT) \
-	     taskset -c $$($(1).route_cpus) openroad -exit -no_init -threads $$($(1).route_threads) $$($(1).scripts)/eco.tcl; \
+	     env THREADS=$$($(1).route_threads) taskset -c $$($(1).route_cpus) openroad -exit -no_init \
+	       -threads $$($(1).route_threads) $$($(1).scripts)/eco.tcl; \
 	   $$($(1).run) bash flow/gds.sh $$($(1).build) $$($(1).design) '$$($(1).macros)'; \
 	   $$($(1).run) $$(PYTHON_EXE) flow/gds_image.py $$($(1).build)/6_final.gds $$($(1).build)/6_final.png"
 

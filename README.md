@@ -123,7 +123,7 @@ package `rumur` and a C compiler.
 | `make checker_partition-grt`, `-route`, `-eco`, `-views` | the partition's global route, detailed route (1 h 37 min on eight threads in the third pass), timing ECO with fill and GDS, and its abstract and timing views (one corner a session) |
 | `make top-grt`, `top-route`, `top-eco`, `top-gds` | the same for the top: placed, clocked and routed against the partition's global-route views (`PARTITION_VIEWS`), its ECO and GDS against the routed ones (`PARTITION_FINAL_VIEWS`) |
 | `make final-sources`, `make final` | the final revision's patched sources, and both levels of the final revision built in the base revision's databases |
-| `make signoff` | both revisions of every level to GDS (the top routed beside the partition), all four `signoff run`s (`SIGNOFF_FLAGS=--record` records them), the project's own scripts with their failing cases, both hand-offs and the pin comparison, with each stage's wall time in `build/checks/signoff_steps.txt`; outside CI, hours |
+| `make signoff` | both revisions of every level to GDS (the top routed beside the partition), all four `signoff run`s (`SIGNOFF_FLAGS=--record` records them), the project's own scripts with their failing cases, both hand-offs and the pin comparison, with each stage's wall time in `build/checks/signoff_steps.txt`; `SIGNOFF_REVISIONS=base` leaves the final revision's steps out (listed as SKIP); outside CI, hours |
 | `make handoff REVISION=base` or `final` | the views handed to chip integration, with the pin order files; `make pin-compare` compares the revisions' pins |
 | `make model` | the Murphi models of the protocol and the window buffer pipeline (outside CI, about four minutes) |
 
