@@ -1,6 +1,95 @@
 Release runs
 ============
 
+Fourth release run
+------------------
+
+One ``make signoff SIGNOFF_REVISIONS=base SIGNOFF_FLAGS=--record`` in a clean clone of commit 57f6a67, with
+an empty ``build/``, on one machine (15 cores, 48 GB), from 01:28 to 03:57 UTC (2 h 28 min), with
+``checker_partition.route_threads=10 checker_partition.route_cpus=0-9`` on the command line. It built the base
+partition and the top from RTL to GDS and views, ran both levels' ``signoff run --record`` and every own
+script; the final revision's steps were left out (SKIP in the step list). ``runs/signoff_steps.txt`` is the
+step list that the run wrote, with the top's second sign-off added at its end; every figure below comes from
+this run unless it names another.
+
+How the run went
+~~~~~~~~~~~~~~~~
+
+- Partition: synthesis 32 s, placement 177 s, clock tree 194 s, global route 345 s (setup +15.2 ps at SS,
+  hold +10.0 ps at FF on the estimate), global-route views 137 s, detailed route 5,459 s (0 violations; its
+  first pass left 11,696), ECO 316 s (78 threshold swaps, setup -5.7 -> +10.5 ps at SS on the flow's
+  extraction), views 216 s.
+- The detailed route ran on four threads, not ten: ``flow/platform.tcl`` sets every session's thread count
+  from ``THREADS`` (4), which overrode the route command's ``-threads``. Every earlier partition route ran so
+  too. Commit 14db2f0, after this run, passes the count as ``THREADS`` as well; it changes no figure here.
+- Top, beside the partition's detailed route against its global-route views: placement 44 s, clock tree 253
+  s, global route 613 s (setup +6.4 ps at SS, hold +15.0 ps at FF on the estimate), detailed route 2,966 s on
+  four threads (0 violations), then against the routed views ECO 366 s (32 cells swapped: 1 for setup, 10 for hold
+  and 21 for slew, 14 of which the second plan session took a second flavor faster) and GDS 12 s.
+- Sign-off: partition 301 s, top 634 s; the own scripts 24 minutes in all.
+- The top failed on hold alone (below). Its row went into ``signoff/pending`` at commit 00d4164, with the
+  flat timing and flat clock rows taken out, since both passed, and the top's sign-off ran again in the same
+  clone after ``git pull``, which brought only that row and the thread count change of 14db2f0 (no stage ran).
+
+Changes in this run
+~~~~~~~~~~~~~~~~~~~
+
+- Partition repair budgets (``flow/partition/core_hold.tcl``): the core inputs' setup is repaired 25 ps inside
+  their 530 ps budget, since at the top the input delay's reference register takes no reconvergence credit on
+  the trunk that it shares with the partition's clock; the scan inputs get 20 ps more hold. The core
+  load-valid input now reaches its clock gate's enable through three hold buffers, where it had five. The
+  partition's routed views: core_load_valid's setup constraint at SS 56.6 ps lower, core_store_valid's 46.8
+  ps lower (global-route views, against the third run's).
+- Constraints on the global routes: both levels' global-route stages read their constraints after the
+  global route, on its estimate. The port budgets take their reference register at the registers' mean
+  arrival when they are read; read on placement estimates, as before, the top's took
+  ``u_compare.spare[164]``, which the global routes put 46.6 ps after the mean at SS, so the stage repaired
+  every port path against a late reference. A test run of the top's global route read setup -34.2 ps on a
+  scan input before this change and none after.
+- The top's tree balances the partitions 12 ps ahead of the top's registers at SS (``flow/top/cts.tcl``), the
+  drift that routing brought in the third run. Routed, the partitions now lie within 5.2 ps of the top's mean
+  at SS (11.8 ps in the third run).
+- The top's last hold mend may buffer a data pin back along the hold path where the endpoint's setup is short
+  (``flow/hold_mend.tcl``): the L2 arbiter's staging to head_request paths, behind an AO21 whose select is
+  setup-critical, were left at +4.7 ps on the third run's global routes and at -3.0 ps at sign-off; here the
+  global route ended at +15.0 ps, and none of them is among sign-off's five worst hold paths of ``clk`` at FF
+  (the fifth at +2.1 ps).
+- The ECO's swap plan takes the driver of a pin over 95% of the slew limit one flavor faster where hold keeps
+  its margin (``flow/eco.tcl``). The top's sign-off reads no slew miss (one pin at 322.1 ps in the third
+  run). The plan's slews at the partitions' pins (up to 2,062 ps on test_mode) do not agree with sign-off's,
+  which finds none there; that disagreement is not explained.
+
+Verdicts
+~~~~~~~~
+
+- ``checker_partition``: SIGNOFF PASS, 27 passed; setup +10.5 ps at SS, hold +3.3 ps at FF.
+- ``fingerprint_checker``: SIGNOFF FAIL in the run, 27 passed, failed: slack, hold -3.2 ps at FF in func and
+  shift on 2 of 9,008 endpoints (``scan_in[7]`` -3.2 ps and ``scan_in[6]`` -0.3 ps into ``u_partition0``);
+  setup +14.7 ps at SS; electrical passes (no slew miss). With the hold row in ``signoff/pending`` (00d4164),
+  the second sign-off (13 min) read SIGNOFF OPEN, 27 passed, open: slack, with the same figures. The next
+  worst hold endpoints pass by 1.0 to 2.1 ps (partition 0's core load and store address inputs).
+- Flat timing passes both modes: func setup +14.1 ps at SS, hold +4.2 ps at FF; shift hold +9.6 ps at FF.
+- Flat clock passes at every corner: the partitions' means off the top's by +0.5, -5.2, -0.8 and -5.2 ps at SS
+  (at most 10), +9.6 to +3.0 ps at TT (15), +14.8, +7.8, +4.9 and +9.6 ps at FF (20); flat skew 80.5 ps at SS,
+  61.1 ps at TT and 54.9 ps at FF (limit 77.4 ps at FF); insertion delay 577.8 ps at SS over 19,543 registers.
+- Every other own script passed: four-state, scan shift of every chain at both levels and its failing case,
+  the level report and its failing case, both floorplan checks, the IR total (2.52% VDD, 2.47% VSS), the base
+  hand-off and the pin comparison's failing case. The final revision's hand-off and the pin comparison between
+  the revisions were left out with the final revision.
+
+The top's hold miss
+~~~~~~~~~~~~~~~~~~~
+
+The routed partition's view holds ``scan_in[7]`` to 106.2 ps after its clock pin at FF, where its global-route
+view, against which the top's global route mended hold to 15 ps, held it to 94.2 ps: the partition's routing
+moved it 12.0 ps (3.2 ps in the third run). The top's path is one hold buffer and the port buffer, both RVT,
+so the ECO has no slower flavor to swap to, and a buffer needs the reroute that it leaves out. Flat timing of
+the two routed levels passes the same paths. Three attempts at it are recorded: a mend to 10 ps in the second
+run (-3.1 ps), to 15 ps in the third (-9.8 ps against the corrected views), and 20 ps more hold inside the
+partition here (-3.2 ps). What would remove it, not tried: a larger hold budget for the scan inputs inside the
+partition, or a hold margin at the top's partition pins that covers the views' move between global route and
+routing.
+
 Third release run
 -----------------
 

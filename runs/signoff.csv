@@ -1,17 +1,17 @@
 name,figure,value
 checker_partition,bench_store_rate,0.9885
-checker_partition,cell_area_um2,3574.07
+checker_partition,cell_area_um2,3559.11
 checker_partition,core_area_um2,7606.82
 checker_partition,die_area_um2,7798.4
 checker_partition,excepted_endpoints,0
 checker_partition,exceptions,2
-checker_partition,hold_slack_ns,0.005542
+checker_partition,hold_slack_ns,0.003264
 checker_partition,period_ns,0.937
-checker_partition,power_mw,39.29
-checker_partition,setup_slack_ns,0.010286
+checker_partition,power_mw,39.2416
+checker_partition,setup_slack_ns,0.010549
 checker_partition,synth_cells,16784
 checker_partition,timed_endpoints,17090
-checker_partition,wire_length_um,239778
+checker_partition,wire_length_um,238774
 checker_partition_final,bench_store_rate,0.9885
 checker_partition_final,cell_area_um2,3757.82
 checker_partition_final,core_area_um2,7606.82
@@ -26,19 +26,19 @@ checker_partition_final,synth_cells,17924
 checker_partition_final,timed_endpoints,17660
 checker_partition_final,wire_length_um,257403
 fingerprint_checker,bench_store_rate,0.9885
-fingerprint_checker,cell_area_um2,3056.93
+fingerprint_checker,cell_area_um2,3092.88
 fingerprint_checker,core_area_um2,49958.2
 fingerprint_checker,die_area_um2,50623.2
 fingerprint_checker,excepted_endpoints,560
 fingerprint_checker,exceptions,20
-fingerprint_checker,hold_slack_ns,-0.009786
+fingerprint_checker,hold_slack_ns,-0.003161
 fingerprint_checker,max_delays_ns,0.937
 fingerprint_checker,period_ns,0.937
-fingerprint_checker,power_mw,229.528
-fingerprint_checker,setup_slack_ns,-0.004011
+fingerprint_checker,power_mw,229.45
+fingerprint_checker,setup_slack_ns,0.014672
 fingerprint_checker,synth_cells,12760
 fingerprint_checker,timed_endpoints,19284
-fingerprint_checker,wire_length_um,245655
+fingerprint_checker,wire_length_um,245493
 fingerprint_checker_final,bench_store_rate,0.9885
 fingerprint_checker_final,cell_area_um2,2989.21
 fingerprint_checker_final,core_area_um2,49958.2
