@@ -108,7 +108,7 @@ level-report-fails:
 # to runs/signoff.csv. Each step's wall time, each flow stage's and each ECO's outcome
 # (reports/6_eco_status.txt) go to build/checks/signoff_steps.txt, each step's output to
 # build/checks/signoff_logs/. SIGNOFF_REVISIONS=base leaves the final revision's steps out (its
-# partition is the longest step, and the base levels' run then fits a working session); the record
+# partition is the longest step, and the base levels' run then takes about two and a half hours); the record
 # then lists each left-out step as SKIP.
 SIGNOFF_FLAGS ?=
 SIGNOFF_REVISIONS ?= base final

@@ -52,7 +52,8 @@ What this run changed:
 - The partition repairs its core inputs' setup 25 ps inside their budget and its scan inputs' hold 20 ps
   beyond it; the core load-valid input reaches its clock gate's enable through three hold buffers, not five.
 - Both levels' global routes read their constraints on the global routes, so that the port budgets'
-  reference register sits at the mean there (on placement estimates the top's was 46.6 ps late).
+  reference register sits at the mean there (read on placement estimates, the top's was 46.6 ps late in a
+  test run of its global route).
 - The top's tree balances the partitions 12 ps ahead of its own registers, the drift that routing brought in
   the third run; the top's last hold mend may buffer a data pin back along the path; the ECO's swap plan
   takes drivers of pins near the slew limit one flavor faster.
@@ -104,7 +105,7 @@ Open, each with its figure in [signoff/pending](signoff/pending) where a row can
 - the ECO plan's slews at the partitions' pins (up to 2,062 ps) disagree with sign-off's, which finds none;
 - release 1.0 is not made and no release note is written.
 
-CI (`make ci`) status: see the last commit's line below; it passed 8 of 8 steps in 6 min 32 s on a clean clone of commit 014701d, whose flow is this run's.
+CI (`make ci`) status: passed, 8 of 8 steps in 6 min 22 s, on a clean clone of commit 2ac801e (the record of this run); the commit after it changes only this line, a line of the release run paragraph and a makefile comment.
 
 ## Tools
 
