@@ -247,7 +247,14 @@ proc band_hold_swaps {margin room} {
   }
   return $total
 }
-band_hold_swaps 15 25
+# The margin is 30 ps, twice the mend's: the fourth release run's global
+# route left these paths at 15 ps or more, and sign-off read 1.0 ps at
+# core0_load_address[14], since after routing the top's register tree (the
+# port budgets' reference) arrived 11.0 ps earlier at FF on average, the
+# partitions' clock pins up to 4.9 ps later, and the routed views' hold
+# constraints at the core pins stood up to 5.8 ps over the global-route
+# views'.
+band_hold_swaps 30 25
 check_placement -verbose
 
 # ASAP7's LEF states no antenna rule and the kit has no diode, so the check
