@@ -80,15 +80,21 @@ Verdicts
 The top's hold miss
 ~~~~~~~~~~~~~~~~~~~
 
-The routed partition's view holds ``scan_in[7]`` to 106.2 ps after its clock pin at FF, where its global-route
-view, against which the top's global route mended hold to 15 ps, held it to 94.2 ps: the partition's routing
-moved it 12.0 ps (3.2 ps in the third run). The top's path is one hold buffer and the port buffer, both RVT,
-so the ECO has no slower flavor to swap to, and a buffer needs the reroute that it leaves out. Flat timing of
-the two routed levels passes the same paths. Three attempts at it are recorded: a mend to 10 ps in the second
-run (-3.1 ps), to 15 ps in the third (-9.8 ps against the corrected views), and 20 ps more hold inside the
-partition here (-3.2 ps). What would remove it, not tried: a larger hold budget for the scan inputs inside the
-partition, or a hold margin at the top's partition pins that covers the views' move between global route and
-routing.
+The top's global route mended ``scan_in[7]`` to 15.0 ps at FF (its worst hold, reports/6_global_route_summary.txt
+of the top), and the top's ECO, on the routed partition's views and its own extraction, read -2.2 ps on the
+same path (reports/6_eco_hold.txt). The shift comes from the clock: after routing the top's register tree,
+whose mean sets the port budgets' reference register, arrived 11.0 ps earlier at FF on average (mean 361.7
+ps on the global routes, 350.7 ps routed), and partition 0's clock pin 2.8 ps later (231.1 and 233.9 ps, the
+summaries' own lines). The partition's views moved little on this pin: the routed view's hold constraint on
+``scan_in[7]`` is 106.24 ps at FF (falling), the global-route view's 105.17 ps (a comparison of the two
+views' Liberty files after the run). The record of this run first gave the move as 12.0 ps, from the routed
+view's falling constraint against the global-route view's rising one (94.18 ps); that was wrong. The top's
+path is one hold buffer and the port buffer, both RVT, so the ECO has no slower flavor to swap to, and a
+buffer needs the reroute that it leaves out. Flat timing of the two routed levels passes the same paths.
+Three attempts at it are recorded: a mend to 10 ps in the second run (-3.1 ps), to 15 ps in the third (-9.8
+ps against the corrected views), and 20 ps more hold inside the partition here (-3.2 ps). The core pins of
+partition 0 moved the same way (sign-off 1.0 ps at ``core0_load_address[14]``), where the routed views' hold
+constraints stood up to 5.8 ps over the global-route views'.
 
 Third release run
 -----------------

@@ -32,13 +32,15 @@ sign-off ran a second time in the same clone at commit 00d4164, which adds its h
 | level | verdict | open or failed |
 |---|---|---|
 | `checker_partition` (base) | **SIGNOFF PASS**, 27 passed | none: setup +10.5 ps at SS, hold +3.3 ps at FF |
-| `fingerprint_checker` (base) | SIGNOFF OPEN, 27 passed (SIGNOFF FAIL in the `make signoff` run, before its row) | hold -3.2 ps at FF on 2 endpoints (partition 0's scan_in[7] and scan_in[6]), in [signoff/pending](signoff/pending) with its cause; setup +14.7 ps at SS, no slew miss |
+| `fingerprint_checker` (base) | SIGNOFF OPEN, 27 passed (SIGNOFF FAIL in the `make signoff` run, before its row) | hold -3.2 ps at FF on 2 endpoints (partition 0's scan_in[7] and scan_in[6]), its row in signoff/pending taken out ahead of the fifth release run (90256b3), whose partition and global-route changes address it; setup +14.7 ps at SS, no slew miss |
 | `checker_partition` (final revision) | SIGNOFF FAIL (second run) | setup -39.9 ps at SS (49 endpoints), 6 slew pins (worst 803.3 ps), 2 clock-pin slews (114.7 ps at TT) |
 | `fingerprint_checker` (final revision) | SIGNOFF FAIL (second run) | the base top's slew pins, hold -1.1 ps at FF, the final partition's verdict |
 
 Only the base partition is signed off. The top misses hold by 3.2 ps at FF on partition 0's scan inputs: the
-routed partition's timing view holds `scan_in[7]` 12.0 ps later after its clock pin than the global-route
-view against which the top mended hold, and the top's cells on that path are at the slowest flavor already.
+top's global route mended them to 15.0 ps, and after routing the top's register tree (the port budgets'
+reference) arrived 11.0 ps earlier at FF and partition 0's clock pin 2.8 ps later; the top's cells on that path
+are at the slowest flavor already. (The run's record first gave a 12.0 ps move of the partition's view; the
+views differ by 1.1 ps on that pin, see runs/release_run.rst.)
 Flat timing of both routed levels passes the same paths. The final revision was not run again; its misses
 cannot stand in `signoff/pending`, because both revisions' sign-off configurations name the same designs.
 
@@ -95,9 +97,9 @@ the model writer leaves out; the partitions' clock pins balanced against each ot
 the final partition's global route; both revisions' hand-off views and the pin comparison (second run).
 
 Open, each with its figure in [signoff/pending](signoff/pending) where a row can stand:
-- the top's hold at partition 0's scan inputs (-3.2 ps at FF on 2 endpoints), after three attempts: the
-  partition's routed view moves the scan inputs' hold 12.0 ps from its global-route view, against which the
-  top mends hold, and a buffer after routing needs the rerouting repair of the ECO, which has not converged
+- the top's hold at partition 0's scan inputs (-3.2 ps at FF on 2 endpoints), after three attempts: after routing
+  the top's register tree arrives 11.0 ps earlier at FF and the partition's clock pin 2.8 ps later than on
+  the global routes, against which the top mends hold, and a buffer after routing needs the rerouting repair of the ECO, which has not converged
   in any run (1,824 violations after its first pass on the top), so every ECO ran without it (`ECO_FULL=0`);
 - the final revision, not run again: setup -39.9 ps after 149 threshold swaps in the address array's load match
   (a 41 fF net behind a BUFx3 with 99.7 ps of wire delay at global route), 6 slew pins and 2 clock-pin slews;
