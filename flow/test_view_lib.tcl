@@ -44,10 +44,17 @@ set body [view_lib_set_constraint $body setup_rising {30.5 31.25} move]
 expect "setup constraint set, moved by $move" {[view_lib_constraint $body setup_rising] eq {30.50000 31.25000}}
 expect "hold constraint kept" {[view_lib_constraint $body hold_rising] eq {29.00000 32.00000}}
 
+# an input's slew limit set, once however often
+set body [view_lib_set_max_transition $body 320]
+expect "max_transition set" {[regexp {direction : input;\s*max_transition : 320.00000;} $body]}
+set body [view_lib_set_max_transition $body 300]
+expect "max_transition set again, once" {[regexp -all {max_transition} $body] == 1 && [string first "max_transition : 300.00000;" $body] >= 0}
+
 # bad inputs
 expect "a missing pin gives no group" {[view_lib_pin $text missing] eq {}}
 set broken [string range $text {*}[view_lib_pin $text broken]]
 fails "a table without its template" {view_lib_shift_table $broken cell_rise 4 1.0 shift} "*no cell_rise table*"
+fails "a slew limit on a pin that is no input" {view_lib_set_max_transition [string range $text {*}[view_lib_pin $text {data_out[0]}]] 320} "*no input direction*"
 fails "a missing constraint" {view_lib_set_constraint $broken hold_rising {1 2} move} "*no hold_rising*"
 set channel [open tests/cases/view_lib_unclosed.lib]
 set unclosed [read $channel]

@@ -75,3 +75,17 @@ proc view_lib_set_constraint {body kind values move_var} {
   }
   return $body
 }
+
+# an input pin's max_transition set to LIMIT (ps), after its direction; the
+# writer gives the view's pins none, so without it the level above judges no
+# slew at them
+proc view_lib_set_max_transition {body limit} {
+  if {![regexp -indices {direction : input;[^\n]*\n} $body at]} { error "view_lib: no input direction" }
+  if {[regexp -indices {max_transition : [-0-9.eE+]+;[^\n]*\n} $body old]} {
+    set body [string replace $body {*}$old ""]
+    regexp -indices {direction : input;[^\n]*\n} $body at
+  }
+  set line "      max_transition : [format %.5f $limit];\n"
+  set end [lindex $at 1]
+  return "[string range $body 0 $end]$line[string range $body [expr {$end + 1}] end]"
+}

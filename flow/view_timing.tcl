@@ -23,7 +23,8 @@
 #   cell_rise and cell_fall tables move so that they give the earliest
 #   arrival without derates at the constraints' output load, keeping their
 #   slope over load and the transitions as written. The slow and typical
-#   views keep the late arcs, which setup needs.
+#   views keep the late arcs, which setup needs;
+# - each input gets the partition's slew limit as its max_transition.
 source flow/platform.tcl
 set build $::env(BUILD_DIR)
 set design $::env(DESIGN)
@@ -109,6 +110,24 @@ if {!$inputs} { error "view_timing: no input constraint in $lib" }
 set moves [lsort -real $moves]
 puts [format "view_timing: %s: %d inputs, constraints moved by %.1f to %.1f ps (median %.1f)" $corner $inputs \
   [lindex $moves 0] [lindex $moves end] [lindex $moves [expr {[llength $moves] / 2}]]]
+
+# inputs: the slew limit of the partition's own cells. The writer gives the
+# view's pins none, so the top judged no slew at them: its ECO read up to 620
+# ps at partition 3's short_window[1] at SS in the fourth release run, whose
+# driver stood 253 um away, and 2,052 ps at its test_mode, against the 320 ps
+# of every ASAP7 library at every corner, which the inputs' buffers inside
+# have. The limit is the one that this session's slew check applies.
+set limit [sta::max_slew_check_limit]
+if {!($limit >= 10 && $limit < 1000)} { error "view_timing: slew limit $limit (ps) unread" }
+set limited 0
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  set group [view_lib_pin $text $name]
+  if {$group eq ""} { error "view_timing: input $name missing from $lib" }
+  set text [string replace $text {*}$group [view_lib_set_max_transition [string range $text {*}$group] $limit]]
+  incr limited
+}
+puts [format "view_timing: %s: %d inputs limited to %.1f ps of slew" $corner $limited $limit]
 
 if {$corner eq "fast"} {
   # outputs: early arrivals without derates

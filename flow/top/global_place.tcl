@@ -27,22 +27,57 @@ global_placement -density $::env(PLACE_DENSITY) \
 # net to a partition pin, is moved under that pin, two rows below the
 # partition's south edge; the legalizer spreads them over the rows of the
 # south channel.
+
+# The partition pin that a point-to-point net from TERM reaches, or {}
+proc channel_pin {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return {} }
+  set others [$net getITerms]
+  if {[llength $others] != 2 || [llength [$net getBTerms]]} { return {} }
+  foreach other $others {
+    if {[[[$other getInst] getMaster] isBlock]} { return $other }
+  }
+  return {}
+}
+
+# The registers that drive a partition input do so through an inverter
+# (SDFHx1 has only QN): in the fourth release run partition 3's 15 south
+# channel registers stayed at x 254 to 284 um beside the center logic, their
+# inverters beside them, and each inverter drove up to 254 um of wire to its
+# pin (the top's ECO read 620 ps of slew at short_window[1] at SS). Such a
+# register goes under the pin with its inverter.
+proc channel_inverter_pin {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} { return {} }
+  foreach other [$net getITerms] {
+    if {$other eq $iterm || ![$other isInputSignal]} continue
+    set cell [$other getInst]
+    if {![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} { return {} }
+    foreach out [$cell getITerms] {
+      if {[$out isOutputSignal]} {
+        set pin [channel_pin $out]
+        if {$pin ne {}} { return [list $cell $pin] }
+      }
+    }
+  }
+  return {}
+}
+
 proc place_channel_registers {} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getBBox] dy]
   set moved 0
+  set inverters 0
   foreach inst [$block getInsts] {
     if {![regexp {^g_channel\\?\[[03]\\?\]\.g_registered\.u_(north|south)\.} [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {D Q QN}} continue
-      set others [$net getITerms]
-      if {[llength $others] != 2 || [llength [$net getBTerms]]} continue
-      set pin ""
-      foreach other $others {
-        if {[[[$other getInst] getMaster] isBlock]} { set pin $other }
+      if {[[$iterm getMTerm] getName] ni {D Q QN}} continue
+      set inverter {}
+      set pin [channel_pin $iterm]
+      if {$pin eq {} && [[$iterm getMTerm] getName] in {Q QN}} {
+        lassign [channel_inverter_pin $iterm] inverter pin
       }
-      if {$pin eq ""} continue
+      if {$pin eq {}} continue
       set partition [[$pin getInst] getBBox]
       set pin_box [$pin getBBox]
       set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
@@ -50,12 +85,21 @@ proc place_channel_registers {} {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       incr moved
+      if {$inverter ne {}} {
+        $inverter setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+        $inverter setPlacementStatus PLACED
+        incr inverters
+      }
       break
     }
   }
-  puts "place_channel_registers: $moved cells of the end partitions' channel registers moved under their partition pins"
+  puts "place_channel_registers: $moved cells of the end partitions' channel registers moved under their partition pins,\
+    $inverters of them with the inverter that drives the pin"
   if {$moved == 0} {
     error "place_channel_registers: no channel register found"
+  }
+  if {$inverters == 0} {
+    error "place_channel_registers: no register that drives a partition pin through an inverter"
   }
 }
 place_channel_registers
