@@ -73,7 +73,13 @@ margin. The correction times the partition alone at each corner from its clk pin
   gives the output's earliest arrival without derates at the constraints' 4 fF load; the table's slope over
   load and its transitions stay as written. The SS and TT models keep the late arcs, so hold read at the top
   at SS or TT through a partition output is optimistic by up to the same 5 to 12 ps; flat timing checks hold
-  at SS and FF with the netlists, and nothing checks it at TT.
+  at SS and FF with the netlists, and nothing checks it at TT;
+- every input's ``max_transition``: the slew limit of the partition's own cells, 320 ps in every ASAP7
+  library at every corner. The model writer gives the pins no limit, so the top's repair and sign-off judged
+  no slew at the partition's pins, and the fourth release run's routed top drove partition 3's
+  ``short_window[1]`` with 620 ps at SS and its ``test_mode`` with 2,052 ps (the top's ECO session's own
+  timing of that run). With the limit the top repairs those nets, and a model handed to chip integration
+  states what its inputs can take.
 
 On the second release run's routed partition the correction moved the SS constraints by 9.7 to 26.4 ps
 (median 19.4), the FF ones by 5.8 to 14.7 ps and the FF output arcs by -11.8 to -5.0 ps. Against the

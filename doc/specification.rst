@@ -586,7 +586,12 @@ Memory Interconnects", section 3.3), so the latency is bounded.
      - 10
 
 The second line adds the 4 cycles of the store pipeline to the first. The end partitions need their
-channel registers because their hop to the center would otherwise be about 200 um in one cycle.
+channel registers because their hop to the center would otherwise be about 200 um in one cycle. The
+placement puts each channel register under the partition pin that it serves (``flow/top/global_place.tcl``),
+and a register that drives its pin through an inverter (the scan flop has only an inverted output) goes
+there with that inverter, so that the long wire lies on the register's input, which the top's repair buffers,
+and not between the register and the partition. The partition's timing views state a 320 ps slew limit on
+every input, so that the top's repair and sign-off judge slew at the partition pins.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
