@@ -19,14 +19,14 @@ set_input_delay {*}[at_mean_arrival clk] -min -30 [get_ports -filter "direction 
 # a global-route trial kept three and 45.5 ps over it.
 set_input_delay {*}[at_mean_arrival clk] -max 555 [get_ports -filter "direction == input" core_*]
 
-# The scan inputs get the core inputs' hold budget, 50 ps more hold than
-# their constraint. At the top they come from the top's scan ports, 0 ps
-# after its mean clock arrival, and from the partition before in the chain.
-# The third release run's top read hold -9.8 ps at FF at partition 0's
-# scan_in[7], [4] and [6]; the fourth, with 20 ps more hold here, -3.2 ps at
-# scan_in[7], where its global route had mended the path to 15.0 ps: after
-# routing, the top's register tree (the port budgets' reference) arrived
-# 11.0 ps earlier at FF on average, the partition's clock pin 2.8 ps later,
-# and the routed view's hold constraint stood 1.1 ps over the global-route
-# view's. Shift paths have setup to spare inside the partition.
-set_input_delay {*}[at_mean_arrival clk] -min -30 [get_ports scan_in*]
+# The scan inputs get 20 ps more hold than their budget. At the top they come
+# from the top's scan ports, 0 ps after its mean clock arrival, and from the
+# partition before in the chain; the third release run's top read hold -9.8
+# ps at FF at partition 0's scan_in[7], [4] and [6], through cells already
+# at the slowest flavor. Shift paths have setup to spare inside the
+# partition. The fourth release run's top still read -3.2 ps at scan_in[7],
+# which the top's global route now mends with a margin of its own
+# (flow/top/global_route.tcl). The fifth release run, with 50 ps more hold
+# here (-min -30) and the partition routed on ten threads, left the load
+# match at -11.0 ps at SS after routing and the threshold swaps.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]

@@ -203,6 +203,48 @@ foreach corner {fast fast slow} {
 set ::mend_hold_branches 1
 mend_hold fast 15 50 -global_routing
 set ::mend_hold_branches 0
+
+# The partitions' scan inputs get a margin of 35 ps. The fourth release run
+# mended scan_in[7] into partition 0 to 15.0 ps here, and after routing the
+# top's ECO read -2.2 ps and sign-off -3.2 ps: the top's register tree, whose
+# mean sets the port budgets' reference register, arrived 11.0 ps earlier at
+# FF, the partition's clock pin 2.8 ps later, and the partition's routed view
+# held the pin 1.1 ps longer. The scan inputs' paths have setup to spare
+# (their input budget leaves most of the cycle), so each gets a buffer on
+# the partition pin where setup keeps 50 ps.
+proc mend_scan_pins_hold {margin_ps setup_room_ps} {
+  set inserted 0
+  set buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+  for {set round 1} {$round <= 4} {incr round} {
+    set names {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -to [get_pins u_partition*/scan_in*] \
+                    -group_path_count 100 -endpoint_path_count 1 -slack_max $margin_ps] {
+      lappend names [get_full_name [get_property $path endpoint]]
+    }
+    # path ends of one search are gone after the next, so setup is read after
+    set pins {}
+    foreach name $names {
+      set setup [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0]
+      if {$setup ne "" && [get_property $setup slack] >= $setup_room_ps} { lappend pins $name }
+    }
+    puts "mend_scan_pins_hold: round $round, [llength $names] partition scan inputs under $margin_ps ps at FF,\
+      [llength $pins] with $setup_room_ps ps of setup buffered"
+    if {![llength $pins]} break
+    global_route -start_incremental
+    estimate_parasitics -placement
+    foreach name $pins {
+      set index [incr ::mend_hold_count]
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $name] \
+        -buffer_name hold_mend_$index -net_name hold_mend_net_$index
+      incr inserted
+    }
+    mend_hold_legalize
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  return $inserted
+}
+mend_scan_pins_hold 35 50
 rename insert_buffer {}
 rename insert_buffer_anywhere insert_buffer
 
