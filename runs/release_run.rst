@@ -1,6 +1,43 @@
 Release runs
 ============
 
+Fifth release run
+-----------------
+
+One ``make signoff SIGNOFF_REVISIONS=base SIGNOFF_FLAGS=--record`` in a clean clone of commit 44efa3a with
+an empty ``build/``, from 05:16 to about 07:40 UTC, with ``checker_partition.route_threads=10
+checker_partition.route_cpus=0-9``. It is recorded for what it showed; the release figures come from the
+sixth run. A run of commit 90256b3 before it was stopped after 42 minutes, when the view slew limits below
+were added, and gave no figure.
+
+- What it changed against the fourth run: the partition's scan inputs took 50 ps more hold than their
+  constraint (``-min -30``, 30 ps more than the fourth run); the top's band buffers went one flavor slower
+  under 30 ps of hold at FF (15 before); every input of the partition's views carries the partition's 320 ps
+  slew limit; the top's channel registers that drive a partition pin through an inverter went under that
+  pin with the inverter.
+- Partition: global route setup +12.4 ps at SS, hold +10.0 ps at FF on the estimate; detailed route 3,109 s
+  on ten threads (first pass 10,997 violations, 0 at the end); the ECO read setup -11.0 ps at SS before and
+  after its 47 threshold swaps (TNS -48.9 to -21.2 ps), on ``u_address_array.load_address[13]`` to
+  ``stage_youngest[13]``, whose cells were SLVT already. Its swap plan read +10.9 ps for the same swaps:
+  the disagreement between plan and application that the final revision showed (+9.0 ps planned, -39.8 ps
+  applied) came back on the base partition. Sign-off: SIGNOFF FAIL, 26 passed, failed: slack (setup -11.0
+  ps at SS on 2 of 8,285 endpoints; hold +3.7 ps at FF).
+- Top: global route setup +6.8 ps, hold +15.0 ps; detailed route 4,046 s on four threads; ECO 6 swaps.
+  The ECO's slew check, which judges the partitions' pins now that the views carry a limit, found no pin
+  over 304 ps (17 in the fourth run, up to 2,052 ps). Sign-off: SIGNOFF FAIL, 26 passed, failed: ir and
+  levels (the partition's verdict). Slack passes: setup +11.4 ps at SS, hold +1.5 ps at FF; the scan inputs'
+  hold miss of the fourth run is gone. Electrical passes (worst slew 301.3 ps at SS, wire595/A). IR drop:
+  VDD 1.88%, VSS 2.04% over the top's limit of 2%, 14.3 mV at ``clkbuf_2_3_0_clkbuf_region_center_clock``
+  (281.5, 55.6 um).
+- The IR miss: the worst point is the west end of a 4.2 um row segment (x 281.0 to 285.2 um, y 55.6 um)
+  between two queue memories, where the tree put 17 clock buffers: 14 BUFx4 delay buffers of two memories'
+  branches, those memories' BUFx16f drivers and a BUFx12f of the center tree. Drop along the segment is 10
+  to 14 mV, and 6.0 mV in the next segment east (x 296 um). In the fourth run the same segment held VDD's
+  worst point (1.87%), and VSS's was elsewhere (1.83%). The cause is the memories' delay buffers, which the
+  tree put beside each memory's clock driver.
+- Flat timing: FAIL in func at SS (setup -7.5 ps on 8 endpoints, the partition's load match); hold and
+  shift pass. Four-state and the scan shift of every chain at both levels passed.
+
 Fourth release run
 ------------------
 

@@ -356,13 +356,18 @@ proc group_pin {group} {
 }
 
 # Delay buffers stand beside the pin, or on the trunk in front of a tap.
+# A memory's stand in the south channel below its clock driver: beside the
+# driver, between the queue memories, a chain of up to seven BUFx4 shared a
+# 4.2 um row segment with two memory clock drivers and a tree buffer, and in
+# the fifth release run sign-off read 2.04% of VSS drop there (14.3 mV at
+# x 281.5, y 55.6 um; 6.0 mV in the next segment east), over the top's 2%.
 set pads 0
 set removed 0
 proc pad {group count} {
   global pads channel_y
   set pin [group_pin $group]
   lassign [[$pin getInst] getLocation] x y
-  if {[lindex $group 0] in {top region gates partition}} { set y $channel_y }
+  if {[lindex $group 0] in {top region gates partition memory}} { set y $channel_y }
   set net [$pin getNet]
   $pin disconnect
   for {set step 0} {$step < $count} {incr step} {

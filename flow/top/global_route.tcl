@@ -204,14 +204,16 @@ set ::mend_hold_branches 1
 mend_hold fast 15 50 -global_routing
 set ::mend_hold_branches 0
 
-# The partitions' scan inputs get a margin of 35 ps. The fourth release run
+# The partitions' scan inputs get a margin of 30 ps. The fourth release run
 # mended scan_in[7] into partition 0 to 15.0 ps here, and after routing the
 # top's ECO read -2.2 ps and sign-off -3.2 ps: the top's register tree, whose
 # mean sets the port budgets' reference register, arrived 11.0 ps earlier at
 # FF, the partition's clock pin 2.8 ps later, and the partition's routed view
-# held the pin 1.1 ps longer. The scan inputs' paths have setup to spare
-# (their input budget leaves most of the cycle), so each gets a buffer on
-# the partition pin where setup keeps 50 ps.
+# held the pin 1.1 ps longer. The buffer goes in front of the buffer that
+# drives the partition pin, where its own load is short: on the partition
+# pin itself, as first written, a BUFx2 drove the wire to the pin and took
+# 86 ps of setup at SS on scan_in[3] (-33.0 ps at this stage in the sixth
+# release run). It goes in where setup through that pin keeps 60 ps.
 proc mend_scan_pins_hold {margin_ps setup_room_ps} {
   set inserted 0
   set buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
@@ -224,11 +226,16 @@ proc mend_scan_pins_hold {margin_ps setup_room_ps} {
     # path ends of one search are gone after the next, so setup is read after
     set pins {}
     foreach name $names {
-      set setup [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0]
-      if {$setup ne "" && [get_property $setup slack] >= $setup_room_ps} { lappend pins $name }
+      set target $name
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+      if {[llength $driver] == 1 && [string match BUF* [get_property [$driver instance] ref_name]]} {
+        set target [get_full_name [get_pins [get_full_name [$driver instance]]/A]]
+      }
+      set through [get_property [get_pins $target] slack_max]
+      if {$through ne "" && $through >= $setup_room_ps && $target ni $pins} { lappend pins $target }
     }
     puts "mend_scan_pins_hold: round $round, [llength $names] partition scan inputs under $margin_ps ps at FF,\
-      [llength $pins] with $setup_room_ps ps of setup buffered"
+      [llength $pins] buffered where setup keeps $setup_room_ps ps"
     if {![llength $pins]} break
     global_route -start_incremental
     estimate_parasitics -placement
@@ -244,7 +251,7 @@ proc mend_scan_pins_hold {margin_ps setup_room_ps} {
   }
   return $inserted
 }
-mend_scan_pins_hold 35 50
+mend_scan_pins_hold 30 60
 rename insert_buffer {}
 rename insert_buffer_anywhere insert_buffer
 
