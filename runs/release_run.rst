@@ -1,6 +1,65 @@
 Release runs
 ============
 
+Sixth release run
+-----------------
+
+One ``make signoff SIGNOFF_REVISIONS=base SIGNOFF_FLAGS=--record`` in a clean clone of commit de7c08e, with
+an empty ``build/``, on one machine (15 cores, 48 GB), from 06:37 to about 09:20 UTC, with
+``checker_partition.route_threads=4 checker_partition.route_cpus=0-3`` on the command line. It built the base
+partition and the top from RTL to GDS and views, ran both levels' ``signoff run --record`` and every own
+script; the final revision's steps were left out (SKIP in the step list). ``runs/signoff_steps.txt`` is the
+step list that the run wrote; every figure below comes from this run unless it names another.
+
+Against the fourth run it changes: the partition views' slew limit on every input, the channel registers
+with their inverters under the partition pins, the band buffers' hold margin of 30 ps, and a hold step of
+the top's global route for the partitions' scan inputs (35 ps at FF). The partition's own flow is the fourth
+run's: its scan inputs went back to the fourth run's hold budget after the fifth run, and its route ran on
+four threads, as the fourth run's did. Its global route summary is the fourth run's byte for byte, and its
+routed and signed-off figures are the fourth run's.
+
+How the run went
+~~~~~~~~~~~~~~~~
+
+- Partition: synthesis 19 s, placement 123 s, clock tree 192 s, global route 385 s (setup +15.2 ps at SS,
+  hold +10.0 ps at FF on the estimate), global-route views 253 s, detailed route 5,613 s on four threads
+  (first pass 11,696 violations, 0 at the end), ECO 243 s (78 threshold swaps), views 196 s.
+- Top, beside the partition's detailed route against its global-route views: placement 57 s (348 channel
+  cells under their pins, 36 of them with the inverter that drives the pin), clock tree 322 s, global route
+  560 s, detailed route 3,086 s on four threads (0 violations), then against the routed views ECO 422 s
+  (8 threshold swaps, setup -27.3 -> +13.3 ps at SS on the flow's extraction) and GDS 13 s.
+- The top's global route ended at setup -33.0 ps at SS on ``scan_in[3]`` into partition 0: the new
+  scan-input hold step put a BUFx2 on the partition pin itself, where it drove the pin's wire (67.1 ps at
+  SS, with 19.1 ps of wire in front of it), after a setup check that counted on about 30 ps. Routing and the
+  ECO's swaps brought the path back (sign-off setup +14.7 ps at SS over all endpoints). Commit 9cb209b moves
+  the step's buffer in front of the buffer that drives the pin; not run here.
+- The band buffers' hold step took 53 band buffers one flavor slower (3 in the fifth run).
+- Sign-off: partition 291 s, top 675 s; the own scripts about 25 minutes.
+
+Verdicts
+~~~~~~~~
+
+- ``checker_partition``: SIGNOFF PASS, 27 passed; setup +10.5 ps at SS, hold +3.3 ps at FF; 22,837 cells,
+  59.6% utilization, IR drop 0.65%.
+- ``fingerprint_checker``: SIGNOFF FAIL, 27 passed, failed: ir. Slack passes: setup +14.7 ps at SS
+  (``l2_write0_ready`` into the L2 arbiter), hold +4.0 ps at FF (partition 3's outputs into the north
+  channel registers beside its pins); the fourth run's scan-input hold miss is gone (``core0_load_address[14]``,
+  +1.0 ps in the fourth run, at +5.6 ps). Electrical passes at every corner, the partitions' pins now among
+  the judged ones (worst slew 294.7 ps at SS, wire600/A). IR drop: VDD 1.88%, VSS 2.04% over the top's 2%,
+  14.3 mV at ``clkbuf_2_3_0_clkbuf_region_center_clock`` (281.5, 55.6 um), the row segment between two queue
+  memories that the fifth run's record describes; the top's tree is the same there.
+- Flat timing passes: func setup +14.1 ps at SS, hold +4.4 ps at FF; shift hold +9.6 ps at FF.
+
+Trial of commit 9cb209b's top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the sixth run, the top of commit 9cb209b (memories' delay buffers in the south channel, scan-input
+hold buffers in front of the pin drivers) was built in a second clone from the sixth run's placement, which
+that commit leaves unchanged: the clock tree left the 4.2 um row segment with its two memory drivers and one
+tree buffer (14 delay buffers before); the global route read setup +3.8 ps at SS and hold +15.0 ps at FF
+(the scan-input step buffered 5 inputs; 4 stayed under 30 ps for want of setup room); the detailed route
+ended with 0 violations in 2,879 s. Its ECO, GDS and sign-off were not run, so its IR drop is not measured.
+
 Fifth release run
 -----------------
 
