@@ -114,7 +114,7 @@ Open:
   so every ECO ran without it (`ECO_FULL=0`);
 - release 1.0 is not made and no release note is written.
 
-CI (`make ci`) status: see the last line of this section.
+CI (`make ci`) status: passed, 8 of 8 steps in 4 min 7 s, on a clean clone of commit 594dcec; the commit after it changes only this line.
 
 ## Tools
 
