@@ -94,12 +94,49 @@ proc eco_wired_nets {} {
 # and measured as they will be applied, plans more from there and writes
 # them all; flow/eco_stage.sh runs it until the applied swaps hold the
 # margin or a session adds none.
+#
+# The swap repair also swaps the inputs of commutative gates (RSZ-0043),
+# which no swap list carries and which needs routing. On the partition of
+# the fifth release run it swapped the pins of _21071_ and _21764_: the
+# extracted parasitics then no longer matched those nets (STA-1651 on
+# reading them again), so the nets lost their wires' delay (40.2 ps into
+# _21071_/B1) and the plan read the load match at +10.9 ps, where the
+# swaps applied alone left it at -11.0 ps. The final partition's plan
+# (+9.0 ps planned, -39.8 ps applied) swapped pins too, on two and then four
+# instances; how much of its gap that explains was not measured. The
+# repair therefore runs with -skip_pin_swap, and eco_check_connections
+# stops the plan if any net's pins change all the same.
+proc eco_connections {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach pin [$net getITerms] {
+      lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+proc eco_check_connections {before} {
+  set now [eco_connections]
+  set changed {}
+  dict for {net pins} $now {
+    if {![dict exists $before $net] || [dict get $before $net] ne $pins} { lappend changed $net }
+  }
+  if {[llength $changed] || [dict size $before] != [dict size $now]} {
+    error "eco: the threshold swap repair changed the connections of [llength $changed] nets\
+      ([join [lrange $changed 0 4] {, }]), which a swap list cannot carry"
+  }
+}
+
 proc eco_plan_swaps {margin file spef} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
+  set connections [eco_connections]
   eco_report "before threshold swaps"
   set applied 0
   if {[file exists $file]} {
@@ -117,7 +154,8 @@ proc eco_plan_swaps {margin file spef} {
   set swapped -1
   set db [ord::get_db]
   for {set round 1} {$round <= 8} {incr round} {
-    repair_timing -setup -setup_margin $margin -max_utilization 90 -sequence vt_swap
+    repair_timing -setup -setup_margin $margin -max_utilization 90 -sequence vt_swap -skip_pin_swap
+    eco_check_connections $connections
     # The swap repair also takes cells of another footprint as equivalent
     # (a hold buffer HB4xp67 for a BUFx4 in the final partition), which
     # would need routing: such a cell gets its master back and is kept

@@ -1,7 +1,10 @@
 # The ECO's swap step (eco_apply_swaps in flow/eco.tcl) on the placed
 # partition: a plan of flavor swaps is applied, and a plan that changes a
 # cell's footprint, or has a line it cannot read, stops it with an error.
-# Exits 1 if any of the three cases goes otherwise.
+# Then the plan's connection guard (eco_check_connections): it passes on
+# unchanged connections and stops on a gate whose two inputs were swapped,
+# as the resizer's pin swap does. Exits 1 if any of the five cases goes
+# otherwise.
 source flow/platform.tcl
 source flow/eco.tcl
 read_db $::env(CHECK_DB)
@@ -59,5 +62,44 @@ if {![catch {eco_apply_swaps $dir/unparsed.txt} message]} {
   incr failures
 } else {
   puts "test-eco-swaps: a plan with an unparsed line fails: $message"
+}
+set connections [eco_connections]
+if {[catch {eco_check_connections $connections} message]} {
+  puts "test-eco-swaps: FAIL: the connection guard stopped on unchanged connections: $message"
+  incr failures
+} else {
+  puts "test-eco-swaps: the connection guard passes unchanged connections"
+}
+
+# a two-input gate whose inputs are on two different nets gets them swapped
+set gate ""
+foreach inst [$block getInsts] {
+  if {![string match "AND2x2_ASAP7_75t_*" [[$inst getMaster] getName]]} continue
+  set a [$inst findITerm A]
+  set b [$inst findITerm B]
+  if {[$a getNet] ne "NULL" && [$b getNet] ne "NULL" && [[$a getNet] getName] ne [[$b getNet] getName]} {
+    set gate $inst
+    break
+  }
+}
+if {$gate eq ""} {
+  puts "test-eco-swaps: FAIL: the placed partition has no AND2x2 with two input nets"
+  incr failures
+} else {
+  set net_a [$a getNet]
+  set net_b [$b getNet]
+  $a disconnect
+  $b disconnect
+  $a connect $net_b
+  $b connect $net_a
+  if {![catch {eco_check_connections $connections} message]} {
+    puts "test-eco-swaps: FAIL: the connection guard passed [$gate getName] with its inputs swapped"
+    incr failures
+  } elseif {![string match "*changed the connections of 2 nets*" $message]} {
+    puts "test-eco-swaps: FAIL: the connection guard failed for another reason: $message"
+    incr failures
+  } else {
+    puts "test-eco-swaps: a gate with swapped inputs stops the plan: $message"
+  }
 }
 exit [expr {$failures ? 1 : 0}]
