@@ -836,11 +836,15 @@ regions by where they are placed, one for each partition's span of the strip and
 where the registers leave a gap of more than 30 um. Each region has a tap for its free registers and one
 for its clock gates, each SRAM has a tap of its own, and a local tree is built below each tap and each
 clock gate. Delay buffers in front of the taps, the clock gates and the top root balance these groups
-against each other, at the mean of the slow arrival and the fast one scaled to the slow corner, and put
-the mean of each partition's registers 12 ps ahead of the mean of the top's registers at SS. The lead is
-what routing moved them apart in the third release run: balanced within 2.1 ps at the clock tree, the
+against each other (the SRAM taps' delay buffers stand in the south channel below the tap, since beside it,
+between the queue SRAMs, they shared a 4.2 um row segment with three clock drivers and dropped VSS by 2.04%,
+over the top's 2%, in the fifth and sixth release runs), at the mean of the slow arrival and the fast one scaled to the slow corner, and put
+the mean of each partition's registers 6 ps ahead of the mean of the top's registers at SS. The lead is
+what routing moves them apart: in the third release run, balanced within 2.1 ps at the clock tree, the
 partitions ended 12.4 to 17.5 ps after the top's mean routed, since the top's registers came 19.6 ps earlier
-routed than on the global routes. A partition's registers
+routed than on the global routes; with the local trees that followed and a lead of 12 ps, they ended 4.3 to
+9.2 ps ahead at SS in the sixth release run and 3.3 to 11.8 ps ahead in the seventh, where the routed
+partitions spread over 8.5 ps among themselves. A partition's registers
 are taken to arrive at its clock pin's arrival plus the middle of the shortest and longest clock path that
 its timing view states, which on the routed netlists of both levels lay within 2 ps of the mean of its
 registers. Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper and take ``scan_enable`` on
