@@ -843,7 +843,7 @@ the mean of each partition's registers 6 ps ahead of the mean of the top's regis
 what routing moves them apart: in the third release run, balanced within 2.1 ps at the clock tree, the
 partitions ended 12.4 to 17.5 ps after the top's mean routed, since the top's registers came 19.6 ps earlier
 routed than on the global routes; with the local trees that followed and a lead of 12 ps, they ended 4.3 to
-9.2 ps ahead at SS in the sixth release run and 3.3 to 11.8 ps ahead in the seventh, where the routed
+9.2 ps ahead at SS in the sixth release run and 3.3 to 11.9 ps ahead in the seventh, where the routed
 partitions spread over 8.5 ps among themselves. A partition's registers
 are taken to arrive at its clock pin's arrival plus the middle of the shortest and longest clock path that
 its timing view states, which on the routed netlists of both levels lay within 2 ps of the mean of its

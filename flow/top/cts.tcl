@@ -389,7 +389,7 @@ proc pad {group count} {
 # where the flat clock figure allows 10. The top's registers came 19.6 ps
 # earlier routed than on the global routes, the partitions' pins within 2.0
 # ps of theirs. A lead of 12 ps then overshot: balanced 10.9 to 13.2 ps
-# ahead here, the partitions ended 3.3 to 11.8 ps ahead of the top's mean at
+# ahead here, the partitions ended 3.3 to 11.9 ps ahead of the top's mean at
 # SS in the seventh release run (4.3 to 9.2 in the sixth), over the 10 ps
 # on partition 3, while at FF they ended 1.0 ps ahead to 11.3 ps behind
 # (limit 20) and at TT 3.8 ahead to 6.0 behind (limit 15). Routing thus
