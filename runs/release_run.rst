@@ -1,6 +1,65 @@
 Release runs
 ============
 
+Seventh release run
+-------------------
+
+One ``make signoff SIGNOFF_REVISIONS=base SIGNOFF_FLAGS=--record`` in a clean clone of commit c103dca, with
+an empty ``build/``, from 12:40 to 14:52 UTC (2 h 12 min), with ``checker_partition.route_threads=4
+checker_partition.route_cpus=0-3`` on the command line; the final revision's steps were left out. Against the
+sixth run it adds commit 9cb209b: the SRAM taps' delay buffers stand in the south channel, and the top's
+scan-input hold step buffers in front of the buffer that drives the partition pin.
+
+How the run went
+~~~~~~~~~~~~~~~~
+
+- Partition: synthesis 7 s, placement 88 s, clock tree 148 s, global route 309 s, global-route views 189 s,
+  detailed route 5,107 s on four threads (first pass 11,696 violations, 0 at the end), ECO 237 s (78
+  threshold swaps), views 175 s. Its global-route summary and its swap list are the sixth run's byte for
+  byte.
+- Top: placement 34 s, clock tree 256 s, global route 422 s (setup +3.8 ps at SS, hold +15.0 ps at FF),
+  detailed route 2,715 s (0 violations), ECO 301 s (12 threshold swaps, setup +4.6 -> +11.1 ps at SS and
+  hold +1.8 -> +4.0 ps at FF on the flow's extraction), GDS 11 s. Its routed database is the trial's of
+  9cb209b (sixth run's record, below) byte for byte.
+- Sign-off: partition 243 s, top 582 s.
+
+Verdicts
+~~~~~~~~
+
+- ``checker_partition``: SIGNOFF PASS, 27 passed; setup +10.5 ps at SS (the load match,
+  ``u_address_array.load_address[21]`` to ``stage_youngest[59]``), hold +3.3 ps at FF; 22,837 cells, 59.6%,
+  IR drop 0.65%.
+- ``fingerprint_checker``: SIGNOFF PASS, 28 passed; setup +11.1 ps at SS (``u_compare.input_crc[86]`` to
+  ``short_window[4]``), hold +4.0 ps at FF (a release queue's ``input_request[111]`` into its memory's
+  ``wdata_in[47]``), worst slew 312 ps at SS (``_11386_/A``, limit 320); IR drop VDD 1.74%, VSS 1.97% (13.8 mV
+  at ``clkbuf_2_3_0_clkbuf_region_center_clock``, 281.5, 55.6 um, the same row segment as in the fifth and
+  sixth runs, now without the memories' delay buffers), against the top's 2%.
+- Own scripts: every one passed except the flat clock check of the routed netlists. Flat timing: func setup
+  +11.1 ps at SS, hold +4.0 ps at FF; shift hold +4.0 ps at FF. IR total 2.39% VDD, 2.62% VSS (limit 3%).
+  SLVT share: partition 2.5%, top 7.8%.
+- Flat clock: FAIL at SS, ``u_partition3's registers are -11.9 ps off the top's mean (at most 10)``; the
+  partitions' means were 3.3 to 11.9 ps ahead of the top's at SS (4.3 to 9.2 in the sixth run), flat skew 79.5
+  ps. TT and FF passed (flat skew 64.2 and 57.3 ps). The partitions' clock pins arrived 342.7 (partition 3)
+  to 351.2 ps (partition 0) at SS, 4.4 ps earlier on partition 3 and 3.7 ps on partition 2 than in the sixth
+  run; the global route's trim had left them 8.3 ps apart on its estimate. Commit 2794362 sets the
+  partitions' lead at the clock tree from 12 to 6 ps (``flow/top/cts.tcl``), which moves the partitions later
+  against the top's registers at every corner.
+
+Pin swaps in the ECO plan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read after this run on the fifth run's routed partition (scratch sessions, not a release step): the plan's
+``repair_timing -sequence vt_swap`` also swapped the inputs of two gates (RSZ-0043, ``_21071_`` and
+``_21764_``), which the swap list does not carry. Their nets then no longer matched the extracted parasitics
+(STA-1651 on reading them again) and lost their wire delay (40.2 ps into ``_21071_/B1``), so the plan read the
+load match at +10.9 ps where the applied swaps left it at -11.0 ps. The final partition's plan of the second
+run logged pin swaps too (two, then four instances); how much of its gap (+9.0 ps planned, -39.8 ps applied)
+they explain was not measured. Commit 534d874 plans with ``-skip_pin_swap`` and stops the plan if any net's
+connections change (``eco_check_connections``, tested in ``flow/test_eco_swaps.tcl`` on a gate with swapped
+inputs). With it, the fifth run's partition planned 55 swaps at -11.1 ps and they gave -11.1 ps applied; the
+sixth run's partition and the seventh run's top got swap lists byte for byte the same as without it. No pin
+swap was logged in the seventh run's ECOs.
+
 Sixth release run
 -----------------
 
