@@ -839,12 +839,14 @@ clock gate. Delay buffers in front of the taps, the clock gates and the top root
 against each other (the SRAM taps' delay buffers stand in the south channel below the tap, since beside it,
 between the queue SRAMs, they shared a 4.2 um row segment with three clock drivers and dropped VSS by 2.04%,
 over the top's 2%, in the fifth and sixth release runs), at the mean of the slow arrival and the fast one scaled to the slow corner, and put
-the mean of each partition's registers 6 ps ahead of the mean of the top's registers at SS. The lead is
+the mean of each partition's registers 12 ps ahead of the mean of the top's registers at SS. The lead is
 what routing moves them apart: in the third release run, balanced within 2.1 ps at the clock tree, the
 partitions ended 12.4 to 17.5 ps after the top's mean routed, since the top's registers came 19.6 ps earlier
 routed than on the global routes; with the local trees that followed and a lead of 12 ps, they ended 4.3 to
-9.2 ps ahead at SS in the sixth release run and 3.3 to 11.9 ps ahead in the seventh, where the routed
-partitions spread over 8.5 ps among themselves. A partition's registers
+9.2 ps ahead at SS in the sixth release run and 3.3 to 11.9 ps ahead in the seventh (over the 10 ps below on
+partition 3), where the routed partitions spread over 8.5 ps among themselves. A lead of 6 ps (eighth release
+run) balanced the top's groups earlier instead of the partitions later, and hold into a queue SRAM failed by
+7.9 ps at FF; the lead stays at 12 ps, and the flat offset at SS is an open miss. A partition's registers
 are taken to arrive at its clock pin's arrival plus the middle of the shortest and longest clock path that
 its timing view states, which on the routed netlists of both levels lay within 2 ps of the mean of its
 registers. Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper and take ``scan_enable`` on

@@ -388,19 +388,20 @@ proc pad {group count} {
 # extraction; sign-off's flat clock figure read 11.8 ps for partition 0),
 # where the flat clock figure allows 10. The top's registers came 19.6 ps
 # earlier routed than on the global routes, the partitions' pins within 2.0
-# ps of theirs. A lead of 12 ps then overshot: balanced 10.9 to 13.2 ps
-# ahead here, the partitions ended 3.3 to 11.9 ps ahead of the top's mean at
-# SS in the seventh release run (4.3 to 9.2 in the sixth), over the 10 ps
-# on partition 3, while at FF they ended 1.0 ps ahead to 11.3 ps behind
-# (limit 20) and at TT 3.8 ahead to 6.0 behind (limit 15). Routing thus
-# moved the partitions about 4 ps later against the top on average, and
-# they spread over 8.5 ps among themselves, which the global route's trim
-# (trim_partition_clocks) left. A lead of 6 ps puts the seventh run's
-# routed offsets, moved by 6 ps at SS and by that share of it at the other
-# corners, at about -5.8 to +2.7 ps at SS, +10.5 ps at TT and +14.9 ps at
-# FF at most, each about 5 ps inside its limit.
+# ps of theirs. The partitions are balanced 12 ps ahead of the top's mean.
+# With that lead the seventh release run signed off both levels, but its
+# flat clock check read partition 3's registers 11.9 ps ahead of the top's
+# mean at SS (limit 10; the partitions 3.3 to 11.9 ps ahead). The eighth
+# release run, with a lead of 6 ps, did not move the partitions later: the
+# top's groups were balanced 7 ps earlier instead (the unpadded partitions
+# 1 and 2 could come no earlier, and partitions 0 and 3 followed the top),
+# and sign-off read hold -7.9 ps at FF into the SRAM of release queue 3,
+# clocked 55 ps after its input registers (the seventh run's worst hold,
+# on a path of the same kind, was +4.0 ps), with no cell on the path that
+# a threshold swap could slow. The lead is back at 12 ps, the seventh
+# run's configuration.
 set ratio 0.6
-set partition_lead 6.0
+set partition_lead 12.0
 proc balance_values {found} {
   global ratio group_size
   set registers 0
