@@ -845,8 +845,9 @@ partitions ended 12.4 to 17.5 ps after the top's mean routed, since the top's re
 routed than on the global routes; with the local trees that followed and a lead of 12 ps, they ended 4.3 to
 9.2 ps ahead at SS in the sixth release run and 3.3 to 11.9 ps ahead in the seventh (over the 10 ps below on
 partition 3), where the routed partitions spread over 8.5 ps among themselves. A lead of 6 ps (eighth release
-run) balanced the top's groups earlier instead of the partitions later, and hold into a queue SRAM failed by
-7.9 ps at FF; the lead stays at 12 ps, and the flat offset at SS is an open miss. A partition's registers
+run) met the flat offsets at every corner (2.4 to 7.6 ps ahead at SS), but the top's groups came 7 ps earlier
+with it and hold into a queue SRAM failed by 7.9 ps at FF; the lead stays at 12 ps, and the flat offset at SS
+is an open miss. A partition's registers
 are taken to arrive at its clock pin's arrival plus the middle of the shortest and longest clock path that
 its timing view states, which on the routed netlists of both levels lay within 2 ps of the mean of its
 registers. Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper and take ``scan_enable`` on

@@ -1,6 +1,36 @@
 Release runs
 ============
 
+Eighth release run
+------------------
+
+One ``make signoff SIGNOFF_REVISIONS=base SIGNOFF_FLAGS=--record`` in a clean clone of commit a928b02, with
+an empty ``build/``, from 15:00 to about 17:38 UTC, with ``checker_partition.route_threads=4
+checker_partition.route_cpus=0-3``; the final revision's steps were left out. Against the seventh run it
+changes the partitions' lead at the top's clock tree from 12 to 6 ps (commit 2794362) and the ECO plan's
+pin-swap guard (commit 534d874). Its step list and sign-off records stayed in the clone; the committed
+``runs/signoff_steps.txt`` and ``runs/signoff.csv`` are the seventh run's.
+
+- Partition: detailed route 6,154 s on four threads (a CI run shared the machine for ten minutes), ECO 287 s,
+  views 211 s. Its swap list, final database and fast view are the seventh run's byte for byte, so the
+  guard changed nothing there. SIGNOFF PASS, 27 passed, setup +10.5 ps at SS, hold +3.3 ps at FF.
+- Top: clock tree 312 s; the partitions came 5.8 to 10.9 ps ahead of the top's mean at SS on the placement
+  estimate (10.9 to 13.2 in the seventh run), the top's groups 7 ps earlier than in the seventh run; the
+  global route's trim swapped the taps of partitions 2 and 3 to RVT, leaving the partition pins 3.7 ps apart
+  (8.3 in the seventh). Global route 395 s (setup +5.1 ps at SS, hold +15.0 ps at FF on the estimate),
+  detailed route 3,465 s (0 violations), ECO 272 s (37 threshold swaps; hold at FF -13.7 -> -7.9 ps on the
+  flow's extraction).
+- ``fingerprint_checker``: SIGNOFF FAIL, 27 passed, failed: slack. Hold -7.9 ps at FF on 2 endpoints, both
+  from ``g_release[3].u_queue.input_request`` into ``u_memory_low``'s ``wdata_in`` (the register's QN through
+  an RVT inverter to the SRAM pin; the SRAM's clock 55 ps after the register's at FF, 50 ps of hold in the
+  SRAM's model). The swap-only ECO has no cell on that path that a slower flavor would serve. Setup +11.1 ps
+  at SS; IR drop VDD 1.74%, VSS 1.97%.
+- Own scripts: flat timing FAIL (the same two hold endpoints, -7.9 ps at FF in func and shift); the flat clock
+  check PASSED at every corner (the partitions 2.4 to 7.6 ps ahead of the top's mean at SS, flat skew 77.5,
+  61.0 and 54.6 ps at SS, TT and FF); every other own script passed.
+- Commit 1c2fbd1 sets the lead back to 12 ps: the seventh run's configuration signed off both levels, and
+  its miss is the flat offset alone.
+
 Seventh release run
 -------------------
 

@@ -392,14 +392,16 @@ proc pad {group count} {
 # With that lead the seventh release run signed off both levels, but its
 # flat clock check read partition 3's registers 11.9 ps ahead of the top's
 # mean at SS (limit 10; the partitions 3.3 to 11.9 ps ahead). The eighth
-# release run, with a lead of 6 ps, did not move the partitions later: the
-# top's groups were balanced 7 ps earlier instead (the unpadded partitions
-# 1 and 2 could come no earlier, and partitions 0 and 3 followed the top),
-# and sign-off read hold -7.9 ps at FF into the SRAM of release queue 3,
-# clocked 55 ps after its input registers (the seventh run's worst hold,
-# on a path of the same kind, was +4.0 ps), with no cell on the path that
-# a threshold swap could slow. The lead is back at 12 ps, the seventh
-# run's configuration.
+# release run, with a lead of 6 ps, balanced the top's groups 7 ps earlier
+# rather than the partitions later (the unpadded partitions 1 and 2 could
+# come no earlier), which left the taps of partitions 2 and 3 a slower
+# flavor for the global route's trim; its flat clock check passed (the
+# partitions 2.4 to 7.6 ps ahead at SS), but sign-off read hold -7.9 ps at
+# FF into the SRAM of release queue 3, clocked 55 ps after its input
+# registers (the seventh run's worst hold, on a path of the same kind, was
+# +4.0 ps), with no cell on the path that a threshold swap could slow. The
+# lead is back at 12 ps, the seventh run's configuration, which signed off
+# both levels.
 set ratio 0.6
 set partition_lead 12.0
 proc balance_values {found} {
