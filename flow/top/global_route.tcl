@@ -10,8 +10,14 @@ set_wire_rc -clock -layer M5
 set_flow_dont_use
 keep_abutted_nets
 
-# the buffers of a partition's clock branch: its own buffer and the delay
-# buffers in front of it
+# the buffers of a partition's clock branch: its own buffer, and every
+# delay buffer or trunk repeater in front of it whose output drives nothing
+# else, so that a swap there moves this partition's pin alone. The end
+# partitions (0 and 3) get no delay buffers at the tree stage, and their
+# taps were already RVT in the seventh release run, so with the taps and
+# delay buffers alone the trim could not slow partition 3, the earliest pin
+# (355.6 ps against partition 0's 363.9 ps at SS on the global routes);
+# each end partition's branch holds three trunk repeaters that drive only it.
 proc partition_branch {inst} {
   set block [ord::get_db_block]
   set tap [$block findInst clkbuf_[$inst getName]]
@@ -20,10 +26,13 @@ proc partition_branch {inst} {
   set pin [$tap findITerm A]
   while {1} {
     set driver ""
+    set loads 0
     foreach term [[$pin getNet] getITerms] {
-      if {[$term isOutputSignal]} { set driver $term }
+      if {[$term isOutputSignal]} { set driver $term } else { incr loads }
     }
-    if {$driver eq "" || ![string match clkbuf_pad_* [[$driver getInst] getName]]} break
+    if {$driver eq "" || $loads != 1 || [[$pin getNet] getBTerms] ne ""} break
+    if {![string match clkbuf_pad_* [[$driver getInst] getName]] &&
+        ![string match clkbuf_trunk_* [[$driver getInst] getName]]} break
     lappend buffers [$driver getInst]
     set pin [[$driver getInst] findITerm A]
   }
@@ -59,9 +68,30 @@ proc partition_clock_spread {arrivals} {
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
-# Rounds of one swap a partition: each buffer of its branch is tried one
-# flavor either way, and the swap that brings its pin nearest the latest
-# pin at SS is kept if it gains at least 1 ps.
+# A partition's pin at SS with the given swaps ({buffer master} pairs)
+# made, which are then taken back.
+proc trial_arrival {inst swaps} {
+  set before {}
+  foreach {buffer master} $swaps {
+    set before [linsert $before 0 [list $buffer [$buffer getMaster]]]
+    $buffer swapMaster $master
+  }
+  estimate_parasitics -global_routing
+  set at [dict get [partition_clock_arrivals] $inst]
+  foreach pair $before {
+    lassign $pair buffer master
+    $buffer swapMaster $master
+  }
+  return $at
+}
+
+# Rounds of one change a partition: each buffer of its branch is tried one
+# flavor either way, and the change that brings its pin nearest the latest
+# pin at SS is kept if it gains at least 1 ps. Where no single swap gains,
+# pairs are tried, one buffer a flavor slower and another a flavor faster:
+# in a test run of this stage on the seventh release run's tree,
+# partitions 1 and 2 stayed 3.9 and 4.1 ps before the latest pin, since a
+# delay buffer's swap to RVT adds 9 ps and overshoots.
 proc trim_partition_clocks {} {
   estimate_parasitics -global_routing
   set arrivals [partition_clock_arrivals]
@@ -70,35 +100,49 @@ proc trim_partition_clocks {} {
     [join [lmap {inst at} $arrivals {format "%s %.1f" [$inst getName] $at}] ", "] \
     [partition_clock_spread $arrivals]]
   for {set round 1} {$round <= 4} {incr round} {
-    set swaps 0
+    set changes 0
     foreach inst [dict keys $arrivals] {
       set error [expr {abs([dict get $arrivals $inst] - $target)}]
       if {$error < 2.5} continue
-      set best {}
+      set singles {}
+      set slower {}
+      set faster {}
       foreach buffer [partition_branch $inst] {
-        set master [$buffer getMaster]
         foreach step {1 -1} {
-          set other [flavor_step $master $step]
+          set other [flavor_step [$buffer getMaster] $step]
           if {$other eq {}} continue
-          $buffer swapMaster $other
-          estimate_parasitics -global_routing
-          set at [dict get [partition_clock_arrivals] $inst]
-          $buffer swapMaster $master
-          if {abs($at - $target) < $error - 1.0} {
-            set error [expr {abs($at - $target)}]
-            set best [list $buffer $other]
-          }
+          lappend singles [list $buffer $other]
+          if {$step > 0} { lappend slower [list $buffer $other] } else { lappend faster [list $buffer $other] }
         }
       }
+      set pairs {}
+      foreach up $slower {
+        foreach down $faster {
+          if {[lindex $up 0] ne [lindex $down 0]} { lappend pairs [concat $up $down] }
+        }
+      }
+      set best {}
+      foreach candidates [list $singles $pairs] {
+        foreach swaps $candidates {
+          set at [trial_arrival $inst $swaps]
+          if {abs($at - $target) < $error - 1.0} {
+            set error [expr {abs($at - $target)}]
+            set best $swaps
+          }
+        }
+        if {$best ne {}} break
+      }
       if {$best eq {}} continue
-      lassign $best buffer other
-      $buffer swapMaster $other
-      incr swaps
-      puts [format "trim_partition_clocks: round %d, %s %s" $round [$buffer getName] [$other getName]]
+      foreach {buffer master} $best {
+        $buffer swapMaster $master
+      }
+      incr changes
+      puts [format "trim_partition_clocks: round %d, %s" $round \
+        [join [lmap {buffer master} $best {format "%s %s" [$buffer getName] [$master getName]}] ", "]]
     }
     estimate_parasitics -global_routing
     set arrivals [partition_clock_arrivals]
-    if {!$swaps} break
+    if {!$changes} break
   }
   puts [format "trim_partition_clocks: after, SS %s, spread %.1f ps" \
     [join [lmap {inst at} $arrivals {format "%s %.1f" [$inst getName] $at}] ", "] \
@@ -147,12 +191,16 @@ repair_design -slew_margin 25 -max_utilization 85
 # to the partitions came out of global routing up to 13.5 ps apart at SS
 # (partition 0 at 364.4 ps, partition 2 at 350.9 ps); routed, they were 16.6
 # ps apart, so the global routes foretell them. Each partition's branch is
-# trimmed towards the latest pin by swapping its own buffer and its delay
-# buffers to slower flavors, which keeps every footprint and wire. The
+# trimmed towards the latest pin by swapping the buffers that drive only
+# that branch to other flavors, which keeps every footprint and wire. The
 # latest and not the mean, since an early partition is what fails: against
 # the corrected partition views, sign-off read setup -14.2 ps at SS on the
 # core inputs of partition 2, the earliest, and hold -6.6 ps at FF from
-# partition 3's outputs into the channel registers beside its pins.
+# partition 3's outputs into the channel registers beside its pins. It is
+# also what the flat clock figure needs: in the seventh release run the
+# pins ended 8.3 ps apart here, 8.5 ps apart routed, and the flat clock
+# check read partition 3, the earliest, 11.9 ps before the top's register
+# mean at SS, against 10 (partition 0, the latest, 3.3 ps before it).
 trim_partition_clocks
 
 # repair_timing -hold stopped this stage when eight of its buffers found no
