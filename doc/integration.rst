@@ -8,10 +8,11 @@ the four core interfaces, its south edge the two L2 write ports, and its west ed
 resets, the interrupt and the scan ports. The chip feeds its supply on the M9 straps of its mesh. The
 partition's own views are handed over as well, for timing the block as a hierarchy.
 
-In the second release run (the run record ``runs/release_run.rst``) the base partition ends SIGNOFF PASS; the base top ends SIGNOFF OPEN with hold (-3.1 ps at FF on 4 endpoints) and slew (2 pins, worst 327.5 ps) open, and the final revision is not signed off at either level. The hand-off views of both revisions build from that run's databases, and the two revisions' pins are the same (``make pin-compare``). The top's north channel registers of partitions 0 and 3 now sit under the partition pins that drive them.
+In the ninth release run (the run record ``runs/release_run.rst``, commit 09cbbce) both levels of the base revision end SIGNOFF PASS in one ``make signoff`` from a clean checkout: the top with setup +11.5 ps at SS, hold +4.0 ps at FF and IR drop VDD 1.74% and VSS 1.97% against its 2%, the partition with setup +10.5 ps at SS and hold +3.3 ps at FF, and every own script of the project passes in the same run, flat timing and the flat clock check of both levels' routed netlists among them. The base revision's hand-off views build from that run's databases (``make handoff REVISION=base`` passed in it). The final revision is not signed off at either level; its hand-off views and the pin comparison of both revisions come from the second release run, in which the two revisions' pins were the same (``make pin-compare``). The top's north channel registers of partitions 0 and 3 sit under the partition pins that drive them.
 
 Measured figures below come from the second full pass (RTL of commit
-a8a5c2e), whose sign-off runs ended SIGNOFF OPEN at both levels, and each names its run. The present flow
+a8a5c2e), whose sign-off runs ended SIGNOFF OPEN at both levels, unless they name a later run; the ninth
+release run's figures are in the README and ``runs/release_run.rst``. The present flow
 differs from that pass in four ways that integration sees: the top has a band of port buffers above the
 partitions, its scan outputs are on the west edge, its scan chains run through the partitions before the top's
 own flops, and the partition's edge pins keep off the memories' power straps. Figures of the present flow

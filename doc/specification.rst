@@ -846,8 +846,15 @@ routed than on the global routes; with the local trees that followed and a lead 
 9.2 ps ahead at SS in the sixth release run and 3.3 to 11.9 ps ahead in the seventh (over the 10 ps below on
 partition 3), where the routed partitions spread over 8.5 ps among themselves. A lead of 6 ps (eighth release
 run) met the flat offsets at every corner (2.4 to 7.6 ps ahead at SS), but the top's groups came 7 ps earlier
-with it and hold into a queue SRAM failed by 7.9 ps at FF; the lead stays at 12 ps, and the flat offset at SS
-is an open miss. A partition's registers
+with it and hold into a queue SRAM failed by 7.9 ps at FF; the lead stays at 12 ps. What spread the
+partitions is the global routes: their clock pins came out of global routing up to 13 ps apart at SS, and
+the global route stage trims each partition's branch towards the latest pin by swapping the flavor of
+buffers that drive only that branch (its tap, its delay buffers and, for the end partitions, the three
+trunk repeaters in front of the tap), one swap or a pair of opposite swaps a round, which keeps every
+footprint and wire. With the taps and delay buffers alone the trim could not slow partition 3, whose tap
+was already RVT (seventh release run); with the trunk repeaters and pairs the pins ended 0.4 ps apart on
+the global routes and 1.9 ps apart routed, and the partitions 3.4 to 5.3 ps ahead of the top's mean at SS
+(ninth release run). A partition's registers
 are taken to arrive at its clock pin's arrival plus the middle of the shortest and longest clock path that
 its timing view states, which on the routed netlists of both levels lay within 2 ps of the mean of its
 registers. Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper and take ``scan_enable`` on

@@ -26,19 +26,19 @@ checker_partition_final,synth_cells,17924
 checker_partition_final,timed_endpoints,17660
 checker_partition_final,wire_length_um,257403
 fingerprint_checker,bench_store_rate,0.9885
-fingerprint_checker,cell_area_um2,3102.43
+fingerprint_checker,cell_area_um2,3098.72
 fingerprint_checker,core_area_um2,49958.2
 fingerprint_checker,die_area_um2,50623.2
 fingerprint_checker,excepted_endpoints,560
 fingerprint_checker,exceptions,20
-fingerprint_checker,hold_slack_ns,0.004026
+fingerprint_checker,hold_slack_ns,0.003982
 fingerprint_checker,max_delays_ns,0.937
 fingerprint_checker,period_ns,0.937
-fingerprint_checker,power_mw,229.494
-fingerprint_checker,setup_slack_ns,0.011078
+fingerprint_checker,power_mw,229.475
+fingerprint_checker,setup_slack_ns,0.011476
 fingerprint_checker,synth_cells,12760
 fingerprint_checker,timed_endpoints,19284
-fingerprint_checker,wire_length_um,246060
+fingerprint_checker,wire_length_um,246004
 fingerprint_checker_final,bench_store_rate,0.9885
 fingerprint_checker_final,cell_area_um2,2989.21
 fingerprint_checker_final,core_area_um2,49958.2

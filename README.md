@@ -12,7 +12,7 @@ Pairing, mismatch counts and the error interrupt are on APB3.
 
 The routed top level: four partitions (purple) under their cores and the 1.6 um band of port buffers above
 them, the eight queue memories at the center, and the top's own cells in the south channel and the west end
-(final database of the seventh release run, described below). The routed partition is in
+(final database of the ninth release run, described below). The routed partition is in
 [runs/checker_partition_routed.png](runs/checker_partition_routed.png).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
@@ -21,65 +21,58 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Release run
 
-The figures below come from the seventh release run, recorded in [runs/release_run.rst](runs/release_run.rst),
+The figures below come from the ninth release run, recorded in [runs/release_run.rst](runs/release_run.rst),
 [runs/signoff_steps.txt](runs/signoff_steps.txt) and [runs/signoff.csv](runs/signoff.csv): one
-`make signoff SIGNOFF_REVISIONS=base SIGNOFF_FLAGS=--record` in a clean clone of commit c103dca with an empty
-`build/`, 2 h 12 min on this machine (15 cores, 48 GB), the partition routed on four threads. It built the
+`make signoff SIGNOFF_REVISIONS=base SIGNOFF_FLAGS=--record` in a clean clone of commit 09cbbce with an empty
+`build/`, 2 h 36 min on this machine (15 cores, 48 GB), the partition routed on four threads. It built the
 base partition and the top from RTL to GDS and views, signed off both levels and ran every own script; the
 final revision was left out.
 
 | level | verdict | open or failed |
 |---|---|---|
 | `checker_partition` (base) | **SIGNOFF PASS**, 27 passed | none: setup +10.5 ps at SS, hold +3.3 ps at FF |
-| `fingerprint_checker` (base) | **SIGNOFF PASS**, 28 passed | none: setup +11.1 ps at SS, hold +4.0 ps at FF, IR drop VDD 1.74% and VSS 1.97% (limit 2%) |
+| `fingerprint_checker` (base) | **SIGNOFF PASS**, 28 passed | none: setup +11.5 ps at SS, hold +4.0 ps at FF, IR drop VDD 1.74% and VSS 1.97% (limit 2%) |
 | `checker_partition` (final revision) | SIGNOFF FAIL (second run) | setup -39.9 ps at SS (49 endpoints), 6 slew pins (worst 803.3 ps), 2 clock-pin slews (114.7 ps at TT) |
 | `fingerprint_checker` (final revision) | SIGNOFF FAIL (second run) | the base top's slew pins, hold -1.1 ps at FF, the final partition's verdict |
 
-Both levels of the base revision are signed off. Every own script passed in the same run but one: the flat
-clock check of the routed netlists failed at SS, where partition 3's registers arrived 11.9 ps ahead of the
-top's register mean against the specification's 10 ps (the partitions 3.3 to 11.9 ps ahead; TT and FF
-passed). Four-state, the scan shift of every chain at both levels, flat timing (func setup +11.1 ps at SS,
-hold +4.0 ps at FF; shift hold +4.0 ps at FF), the level report, both floorplan checks, the IR total (2.39%
-VDD, 2.62% VSS of 3%) and the base hand-off passed, each with its failing case where it has one.
-`signoff/pending` is empty. The final revision is not signed off.
+Both levels of the base revision are signed off, and every own script passed in the same run: four-state,
+the scan shift of every chain at both levels, flat timing (func setup +11.5 ps at SS, hold +4.0 ps at FF;
+shift hold +4.0 ps at FF), the flat clock check of the routed netlists (the partitions 3.4 to 5.3 ps ahead of
+the top's register mean at SS against 10 ps, flat skew 72.8 ps at SS, 61.9 ps at TT and 55.8 ps at FF), the
+level report, both floorplan checks, the IR total (2.39% VDD, 2.62% VSS of 3%) and the base hand-off, each
+with its failing case where it has one. `signoff/pending` is empty. The final revision is not signed off.
 
-The eighth release run (a928b02) balanced the partitions 6 ps ahead of the top's mean instead of 12: its
-flat clock check passed at every corner, but its top failed sign-off on hold (-7.9 ps at FF on two endpoints
-into a release queue SRAM, which the swap-only ECO could not mend), and flat timing failed on the same
-paths. The lead is back at 12 ps (commit 1c2fbd1), the seventh run's configuration; that commit was not run
-again, since its flow equals the seventh run's but for the ECO plan's guard, which gave the same swap lists
-on the seventh run's data (below).
+What the ninth run changed, against the seventh (commit 09cbbce; the partition is the seventh run's, its
+final database byte for byte): the top's global route trims each partition's clock branch with the trunk
+repeaters that drive only that branch, and with a pair of opposite flavor swaps where one swap overshoots.
+In the seventh run the trim could not slow partition 3, whose branch has no delay buffers and whose tap
+was already RVT, and left the partition pins 8.3 ps apart on the global routes; the flat clock check then
+read partition 3 11.9 ps ahead of the top's mean at SS, against 10 ps. The ninth run's trim swapped one
+trunk repeater of partition 3 to RVT and one pair each on partitions 1 and 2, and left the pins 0.4 ps
+apart on the global routes and 1.9 ps apart routed (348.9 to 350.8 ps at SS in the flat clock check).
+The top's clock tree stage was the seventh run's line for line (the partitions' lead stays at 12 ps).
 
-What the seventh run changed, against the sixth:
-- The SRAM taps' delay buffers stand in the south channel below the tap (commit 9cb209b). Between the queue
-  SRAMs they had shared a 4.2 um row segment with three clock drivers, and the sixth run's VSS drop there was
-  2.04%, over the top's 2%; the seventh run read 1.97%.
-- The top's scan-input hold step buffers in front of the buffer that drives the partition pin, not on the pin.
-
-After it, commit 534d874 plans the ECO's threshold swaps without the resizer's pin swaps and stops a plan
-if any net's connections change. Pin swaps were the cause of the fifth run's plan/apply disagreement
-(+10.9 ps planned, -11.0 ps applied): they changed two gates' connections, which no swap list carries, and
-their nets lost their extracted parasitics in the plan session. With the guard, the fifth run's partition
-planned -11.1 ps and got -11.1 ps; the sixth run's partition and the seventh run's top got the same swap
-lists as without it, and the eighth run's partition the seventh's final database byte for byte.
+The eighth release run (a928b02) had balanced the partitions 6 ps ahead of the top's mean instead of 12:
+its flat clock check passed, but its top failed sign-off on hold into a release queue SRAM (-7.9 ps at FF),
+and the lead went back to 12 ps (commit 1c2fbd1).
 
 ## Targets and results
 
-Figures come from the seventh release run unless the row names another run (the final revision's come from the second). Figures from the SRAMs'
+Figures come from the ninth release run unless the row names another run (the final revision's come from the second). Figures from the SRAMs'
 typical-only views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.5 ps; top +11.1 ps; final partition -39.9 ps (second run) | sign-off |
+| fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.5 ps; top +11.5 ps; final partition -39.9 ps (second run) | sign-off |
 | hold at SS, TT and FF | slack not negative | partition +3.3 ps (FF); top +4.0 ps (FF); final top -1.1 ps (second run) | sign-off |
-| flat timing of both levels | slack not negative | func setup +11.1 ps at SS, hold +4.0 ps at FF; shift hold +4.0 ps at FF | flat timing |
-| flat clock skew and offset | at FF, the partitions' own skew (57.4 ps) + 20 ps; each partition's mean within 10 ps (SS), 15 ps (TT), 20 ps (FF) of the top's | flat skew 79.5 ps at SS, 64.2 ps at TT, 57.3 ps at FF (limit 77.4); the partitions at most **11.9 ps (SS, partition 3: missed)**, 6.0 and 11.3 ps off the mean; the eighth run met every offset (at most 7.6 ps at SS) with a 6 ps lead and failed hold at sign-off | flat clock |
+| flat timing of both levels | slack not negative | func setup +11.5 ps at SS, hold +4.0 ps at FF; shift hold +4.0 ps at FF | flat timing |
+| flat clock skew and offset | at FF, the partitions' own skew (57.4 ps) + 20 ps; each partition's mean within 10 ps (SS), 15 ps (TT), 20 ps (FF) of the top's | flat skew 72.8 ps at SS, 61.9 ps at TT, 55.8 ps at FF (limit 77.4); the partitions at most 5.3 ps (SS), 6.0 ps (TT) and 11.4 ps (FF) off the mean; the seventh run missed SS with partition 3 at 11.9 ps | flat clock |
 | store rate, sustained two-pair workload | at least 0.97 per core per cycle | 0.9885 | sign-off bench |
 | partition size | the frozen outline, 7,700 to 7,800 um² | 7,798.4 um²; 16,784 cells synthesized, 22,837 routed | sign-off; level report |
 | partition utilization | 51% at the start, about 55% in the final revision | base 59.1% routed; final 62.2% (second run) | level report; final ECO |
 | top outline | at most 51,300 um², about 5:1 | 519.372 by 97.470 um, 50,623 um², 5.33:1 | sign-off (third pass, unchanged floorplan) |
 | SRAMs | 24 | 16 `fakeregfile_64x64` in the partitions, 8 `fakeregfile_128x64` at the top | RTL |
-| SLVT share | at most 28% at each level | partition 2.5%, top 7.8% | level report |
+| SLVT share | at most 28% at each level | partition 2.5%, top 7.7% | level report |
 | static IR drop | at most 3% per rail summed | 2.39% VDD, 2.62% VSS (top 1.74% and 1.97% of its 2%, partition 0.64% and 0.65% of its 1%) | IR total; sign-off |
 | slew | 320 ps on data, 60 ps on clock pins | partition and top pass, the partitions' pins judged since the sixth run (worst 312 ps at SS, top); final partition 6 pins (803.3 ps) and 2 clock pins (114.7 ps, second run) | sign-off |
 | routing | no router violation, DRC and LVS clean | 0 router violations at every level; partition DRC and LVS pass; top LVS passes | sign-off |
@@ -91,24 +84,22 @@ The RTL is frozen at commit a8a5c2e (the specification's RTL freeze section): a 
 reason from a report, a review or a failing test in its commit. The final revision's RTL, reference model and
 bench changes are patches in `eco/` that `make final-sources` applies to a copy.
 
-Closed: both levels of the base revision (SIGNOFF PASS in the seventh run); one `make signoff` from a clean
-checkout for the base revision (2 h 12 min with the partition routed on four threads); the top's setup, hold,
-slew and IR drop at every corner, the partitions' pins included; flat timing at every corner; the ECO's
-threshold swaps, applied with every wire kept, and the cause of the plan/apply disagreement (the resizer's
-pin swaps, now kept out of the plan and guarded against); the partition's timing models, corrected for the
-derates that the model writer leaves out and carrying its slew limit; the final partition's global route;
-both revisions' hand-off views and the pin comparison (second run).
+Closed: both levels of the base revision (SIGNOFF PASS in the ninth run, as in the seventh) with every own
+script passing in the same run; one `make signoff` from a clean checkout for the base revision (2 h 36 min
+with the partition routed on four threads); the flat clock offset at SS (partition 3 at 11.9 ps in the
+seventh run, at most 5.3 ps in the ninth); the top's setup, hold, slew and IR drop at every corner, the
+partitions' pins included; flat timing at every corner; the ECO's threshold swaps, applied with every wire
+kept, and the cause of the plan/apply disagreement (the resizer's pin swaps, now kept out of the plan and
+guarded against); the partition's timing models, corrected for the derates that the model writer leaves out
+and carrying its slew limit; the final partition's global route; both revisions' hand-off views and the pin
+comparison (second run).
 
 Open:
-- the flat clock offset at SS: partition 3's registers 11.9 ps ahead of the top's register mean against
-  10 ps (seventh run; TT and FF pass). One attempt (the eighth run, a 6 ps lead at the top's clock tree) met
-  every offset but failed hold into a release queue SRAM at sign-off (-7.9 ps at FF, 2 endpoints), and was
-  taken back. The partitions' pins spread 8.3 ps on the global routes, since the unpadded end partitions'
-  taps were already RVT and the trim could not slow them; a fix that moves the partitions later rather than
-  the top earlier, and keeps the SRAMs' hold, was not written;
-- the top's VSS drop passes by 0.03% (1.97% of 2%), at the same row segment between two queue SRAMs;
-- the base partition's load match passes by 10.5 ps in the routing draw of four threads (fourth, sixth,
-  seventh and eighth runs, the same partition each time) and failed by 11.0 ps in the fifth run's draw of ten
+- thin margins at sign-off: the top's VSS drop passes by 0.03% (1.97% of 2%, at the same row segment
+  between two queue SRAMs), the top's hold by 4.0 ps at FF (a release queue register into its SRAM) and the
+  partition's hold by 3.3 ps at FF;
+- the base partition's load match passes by 10.5 ps in the routing draw of four threads (fourth and sixth to
+  ninth runs, the same partition each time) and failed by 11.0 ps in the fifth run's draw of ten
   threads;
 - the final revision, not run again: setup -39.9 ps after 149 threshold swaps in the address array's load match
   (a 41 fF net behind a BUFx3 with 99.7 ps of wire delay at global route), 6 slew pins and 2 clock-pin slews;
@@ -132,7 +123,7 @@ package `rumur` and a C compiler.
 |---|---|
 | `make ci` | the test command: model tests, bench and mutants at both levels, the partition flow through placement with its checks, the top through placement with its checks, and the early sign-off of both levels |
 | `make checker_partition-place`, `make top-place` | the flow of one level up to a placed database, in `build/LEVEL/` |
-| `make checker_partition-grt`, `-route`, `-eco`, `-views` | the partition's global route, detailed route (1 h 25 min on four threads in the seventh release run, 52 min on ten in the fifth; before commit 14db2f0 the route's thread count did not reach its session), timing ECO with fill and GDS, and its abstract and timing views (one corner a session) |
+| `make checker_partition-grt`, `-route`, `-eco`, `-views` | the partition's global route, detailed route (1 h 41 min on four threads in the ninth release run and 1 h 25 min in the seventh, with the same routed database; 52 min on ten in the fifth; before commit 14db2f0 the route's thread count did not reach its session), timing ECO with fill and GDS, and its abstract and timing views (one corner a session) |
 | `make top-grt`, `top-route`, `top-eco`, `top-gds` | the same for the top: placed, clocked and routed against the partition's global-route views (`PARTITION_VIEWS`), its ECO and GDS against the routed ones (`PARTITION_FINAL_VIEWS`) |
 | `make final-sources`, `make final` | the final revision's patched sources, and both levels of the final revision built in the base revision's databases |
 | `make signoff` | both revisions of every level to GDS (the top routed beside the partition), all four `signoff run`s (`SIGNOFF_FLAGS=--record` records them), the project's own scripts with their failing cases, both hand-offs and the pin comparison, with each stage's wall time in `build/checks/signoff_steps.txt`; `SIGNOFF_REVISIONS=base` leaves the final revision's steps out (listed as SKIP); outside CI, hours |
