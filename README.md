@@ -108,7 +108,7 @@ Open:
   so every ECO ran without it (`ECO_FULL=0`), and a hold miss with no cell to swap cannot be mended there;
 - release 1.0 is not made and no release note is written.
 
-CI (`make ci`) status: passed, 8 of 8 steps in 6 min 53 s, on a clean clone of commit efa5838; the commit after it changes only this line.
+CI (`make ci`) status: passed, 8 of 8 steps, in 6 min 22 s, on a clean clone of commit 4da03a8; the commit after it changes only this line.
 
 ## Tools
 
