@@ -118,10 +118,8 @@ $(1)-route: $(1)-grt
 # (flow/eco_stage.sh).
 ECO_TIME_LIMIT ?= 40m
 # ECO_FULL=0, the default, leaves out the repair that routes again: the ECO
-# applies its threshold swaps only (flow/eco_stage.sh). That repair has not
-# converged within its limit in any run (the top's first router pass left
-# 1,824 violations in 12 minutes), and the second and third release runs ran
-# every ECO without it; ECO_FULL=1 runs it.
+# applies its threshold swaps only (flow/eco_stage.sh), because that
+# repair's reroute does not converge within its limit. ECO_FULL=1 runs it.
 ECO_FULL ?= 0
 export ECO_FULL
 $(1)-eco: $(1)-route

@@ -104,9 +104,9 @@ foreach instance $partitions {
 }
 
 # Parasitics: the flow's estimate from placement, or SPEF. The estimate
-# from guides read back into a new session left the clock nets nearly bare
-# (mean arrival 190 ps short of the global route stage's own), so a global
-# route is judged by that stage's report or by its extracted SPEF.
+# from guides read back into a new session leaves the clock nets nearly
+# bare, so a global route is judged by that stage's report or by its
+# extracted SPEF.
 if {$views_mode} {
   set source $::env(FLAT_CLOCK_PARASITICS)
   if {$source eq "placement"} {

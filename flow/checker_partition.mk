@@ -23,8 +23,7 @@ checker_partition.view_target := $(if $(filter 4_place,$(VIEW_STAGE)),place,$(if
 # revision's partition (7-13) and the top (11-14), which make signoff builds
 # at the same time; the two partitions' routes and the top's overlap on
 # three cores for about the top's detailed route.
-# The count reaches the scripts as THREADS too: flow/platform.tcl sets the
-# session's thread count from it, so every partition route up to the fourth
-# release run ran on the default four threads whatever this said.
+# The count reaches the scripts as THREADS too, since flow/platform.tcl sets
+# the session's thread count from it rather than the tool's default.
 checker_partition.route_threads ?= 7
 checker_partition.route_cpus ?= 0-6

@@ -63,11 +63,10 @@ proc eco_report {label} {
 # Threshold swaps are planned in a session of their own (ECO_MODE=plan) and
 # applied by the ECO session with odb's swapMaster before anything else. The
 # resizer's swap inside an incremental global route marks the swapped cell's
-# nets for rerouting and removes their wires (36 nets of 8 swapped cells in
-# the first release run, whose detailed route then did not finish in the
-# ECO's 40 minutes); swapMaster alone keeps every wire, since the flavors
-# draw the same shapes on the routing layers. The planning session's
-# database, whatever the resizer did to its wires, is not written.
+# nets for rerouting and removes their wires, which leaves the detailed
+# route more than the ECO's time allows. swapMaster alone keeps every wire,
+# since the flavors draw the same shapes on the routing layers. The planning
+# session's database, whatever the resizer did to its wires, is not written.
 proc eco_base_name {master_name} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} footprint
   return $footprint
@@ -82,30 +81,24 @@ proc eco_wired_nets {} {
 }
 
 # The resizer judges a swap on parasitics that it estimates from placement
-# for the swapped cell's nets: on the partition of the second release run,
-# 32 swaps that it judged to reach +10.0 ps gave -19.1 ps once applied with
-# the extracted parasitics kept. Each round therefore reads the extracted
-# parasitics again and repeats the repair, until setup holds the margin on
-# them or a round swaps nothing more.
+# for the swapped cell's nets, and swaps that pass on the estimate can fail
+# setup once applied with the extracted parasitics kept. Each round
+# therefore reads the extracted parasitics again and repeats the repair,
+# until setup holds the margin on them or a round swaps nothing more.
 #
-# Even so, on the final partition 142 swaps that the plan read at +9.0 ps
-# gave -39.8 ps once applied in a new session. A plan session therefore
-# starts from the swaps of an earlier plan in FILE, applied by swapMaster
-# and measured as they will be applied, plans more from there and writes
-# them all; flow/eco_stage.sh runs it until the applied swaps hold the
-# margin or a session adds none.
+# A plan can still read better in its own session than once applied in a
+# new one. A plan session therefore starts from the swaps of an earlier
+# plan in FILE, applied by swapMaster and measured as they will be applied,
+# plans more from there and writes them all; flow/eco_stage.sh runs it
+# until the applied swaps hold the margin or a session adds none.
 #
 # The swap repair also swaps the inputs of commutative gates (RSZ-0043),
-# which no swap list carries and which needs routing. On the partition of
-# the fifth release run it swapped the pins of _21071_ and _21764_: the
-# extracted parasitics then no longer matched those nets (STA-1651 on
-# reading them again), so the nets lost their wires' delay (40.2 ps into
-# _21071_/B1) and the plan read the load match at +10.9 ps, where the
-# swaps applied alone left it at -11.0 ps. The final partition's plan
-# (+9.0 ps planned, -39.8 ps applied) swapped pins too, on two and then four
-# instances; how much of its gap that explains was not measured. The
-# repair therefore runs with -skip_pin_swap, and eco_check_connections
-# stops the plan if any net's pins change all the same.
+# which no swap list carries and which needs routing. The extracted
+# parasitics then no longer match those nets (STA-1651 on reading them
+# again), so the nets lose their wires' delay and the plan reads better
+# than the swaps applied alone. The repair therefore runs with
+# -skip_pin_swap, and eco_check_connections stops the plan if any net's
+# pins change all the same.
 proc eco_connections {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -157,7 +150,7 @@ proc eco_plan_swaps {margin file spef} {
     repair_timing -setup -setup_margin $margin -max_utilization 90 -sequence vt_swap -skip_pin_swap
     eco_check_connections $connections
     # The swap repair also takes cells of another footprint as equivalent
-    # (a hold buffer HB4xp67 for a BUFx4 in the final partition), which
+    # (a hold buffer HB4xp67 for a BUFx4, for example), which
     # would need routing: such a cell gets its master back and is kept
     # from the next rounds.
     foreach inst [$block getInsts] {
@@ -224,10 +217,8 @@ proc eco_plan_swaps {margin file spef} {
 # Hold by threshold swaps: a cell on a hold path at the fast corner goes to
 # the next slower flavor (SLVT to LVT, LVT to RVT) where setup through its
 # output keeps ROOM ps at the slow corner. Like every swap, it keeps its
-# wires (swapMaster), where a hold buffer needs new routing. On the routed
-# top of the second release run, 12 endpoints held -3.4 ps at FF, on paths
-# of two or three LVT gates between registers. Returns the number of cells
-# swapped in this round.
+# wires (swapMaster), where a hold buffer needs new routing. Returns the
+# number of cells swapped in this round.
 proc eco_slower_master {inst} {
   set name [[$inst getMaster] getName]
   if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> base]} {
@@ -269,11 +260,10 @@ proc eco_hold_swaps {margin room} {
 # Slew by threshold swaps: the driver of a pin over FRACTION of the kit's
 # 320 ps limit on the extracted wires goes to the next faster flavor (RVT to
 # LVT, LVT to SLVT), which drives harder in the same footprint, where hold
-# through its output keeps ROOM ps at the fast corner. The third release
-# run's top kept one pin over the limit after the global route's repair with
-# its margin (322.1 ps at SS on an RVT inverter). A pin that the report
-# names but the database does not know is listed and left. Returns the
-# number of cells swapped.
+# through its output keeps ROOM ps at the fast corner. This catches the pins
+# that routing takes past the limit after the global route's slew repair.
+# A pin that the report names but the database does not know is listed and
+# left. Returns the number of cells swapped.
 proc eco_faster_master {inst} {
   set name [[$inst getMaster] getName]
   if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
@@ -408,9 +398,8 @@ proc eco_repair {} {
       dict set moved $name 1
     }
   }
-  # A cell placed against an old one can take the old cell's pin access: the
-  # first partition ECO stopped 17 minutes into routing with DRT-1231 on the
-  # scan enable pin of an untouched flop beside new hold buffers. The nets of
+  # A cell placed against an old one can take the old cell's pin access, and
+  # the router then stops with DRT-1231 on the untouched cell. The nets of
   # every cell in the same row within a micron of a new or moved cell are
   # routed again too.
   set dbu [$block getDbUnitsPerMicron]
@@ -467,9 +456,9 @@ proc eco_repair {} {
     $changed nets changed, $destroyed wires removed"
   global_route -end_incremental
   # The repair itself removes the wires of every net on a cell that it
-  # swapped to another threshold (36 nets of 8 swapped cells in the first
-  # release run, which sign-off then found open), so every net that is
-  # left without a wire is routed again, not only those changed above.
+  # swapped to another threshold, which would leave those nets open, so
+  # every net that is left without a wire is routed again, not only those
+  # changed above.
   set unwired 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
@@ -480,14 +469,13 @@ proc eco_repair {} {
   return [expr {[dict size $moved] + $unwired}]
 }
 
-# Incremental global routing gives new guides to nearly every net (12,764
-# of 23,082 in the partition), not only to the changed ones,
-# and the detailed router then routes every net that has guides: the first
-# ECO runs rerouted the whole block around the old wires. Nets that keep their wires lose
-# their guides here, so that only the nets without a wire are routed. The
-# router can still stop with DRT-1231 on the pin of a net that kept its
-# wire; that net loses its wire, gets its guides back and the route is run
-# again.
+# Incremental global routing gives new guides to nearly every net, not only
+# to the changed ones, and the detailed router then routes every net that
+# has guides, which reroutes the whole block around the old wires. Nets that
+# keep their wires lose their guides here, so that only the nets without a
+# wire are routed. The router can still stop with DRT-1231 on the pin of a
+# net that kept its wire. That net loses its wire, gets its guides back and
+# the route is run again.
 proc eco_route {drc_report max_iterations} {
   set block [ord::get_db_block]
 

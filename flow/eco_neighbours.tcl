@@ -1,7 +1,6 @@
 # An ECO's router can stop with DRT-1231 on an untouched cell beside new
-# ones: the first ECO runs of both levels stopped so, on a flop's scan enable
-# (partition) and data pin (top), out of flow/eco.tcl's reach of a micron in
-# the same row. This removes the wires of every net on a cell within
+# ones, also beyond flow/eco.tcl's reach of a micron in the same row. This
+# removes the wires of every net on a cell within
 # REACH_UM, in its own row or the rows above and below, of a cell that
 # eco_repair added, moved or resized; they are routed again along their old
 # guides. CELLS_BEFORE is eco_snapshot's cell list from before the repair.

@@ -24,7 +24,7 @@ final-sources:
 # stage moves any of them, so the final revision is built beside the base
 # one rather than after it; its sign-off compares ports, pins, pin order and
 # outline with the base's final database ([frozen]). Its sources exist only
-# after final-sources, so make reads them in a second pass (final-partition).
+# after final-sources, so final-partition reads them in a nested make.
 # It runs on cores of its own, beside the base partition and the top.
 FINAL_DESIGNS := $(final.source)/designs
 checker_partition_final.design := checker_partition
@@ -38,9 +38,9 @@ checker_partition_final.scripts := flow/partition
 checker_partition_final.makefile := flow/final.mk
 checker_partition_final.floorplan_script := flow/final/floorplan.py
 checker_partition_final.floorplan_inputs := build/checker_partition/3_pdn.odb
-# The final partition repairs hold with the kit's hold buffers as well: with the
-# flow's buffers alone its tree stage inserted 2,949 hold buffers and global
-# routing overflowed (71); with them, 1,474 and no overflow (runs/release_run.rst).
+# The final partition repairs hold with the kit's hold buffers as well, since
+# with the flow's buffers alone its tree stage inserts far more hold buffers
+# and global routing overflows.
 # HOLD_CELLS is a pattern (HB1xp67 to HB4xp67) with no space in it, since make
 # passes the environment inside a quoted command.
 checker_partition_final.extra_environment := BASE_DB=build/checker_partition/3_pdn.odb \

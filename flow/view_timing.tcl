@@ -1,17 +1,12 @@
 # The view's arcs and constraints against the partition's own timing.
 #
-# write_timing_model ignores the timing derates. On the routed partition at
-# the fast corner its core_load_valid hold constraint was 29.4 ps where the
-# partition, timed from the clk pin with its derates, needs 43.9 ps, and its
-# setup constraint 21.8 ps for 30.1 ps: every input's constraints came 6 to
-# 15 ps short. The top derates the view's arcs as its own cells but not the
-# view's constraints, so the top read every partition input that much too
-# well in setup and hold. The model also times an output's clk-to-output arc
-# on its late path: release_request[57] fell 174.6 ps after clk at the 4 fF
-# load in the fast view, while its earliest fall without derates came at
-# 166.2 ps, which hid 8 ps of hold at every partition output at the top (the
-# size of the hold miss that flat timing found between partition 3's
-# outputs and the channel registers).
+# write_timing_model ignores the timing derates, so every input's setup and
+# hold constraints come short of what the partition, timed from the clk pin
+# with its derates, needs. The top derates the view's arcs as its own cells
+# but not the view's constraints, so it would read every partition input
+# too well in setup and hold. The model also times an output's
+# clk-to-output arc on its late path, which hides hold at every partition
+# output at the top.
 #
 # This session times the partition alone at one corner with every port
 # timed from the clk pin's edge (0 ps input and output delays, no clock
@@ -111,12 +106,9 @@ set moves [lsort -real $moves]
 puts [format "view_timing: %s: %d inputs, constraints moved by %.1f to %.1f ps (median %.1f)" $corner $inputs \
   [lindex $moves 0] [lindex $moves end] [lindex $moves [expr {[llength $moves] / 2}]]]
 
-# inputs: the slew limit of the partition's own cells. The writer gives the
-# view's pins none, so the top judged no slew at them: its ECO read up to 620
-# ps at partition 3's short_window[1] at SS in the fourth release run, whose
-# driver stood 253 um away, and 2,052 ps at its test_mode, against the 320 ps
-# of every ASAP7 library at every corner, which the inputs' buffers inside
-# have. The limit is the one that this session's slew check applies.
+# inputs: the slew limit of the partition's own cells (320 ps in every ASAP7
+# library at every corner), as this session's slew check applies it. The
+# writer gives the view's pins none, so the top would judge no slew at them.
 set limit [sta::max_slew_check_limit]
 if {!($limit >= 10 && $limit < 1000)} { error "view_timing: slew limit $limit (ps) unread" }
 set limited 0

@@ -68,8 +68,8 @@ puts "cts: [llength $leaves] register leaves on the free tree"
 
 # Each macro gets a leaf buffer of its own beside its clock pins, fed from
 # the net above the nearest register leaf, so that it is clocked at the
-# registers' depth. Two macro clock pins load a leaf with 50 fF, which on a
-# shared register leaf gave 220 ps of slew.
+# registers' depth. Two macro clock pins load a leaf with 50 fF, too much
+# for a shared register leaf's slew.
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set site_width [[lindex [$block getRows] 0] getSpacing]
 set index 0
@@ -111,12 +111,11 @@ foreach {read_pin write_pin} $macro_clock_pins {
     [[$write_pin getMTerm] getName] $name [$parent getName]]
 }
 
-# Leaves behind the address array's clock gates reach across the partition
-# (up to 82 um), and on the first routed run three flops on a 69 um leaf saw
-# 70 ps of clock slew at TT, over the 60 ps limit. A leaf of flops wider than
-# 50 um is split in two along its longer side: the half away from the leaf
-# buffer gets a copy of that buffer on the same input net, so that both
-# halves keep the tree's depth.
+# Leaves behind the address array's clock gates reach across the partition,
+# and flops at the far end of a long leaf see clock slew over the 60 ps
+# limit. A leaf of flops wider than 50 um is split in two along its longer
+# side: the half away from the leaf buffer gets a copy of that buffer on the
+# same input net, so that both halves keep the tree's depth.
 set dbu [$block getDbUnitsPerMicron]
 set wide_leaves {}
 foreach net [$block getNets] {
@@ -191,8 +190,8 @@ estimate_parasitics -placement
 report_stage 5_cts_tree
 
 # Setup first, then hold at both corners with a margin for flat timing. The
-# setup margin covers the 14 ps that the load match lost between the global
-# route estimate and sign-off's extraction.
+# setup margin covers what the load match loses between the global route
+# estimate and sign-off's extraction.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 80
 repair_hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
 detailed_placement

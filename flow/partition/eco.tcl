@@ -23,18 +23,15 @@ eco_read_spef $build/6_2_route.spef
 source flow/partition/core_hold.tcl
 
 # Hold keeps 2 ps here. Global routing repairs hold to 10 ps at both
-# corners; each buffer that the ECO adds costs a reroute, which in the third
-# pass took 35 minutes for 27 buffers added for the 10 ps margin and then
-# stopped (DRT-1231), while sign-off and flat timing found no partition
-# endpoint under 0 ps without them.
+# corners, and each buffer that the ECO adds costs a long reroute that can
+# stop on pin access (DRT-1231).
 set eco_setup_margin 2
 set eco_hold_margin 2
 # Threshold swaps keep every wire, so they take a wider margin: 10 ps over the
 # 2 ps that the rerouting repair keeps.
 set eco_swap_margin 10
 proc eco_legalize {} { detailed_placement }
-# ECO_MODE (flow/eco.tcl): plan, full, swaps or none. ECO_REPAIR=0, kept from
-# earlier runs, means none.
+# ECO_MODE (flow/eco.tcl): plan, full, swaps or none. ECO_REPAIR=0 means none.
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "full"}]
 if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} { set mode none }
 set swaps_file $reports/6_eco_swaps.txt
@@ -59,9 +56,9 @@ if {$mode eq "full"} {
   error "6_eco: unknown ECO_MODE $mode"
 }
 
-# Eight passes at most: an ECO starts from a clean route, and what an eighth
-# pass leaves stays in the report. With no cell changed, the route stands as
-# it is.
+# Eight router iterations at most: an ECO starts from a clean route, and
+# what is left after them stays in the report. With no cell changed, the
+# route stands as it is.
 if {$changed} {
   eco_route $reports/6_eco_drc.rpt 8
   set markers 0

@@ -12,11 +12,10 @@ set_flow_dont_use
 
 # M7 and above belong to the top; M1 serves pin access only
 set_routing_layers -signal M2-M6 -clock M4-M6
-# M2 carries every cell pin's access, and the first detailed route left most
-# of its 13,121 violations on M2 (4,098 end-of-line keep-outs, 1,270 shorts)
-# where global routing had used 57.8% of it at a flat 25% adjustment. Half of
-# M2 and 30% of M3 are kept back, so that longer wires move to M4 to M6
-# (28 to 43% used) and pin access keeps its tracks.
+# M2 carries every cell pin's access, and the detailed router's violations
+# (end-of-line keep-outs and shorts) gather there when global routing fills
+# it. Half of M2 and 30% of M3 are kept back, so that longer wires move to
+# M4 to M6 and pin access keeps its tracks.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M6 0.25
@@ -28,19 +27,19 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/6_conges
 
 # Constraints against the built tree, scan_enable free as in placement, read
 # on the global routes: the port budgets take their reference register at
-# the registers' mean arrival when they are read, so read on placement
-# estimates, as before, they were timed from a register whose arrival the
-# global routes then moved (at the top, 46.6 ps after the mean at SS).
+# the registers' mean arrival when they are read, and on placement
+# estimates they would take a register whose arrival the global routes
+# then move.
 set ::clock_tree_built 1
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_enable]
 source flow/partition/core_hold.tcl
 
-# Repair against the global routes, then reroute what moved. Margins come
-# from the second pass, where sign-off's extraction read routed slews up to
-# 20% over this estimate and the load match 14 ps slower. Endpoints that
-# hold repair leaves (RSZ-0064) get a buffer of their own.
+# Repair against the global routes, then reroute what moved. The margins
+# cover sign-off's extraction, which reads routed slews over this estimate
+# and the load match slower. Endpoints that hold repair leaves (RSZ-0064)
+# get a buffer of their own.
 estimate_parasitics -global_routing
 repair_design -slew_margin 25 -max_utilization 85
 repair_timing -setup -setup_margin 25 -repair_tns 100 -max_utilization 85

@@ -19,9 +19,9 @@ add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
 
 # Window buffer macros: their M4 supply bars join M5 straps above them.
-# Each macro draws about 8 mW, a fifth of the partition, and with only the
-# core's M5 straps (one or two a net over its 8.4 um) it dropped 10.8 mV,
-# three times the rest. Straps at 1.08 um give each bar four vias a net.
+# Each macro draws about a fifth of the partition's power, more than the
+# core's M5 straps (one or two a net over its 8.4 um) can feed. Straps at
+# 1.08 um give each bar four vias a net.
 define_pdn_grid -name sram_grid -voltage_domains Core -macro -cells fakeregfile_64x64 \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3

@@ -16,8 +16,8 @@ unset_case_analysis [get_ports scan_enable]
 buffer_ports -inputs -outputs -max_utilization 80
 
 # Slew, capacitance and fanout repair, with buffers kept out of the fullest
-# bins. Routed slews came out up to 20% over the global-route estimate (347
-# ps against 288), so slew keeps a margin of a quarter from here on.
+# bins. Routed slews come out over the global-route estimate, so slew keeps
+# a margin of a quarter from here on.
 estimate_parasitics -placement
 repair_design -slew_margin 25 -max_utilization 80
 

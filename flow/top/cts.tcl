@@ -28,12 +28,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The partitions' clock pins come off as well. Left on, the builder put
-# them and the clock gates on one macro tree and balanced it against the
-# registers with 911 delay buffers (3.5 ns of insertion at the slow
-# corner), so their branches are built below by hand. One builder tree for
-# all of the top's registers had 156 ps of skew across the strip, so the
-# builder makes only local trees here, below taps of a hand-built trunk.
+# The partitions' clock pins come off as well. Left on, the builder puts
+# them and the clock gates on one macro tree and balances it against the
+# registers with a long chain of delay buffers, so their branches are built
+# below by hand. One builder tree for all of the top's registers leaves too
+# much skew across the strip, so the builder makes only local trees here,
+# below taps of a hand-built trunk.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL"} { lappend partitions $inst }
@@ -356,11 +356,10 @@ proc group_pin {group} {
 }
 
 # Delay buffers stand beside the pin, or on the trunk in front of a tap.
-# A memory's stand in the south channel below its clock driver: beside the
-# driver, between the queue memories, a chain of up to seven BUFx4 shared a
-# 4.2 um row segment with two memory clock drivers and a tree buffer, and in
-# the fifth release run sign-off read 2.04% of VSS drop there (14.3 mV at
-# x 281.5, y 55.6 um; 6.0 mV in the next segment east), over the top's 2%.
+# A memory's stand in the south channel below its clock driver, because
+# beside the driver, between the queue memories, a chain of them shares a
+# short row segment with the memory clock drivers and a tree buffer and
+# draws more VSS drop there than the top's 2% allows.
 set pads 0
 set removed 0
 proc pad {group count} {
@@ -378,30 +377,17 @@ proc pad {group count} {
 
 # What a group is balanced on. The top's groups count the mean of their
 # slow arrival and their fast one scaled by the ratio of a delay buffer's
-# fast and slow delay: balanced at the slow corner alone, the far regions,
-# whose branches hold more wire than buffers, came 15 ps late at the fast
-# corner. Each partition's registers are put on the mean of the top's
+# fast and slow delay, because the far regions, whose branches hold more
+# wire than buffers, come late at the fast corner when balanced at the slow
+# corner alone. Each partition's registers are put on the mean of the top's
 # registers at the slow corner, which the boundary budget of the core
-# ports needs (design review, R24), less a lead for what routing moves:
-# in the third release run the partitions, balanced here within 2.1 ps of
-# the top's mean at SS, ended 12.4 to 17.5 ps after it routed (the flow's
-# extraction; sign-off's flat clock figure read 11.8 ps for partition 0),
-# where the flat clock figure allows 10. The top's registers came 19.6 ps
-# earlier routed than on the global routes, the partitions' pins within 2.0
-# ps of theirs. The partitions are balanced 12 ps ahead of the top's mean.
-# With that lead the seventh release run signed off both levels, but its
-# flat clock check read partition 3's registers 11.9 ps ahead of the top's
-# mean at SS (limit 10; the partitions 3.3 to 11.9 ps ahead). The eighth
-# release run, with a lead of 6 ps, balanced the top's groups 7 ps earlier
-# rather than the partitions later (the unpadded partitions 1 and 2 could
-# come no earlier), which left the taps of partitions 2 and 3 a slower
-# flavor for the global route's trim; its flat clock check passed (the
-# partitions 2.4 to 7.6 ps ahead at SS), but sign-off read hold -7.9 ps at
-# FF into the SRAM of release queue 3, clocked 55 ps after its input
-# registers (the seventh run's worst hold, on a path of the same kind, was
-# +4.0 ps), with no cell on the path that a threshold swap could slow. The
-# lead is back at 12 ps, the seventh run's configuration, which signed off
-# both levels.
+# ports needs (design review, R24), less a lead for what routing moves.
+# Routing brings the top's registers earlier than the global routes show
+# while the partitions' pins hardly move, and the flat clock figure allows
+# 10 ps between them. The partitions are balanced 12 ps ahead of the top's
+# mean. A smaller lead balances the top's groups earlier rather than the
+# partitions later, which opens hold at FF into the release queues' SRAMs
+# with no cell on the path that a threshold swap could slow.
 set ratio 0.6
 set partition_lead 12.0
 proc balance_values {found} {

@@ -58,8 +58,8 @@ if {$mode eq "full"} {
   set changed [eco_repair]
   eco_clear_around $cells_before 2
   if {$changed} {
-    # eight passes at most: an ECO starts from a clean route, and what an
-    # eighth pass leaves stays in the report
+    # eight router iterations at most: an ECO starts from a clean route, and
+    # what is left after them stays in the report
     eco_route $reports/6_eco_drc.rpt 8
     set markers 0
     set drc [open $reports/6_eco_drc.rpt]

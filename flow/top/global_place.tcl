@@ -16,12 +16,10 @@ global_placement -density $::env(PLACE_DENSITY) \
 
 # The channel registers of the end partitions (g_channel[0] and [3]) go
 # beside the partition pins that they serve. Wirelength-driven placement
-# spread partition 3's north registers from x 235 to 462 um, towards the
-# center logic that their outputs feed, and in the release run of commit
-# 2ffcf30 sign-off read up to 380 ps of slew (limit 320 ps) on their D pins:
-# each is driven by a partition output, whose driver the partition sizes for
-# 4 fF, across up to 155 um of wire (45 fF routed on data_in[143]). Beside
-# the pin, that net is short; the register's own output, a cell of the top,
+# spreads them towards the center logic that their outputs feed, and each
+# D pin is driven by a partition output, whose driver the partition sizes
+# for 4 fF, so a long wire there breaks the 320 ps slew limit. Beside the
+# pin, that net is short; the register's own output, a cell of the top,
 # is buffered by the placement's repair like any long net. Each register,
 # and each other cell of the two channel modules that has a point-to-point
 # net to a partition pin, is moved under that pin, two rows below the
@@ -41,11 +39,9 @@ proc channel_pin {iterm} {
 }
 
 # The registers that drive a partition input do so through an inverter
-# (SDFHx1 has only QN): in the fourth release run partition 3's 15 south
-# channel registers stayed at x 254 to 284 um beside the center logic, their
-# inverters beside them, and each inverter drove up to 254 um of wire to its
-# pin (the top's ECO read 620 ps of slew at short_window[1] at SS). Such a
-# register goes under the pin with its inverter.
+# (SDFHx1 has only QN). Left beside the center logic, the inverter drives a
+# long wire to its pin with too much slew, so such a register goes under
+# the pin with its inverter.
 proc channel_inverter_pin {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} { return {} }

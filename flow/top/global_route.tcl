@@ -13,11 +13,10 @@ keep_abutted_nets
 # the buffers of a partition's clock branch: its own buffer, and every
 # delay buffer or trunk repeater in front of it whose output drives nothing
 # else, so that a swap there moves this partition's pin alone. The end
-# partitions (0 and 3) get no delay buffers at the tree stage, and their
-# taps were already RVT in the seventh release run, so with the taps and
-# delay buffers alone the trim could not slow partition 3, the earliest pin
-# (355.6 ps against partition 0's 363.9 ps at SS on the global routes);
-# each end partition's branch holds three trunk repeaters that drive only it.
+# partitions (0 and 3) get no delay buffers at the tree stage and their
+# taps can already be RVT, so each end partition's branch also holds the
+# three trunk repeaters that drive only it, to leave the trim something to
+# slow.
 proc partition_branch {inst} {
   set block [ord::get_db_block]
   set tap [$block findInst clkbuf_[$inst getName]]
@@ -88,10 +87,8 @@ proc trial_arrival {inst swaps} {
 # Rounds of one change a partition: each buffer of its branch is tried one
 # flavor either way, and the change that brings its pin nearest the latest
 # pin at SS is kept if it gains at least 1 ps. Where no single swap gains,
-# pairs are tried, one buffer a flavor slower and another a flavor faster:
-# in a test run of this stage on the seventh release run's tree,
-# partitions 1 and 2 stayed 3.9 and 4.1 ps before the latest pin, since a
-# delay buffer's swap to RVT adds 9 ps and overshoots.
+# pairs are tried, one buffer a flavor slower and another a flavor faster,
+# since a delay buffer's swap to RVT alone can overshoot.
 proc trim_partition_clocks {} {
   estimate_parasitics -global_routing
   set arrivals [partition_clock_arrivals]
@@ -164,9 +161,9 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/6_conges
 # Constraints against the built tree, scan_enable free as in placement, read
 # on the global routes: the port budgets take their reference register at
 # the registers' mean arrival when they are read. Read on placement
-# estimates, as before, they took u_compare.spare[164], whose arrival the
-# global routes put 46.6 ps after the mean at SS, and the stage repaired the
-# ports' paths against that register (a test run of this stage).
+# estimates, they would take a register whose arrival the global routes
+# move far from the mean, and the ports' paths would be repaired against
+# that register.
 set ::clock_tree_built 1
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
@@ -174,42 +171,34 @@ unset_case_analysis [get_ports scan_enable]
 # the enable's setup is judged in signoff's shift mode, as in placement
 set_false_path -setup -from [get_ports scan_enable]
 
-# Repair against the global routes, then reroute what moved. The third
-# pass repaired slew here with no margin and sign-off's extraction read 24
-# pins over the limit at SS (worst 466.9 ps on a south channel register's
-# inverter), so slew keeps the partition's margin of a quarter.
+# Repair against the global routes, then reroute what moved. Sign-off's
+# extraction reads routed slews over this estimate, so slew keeps the
+# partition's margin of a quarter.
 estimate_parasitics -global_routing
 repair_design -slew_margin 25 -max_utilization 85
 repair_timing -setup -setup_margin 5 -max_utilization 85
-# Setup repair clones and resizes after the slew repair: the second release
-# run's global route ended with 2 slew misses (clone5024/A 332 ps), which
-# sign-off found again after routing. The slew repair runs again after it.
+# Setup repair clones and resizes after the slew repair and can leave new
+# slew misses that routing keeps, so the slew repair runs again after it.
 repair_design -slew_margin 25 -max_utilization 85
 
 # The partitions' clock pins against each other, on the global routes. The
-# tree is balanced at placement on estimated wires, and the trunk's branches
-# to the partitions came out of global routing up to 13.5 ps apart at SS
-# (partition 0 at 364.4 ps, partition 2 at 350.9 ps); routed, they were 16.6
-# ps apart, so the global routes foretell them. Each partition's branch is
-# trimmed towards the latest pin by swapping the buffers that drive only
+# tree is balanced at placement on estimated wires, and global routing
+# spreads the trunk's branches to the partitions nearly as far apart as
+# routing does, so the global routes foretell them. Each partition's branch
+# is trimmed towards the latest pin by swapping the buffers that drive only
 # that branch to other flavors, which keeps every footprint and wire. The
-# latest and not the mean, since an early partition is what fails: against
-# the corrected partition views, sign-off read setup -14.2 ps at SS on the
-# core inputs of partition 2, the earliest, and hold -6.6 ps at FF from
-# partition 3's outputs into the channel registers beside its pins. It is
-# also what the flat clock figure needs: in the seventh release run the
-# pins ended 8.3 ps apart here, 8.5 ps apart routed, and the flat clock
-# check read partition 3, the earliest, 11.9 ps before the top's register
-# mean at SS, against 10 (partition 0, the latest, 3.3 ps before it).
+# latest and not the mean, since an early partition is what fails, in setup
+# at SS on its core inputs and in hold at FF from its outputs into the
+# channel registers beside its pins. The flat clock figure also limits how
+# far the earliest partition may run before the top's register mean.
 trim_partition_clocks
 
-# repair_timing -hold stopped this stage when eight of its buffers found no
-# legal site within the legalizer's reach (DPL-0036), so hold is repaired
-# here by mend_hold, which legalizes as the rest of the top does. The third
-# pass repaired hold after the tree only, on placement estimates, and
-# sign-off read -19.3 ps at FF on 93 endpoints after routing (the L2
-# arbiter's scan paths); global routes carry the clock's wires, and the
-# margin keeps the partition's 10 ps.
+# repair_timing -hold stops this stage when its buffers find no legal site
+# within the legalizer's reach (DPL-0036), so hold is repaired here by
+# mend_hold, which legalizes as the rest of the top does. Hold is repaired
+# on the global routes, which carry the clock's wires, rather than on
+# placement estimates after the tree, and the margin keeps the partition's
+# 10 ps.
 proc mend_hold_legalize {} {
   join_west_end
   detailed_placement -max_displacement {60 60}
@@ -219,10 +208,9 @@ join_west_end
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
 estimate_parasitics -global_routing
-# A margin of 15 ps: the second release run mended to 10 ps and left four
-# rounds' last endpoints at 5.1 ps on the global routes, which sign-off read
-# at -3.1 ps (scan_in[7] into partition 0). The fast corner gets a second
-# call, that is up to eight rounds.
+# A margin of 15 ps, since endpoints mended to 10 ps on the global routes
+# can fall below 0 ps after routing. The fast corner gets a second call,
+# that is up to eight rounds.
 # The nets between the port buffer band and the partitions' core pins are
 # dont_touch, so the hold mend leaves their pins to the band's own step below.
 rename insert_buffer insert_buffer_anywhere
@@ -241,9 +229,8 @@ proc insert_buffer {args} {
 foreach corner {fast fast slow} {
   mend_hold $corner 15 100 -global_routing
 }
-# The calls above leave an endpoint whose setup keeps less than 100 ps; in
-# the third release run those were the L2 arbiter's staging to head_request
-# paths (4.7 ps on the global routes, -3.0 ps at sign-off), whose AO21 in
+# The calls above leave an endpoint whose setup keeps less than 100 ps,
+# such as the L2 arbiter's staging to head_request paths, whose AO21 in
 # front of the register also takes the setup-critical select. A last call
 # buffers them where setup keeps 50 ps, since a BUFx2 takes about 30 ps of
 # it at SS, on the endpoint or else on the first pin back along the hold
@@ -252,16 +239,14 @@ set ::mend_hold_branches 1
 mend_hold fast 15 50 -global_routing
 set ::mend_hold_branches 0
 
-# The partitions' scan inputs get a margin of 30 ps. The fourth release run
-# mended scan_in[7] into partition 0 to 15.0 ps here, and after routing the
-# top's ECO read -2.2 ps and sign-off -3.2 ps: the top's register tree, whose
-# mean sets the port budgets' reference register, arrived 11.0 ps earlier at
-# FF, the partition's clock pin 2.8 ps later, and the partition's routed view
-# held the pin 1.1 ps longer. The buffer goes in front of the buffer that
-# drives the partition pin, where its own load is short: on the partition
-# pin itself, as first written, a BUFx2 drove the wire to the pin and took
-# 86 ps of setup at SS on scan_in[3] (-33.0 ps at this stage in the sixth
-# release run). It goes in where setup through that pin keeps 60 ps.
+# The partitions' scan inputs get a margin of 30 ps, because after routing
+# the top's register tree, whose mean sets the port budgets' reference
+# register, arrives earlier at FF, the partition's clock pin later, and the
+# partition's routed view holds the pin longer. The buffer goes in front of
+# the buffer that drives the partition pin, where its own load is short,
+# since a BUFx2 on the partition pin itself would drive the wire to the pin
+# and cost far more setup. It goes in where setup through that pin keeps
+# 60 ps.
 proc mend_scan_pins_hold {margin_ps setup_room_ps} {
   set inserted 0
   set buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
@@ -344,13 +329,10 @@ proc band_hold_swaps {margin room} {
   }
   return $total
 }
-# The margin is 30 ps, twice the mend's: the fourth release run's global
-# route left these paths at 15 ps or more, and sign-off read 1.0 ps at
-# core0_load_address[14], since after routing the top's register tree (the
-# port budgets' reference) arrived 11.0 ps earlier at FF on average, the
-# partitions' clock pins up to 4.9 ps later, and the routed views' hold
-# constraints at the core pins stood up to 5.8 ps over the global-route
-# views'.
+# The margin is 30 ps, twice the mend's, because after routing the top's
+# register tree (the port budgets' reference) arrives earlier at FF, the
+# partitions' clock pins later, and the routed views' hold constraints at
+# the core pins stand over the global-route views'.
 band_hold_swaps 30 25
 check_placement -verbose
 

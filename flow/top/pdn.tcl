@@ -30,13 +30,13 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The floorplan's two-row halo puts the partitions' south keep-out edge on
-# the VSS rail at y 18.9 um, so the south channel's M5 straps stopped a row
-# short of it and that rail had no via under the partitions (137 mV of drop
-# at the first sign-off). pdngen's halo replaces the instance's own, and one
-# row on the south side lets the straps reach the rail. On the north side
-# the halo takes in the port buffer band, whose rows keep their rails but
-# get their straps from band_supply.py: the core grid's M5 straps there
-# would stand on the tracks of the port pins.
+# the VSS rail at y 18.9 um, so the south channel's M5 straps would stop a
+# row short of it and leave that rail without a via under the partitions.
+# pdngen's halo replaces the instance's own, and one row on the south side
+# lets the straps reach the rail. On the north side the halo takes in the
+# port buffer band, whose rows keep their rails but get their straps from
+# band_supply.py: the core grid's M5 straps there would stand on the tracks
+# of the port pins.
 set block [ord::get_db_block]
 set band [expr {double([[$block getCoreArea] yMax] - [[[$block findInst u_partition0] getBBox] yMax]) \
   / [$block getDbUnitsPerMicron]}]
@@ -45,16 +45,17 @@ define_pdn_grid -name partitions -macro -cells checker_partition -voltage_domain
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Sign-off's drop analysis feeds each partition at the middle of its M6 pins,
-# and with the top's M7 pattern the nearest VSS strap stood 4.2 um away on
-# partition 1 (3 mA through 5.5 ohm of pin). Over the partitions the straps
-# come in touching VDD and VSS pairs instead, one pair 0.4 um either side of
-# that middle, which leaves the same share of M7 to signals.
+# and with the top's M7 pattern the nearest VSS strap would stand 4.2 um
+# away on partition 1, at the end of a long stretch of pin. Over the
+# partitions the straps come in touching VDD and VSS pairs instead, one pair
+# 0.4 um either side of that middle, which leaves the same share of M7 to
+# signals.
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 7.43
 add_pdn_connect -grid partitions -layers {M7 M8}
 
 # The queue memories' M4 supply bars join M5 straps at 1.08 um over them,
-# four vias a net on each bar, since the core's straps at 5.4 um gave the
-# worst VDD drop of the first sign-off at a memory.
+# four vias a net on each bar, since the core's straps at 5.4 um leave the
+# worst VDD drop at a memory.
 define_pdn_grid -name queues -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid queues -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3

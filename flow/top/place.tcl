@@ -39,7 +39,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # Without a margin, repair_design counts a few long nets into the
-# partitions as repaired and leaves them 30 ps over the slew limit.
+# partitions as repaired and leaves them over the slew limit.
 repair_design -slew_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin 0
 
