@@ -81,7 +81,7 @@ $(1)-place: $(1)-pdn
 $(1)-cts: $(1)-place
 	@$$(STAGE) 5_cts --build $$($(1).build) \
 	  --inputs $$($(1).build)/4_place.odb $$($(1).sdc) $$($(1).common) $$($(1).scripts)/cts.tcl \
-	    $$($(1).scripts)/core_hold.tcl flow/report_stage.tcl \
+	    $$($(1).scripts)/core_hold.tcl flow/report_stage.tcl flow/scan_restitch.tcl \
 	  --outputs $$($(1).build)/5_cts.odb \
 	  --setting threads=$$(THREADS) --setting cpus=$$($(1).cpus) \
 	  "export $$($(1).environment); \

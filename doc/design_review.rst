@@ -2,8 +2,8 @@ Design review
 =============
 
 Each finding below is given with a concrete failing case, and the specification carries its fix. R1 to R16
-concern the architecture, R17 to R21 the design as built, and R22 to R26 the second full pass and the
-floorplan change that followed it. The last column names the testbench runs, models
+concern the architecture, R17 to R21 the design as built, R22 to R26 the second full pass and the
+floorplan change that followed it, and R27 the final revision's load match. The last column names the testbench runs, models
 and flow checks that exercise the case, which are described in the specification's verification section.
 
 .. list-table::
@@ -224,3 +224,17 @@ and flow checks that exercise the case, which are described in the specification
      - low
      - The tables give the frozen outline from the frozen RTL's synthesis and the strip as built.
      - the specification's floorplan section, the floorplan checks of both levels
+   * - R27
+     - In the routed final partition the load match missed setup by 123.8 ps before the ECO and 39.9 ps after
+       it, on paths from the one ``load_address`` register whose buffered net reaches all 64 entries' comparators
+       across the array. Copies of that register behind one clock gate, as first proposed, put 296 flops on a
+       single gated branch, which the tree clocked 56 ps before the input ports' reference at SS and 16 ps
+       after it at FF, and the copies' inputs then missed hold by 24 ps at global route.
+     - medium
+     - Eight copies of the load address, one for each group of eight entries, loaded in every cycle on the
+       free-running clock. An accepted load matches as before, since the forward unit takes the result only
+       under ``lookup_valid``. Worked cases: loads during and right after reset, loads while ready is low,
+       loads in consecutive cycles hitting entries of different groups, a hit in entries 7 and 8 with the tail
+       between them, a free and an allocation in the match cycle, and scan shift.
+     - bench on the final RTL and netlist, RTL and equivalence proofs of the final partition, final
+       partition sign-off (load match setup, core input hold)

@@ -27,8 +27,8 @@ two 128-bit write ports to the L2 fabric. Pairing, mismatch counts and the error
      - ``fingerprint_checker``
      - one, which contains the four partitions
 
-This document describes the base revision. The final revision adds a register-write fold and is described
-in its own section near the end. The ports and registers are specified in the interface document.
+This document describes the base revision. The final revision adds a register-write fold and copies of the
+load address register, and is described in its own section near the end. The ports and registers are specified in the interface document.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -937,6 +937,16 @@ changes are equal only for about one error pattern in 2³².
 The register fold adds about 8% to the partition logic. In the frozen base outline this gives
 (3,360 × 1.08 + 936) / 8,424 = 54.2%, about 55%. The final revision is a patch applied to a copy of the RTL
 and is implemented in the base's outline, pins and macro places, with the same limits.
+
+The address array holds the registered load address in eight copies, one for each group of eight entries,
+and each entry compares against the copy of its group. The copies load ``core_load_address`` in every cycle
+on the free-running clock, so that an accepted load is matched exactly as in the base revision, where the
+one register loads only with ``core_load_valid``. A match is used only for an accepted load, since the
+forward unit takes the lookup result under ``lookup_valid``. The copies are placed with their groups rather
+than at the north edge. In the routed final partition one register's wire across the whole array set the
+one-cycle match, and a shared clock gate for the copies would clock them apart from the entries and the
+input ports that they meet. The copies have no reset and are scan flops. They add 259 scan flops, about
+94 um², which gives about 55.3% at the floorplan.
 
 Verification
 ------------

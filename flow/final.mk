@@ -43,8 +43,14 @@ checker_partition_final.floorplan_inputs := build/checker_partition/3_pdn.odb
 # and global routing overflows.
 # HOLD_CELLS is a pattern (HB1xp67 to HB4xp67) with no space in it, since make
 # passes the environment inside a quoted command.
+# Its chains are stitched again after the tree in clock-leaf order
+# (SCAN_RESTITCH), so that most shift paths join two flops of one leaf and
+# need no hold buffer, which leaves the address array's band room to route.
+# Each memory's clock pins get a BUFx12f leaf (MACRO_CLOCK_BUFFER), since the
+# two pins' 50 fF behind a BUFx8 broke the 60 ps clock slew limit once the
+# crowded pin channel lengthened its net.
 checker_partition_final.extra_environment := BASE_DB=build/checker_partition/3_pdn.odb \
-  HOLD_CELLS=HB?xp67_ASAP7_75t_R
+  HOLD_CELLS=HB?xp67_ASAP7_75t_R SCAN_RESTITCH=1 MACRO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L
 checker_partition_final.settings := $(checker_partition.settings)
 checker_partition_final.cpus ?= 4-7
 checker_partition_final.route_threads := $(checker_partition.route_threads)

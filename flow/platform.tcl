@@ -73,3 +73,46 @@ proc repair_hold {args} {
   repair_timing -hold {*}$args
   set_flow_dont_use
 }
+
+# The hold buffers have an xp67 output stage: on a 30 um net one takes about
+# 200 ps and breaks the slew limit after routing. A hold buffer whose net
+# spans more than 10 um gets a BUFx2 beside it that drives the net. Hold
+# must be repaired again after it, for the delay that this takes off.
+set ::hold_drivers 0
+proc buffer_hold_cell_loads {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= 10 * $dbu} continue
+
+    # the loads move to a new net behind the new driver, under a name that
+    # no earlier stage has taken
+    set name holddrive_[incr ::hold_drivers]
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      set name holddrive_[incr ::hold_drivers]
+    }
+    set driver [odb::dbInst_create $block $master $name]
+    set driven [odb::dbNet_create $block ${name}_net]
+    foreach pin [$net getITerms] {
+      if {[$pin getInst] eq $inst} continue
+      $pin disconnect
+      $pin connect $driven
+    }
+    foreach port [$net getBTerms] {
+      $port disconnect
+      $port connect $driven
+    }
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $driven
+    $driver setLocation {*}[$inst getLocation]
+    $driver setPlacementStatus PLACED
+    incr count
+  }
+  puts "repair_hold: $count hold buffers on nets over 10 um got a driver"
+}

@@ -70,7 +70,13 @@ puts "cts: [llength $leaves] register leaves on the free tree"
 # the net above the nearest register leaf, so that it is clocked at the
 # registers' depth. Two macro clock pins load a leaf with 50 fF, too much
 # for a shared register leaf's slew.
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# MACRO_CLOCK_BUFFER names a stronger leaf for a partition whose pin channel
+# is crowded enough to lengthen these nets.
+set macro_buffer BUFx8_ASAP7_75t_L
+if {[info exists ::env(MACRO_CLOCK_BUFFER)] && $::env(MACRO_CLOCK_BUFFER) ne ""} {
+  set macro_buffer $::env(MACRO_CLOCK_BUFFER)
+}
+set buffer_master [[ord::get_db] findMaster $macro_buffer]
 set site_width [[lindex [$block getRows] 0] getSpacing]
 set index 0
 foreach {read_pin write_pin} $macro_clock_pins {
@@ -177,6 +183,13 @@ puts "cts: [llength $wide_leaves] leaves wider than 50 um split in two"
 estimate_parasitics -placement
 detailed_placement
 
+# SCAN_RESTITCH=1 stitches the chains again in clock-leaf order
+# (flow/scan_restitch.tcl), ahead of hold repair
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  source flow/scan_restitch.tcl
+  restitch_scan_by_leaf 8
+}
+
 # Port budgets follow the built tree: with clock_tree_built set, the
 # constraints take their reference pin at the registers' mean arrival.
 # scan_enable stays free, as in placement, so that shift paths get hold
@@ -194,6 +207,10 @@ report_stage 5_cts_tree
 # estimate and sign-off's extraction.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 80
 repair_hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
+if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+  buffer_hold_cell_loads
+  repair_hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -201,6 +218,10 @@ check_placement -verbose
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -max_utilization 80
 repair_hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
+if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+  buffer_hold_cell_loads
+  repair_hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
+}
 detailed_placement
 check_placement -verbose
 

@@ -52,6 +52,22 @@ foreach corner {fast slow} {
   mend_hold $corner 10 100 -global_routing
 }
 check_placement -verbose
+
+# Where the kit's hold buffers are allowed (HOLD_CELLS), slew and hold are
+# repaired once more: their weak outputs and the cells that hold repair
+# moved leave nets over the slew limit that the first repair did not see.
+# The hold buffers' own drivers (buffer_hold_cell_loads) are added only at
+# the tree stage, since odb's new nets upset the parasitics of the global
+# routes here (EST-0104).
+if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+  global_route -start_incremental
+  repair_design -slew_margin 25 -max_utilization 85
+  repair_hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 30
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/6_congestion_slew.rpt
+  check_placement -verbose
+}
+
 estimate_parasitics -global_routing
 report_stage 6_global_route
 
