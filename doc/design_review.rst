@@ -228,8 +228,9 @@ and flow checks that exercise the case, which are described in the specification
      - In the routed final partition the load match missed setup by 123.8 ps before the ECO and 39.9 ps after
        it, on paths from the one ``load_address`` register whose buffered net reaches all 64 entries' comparators
        across the array. Copies of that register behind one clock gate, as first proposed, put 296 flops on a
-       single gated branch, which the tree clocked 56 ps before the input ports' reference at SS and 16 ps
-       after it at FF, and the copies' inputs then missed hold by 24 ps at global route.
+       single gated branch, which the tree clocked 56 ps before the input ports' reference register at SS and
+       16 ps after it at FF, narrowing the inputs' window between setup and hold, and the tree's mean arrival
+       rose from 240 to 271 ps at SS.
      - medium
      - Eight copies of the load address, one for each group of eight entries, loaded in every cycle on the
        free-running clock. An accepted load matches as before, since the forward unit takes the result only
