@@ -1,0 +1,103 @@
+Final revision closure
+======================
+
+The final revision's partition missed sign-off in the second release run (setup -39.9 ps at SS in the address
+array's load match after 149 threshold swaps, 6 slew pins, worst 803.3 ps, and 2 clock-pin slews of
+114.7 ps at TT). Three attempts at it are allowed, each a change at the cause read from the run before,
+judged at global route and then routed. This record holds them.
+
+Reference: the previous flow on this machine
+--------------------------------------------
+
+The final partition was built again through global route with the flow of commit b11c7d2, in a clone of its
+own, beside the base partition. Its global route, read with the constraints of sign-off::
+
+   setup worst slow     -33.8 ps     (flow's summary, core inputs at the repair's tighter budget)
+   slow setup -29.7                  (constraints of sign-off)
+   _21879_/B1                            320.00  335.16  -15.16 (VIOLATED)
+   HB4xp67_ASAP7_75t_R 1424 hold buffers; by the pin they delay: SI 802, logic 498, D 171
+   Total           813870        436961           53.69%             0 /  0 /  0
+
+The worst path ran from ``store_data[51]`` through the store ECC encoder into the bank's ``wdata_in[9]``, and
+two of the kit's hold buffers sat on it. One of them drove 7.9 fF::
+
+   1    7.9  191.6  204.4 1186.5 ^ hold6755/Y (HB4xp67_ASAP7_75t_R)
+              143.8    3.0 1189.5 ^ u_window_buffer.u_bank_a_side.u_macro/wdata_in[9] (fakeregfile_64x64)
+
+The hold buffers have an xp67 output stage, so on a net of a few fF each takes about 200 ps and its slew nears
+the limit. The slew pin ``_21879_/B1`` sat on a BUFx2 that drives 32.7 fF of wire to two gates 45 um apart,
+which the slew repair before hold repair had not seen.
+
+Of the 4,126 chain links that placement had stitched by location, 2,826 joined flops of two different clock
+leaves, and the shift paths took 802 of the hold buffers. The leaves' arrivals spread over 216 to 288 ps at
+SS on the global routes.
+
+At global route the load match read +4.6 ps at SS (``stage_youngest[0]``). The second release run's routed
+extraction read it at -123.8 ps before the ECO. Its launching register, ``load_address``, drives all 64
+entries' comparators across the array, so its nets are the longest on the path and the first to detour.
+
+The memories' clock pins read the highest clock slew on the global routes, 49 to 53 ps at TT, each pair of
+pins on one BUFx8 leaf. The two clock-pin slews of the second release run (114.7 ps at TT, two pins with the
+same figure) fit one memory's ``rclk`` and ``wclk`` once the crowded pin channel lengthens that net. The
+netlist's clock gates all have a tree: each of the 101 gates drives its own buffer tree.
+
+First attempt
+-------------
+
+Changes (commit ad77a5a), each switched on for the final partition only:
+
+- Eight copies of the load address register, one for each group of eight entries, loaded in every cycle on
+  the free-running clock (``eco/final_rtl_load_address.patch``, review row R27). A first form with the
+  copies behind one clock gate put 296 flops on one gated branch, clocked 56 ps before the input ports'
+  reference register at SS and 16 ps after it at FF, and raised the mean arrival from 240 to 271 ps. It was
+  not routed.
+- Chains stitched again after the tree in clock-leaf order (``flow/scan_restitch.tcl``).
+- At the tree stage, every hold buffer whose net spans more than 10 um gets a BUFx2 driver beside it, and hold
+  is repaired again.
+- At global route, slew and hold are repaired once more after the hold repair.
+- BUFx12f leaves for the memories' clock pins.
+
+The bench and coverage pass on the patched RTL (``signoff run signoff/checker_partition_final.toml --only
+bench,coverage``: bench 15 of 15, coverage 3 of 3, store rate 0.9885).
+
+At the tree stage::
+
+   scan_restitch: 4385 flops in 8 chains, 910 links between two leaves, 2 buffers left without a load removed
+   clock slow  mean  240.3 min  208.0 max  260.6 ps, 4385 registers
+
+At global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Previous flow
+     - First attempt
+   * - setup at SS, constraints of sign-off
+     - -29.7 ps (bank write data)
+     - +24.9 ps (load match, ``stage_youngest[6]``)
+   * - hold at FF, constraints of sign-off
+     - +10.0 ps
+     - +10.1 ps
+   * - slew pins
+     - 1 (335.2 ps)
+     - 0
+   * - hold buffers (SI, logic, D)
+     - 802, 498, 171
+     - 206, 459, 183
+   * - cross-leaf chain links
+     - 2,826 of 4,126
+     - 910 of 4,385
+   * - routing usage, overflow
+     - 53.69%, 0
+     - 53.95%, 0
+   * - cell density, address array band (x 20 to 100 um, y 30 to 60 um)
+     - 55.2%
+     - 56.9%
+   * - cells, utilization
+     - 22,835, 61.8%
+     - 22,587, 62.2%
+
+The load match gains 20 ps at global route, and the hold buffers on shift paths fall to a quarter. The copies
+add 259 flops, and their 296 input nets take back the routing that the hold buffers gave up, so the band's
+cell density rises. The band was given no density screen in this attempt.
