@@ -1,4 +1,4 @@
-.PHONY: top-check-final four-state scan-partition scan-top scan-check-fails flat-timing flat-timing-fails level-report level-report-fails signoff
+.PHONY: top-check-final four-state scan-partition scan-top scan-check-fails flat-timing flat-timing-fails level-report level-report-fails signoff unit-pictures
 
 CHECKS_BUILD := build/checks
 # three cores beside the partition's and the top's flows
@@ -163,3 +163,13 @@ signoff:
 	$(signoff.final) pin-compare $(MAKE) --no-print-directory pin-compare; \
 	echo; cat $$record; \
 	! grep -q "^FAIL" $$record
+
+# cells of each revision's final partition coloured by unit, with its memories and pins
+# (runs/checker_partition_units.png, runs/checker_partition_final_units.png)
+unit-pictures:
+	@for level in checker_partition checker_partition_final; do \
+	  odb=build/$$level/6_final.odb; \
+	  if [ ! -f $$odb ]; then echo "unit-pictures: FAIL, no $$odb"; exit 1; fi; \
+	  $(CHECKS_RUN) openroad -exit -no_init -python flow/partition/unit_boxes.py $$odb build/checks/$$level.units.json || exit 1; \
+	  $(PYTHON_EXE) flow/partition/unit_picture.py build/checks/$$level.units.json runs/$${level}_units.png 1200 || exit 1; \
+	done

@@ -101,3 +101,78 @@ At global route:
 The load match gains 20 ps at global route, and the hold buffers on shift paths fall to a quarter. The copies
 add 259 flops, and their 296 input nets take back the routing that the hold buffers gave up, so the band's
 cell density rises. The band was given no density screen in this attempt.
+
+Routed (detailed route 6,799 s on four threads, 0 violations; ECO 369 s, 41 threshold swaps, swap-only)::
+
+   6_route: 0 router violations
+   setup worst slow      -8.0 ps     (route stage's extraction, one endpoint, u_drain_unit.stage_address[22])
+   6_eco: APPLIED IN PART: 41 threshold swaps applied; the repair that routes was not run (ECO_FULL=0)
+
+Global route against the routed extraction, the worst paths at SS, read by the same timing script on both
+databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Global route
+     - Routed, before the ECO
+   * - ``u_address_array.stage_youngest[6]`` (load match)
+     - +24.9 ps
+     - +8.9 ps
+   * - ``u_address_array.stage_youngest[10]``
+     - +26.9 ps
+     - +13.4 ps
+   * - ``u_drain_unit.stage_address[22]``
+     - +29.3 ps
+     - -8.0 ps
+
+The load match now loses 16 ps between the global routes and the extraction, where the second release run's
+lost about 128 ps. The drain unit's read address path loses 37 ps, 25 ps of it in the wires of its last four
+gates and the rest in its capture clock.
+
+Sign-off of the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/checker_partition_final.toml`` on the routed database (not a release run; the base
+partition's final database of this machine's build of commit b11c7d2 stood as the [frozen] start)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   FAIL  clocks       8 of 10 items passed
+           fail port_skew/func/SS/clk: 0.048696 ns (at most 0.04685), u_address_array.g_load[7].address[24]$_DFF_P_/CLK at 0.2916, mean 0.2429; 14 of 811 port registers over
+           fail port_skew/func/TT/clk: 0.047477 ns (at most 0.04685), u_address_array.g_load[7].address[24]$_DFF_P_/CLK at 0.2246, mean 0.1771; 14 of 811 port registers over
+   FAIL  record       12 of 15 items passed
+           fail setup_slack_ns: 0.011451, recorded as -0.039874 (within 0.0187)
+   figures: ... setup_slack_ns=0.011451 hold_slack_ns=0.007163 ...
+   SIGNOFF FAIL checker_partition_final (not signed off): 27 passed; failed: clocks, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second release run
+     - First attempt
+   * - setup at SS
+     - -39.9 ps (49 endpoints), after 149 swaps
+     - +11.5 ps, after 41 swaps
+   * - hold at FF
+     - passed
+     - +7.2 ps
+   * - slew pins (320 ps)
+     - 6, worst 803.3 ps
+     - 0
+   * - clock-pin slews (60 ps)
+     - 2, 114.7 ps at TT
+     - 0
+   * - port register clock skew (46.85 ps)
+     - passed
+     - 48.7 ps at SS, 47.5 ps at TT (14 of 811 port registers)
+
+Every check but two passes, the bench, coverage, mutants, both proofs, DRC, LVS and IR drop among them. The
+record check compares the figures with those recorded in ``runs/signoff.csv``, which are still the second
+release run's, and passes once a release run records the new ones. The one miss of the design is new: the
+load address copies are port registers, since ``core_load_address`` feeds them directly, and sign-off holds
+every port register to 5% of the period from their mean arrival. The copies spread over the array, and the
+latest of them sit on leaves 48.7 ps after the mean. The next attempt keeps the copies' clock near the port
+registers' mean at the tree stage.
