@@ -8,7 +8,7 @@ the four core interfaces, its south edge the two L2 write ports, and its west ed
 resets, the interrupt and the scan ports. The chip feeds its supply on the M9 straps of its mesh. The
 partition's own views are handed over as well, for timing the block as a hierarchy.
 
-In the ninth release run (the run record ``runs/release_run.rst``, commit 09cbbce) both levels of the base revision end SIGNOFF PASS in one ``make signoff`` from a clean checkout: the top with setup +11.5 ps at SS, hold +4.0 ps at FF and IR drop VDD 1.74% and VSS 1.97% against its 2%, the partition with setup +10.5 ps at SS and hold +3.3 ps at FF, and every own script of the project passes in the same run, flat timing and the flat clock check of both levels' routed netlists among them. The base revision's hand-off views build from that run's databases (``make handoff REVISION=base`` passed in it). The final revision is not signed off at either level; its hand-off views and the pin comparison of both revisions come from the second release run, in which the two revisions' pins were the same (``make pin-compare``). The top's north channel registers of partitions 0 and 3 sit under the partition pins that drive them.
+In the ninth release run (the run record ``runs/release_run.rst``, commit 09cbbce) both levels of the base revision end SIGNOFF PASS in one ``make signoff`` from a clean checkout: the top with setup +11.5 ps at SS, hold +4.0 ps at FF and IR drop VDD 1.74% and VSS 1.97% against its 2%, the partition with setup +10.5 ps at SS and hold +3.3 ps at FF, and every own script of the project passes in the same run, flat timing and the flat clock check of both levels' routed netlists among them. The base revision's hand-off views build from that run's databases (``make handoff REVISION=base`` passed in it). The final revision is not signed off at either level. Its partition, in the first closure attempt, fails sign-off only on the port registers' clock skew (the load address copies, 48.7 ps against 46.85 ps) and the record of older figures; its hand-off views and the pin comparison of both revisions come from the second release run, in which the two revisions' pins were the same (``make pin-compare``). The top's north channel registers of partitions 0 and 3 sit under the partition pins that drive them.
 
 Measured figures below come from the second full pass (RTL of commit
 a8a5c2e), whose sign-off runs ended SIGNOFF OPEN at both levels, unless they name a later run; the ninth
@@ -429,6 +429,12 @@ base top's routed database after a timing ECO against the final partition's view
    * - Other ``core_regwrite_*`` ports
      - unread
      - folded into the fingerprint
+   * - Load address register of the address array
+     - one, loaded under ``core_load_valid`` behind a clock gate
+     - eight copies, one for each group of eight entries, loaded in every cycle
+   * - Scan chains
+     - stitched by location at placement, 498 or 499 flops each
+     - stitched again after the clock tree in clock-leaf order, 548 or 549 flops each
    * - Outline, pins and pin order
      - frozen with this revision
      - the base's, checked by ``make pin-compare``
@@ -443,7 +449,7 @@ base top's routed database after a timing ECO against the final partition's view
      - the same files
    * - Measured figures
      - second pass, above
-     - not yet measured, since no final build exists yet
+     - the first closure attempt's partition sign-off (run record ``runs/final_revision.rst``); not signed off
 
 Both revisions read the same SDC files. The top's holds ``u_partition*/core_regwrite_ready`` at 0 in both
 modes, which is right for the base revision only. Until that line is dropped for the final revision, the

@@ -176,3 +176,38 @@ load address copies are port registers, since ``core_load_address`` feeds them d
 every port register to 5% of the period from their mean arrival. The copies spread over the array, and the
 latest of them sit on leaves 48.7 ps after the mean. The next attempt keeps the copies' clock near the port
 registers' mean at the tree stage.
+
+The final top of the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final-top-gds`` on the base top of this machine's build of commit b11c7d2 (its routed database and
+ECO, the same flow as the ninth release run), against the first attempt's partition views (ECO 287 s), then
+``signoff run signoff/fingerprint_checker_final.toml``::
+
+   FAIL  slack        39 of 42 items passed
+           fail setup/func/SS: -0.030197 ns (at least 0), scan_in[2] to u_partition0/scan_in[2]; 27 of 9298 endpoints miss, by 0.1255 ns in all
+           fail hold/func/FF: -0.009146 ns (at least 0), core0_load_address[30] to u_partition0/core_load_address[30]; 5 of 9296 endpoints miss, by 0.02168 ns in all
+   PASS  frozen       4 of 4 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed, 1685 s
+   FAIL  levels       0 of 1 items passed
+           fail checker_partition: build/signoff/checker_partition_final/report.json says FAIL
+   FAIL  record       13 of 16 items passed
+           fail power_mw: 232.82, recorded as 72.24 (within 1.44)
+   SIGNOFF FAIL fingerprint_checker_final (not signed off): 27 passed; failed: slack, levels, record
+
+The recorded figures are the second release run's. Its 72.24 mW for the final top stands against 229.5 mW for
+the base top in the ninth run, so the new 232.8 mW is the base's figure plus the final partitions' logic, and
+the old record is the outlier. The pending row of ``checker_partition_final`` stood in ``signoff/pending``
+during this full run of the final top's configuration and of the base partition's clocks check, and neither
+judged it: a row is keyed by the configuration file's name.
+
+The frozen check passes: the final partition's views now differ from the base's, so the final top's ECO
+changes its layout. The setup miss is the partition view's setup requirement at ``scan_in[2]``, 65 ps,
+against a top path that is the base's. The restitched chains' first links are the likely cause and were not
+read. The hold miss is on the load address inputs of partition 0, whose hold repair inside the partition
+stopped 24 ps short of the repair's margin at global route (RSZ-0064), the margin that the top's flat timing
+needs. Both are the second attempt's work, with the port register skew: keep each chain's first flop next to
+its scan input, and keep the copies near the port registers' mean clock arrival, which also widens their
+window between setup and hold.

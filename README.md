@@ -24,31 +24,32 @@ channel and the west end. The partition's placed and routed pictures are in [run
 The base revision's figures come from the ninth release run, one
 `make signoff SIGNOFF_REVISIONS=base SIGNOFF_FLAGS=--record` in a clean clone of commit 09cbbce with an empty
 `build/`. It took 2 h 36 min on one machine (15 cores, 48 GB) with the partition routed on four threads, and
-it left the final revision out. The final revision's figures therefore come from the second release run, a
-clone of commit 82ca4cc that was pulled forward as fixes landed, with its ECOs and sign-off at commit 8a3cc32
-and after. A figure from another run names it. Both runs are recorded in
+it left the final revision out. The final revision's figures come from its first closure attempt (commit
+ad77a5a's flow, built stage by stage in a clone on this machine and signed off with `signoff run`, not a
+release run), recorded in [runs/final_revision.rst](runs/final_revision.rst). Where that attempt measured
+nothing, the figure is the second release run's and names it. The release runs are recorded in
 [runs/release_run.rst](runs/release_run.rst), and the ninth run's step list and sign-off figures are in
 [runs/signoff_steps.txt](runs/signoff_steps.txt) and [runs/signoff.csv](runs/signoff.csv). Figures that rest
 on the SRAMs' typical-only views are estimates.
 
-| target | specification | base, ninth release run | final revision, second release run | from |
+| target | specification | base, ninth release run | final revision, first closure attempt | from |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 27 passed; top **SIGNOFF PASS**, 28 passed | partition SIGNOFF FAIL, 25 passed; top SIGNOFF FAIL, 25 passed | `signoff run` |
-| fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.5 ps, top +11.5 ps | partition -39.9 ps (49 endpoints) | sign-off |
-| hold at SS, TT and FF | slack not negative | partition +3.3 ps and top +4.0 ps, both at FF | top -1.1 ps at FF (3 endpoints) | sign-off |
+| sign-off verdict | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 27 passed; top **SIGNOFF PASS**, 28 passed | partition SIGNOFF FAIL, 27 passed, failed clocks (port register skew) and record; top SIGNOFF FAIL, 27 passed, failed slack, levels (the partition's verdict) and record | `signoff run` |
+| fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.5 ps, top +11.5 ps | partition +11.5 ps; top -30.2 ps (partition 0's scan inputs, 27 endpoints) | sign-off |
+| hold at SS, TT and FF | slack not negative | partition +3.3 ps and top +4.0 ps, both at FF | partition +7.2 ps at FF; top -9.1 ps at FF (partition 0's load address inputs, 5 endpoints) | sign-off |
 | flat timing of both levels | slack not negative | func setup +11.5 ps at SS, hold +4.0 ps at FF; shift hold +4.0 ps at FF | not measured | flat timing |
 | flat clock skew and offset | at FF, the partitions' own skew (57.4 ps) + 20 ps; each partition's mean within 10 ps (SS), 15 ps (TT), 20 ps (FF) of the top's | flat skew 72.8 ps at SS, 61.9 ps at TT, 55.8 ps at FF (limit 77.4); the partitions at most 5.3 ps (SS), 6.0 ps (TT) and 11.4 ps (FF) off the mean | not measured | flat clock |
 | store rate, sustained two-pair workload | at least 0.97 per core per cycle | 0.9885 | 0.9885 | sign-off bench |
-| partition size | the frozen outline, 7,700 to 7,800 um² | 7,798.4 um²; 16,784 cells synthesized, 22,837 routed | the same outline; 17,924 cells synthesized | sign-off; level report |
-| partition utilization, cells and SRAMs over the core | 51% in the base and 54.2% (about 55%) in the final revision, from synthesis | 50.9% at the floorplan (third full pass); 59.1% routed | 54.1% at the floorplan (third full pass); routed not measured | floorplan; level report |
-| partition utilization routed, other measures | no target of its own | 59.6% at sign-off; the ECO report's figure not recorded | 62.2% in the ECO report; sign-off's figure not recorded | sign-off; final ECO |
+| partition size | the frozen outline, 7,700 to 7,800 um² | 7,798.4 um²; 16,784 cells synthesized, 22,837 routed | the same outline; 18,492 cells synthesized, 22,587 placed | sign-off; level report |
+| partition utilization, cells and SRAMs over the core | 51% in the base and 54.2% (about 55%) in the final revision, from synthesis | 50.9% at the floorplan (third full pass); 59.1% routed | 54.1% at the floorplan (third full pass); routed not measured, since the level report reads the base only | floorplan; level report |
+| partition utilization routed, other measures | no target of its own | 59.6% at sign-off; the ECO report's figure not recorded | 62.2% at sign-off, the same measure as the base's 59.6% | sign-off; final ECO |
 | top outline | at most 51,300 um², about 5:1 | 519.372 by 97.470 um, 50,623 um², 5.33:1 (third full pass, floorplan unchanged since) | the same | sign-off |
 | SRAMs | 24 | 16 `fakeregfile_64x64` in the partitions, 8 `fakeregfile_128x64` at the top | the same | RTL |
 | SLVT share | at most 28% at each level | partition 2.5%, top 7.7% | not measured | level report |
-| static IR drop | at most 3% per rail summed | 2.39% VDD, 2.62% VSS (top 1.74% and 1.97% of its 2%, partition 0.64% and 0.65% of its 1%) | not recorded | IR total; sign-off |
-| slew | 320 ps on data, 60 ps on clock pins | partition and top pass, the partitions' pins included (worst 312 ps at SS, top) | partition 6 pins (worst 803.3 ps) and 2 clock pins (114.7 ps at TT); top the same 2 pins as that run's base top | sign-off |
-| routing | no router violation, DRC and LVS clean | 0 router violations at both levels; partition DRC and LVS pass; top LVS passes | partition 0 router violations | sign-off |
-| pins of both revisions | the same | not run (final revision left out) | 1,780 top pins and 571 partition pins the same as the base's | pin comparison |
+| static IR drop | at most 3% per rail summed | 2.39% VDD, 2.62% VSS (top 1.74% and 1.97% of its 2%, partition 0.64% and 0.65% of its 1%) | partition 0.78% of its 1%; top passes | IR total; sign-off |
+| slew | 320 ps on data, 60 ps on clock pins | partition and top pass, the partitions' pins included (worst 312 ps at SS, top) | partition and top pass (no slew or clock-pin slew; the second release run had 6 slew pins and 2 clock pins in the partition) | sign-off |
+| routing | no router violation, DRC and LVS clean | 0 router violations at both levels; partition DRC and LVS pass; top LVS passes | partition 0 router violations, DRC and LVS pass; top DRC and LVS pass | sign-off |
+| pins of both revisions | the same | not run (final revision left out) | the frozen check passes at both levels (ports, pins, pin order and outline the base's); `make pin-compare` last ran in the second release run | pin comparison |
 
 ## Status
 
@@ -59,7 +60,7 @@ changes are patches in `eco/` that `make final-sources` applies to a copy.
 
 Closed:
 - both levels of the base revision, SIGNOFF PASS in the ninth release run, with every own script passing in
-  the same `make signoff`, each with its failing case where it has one, and `signoff/pending` empty
+  the same `make signoff`, each with its failing case where it has one
 - one `make signoff` from a clean checkout for the base revision
 - the flat clock offset at SS, the top's setup, hold, slew and IR drop at every corner with the partitions'
   pins included, and flat timing at every corner
@@ -68,6 +69,10 @@ Closed:
   slew limit
 - the final partition's global route, both revisions' hand-off views and the pin comparison (second release
   run)
+- the final partition's load match, slew and clock-pin slew: in the first closure attempt its setup reads
+  +11.5 ps at SS and hold +7.2 ps at FF at sign-off, with no slew or clock-pin slew, and its shift paths take
+  206 hold buffers where they took 802
+- the final top's frozen check, which passes now that the final partition's views differ from the base's
 
 Open:
 - thin margins at sign-off: the top's VSS drop passes by 0.03% (1.97% of 2%, at a row segment between two
@@ -75,9 +80,13 @@ Open:
   hold by 3.3 ps at FF
 - the base partition's load match passes by 10.5 ps when the partition is routed on four threads, and it
   failed by 11.0 ps in the fifth release run, routed on ten
-- the final revision is not signed off, and its figures are still the second release run's: setup -39.9 ps in
-  the address array's load match after 149 threshold swaps, 6 slew pins and 2 clock-pin slews in the
-  partition, and hold -1.1 ps at FF in the top
+- the final revision is not signed off (first of its three closure attempts, not a release run). Its
+  partition misses only the port registers' clock skew, where the load address copies sit 48.7 ps from the
+  port registers' mean against 46.85 ps (a row in `signoff/pending` under `checker_partition_final`), and the
+  record of the second run's figures. Its top misses setup by 30.2 ps on partition 0's scan inputs, where the
+  partition's view now asks 65 ps of setup (the restitched chains' first links are the likely cause, not yet
+  read), and hold by 9.1 ps at FF on partition 0's load address inputs, whose hold repair inside the
+  partition stopped 24 ps short of its margin at global route
 - the ECO's rerouting repair has not converged in any run (1,824 violations after its first pass on the top),
   so every ECO runs without it (`ECO_FULL=0`), and a hold miss with no cell to swap cannot be mended there
 - release 1.0 is not made and no release note is written
