@@ -87,8 +87,10 @@ Open:
   partition's view now asks 65 ps of setup (the restitched chains' first links are the likely cause, not yet
   read), and hold by 9.1 ps at FF on partition 0's load address inputs, whose hold repair inside the
   partition stopped 24 ps short of its margin at global route
-- the ECO's rerouting repair has not converged in any run (1,824 violations after its first pass on the top),
-  so every ECO runs without it (`ECO_FULL=0`), and a hold miss with no cell to swap cannot be mended there
+- the ECO's rerouting repair has not converged in any run, so every ECO runs without it (`ECO_FULL=0`), and a
+  hold miss with no cell to swap cannot be mended there. Its cause so far ([runs/eco_reroute.rst](runs/eco_reroute.rst)):
+  the routed database reads back with 352 markers that the router reworks across the whole block, and DRT-1231
+  comes from tile boundaries that cut a pin's M2 shape
 - release 1.0 is not made and no release note is written
 
 ## Commands
