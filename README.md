@@ -17,7 +17,10 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The routed top level from the ninth release run: four partitions (purple) under their cores and the 1.6 um
 band of port buffers above them, the eight queue memories at the center, and the top's own cells in the south
-channel and the west end. The partition's placed and routed pictures are in [runs/](runs/).
+channel and the west end. The partition's placed and routed pictures are in [runs/](runs/), with its cells
+coloured by unit for the base ([runs/checker_partition_units.png](runs/checker_partition_units.png)) and the
+final revision ([runs/checker_partition_final_units.png](runs/checker_partition_final_units.png)), where the
+register fold sits in the north-east corner and the address array with its match logic fills the center.
 
 ## Targets and results
 
@@ -91,6 +94,8 @@ Open:
   hold miss with no cell to swap cannot be mended there. Its cause so far ([runs/eco_reroute.rst](runs/eco_reroute.rst)):
   the routed database reads back with 352 markers that the router reworks across the whole block, and DRT-1231
   comes from tile boundaries that cut a pin's M2 shape
+- no release run since the ninth: the current commit's flow changes for the final revision are switched on
+  for it alone (`flow/final.mk`), so the base should build as in the ninth run, but no run has shown it
 - release 1.0 is not made and no release note is written
 
 ## Commands
@@ -104,6 +109,7 @@ Open:
 | `make final-sources`, `make final` | the final revision's patched sources, and both levels of the final revision built in the base revision's databases |
 | `make signoff` | both revisions of every level to GDS (the top routed beside the partition), all four `signoff run`s (`SIGNOFF_FLAGS=--record` records them), the project's own scripts with their failing cases, both hand-offs and the pin comparison, with each stage's wall time in `build/checks/signoff_steps.txt`; `SIGNOFF_REVISIONS=base` leaves the final revision's steps out (listed as SKIP); outside CI, hours |
 | `make handoff REVISION=base` or `final` | the views handed to chip integration, with the pin order files; `make pin-compare` compares the revisions' pins |
+| `make unit-pictures` | the pictures of both revisions' final partitions with their cells coloured by unit, from `build/` into `runs/` |
 | `make model` | the Murphi models of the protocol and the window buffer pipeline (outside CI, about four minutes) |
 
 `.ci/run` installs what CI uses and calls `make ci`. `build/` is where every result goes. It is not committed,
