@@ -122,4 +122,4 @@ level), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, KLayout, Pytho
 kit with its OpenROAD flow platform files in `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian
 package `rumur` and a C compiler.
 
-CI (`make ci`) status: passed, 8 of 8 steps, in 6 min 22 s, on a clean clone of commit 4da03a8; the commit after it changes only this line.
+CI (`make ci`) status: passed, 8 of 8 steps, in about 8 minutes, on a clean clone of commit 6e794ba; the commits after it change only the README and run records in `runs/`.
