@@ -30,19 +30,32 @@ point on a tile boundary inside one of their own pin shapes can be listed from t
 (30 nets on the partition, 3 s). Keeping the guides of every net and removing those 30 nets' wires first, the
 first pass ran through without DRT-1231.
 
-It still did not converge. With 67 nets to route::
+With that alone it still did not converge. With 67 nets to route::
 
    pass 0: 803 markers in 16 min 33 s (M2 Metal Spacing 310, shorts 193, EolKeepOut 120, M1 60)
-   pass 1: 412 markers in 16 min; 274 of them name VDD or VSS (a signal or clock M2 wire too close to an M2
-           rail), 19 name one of the 67 rerouted nets
+   pass 1: 412 markers in 16 min; 274 of them name VDD or VSS, 358 name one of the 207 clock nets
 
-The run was stopped by its 50 minute time-out in the third pass. Most of the markers lie on wires that the
-ECO never touched, so the rerouting repair spends its passes on the read-back defects above.
+The 207 clock nets carry the tree's non-default rules (default widths, doubled spacing). Their pin stubs are
+written with TAPER, that is at the default rule, but the router reads a routed wire back without it, so it
+checks every clock pin's via and stub at the doubled spacing against the rail and the neighbouring pins.
+Those markers lie all over the block, so no pass can end clean, and the router rips clock nets and their
+neighbours to mend them.
+
+With the guides of every net kept, the 30 nets cut inside a pin routed again, and the clock nets' rules
+taken off for the route and put back after it (their widths equal the default ones, so no shape changes),
+the same edit routed clean::
+
+   route 608 s (pin access 96 s): pass 0 407 markers, pass 1 46, pass 2 4, then 1, 1 and 0
+   setup at SS -5.7 -> -6.0 ps, hold at FF 3.3 -> 3.2 ps (the partition's own figures before and after)
+   37 nets routed from nothing, 23 of the 30 cut nets changed, 3 other nets touched, no clock net's shape changed
+
+The markers of the first pass all lie within 20 um of a new cell.
 
 Status
 ------
 
-Not solved: ``ECO_FULL`` stays 0, and a slew or hold miss that needs a buffer after routing cannot be mended
-by the ECO. Next: keep the router's first passes off the tiles that no changed net crosses, or write the
-routed database in a form that reads back clean, and prove the sequence with the same edit before it becomes
-the default. No failing case was written, since the stage does not yet pass on a good edit.
+The sequence works in a scratch session but is not yet the flow's ECO stage: ``ECO_FULL`` stays 0 in this
+commit, and a slew or hold miss that needs a buffer after routing is not yet mended by the ECO. Next: make the
+stage run this sequence at both levels, give it its failing case (an edit that leaves a net open or the
+router with markers must fail the stage), and make ``ECO_FULL=1`` the default once both levels' ECOs pass
+with it.

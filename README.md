@@ -91,9 +91,11 @@ Open:
   read), and hold by 9.1 ps at FF on partition 0's load address inputs, whose hold repair inside the
   partition stopped 24 ps short of its margin at global route
 - the ECO's rerouting repair has not converged in any run, so every ECO runs without it (`ECO_FULL=0`), and a
-  hold miss with no cell to swap cannot be mended there. Its cause so far ([runs/eco_reroute.rst](runs/eco_reroute.rst)):
-  the routed database reads back with 352 markers that the router reworks across the whole block, and DRT-1231
-  comes from tile boundaries that cut a pin's M2 shape
+  hold miss with no cell to swap cannot be mended there. Its causes are found ([runs/eco_reroute.rst](runs/eco_reroute.rst)):
+  the clock nets' non-default rules, read back without their pin stubs' taper, give markers all over the
+  block, and DRT-1231 comes from tile boundaries that cut a pin's M2 shape. With both dealt with, a scratch
+  session routed a buffer edit on the base partition clean in 608 s, but the flow's ECO stage does not run
+  that sequence yet
 - no release run since the ninth: the current commit's flow changes for the final revision are switched on
   for it alone (`flow/final.mk`), so the base should build as in the ninth run, but no run has shown it
 - release 1.0 is not made and no release note is written
