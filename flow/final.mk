@@ -41,6 +41,8 @@ checker_partition_final.floorplan_inputs := build/checker_partition/3_pdn.odb
 # The final partition repairs hold with the kit's hold buffers as well, since
 # with the flow's buffers alone its tree stage inserts far more hold buffers
 # and global routing overflows.
+# The scan inputs give theirs up for the flow's buffers at the tree stage,
+# since the top's shift paths into the partition need the setup.
 # HOLD_CELLS is a pattern (HB1xp67 to HB4xp67) with no space in it, since make
 # passes the environment inside a quoted command.
 # Its chains are stitched again after the tree in clock-leaf order

@@ -221,6 +221,58 @@ repair_hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
 if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
   buffer_hold_cell_loads
   repair_hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
+
+  # A kit hold buffer takes about 40 ps at FF and 105 at SS, more than a
+  # scan input needs, and the top's shift path into the partition then
+  # misses setup on the partition's view. The scan inputs lose theirs, and
+  # each chain's first scan input gets BUFx2 cells instead, one at a time,
+  # until its hold at FF has the margin of the repair.
+  set removed 0
+  set first_pins {}
+  foreach port [$block getBTerms] {
+    if {![string match scan_in* [$port getName]]} continue
+    set net [$port getNet]
+    while {$net ne "NULL"} {
+      set loads {}
+      foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} { lappend loads $pin }
+      }
+      if {[llength $loads] != 1} break
+      set load [lindex $loads 0]
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match HB* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        foreach pin [$output getITerms] {
+          if {[$pin getInst] eq $inst} continue
+          $pin disconnect
+          $pin connect $net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+      } elseif {[string match BUF* $master]} {
+        set net [[$inst findITerm Y] getNet]
+      } else {
+        if {[[$load getMTerm] getName] eq "SI"} { lappend first_pins [$inst getName]/SI }
+        break
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+  set added 0
+  foreach name $first_pins {
+    for {set count 0} {$count < 8} {incr count} {
+      set path [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $name]] 0]
+      if {$path eq "" || [get_property $path slack] >= 15} break
+      incr added
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $name] \
+        -buffer_name scan_hold_$added -net_name scan_hold_net_$added
+      estimate_parasitics -placement
+    }
+  }
+  puts "cts: $removed kit hold buffers removed from [llength $first_pins] scan inputs, $added BUFx2 added"
 }
 detailed_placement
 check_placement -verbose
