@@ -8,7 +8,7 @@ the four core interfaces, its south edge the two L2 write ports, and its west ed
 resets, the interrupt and the scan ports. The chip feeds its supply on the M9 straps of its mesh. The
 partition's own views are handed over as well, for timing the block as a hierarchy.
 
-In the ninth release run (the run record ``runs/release_run.rst``, commit 09cbbce) both levels of the base revision end SIGNOFF PASS in one ``make signoff`` from a clean checkout: the top with setup +11.5 ps at SS, hold +4.0 ps at FF and IR drop VDD 1.74% and VSS 1.97% against its 2%, the partition with setup +10.5 ps at SS and hold +3.3 ps at FF, and every own script of the project passes in the same run, flat timing and the flat clock check of both levels' routed netlists among them. The base revision's hand-off views build from that run's databases (``make handoff REVISION=base`` passed in it). The final revision is not signed off at either level. Its partition, in the first closure attempt, fails sign-off only on the port registers' clock skew (the load address copies, 48.7 ps against 46.85 ps) and the record of older figures; its hand-off views and the pin comparison of both revisions come from the second release run, in which the two revisions' pins were the same (``make pin-compare``). The top's north channel registers of partitions 0 and 3 sit under the partition pins that drive them.
+In the release 1.0 run (``runs/release_run.rst``, commit 4059d2b, release note ``doc/release_notes.rst``) both levels of the base revision end SIGNOFF PASS in one ``make signoff`` of both revisions from a clean checkout: the top with setup +11.5 ps at SS, hold +4.0 ps at FF and IR drop VDD 1.74% and VSS 1.97% against its 2%, the partition with setup +10.5 ps at SS and hold +3.3 ps at FF, and every own script of the project passes in the same run, flat timing and the flat clock check of both levels' routed netlists among them. Both revisions' hand-off views build from that run's databases (``make handoff REVISION=base`` and ``REVISION=final`` passed in it), and the two revisions' pins were the same (``make pin-compare``). The final revision is not signed off at either level: its partition misses the slew limit on 11 pins of one net, and its top misses setup by 5.8 ps and hold by 1.3 ps on partition 0's pins. The top's north channel registers of partitions 0 and 3 sit under the partition pins that drive them.
 
 Measured figures below come from the second full pass (RTL of commit
 a8a5c2e), whose sign-off runs ended SIGNOFF OPEN at both levels, unless they name a later run; the ninth

@@ -211,3 +211,143 @@ stopped 24 ps short of the repair's margin at global route (RSZ-0064), the margi
 needs. Both are the second attempt's work, with the port register skew: keep each chain's first flop next to
 its scan input, and keep the copies near the port registers' mean clock arrival, which also widens their
 window between setup and hold.
+
+Second attempt
+--------------
+
+The first attempt's final partition was built again through global route with the flow of commit 8a84fe2 in
+a clone of its own on this machine. Its tree stage gave the same figures as in the first attempt (4,385 flops
+restitched, 910 links between two leaves, clock mean 240.3 ps at SS), and its databases were read for the
+causes below.
+
+The shift path from ``scan_in[2]`` into its chain's first flop ran through two kit hold buffers, read at SS on
+the tree stage's database with the constraints of sign-off::
+
+   765.9 v scan_in[2] (in)
+   104.2  870.1 v hold4501/Y (HB4xp67_ASAP7_75t_R)
+    30.4  900.5 v input3849/Y (BUFx2_ASAP7_75t_L)
+   111.6 1012.1 v hold4502/Y (HB4xp67_ASAP7_75t_R)
+          1012.2 v u_fingerprint_unit.crc_state[7]$_SDFFE_PN1P_/SI (SDFHx1_ASAP7_75t_R)
+
+The flop is a few microns from the pin (the buffers drive 0.6 to 1.5 fF), so the chain's order is not the
+cause. At FF, against the repair's budget, the path held by 36.5 ps with both buffers, 21.5 ps more than the
+repair's 15 ps margin. Each HB4xp67 takes 34 to 41 ps at FF and 104 to 112 ps at SS, so the repair overshoots
+by most of one buffer, and at SS the two cost 216 ps, which the partition's view gives the top as 65 ps of
+setup at ``scan_in[2]``. Eleven kit hold buffers sat on the eight scan inputs.
+
+The load address copies' hold from ``core_load_address`` stopped short at both stages (RSZ-0064): the kit's
+hold buffers cannot drive a copy's input net, which reaches eight flops of its group, and the repair with them
+resized 7 cells and inserted none.
+
+On the global routes, two leaves that clock only copies of group 7 (``clkbuf_leaf_56`` and ``_57``, at
+x = 72 um, y = 25 to 30 um) arrived 46 ps after the mean of all registers at SS, against 14 ps at the tree
+stage. Their parent ``clkbuf_4_12_0`` drives 25 fF over the array and took 60 ps, and each leaf another 69 ps.
+These are the 14 port registers that sign-off found over the skew limit after routing (48.7 ps).
+
+Changes (commit 4059d2b), for the final partition only:
+
+- At the tree stage, after hold repair, the kit hold buffers on each scan input's path to its first flop are
+  removed, and that flop's scan input takes BUFx2 cells one at a time until its hold at FF has the repair's
+  15 ps margin (``flow/partition/cts.tcl``).
+
+A second change was tried and left out. At global route it hung every leaf of copies that arrived more than
+25 ps after the mean one level higher in the tree. On the first attempt's database it chose the four leaves of
+groups 6 and 7 (27.0 to 46.2 ps after the mean), but the repair that followed stopped with EST-0104
+(inconsistent parasitics state) whether the pins were moved in odb or through the timer. With the first change
+in place no leaf of copies read more than 25 ps after the mean at global route, so it was not needed for this
+attempt.
+
+At the tree stage of the trial::
+
+   cts: 11 kit hold buffers removed from 8 scan inputs, 25 BUFx2 added
+
+   765.5 v scan_in[2] (in)
+    26.5  792.0 v input3849/Y (BUFx2_ASAP7_75t_L)
+   ...    five BUFx2_ASAP7_75t_R, 28.4 to 30.0 ps each
+          936.1 v u_fingerprint_unit.crc_state[7]$_SDFFE_PN1P_/SI (SDFHx1_ASAP7_75t_R)
+
+The path from the pin to the flop falls from 246.3 to 170.6 ps at SS, and the slack inside the partition from
+102.7 to 189.1 ps. The removal leaves every other hold buffer as it was. The flow's figures at global route
+(the repair's constraints, tighter than sign-off's on the core inputs by 25 ps of setup and 50 ps of hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First attempt, rebuilt
+     - Second attempt, trial
+   * - setup at SS
+     - -8.5 ps (``core_store_data[18]``)
+     - -20.0 ps (``core_load_address[8]`` into a copy)
+   * - hold at FF
+     - -15.5 ps (``core_load_address[30]`` into a copy)
+     - -0.5 ps (the same)
+   * - routing usage, overflow
+     - 53.95%, 0
+     - 53.41%, 0
+   * - cells, utilization
+     - 22,587, 62.2%
+     - 22,581, 62.1%
+   * - load address copies' clock at SS, latest after the mean, read on the global routes again
+     - 47.4 ps (group 7)
+     - 33.5 ps (group 7)
+
+Under sign-off's budgets the setup figure reads +5.0 ps and the hold figure +49.5 ps. The change was not aimed
+at the copies' hold. The placement and the global routes moved with the 25 new cells, and the leaves that the
+first attempt's routes delayed are not delayed here, which is the likely reason; it was not traced further.
+The release run below builds this commit from a clean checkout and routes it.
+
+Routed, in the release 1.0 run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.0 run (``runs/release_run.rst``) built this commit from a clean checkout. Its final partition's
+tree stage and global route gave the trial's figures to the digit (the same 22,581 cells, -20.0 ps and
+-0.5 ps). Detailed route 7,312 s on four threads (0 violations), ECO 417 s with 15 threshold swaps (swap-only,
+``ECO_FULL=0``). ``signoff run signoff/checker_partition_final.toml --record``::
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 11 pins over; worst _23579_/A1 0.3545 ns (at most 0.32), _23627_/A1 0.3528 ns (at most 0.32)
+           fail slew/func/TT: 10 pins over; ...
+           fail slew/func/FF: 11 pins over; worst _23579_/A1 0.3571 ns (at most 0.32), ...
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   SIGNOFF FAIL checker_partition_final (not signed off): 27 passed; failed: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First attempt
+     - Second attempt (release 1.0 run)
+   * - setup at SS
+     - +11.5 ps
+     - +10.9 ps
+   * - hold at FF
+     - +7.2 ps
+     - +11.9 ps
+   * - port register clock skew at SS (46.85 ps)
+     - 48.7 ps, 14 of 811 over
+     - 39.7 ps, none over (the latest copy now 28.8 ps at FF)
+   * - slew pins (320 ps)
+     - 0
+     - 11 at SS, worst 354.5 ps, all on one net
+   * - cells, utilization at sign-off
+     - 22,587, 62.19%
+     - 22,581, 62.09%
+
+Every slew pin is a load of ``net3419``: ``place3419`` (BUFx6f, SLVT) repeats ``issue_select[8]`` to 32
+inputs of the drain unit's read select, OA222 and OA22 cells spread from x = 29 to 73 um in the address
+array's band, with 30.2 fF of wire. Its output slew is 42 ps, and the far loads see up to 354 ps after the
+wire. The flow's own extraction reads these pins under 320 ps: the ECO's plan lists 13 pins over 304 ps and
+no swap can help them, and a repair that routes would have to split the net, which the release run's
+swap-only ECO does not do.
+
+The final top of the same run, against these views, misses setup by 5.8 ps at SS on partition 0's core store
+address inputs (18 endpoints) and hold by 1.3 ps at FF on partition 0's release request outputs into the
+top's north channel registers (5 endpoints); the first attempt's misses on the scan inputs (-30.2 ps) and
+the load address inputs (-9.1 ps) are gone. Its frozen check stops because the final top's own layout equals
+the base top's (``runs/release_run.rst``).
+
+After two attempts the misses stand in ``signoff/pending`` under the final configurations' names. The third
+attempt has to split ``net3419`` before routing or give the ECO's repair that routes sign-off's view of that
+net (``runs/eco_reroute.rst``), and take back the few picoseconds at partition 0's core inputs and outputs.

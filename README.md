@@ -15,7 +15,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ![routed top level](runs/fingerprint_checker_routed.png)
 
-The routed top level from the ninth release run: four partitions (purple) under their cores and the 1.6 um
+The routed top level from the ninth release run, which the release 1.0 run rebuilt with the same figures: four partitions (purple) under their cores and the 1.6 um
 band of port buffers above them, the eight queue memories at the center, and the top's own cells in the south
 channel and the west end. The partition's placed and routed pictures are in [runs/](runs/), with its cells
 coloured by unit for the base ([runs/checker_partition_units.png](runs/checker_partition_units.png)) and the
@@ -24,35 +24,34 @@ register fold sits in the north-east corner and the address array with its match
 
 ## Targets and results
 
-The base revision's figures come from the ninth release run, one
-`make signoff SIGNOFF_REVISIONS=base SIGNOFF_FLAGS=--record` in a clean clone of commit 09cbbce with an empty
-`build/`. It took 2 h 36 min on one machine (15 cores, 48 GB) with the partition routed on four threads, and
-it left the final revision out. The final revision's figures come from its first closure attempt (commit
-ad77a5a's flow, built stage by stage in a clone on this machine and signed off with `signoff run`, not a
-release run), recorded in [runs/final_revision.rst](runs/final_revision.rst). Where that attempt measured
-nothing, the figure is the second release run's and names it. The release runs are recorded in
-[runs/release_run.rst](runs/release_run.rst), and the ninth run's step list and sign-off figures are in
-[runs/signoff_steps.txt](runs/signoff_steps.txt) and [runs/signoff.csv](runs/signoff.csv). Figures that rest
-on the SRAMs' typical-only views are estimates.
+Release 1.0 is commit 4059d2b. Its figures come from the release 1.0 run, one `make signoff
+SIGNOFF_FLAGS=--record` of both revisions in a clean clone of that commit with an empty `build/`, which took
+3 h 19 min on one machine (15 cores, 48 GB) with the partitions routed on four threads. The run and its
+stage times are recorded in [runs/release_run.rst](runs/release_run.rst), its step list and sign-off figures
+in [runs/signoff_steps.txt](runs/signoff_steps.txt) and [runs/signoff.csv](runs/signoff.csv), the final
+revision's closure attempts in [runs/final_revision.rst](runs/final_revision.rst), and the release note in
+[doc/release_notes.rst](doc/release_notes.rst). The top's picture is the ninth release run's, whose base top
+the release run rebuilt with the same figures. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
-| target | specification | base, ninth release run | final revision, first closure attempt | from |
+| target | specification | base revision | final revision | from |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 27 passed; top **SIGNOFF PASS**, 28 passed | partition SIGNOFF FAIL, 27 passed, failed clocks (port register skew) and record; top SIGNOFF FAIL, 27 passed, failed slack, levels (the partition's verdict) and record | `signoff run` |
-| fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.5 ps, top +11.5 ps | partition +11.5 ps; top -30.2 ps (partition 0's scan inputs, 27 endpoints) | sign-off |
-| hold at SS, TT and FF | slack not negative | partition +3.3 ps and top +4.0 ps, both at FF | partition +7.2 ps at FF; top -9.1 ps at FF (partition 0's load address inputs, 5 endpoints) | sign-off |
-| flat timing of both levels | slack not negative | func setup +11.5 ps at SS, hold +4.0 ps at FF; shift hold +4.0 ps at FF | not measured | flat timing |
-| flat clock skew and offset | at FF, the partitions' own skew (57.4 ps) + 20 ps; each partition's mean within 10 ps (SS), 15 ps (TT), 20 ps (FF) of the top's | flat skew 72.8 ps at SS, 61.9 ps at TT, 55.8 ps at FF (limit 77.4); the partitions at most 5.3 ps (SS), 6.0 ps (TT) and 11.4 ps (FF) off the mean | not measured | flat clock |
+| sign-off verdict | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 27 passed; top **SIGNOFF PASS**, 28 passed | partition SIGNOFF FAIL, 27 passed, failed electrical (slew); top SIGNOFF FAIL, 26 passed, failed slack, frozen and levels | `signoff run` |
+| fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.5 ps, top +11.5 ps | partition +10.9 ps; top -5.8 ps (partition 0's core store address inputs, 18 endpoints) | sign-off |
+| hold at SS, TT and FF | slack not negative | partition +3.3 ps and top +4.0 ps, both at FF | partition +11.9 ps at FF; top -1.3 ps at FF (partition 0's release request outputs into the top's north channel registers, 5 endpoints) | sign-off |
+| flat timing of both levels | slack not negative | func setup +11.5 ps at SS, hold +4.0 ps at FF; shift hold +4.0 ps at FF | not run (the script times the base) | flat timing |
+| flat clock skew and offset | at FF, the partitions' own skew (57.4 ps) + 20 ps; each partition's mean within 10 ps (SS), 15 ps (TT), 20 ps (FF) of the top's | flat skew 72.8 ps at SS, 61.9 ps at TT, 55.8 ps at FF (limit 77.4); the partitions 3.4 to 5.3 ps ahead of the top's mean at SS | not run (the script checks the base) | flat clock |
+| port register clock skew | 5% of the period (46.85 ps) from the port registers' mean | partition 40.3 ps at SS | partition 39.7 ps at SS | sign-off |
 | store rate, sustained two-pair workload | at least 0.97 per core per cycle | 0.9885 | 0.9885 | sign-off bench |
-| partition size | the frozen outline, 7,700 to 7,800 um² | 7,798.4 um²; 16,784 cells synthesized, 22,837 routed | the same outline; 18,492 cells synthesized, 22,587 placed | sign-off; level report |
-| partition utilization, cells and SRAMs over the core | 51% in the base and 54.2% (about 55%) in the final revision, from synthesis | 50.9% at the floorplan (third full pass); 59.1% routed | 54.1% at the floorplan (third full pass); routed not measured, since the level report reads the base only | floorplan; level report |
-| partition utilization routed, other measures | no target of its own | 59.6% at sign-off; the ECO report's figure not recorded | 62.2% at sign-off, the same measure as the base's 59.6% | sign-off; final ECO |
-| top outline | at most 51,300 um², about 5:1 | 519.372 by 97.470 um, 50,623 um², 5.33:1 (third full pass, floorplan unchanged since) | the same | sign-off |
+| partition size | the frozen outline, 7,700 to 7,800 um² | 7,798.4 um²; 16,784 cells synthesized, 22,837 routed | the same outline; 18,492 cells synthesized, 22,581 routed | sign-off |
+| partition utilization, cells and SRAMs over the core | 51% in the base and 54.2% (about 55%) in the final revision, from synthesis | 50.9% at the floorplan; 59.6% routed | 54.1% at the floorplan; 62.1% routed | floorplan (third full pass); sign-off |
+| top outline | at most 51,300 um², about 5:1 | 519.372 by 97.470 um, 50,623 um², 5.33:1 | the same | sign-off |
 | SRAMs | 24 | 16 `fakeregfile_64x64` in the partitions, 8 `fakeregfile_128x64` at the top | the same | RTL |
-| SLVT share | at most 28% at each level | partition 2.5%, top 7.7% | not measured | level report |
-| static IR drop | at most 3% per rail summed | 2.39% VDD, 2.62% VSS (top 1.74% and 1.97% of its 2%, partition 0.64% and 0.65% of its 1%) | partition 0.78% of its 1%; top passes | IR total; sign-off |
-| slew | 320 ps on data, 60 ps on clock pins | partition and top pass, the partitions' pins included (worst 312 ps at SS, top) | partition and top pass (no slew or clock-pin slew; the second release run had 6 slew pins and 2 clock pins in the partition) | sign-off |
-| routing | no router violation, DRC and LVS clean | 0 router violations at both levels; partition DRC and LVS pass; top LVS passes | partition 0 router violations, DRC and LVS pass; top DRC and LVS pass | sign-off |
-| pins of both revisions | the same | not run (final revision left out) | the frozen check passes at both levels (ports, pins, pin order and outline the base's); `make pin-compare` last ran in the second release run | pin comparison |
+| SLVT share | at most 28% at each level | partition 2.5%, top 7.7% | not measured (the level report reads the base) | level report |
+| static IR drop | at most 3% per rail summed | 2.39% VDD, 2.62% VSS (top 1.74% and 1.97% of its 2%, partition 0.64% and 0.65% of its 1%) | partition 0.78% of its 1%; top 1.74% and 1.97% of its 2% | IR total; sign-off |
+| slew | 320 ps on data, 60 ps on clock pins | partition and top pass, the partitions' pins included | partition: 11 data pins over at SS, worst 354.5 ps, all on one net; clock pins pass; top passes | sign-off |
+| routing | no router violation, DRC and LVS clean | 0 router violations at both levels; DRC and LVS pass at both levels | the same | sign-off |
+| pins of both revisions | the same | the same ports, pins, pin order files and partition abstract (`make pin-compare` passed) | the same | pin comparison |
 
 ## Status
 
@@ -62,43 +61,36 @@ from a report, a review or a failing test in its commit. The final revision's RT
 changes are patches in `eco/` that `make final-sources` applies to a copy.
 
 Closed:
-- both levels of the base revision, SIGNOFF PASS in the ninth release run, with every own script passing in
-  the same `make signoff`, each with its failing case where it has one
-- one `make signoff` from a clean checkout for the base revision
+- the base revision, both levels SIGNOFF PASS in the release 1.0 run, with every own script passing in the
+  same `make signoff`, each with its failing case where it has one; its figures equal the ninth run's
+- one `make signoff` of both revisions from a clean checkout, with both hand-offs and the pin comparison
+  passing (release 1.0 run, 3 h 19 min)
 - the flat clock offset at SS, the top's setup, hold, slew and IR drop at every corner with the partitions'
-  pins included, and flat timing at every corner
+  pins included, and flat timing at every corner (base revision)
 - the ECO's threshold swaps, applied with every wire kept, and its plan kept free of the resizer's pin swaps
 - the partition's timing models, corrected for the derates that the model writer leaves out and carrying its
   slew limit
-- the final partition's global route, both revisions' hand-off views and the pin comparison (second release
-  run)
-- the final partition's load match, slew and clock-pin slew: in the first closure attempt its setup reads
-  +11.5 ps at SS and hold +7.2 ps at FF at sign-off, with no slew or clock-pin slew, and its shift paths take
-  206 hold buffers where they took 802
-- the final top's frozen check, which passes now that the final partition's views differ from the base's
+- in the final partition: setup, hold, the port registers' clock skew (the load address copies, 48.7 ps in
+  the first attempt, 39.7 ps now) and the clock-pin slew; at the final top, the scan input setup (-30.2 ps in
+  the first attempt) and the load address hold (-9.1 ps)
+- the ECO's repair that routes: it runs as the ECO stage's `ECO_FULL=1` mode and routed clean on the base
+  partition in its test (`make test-eco-route`, with its two failing cases) and on the final partition
 
-Open:
-- thin margins at sign-off: the top's VSS drop passes by 0.03% (1.97% of 2%, at a row segment between two
-  queue SRAMs), the top's hold by 4.0 ps at FF (a release queue register into its SRAM) and the partition's
-  hold by 3.3 ps at FF
-- the base partition's load match passes by 10.5 ps when the partition is routed on four threads, and it
-  failed by 11.0 ps in the fifth release run, routed on ten
-- the final revision is not signed off (first of its three closure attempts, not a release run). Its
-  partition misses only the port registers' clock skew, where the load address copies sit 48.7 ps from the
-  port registers' mean against 46.85 ps (a row in `signoff/pending` under `checker_partition_final`), and the
-  record of the second run's figures. Its top misses setup by 30.2 ps on partition 0's scan inputs, where the
-  partition's view now asks 65 ps of setup (the restitched chains' first links are the likely cause, not yet
-  read), and hold by 9.1 ps at FF on partition 0's load address inputs, whose hold repair inside the
-  partition stopped 24 ps short of its margin at global route
-- the ECO's rerouting repair has not converged in any run, so every ECO runs without it (`ECO_FULL=0`), and a
-  hold miss with no cell to swap cannot be mended there. Its causes are found ([runs/eco_reroute.rst](runs/eco_reroute.rst)):
-  the clock nets' non-default rules, read back without their pin stubs' taper, give markers all over the
-  block, and DRT-1231 comes from tile boundaries that cut a pin's M2 shape. With both dealt with, a scratch
-  session routed a buffer edit on the base partition clean in 608 s, but the flow's ECO stage does not run
-  that sequence yet
-- no release run since the ninth: the current commit's flow changes for the final revision are switched on
-  for it alone (`flow/final.mk`), so the base should build as in the ninth run, but no run has shown it
-- release 1.0 is not made and no release note is written
+Open, each in `signoff/pending` with its figure where sign-off judges it:
+- the final revision is not signed off after two of its three closure attempts. Its partition misses the
+  slew limit on 11 pins, all loads of one net that the flow's extraction reads under the limit, and its top
+  misses setup by 5.8 ps at SS on partition 0's core store address inputs and hold by 1.3 ps at FF on
+  partition 0's release request outputs. Its top's levels check follows the partition
+- the final top's frozen check stops with "frozen.start is the final layout itself", since the final top's
+  own layout equals the base top's, as it must; this is a fault of the command's check (a `tool:` row), and
+  `make pin-compare`, which passed, stands in
+- `ECO_FULL` stays 0: the repair that routes has not run at the top, and on the final partition it did not
+  take the net that sign-off reads over the slew limit
+- thin margins at sign-off: the top's VSS drop passes by 0.03% (1.97% of 2%), the top's hold by 4.0 ps at FF
+  and the partition's hold by 3.3 ps at FF; the base partition's load match passes by 10.5 ps when routed on
+  four threads and failed by 11.0 ps in the fifth release run, routed on ten
+- the shift paths' hold margin inside the partition and a density screen over the address array's band were
+  not tried; the band's cell density was 56.9% at global route in the first attempt
 
 ## Commands
 
@@ -112,6 +104,7 @@ Open:
 | `make signoff` | both revisions of every level to GDS (the top routed beside the partition), all four `signoff run`s (`SIGNOFF_FLAGS=--record` records them), the project's own scripts with their failing cases, both hand-offs and the pin comparison, with each stage's wall time in `build/checks/signoff_steps.txt`; `SIGNOFF_REVISIONS=base` leaves the final revision's steps out (listed as SKIP); outside CI, hours |
 | `make handoff REVISION=base` or `final` | the views handed to chip integration, with the pin order files; `make pin-compare` compares the revisions' pins |
 | `make unit-pictures` | the pictures of both revisions' final partitions with their cells coloured by unit, from `build/` into `runs/` |
+| `make test-eco-route` | the ECO's repair that routes, on the routed base partition: 20 buffers must route clean, and a net left open or a route cut short must fail it (about 45 minutes) |
 | `make model` | the Murphi models of the protocol and the window buffer pipeline (outside CI, about four minutes) |
 
 `.ci/run` installs what CI uses and calls `make ci`. `build/` is where every result goes. It is not committed,
