@@ -118,8 +118,9 @@ $(1)-route: $(1)-grt
 # (flow/eco_stage.sh).
 ECO_TIME_LIMIT ?= 40m
 # ECO_FULL=0, the default, leaves out the repair that routes again: the ECO
-# applies its threshold swaps only (flow/eco_stage.sh), because that
-# repair's reroute does not converge within its limit. ECO_FULL=1 runs it.
+# applies its threshold swaps only (flow/eco_stage.sh). ECO_FULL=1 runs it.
+# Its reroute has routed clean on the partition but has not yet run at the
+# top, so it stays off until both levels' ECOs pass with it.
 ECO_FULL ?= 0
 export ECO_FULL
 $(1)-eco: $(1)-route

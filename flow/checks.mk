@@ -1,4 +1,4 @@
-.PHONY: top-check-final four-state scan-partition scan-top scan-check-fails flat-timing flat-timing-fails level-report level-report-fails signoff unit-pictures
+.PHONY: top-check-final four-state scan-partition scan-top scan-check-fails flat-timing flat-timing-fails level-report level-report-fails signoff unit-pictures test-eco-route
 
 CHECKS_BUILD := build/checks
 # three cores beside the partition's and the top's flows
@@ -173,3 +173,20 @@ unit-pictures:
 	  $(CHECKS_RUN) openroad -exit -no_init -python flow/partition/unit_boxes.py $$odb build/checks/$$level.units.json || exit 1; \
 	  $(PYTHON_EXE) flow/partition/unit_picture.py build/checks/$$level.units.json runs/$${level}_units.png 1200 || exit 1; \
 	done
+
+# The ECO's rerouting step on the routed base partition (flow/test_eco_route.tcl), after its ECO stage has
+# written 6_2_route.spef: 20 inserted buffers must route clean, and a new net without guides (open) or a
+# route cut to two passes (capped) must fail it. About 15 minutes a case on three threads.
+ECO_TEST_ENVIRONMENT := DESIGN=checker_partition BUILD_DIR=build/checker_partition \
+  MACROS='$(checker_partition.macros)' SDC_FILE=$(checker_partition.sdc) SHIFT_SDC_FILE=$(checker_partition.shift_sdc)
+test-eco-route:
+	@for case in buffers open capped; do \
+	  log=build/checker_partition/test_eco_route_$$case.log; \
+	  env $(ECO_TEST_ENVIRONMENT) ECO_TEST=$$case THREADS=3 $(CHECKS_RUN) openroad -exit -no_init -threads 3 \
+	    flow/test_eco_route.tcl > $$log 2>&1; status=$$?; \
+	  grep "^test-eco-route:" $$log; \
+	  if [ $$status -ne 0 ] || ! grep -qE "^test-eco-route: (the route fails as it must|20 buffers routed clean)" $$log; then \
+	    echo "test-eco-route: FAIL in case $$case ($$log)"; exit 1; \
+	  fi; \
+	done; \
+	echo "test-eco-route: PASS, the buffers routed clean and both bad cases failed"

@@ -7,11 +7,13 @@
 #   plan   plans threshold swaps (eco_plan_swaps) and writes no database;
 #   full   applies the planned swaps (eco_apply_swaps), then eco_repair,
 #          which returns the number of cells that are new, moved or resized,
-#          and routes them;
+#          and routes them (eco_route), which fails on a violation or an
+#          open net;
 #   swaps  applies the planned swaps and routes nothing;
 #   none   fills and writes the routed database as it stands.
-# Only the nets whose pins changed or whose cells moved lose their wires;
-# every other wire stays as the router left it.
+# Only the nets whose pins changed or whose cells moved lose their wires,
+# with the few that the router would stop on (eco_split_in_pin_nets); every
+# other wire stays as the router left it unless the new routes need its room.
 
 # A threshold swap changes only the implant: the cell libraries of the three
 # flavors draw every pin and obstruction on the routing layers alike (their
@@ -351,38 +353,42 @@ proc eco_apply_swaps {file} {
   return $count
 }
 
-proc eco_repair {} {
-  global eco_setup_margin eco_hold_margin
-  set block [ord::get_db_block]
-  eco_report before
+# Edits on the routed database are made inside an incremental global route.
+# eco_begin_edits takes the fill out and notes the cells, their connections
+# and the nets that have no wire yet. eco_end_edits legalizes the new and
+# resized cells around the cells that kept their master, removes the wires
+# of the nets whose pins changed or moved, and ends the global route, which
+# gives those nets their guides. It returns the number of cells that are
+# new, moved or resized.
+proc eco_needs_wire {net} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { return 0 }
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+}
 
-  lassign [eco_snapshot] cells_before nets_before
-  set masters_before {}
-  foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+proc eco_begin_edits {} {
+  global eco_cells_before eco_nets_before eco_unwired_before
+  remove_fillers
+  lassign [eco_snapshot] eco_cells_before eco_nets_before
+  set eco_unwired_before {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[eco_needs_wire $net] && [$net getWire] eq "NULL"} {
+      dict set eco_unwired_before [$net getName] 1
+    }
   }
   global_route -start_incremental
-  # slew and capacitance first: a net that global routing detoured through a
-  # crowded channel can leave its driver far over the slew limit
-  repair_design -max_utilization 90
-  # Setup was repaired by threshold swaps before this (eco_apply_swaps);
-  # what is left is repaired by sizing. Rebuffering and buffer removal want a
-  # global route tree for each net they touch, and on the routed database
-  # they stopped on nets whose guides do not reach all their pins (RSZ-0074)
-  # or crashed.
-  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 90 -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal
-  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 90 -max_buffer_percent 10
-  mend_hold fast $eco_hold_margin 100 -placement
+}
 
-  # Cells that kept their master stay where they are; new and resized cells
-  # are legalized around them.
+proc eco_end_edits {} {
+  global eco_cells_before eco_nets_before
+  set block [ord::get_db_block]
+
+  # cells that kept their master stay where they are
   set kept {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $cells_before $name] &&
-        [lindex [dict get $cells_before $name] 0] eq [eco_footprint $inst]} {
+    if {[dict exists $eco_cells_before $name] &&
+        [lindex [dict get $eco_cells_before $name] 0] eq [eco_footprint $inst]} {
       $inst setPlacementStatus LOCKED
       lappend kept $inst
     }
@@ -394,128 +400,303 @@ proc eco_repair {} {
   lassign [eco_snapshot] cells_after nets_after
   set moved {}
   dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    if {![dict exists $eco_cells_before $name] || [dict get $eco_cells_before $name] ne $state} {
       dict set moved $name 1
     }
   }
-  # A cell placed against an old one can take the old cell's pin access, and
-  # the router then stops with DRT-1231 on the untouched cell. The nets of
-  # every cell in the same row within a micron of a new or moved cell are
-  # routed again too.
-  set dbu [$block getDbUnitsPerMicron]
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
-  }
-  set reach $dbu
-  set neighbours {}
-  dict for {name state} $moved {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} continue
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry low high other
-      if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach && ![dict exists $moved $other]} {
-        dict set neighbours $other 1
-      }
-    }
-  }
-  set touched_cells [dict merge $moved $neighbours]
-  set destroyed 0
   set changed 0
+  set destroyed 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
-    if {!$touched} {
-      foreach pin [dict get $nets_after $name] {
-        if {[dict exists $touched_cells [file dirname $pin]]} { set touched 1; break }
-      }
+    set pins [dict get $nets_after $name]
+    set touched [expr {![dict exists $eco_nets_before $name] || [dict get $eco_nets_before $name] ne $pins}]
+    foreach pin $pins {
+      if {$touched} break
+      set touched [dict exists $moved [string range $pin 0 [string last / $pin]-1]]
     }
     if {!$touched} continue
     incr changed
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
+  puts "eco: [dict size $moved] cells new, moved or resized, $changed nets changed, $destroyed wires removed"
+  global_route -end_incremental
+  return [dict size $moved]
+}
+
+proc eco_repair {} {
+  global eco_setup_margin eco_hold_margin
+  set block [ord::get_db_block]
+  eco_report before
+
+  set masters_before {}
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  eco_begin_edits
+  # slew and capacitance first: a net that global routing detoured through a
+  # crowded channel can leave its driver far over the slew limit
+  repair_design -slew_margin 15 -max_utilization 90
+  # Setup was repaired by threshold swaps before this (eco_apply_swaps);
+  # what is left is repaired by sizing. Rebuffering and buffer removal want a
+  # global route tree for each net they touch, and on the routed database
+  # they stopped on nets whose guides do not reach all their pins (RSZ-0074)
+  # or crashed.
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 90 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 90 -max_buffer_percent 10
+  mend_hold fast $eco_hold_margin 100 -placement
+  set moved [eco_end_edits]
+
   set swapped 0
-  dict for {name state} $cells_after {
-    if {[dict exists $moved $name]} continue
-    set inst [$block findInst $name]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName] &&
+        [eco_base_name [dict get $masters_before $name]] eq [eco_footprint $inst]} {
       incr swapped
     }
   }
-  puts "eco: $swapped cells swapped to another threshold in place, their neighbours kept"
-  puts "eco: [dict size $moved] cells new, moved or resized, [dict size $neighbours] beside them,\
-    $changed nets changed, $destroyed wires removed"
-  global_route -end_incremental
-  # The repair itself removes the wires of every net on a cell that it
-  # swapped to another threshold, which would leave those nets open, so
-  # every net that is left without a wire is routed again, not only those
-  # changed above.
+  # The resizer removes the wires of every net on a cell that it swapped to
+  # another threshold, so every net without a wire is counted for routing,
+  # not only those changed above.
   set unwired 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    incr unwired
+    if {[eco_needs_wire $net] && [$net getWire] eq "NULL"} { incr unwired }
   }
-  puts "eco: $unwired nets without a wire after the repair are routed again"
-  return [expr {[dict size $moved] + $unwired}]
+  puts "eco: $swapped cells swapped to another threshold in place, $unwired nets without a wire to route"
+  return [expr {$moved + $unwired}]
 }
 
-# Incremental global routing gives new guides to nearly every net, not only
-# to the changed ones, and the detailed router then routes every net that
-# has guides, which reroutes the whole block around the old wires. Nets that
-# keep their wires lose their guides here, so that only the nets without a
-# wire are routed. The router can still stop with DRT-1231 on the pin of a
-# net that kept its wire. That net loses its wire, gets its guides back and
-# the route is run again.
-proc eco_route {drc_report max_iterations} {
-  set block [ord::get_db_block]
+# the paths, points and vias of a net's wire, to find the nets that the
+# router changed; the rule marks are left out, since the route writes the
+# clock nets' wires without their non-default rule
+proc eco_wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend shapes [$decoder getPoint]
+    } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
+      lappend shapes [[$decoder getLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend shapes [[$decoder getVia] getName]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend shapes [[$decoder getTechVia] getName]
+    } elseif {$op != $odb::dbWireDecoder_RULE} {
+      lappend shapes $op
+    }
+  }
+  return $shapes
+}
 
-  set saved {}
+proc eco_wire_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    dict set signatures [$net getName] [eco_wire_shapes $wire]
+  }
+  return $signatures
+}
+
+# The router splits a wire where it crosses the boundary of a tile, which
+# lies on a line of the global routing grid. A wire split inside one of its
+# own pins leaves the tile beyond the line with a sliver of the pin, the
+# wire that reaches it and none of the pin's access points, and the router
+# then stops with DRT-1231 (no access point) on a net that the ECO did not
+# touch. Such nets lose their wires before the route and are routed again
+# to their access points.
+proc eco_split_in_pin_nets {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set lines_x {}
+  foreach x [$grid getGridX] { dict set lines_x $x 1 }
+  set lines_y {}
+  foreach y [$grid getGridY] { dict set lines_y $y 1 }
+  set nets {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set points {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+      lassign [$decoder getPoint] x y
+      if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+        lappend points [list [[$decoder getLayer] getName] $x $y]
+      }
     }
-    dict set saved [$net getName] $guides
-    $net clearGuides
+    if {![llength $points]} continue
+    foreach pin [$net getITerms] {
+      if {[eco_point_splits_pin $pin $points $lines_x $lines_y]} {
+        lappend nets $net
+        break
+      }
+    }
   }
-  puts "eco: [dict size $saved] routed nets keep their wires"
-  for {set attempt 1} {$attempt <= 6} {incr attempt} {
-    # the error names only its number, so the router's log is read back
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $max_iterations -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
+  return $nets
+}
+
+# whether a wire point on a grid line lies inside the pin's shape on its
+# layer, with the line cutting through the shape
+proc eco_point_splits_pin {pin points lines_x lines_y} {
+  set inst [$pin getInst]
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  foreach mpin [[$pin getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set layer [$shape getTechLayer]
+      if {$layer eq "NULL"} continue
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+      if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+      set x0 [expr {$x0 + [$box xMin]}]
+      set x1 [expr {$x1 + [$box xMin]}]
+      set y0 [expr {$y0 + [$box yMin]}]
+      set y1 [expr {$y1 + [$box yMin]}]
+      foreach point $points {
+        lassign $point name x y
+        if {$name ne [$layer getName] || $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+        if {([dict exists $lines_x $x] && $x > $x0 && $x < $x1) ||
+            ([dict exists $lines_y $y] && $y > $y0 && $y < $y1)} {
+          return 1
+        }
+      }
     }
-    if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
-      error $message
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: DRT-1231 on $pin_name, which is not a connected pin"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] eq "NULL" || ![dict exists $saved [$net getName]]} {
-      error "eco: DRT-1231 on $pin_name, whose net [$net getName] is already being routed"
-    }
-    odb::dbWire_destroy [$net getWire]
-    foreach guide [dict get $saved [$net getName]] {
-      lassign $guide layer via x0 y0 x1 y1
-      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
-    }
-    puts "eco: route attempt $attempt stopped with DRT-1231 on $pin_name; net [$net getName] is routed again"
   }
-  error "eco: detailed routing stopped with DRT-1231 six times"
+  return 0
+}
+
+# Every net keeps its guides, also the nets that keep their wires. The
+# router leaves a wire as it is unless a marker lies on it, and routes the
+# nets without a wire along their guides. A net with a wire but no guides
+# cannot be ripped up where a marker lies on it, so the marker stays through
+# every pass, and a later pass that rips up every net in its tiles routes
+# that net again off any guide.
+#
+# Should the router still stop with DRT-1231 on the pin of a net that kept
+# its wire, that net loses its wire and the route is run again. The route
+# fails if it ends with violations, or with a net left without a wire that
+# had one or needs one.
+proc eco_route {drc_report max_iterations} {
+  global eco_unwired_before
+  if {![info exists eco_unwired_before]} { set eco_unwired_before {} }
+  set block [ord::get_db_block]
+  set split [eco_split_in_pin_nets]
+  foreach net $split { odb::dbWire_destroy [$net getWire] }
+  puts "eco: [llength $split] nets have a wire split inside one of their pins and lose it\
+    ([join [lrange [lmap net $split {$net getName}] 0 4] {, }])"
+  set signatures [eco_wire_signatures]
+  set to_route {}
+  foreach net [$block getNets] {
+    if {[eco_needs_wire $net] && [$net getWire] eq "NULL"} { lappend to_route [$net getName] }
+  }
+  puts "eco: [dict size $signatures] nets keep their wires, [llength $to_route] nets to route"
+
+  # The clock tree's nets carry non-default rules that double the spacing
+  # and keep the default widths. Their pin stubs are drawn tapered to the
+  # default rule, but the router reads a routed wire back without the taper
+  # and then finds clock pins too close to their rails and neighbours all
+  # over the block. The rules are taken off for the route and put back after
+  # it, which changes no shape.
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "eco: [dict size $rules] nets routed without their non-default rule"
+  set start [clock seconds]
+  set stopped [catch {
+    for {set attempt 1} {$attempt <= 6} {incr attempt} {
+      # the error names only its number, so the router's log is read back
+      utl::teeStringBegin
+      set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
+        -droute_end_iter $max_iterations -verbose 1} message]
+      set log [utl::teeStringEnd]
+      if {!$failed} break
+      if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+        error $message
+      }
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: DRT-1231 on $pin_name, which is not a connected pin"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] eq "NULL"} {
+        error "eco: DRT-1231 on $pin_name, whose net [$net getName] is already being routed"
+      }
+      odb::dbWire_destroy [$net getWire]
+      dict unset signatures [$net getName]
+      puts "eco: route attempt $attempt stopped with DRT-1231 on $pin_name; net [$net getName] is routed again"
+    }
+    if {$failed} {
+      error "eco: detailed routing stopped with DRT-1231 six times"
+    }
+  } message]
+  dict for {net rule} $rules { $net setNonDefaultRule $rule }
+  if {$stopped} {
+    error $message
+  }
+
+  # violations and time of each pass, from the router's own lines
+  set passes {}
+  set last ""
+  set timed 1
+  foreach line [split $log \n] {
+    if {[regexp {Start (\d+)\S* (.*) iteration} $line -> pass kind]} {
+      lappend passes "$pass $kind"
+      set last ""
+      set timed 0
+    } elseif {[regexp {Number of violations = (\d+)} $line -> last] && [llength $passes]} {
+      lset passes end "[lindex $passes end] $last"
+    } elseif {!$timed && $last ne "" && [regexp {DRT-0267.*elapsed time = (\d+):(\d+):(\d+)} $line -> hours minutes seconds]} {
+      scan "$hours $minutes $seconds" %d%d%d hours minutes seconds
+      lset passes end "[lindex $passes end] in [expr {$hours * 3600 + $minutes * 60 + $seconds}] s"
+      set timed 1
+    }
+  }
+  puts "eco: route took [expr {[clock seconds] - $start}] s; pass, kind, violations: [join $passes {; }]"
+  set markers 0
+  set drc [open $drc_report]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type*" $line]} { incr markers }
+  }
+  close $drc
+  if {$last eq "" || $last != $markers} {
+    error "eco: the router's last pass reads '[lindex $passes end]', its report $markers violations"
+  }
+
+  set rerouted {}
+  set clock_nets {}
+  dict for {name signature} $signatures {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [eco_wire_shapes $wire] eq $signature} continue
+    lappend rerouted $name
+    if {[$net getSigType] eq "CLOCK"} { lappend clock_nets $name }
+  }
+  puts "eco: the router changed the wires of [llength $rerouted] nets that kept theirs\
+    ([llength $clock_nets] clock nets[expr {[llength $clock_nets] ? ": [join [lrange $clock_nets 0 4] {, }]" : ""}])"
+  set open {}
+  foreach net [$block getNets] {
+    if {[eco_needs_wire $net] && [$net getWire] eq "NULL" && ![dict exists $eco_unwired_before [$net getName]]} {
+      lappend open [$net getName]
+    }
+  }
+  if {$markers || [llength $open]} {
+    error "eco: the route ends with $markers violations ($drc_report) and [llength $open] nets without a wire\
+      ([join [lrange $open 0 4] {, }])"
+  }
+  puts "eco: route clean, [llength $to_route] nets routed, no violation"
 }

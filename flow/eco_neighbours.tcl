@@ -1,9 +1,8 @@
-# An ECO's router can stop with DRT-1231 on an untouched cell beside new
-# ones, also beyond flow/eco.tcl's reach of a micron in the same row. This
-# removes the wires of every net on a cell within
-# REACH_UM, in its own row or the rows above and below, of a cell that
-# eco_repair added, moved or resized; they are routed again along their old
-# guides. CELLS_BEFORE is eco_snapshot's cell list from before the repair.
+# Removes the wires of every net on a cell within REACH_UM, in its own row
+# or the rows above and below, of a cell that eco_repair added, moved or
+# resized; they are routed again along their guides. This gives the router
+# room around the new cells at the cost of more routing. CELLS_BEFORE is
+# eco_snapshot's cell list from before the repair.
 proc eco_clear_around {cells_before reach_um} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getBBox] dy]

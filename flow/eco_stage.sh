@@ -4,7 +4,8 @@
 #   1. plan: threshold swaps are planned (reports/6_eco_swaps.txt), in up to
 #      three sessions, each from the swaps of the one before;
 #   2. full: the swaps are applied and what is left is repaired and routed
-#      again, within TIME_LIMIT;
+#      again, within TIME_LIMIT; a route that ends with violations or an
+#      open net fails;
 #   3. swaps: if the full ECO fails or runs out of time, the swaps alone are
 #      applied, which route nothing;
 #   4. none: if that fails too, or no plan was made, the routed database is
@@ -54,13 +55,16 @@ if [ "${ECO_FULL:-1}" = 0 ]; then
   full_why="was not run (ECO_FULL=0)"
   full_time=$plan_time
 else
-  ECO_MODE=full timeout "$limit" "$@"
-  status=$?
+  full_log=$build/reports/6_eco_full.log
+  ECO_MODE=full timeout "$limit" "$@" 2>&1 | tee "$full_log"
+  status=${PIPESTATUS[0]}
   if [ $status -eq 0 ]; then
     echo "6_eco: applied, $planned threshold swaps planned in $plan_time s, applied, repaired and routed in $((SECONDS - start)) s" | tee "$status_file"
     exit 0
   fi
   full_why=$(why $status)
+  error=$(grep '^Error: ' "$full_log" | tail -1)
+  [ -n "$error" ] && full_why="$full_why ($error)"
   full_time=$((SECONDS - start))
 fi
 ECO_MODE=swaps "$@"

@@ -59,3 +59,30 @@ commit, and a slew or hold miss that needs a buffer after routing is not yet men
 stage run this sequence at both levels, give it its failing case (an edit that leaves a net open or the
 router with markers must fail the stage), and make ``ECO_FULL=1`` the default once both levels' ECOs pass
 with it.
+
+In the flow
+-----------
+
+After the release 1.0 run, the sequence above became the ECO stage's repair that routes (``flow/eco.tcl``,
+``eco_begin_edits``, ``eco_end_edits`` and ``eco_route``), with ``repair_design`` given a 15% slew margin.
+Its test, ``make test-eco-route``, runs it on the routed base partition in three cases. Each was run on a
+copy of the release 1.0 run's base partition, on three threads::
+
+   buffers: pass 0 407 markers in 340 s, 1 46 in 361 s, 2 4, 3 1, 4 1, 5 0; route 893 s, 997 s in all
+            eco: route clean, 67 nets routed, no violation
+   open:    the route fails as it must: eco: the route ends with 0 violations (...) and 1 nets without a
+            wire (eco_test_net_18086)
+   capped:  the route fails as it must: eco: the route ends with 46 violations (...) and 0 nets without a wire
+
+The stage was then run with ``ECO_FULL=1`` on a copy of the release run's final partition (``make
+checker_partition_final-eco ECO_FULL=1``). It applied the 15 planned swaps, inserted 5 buffers on 6 nets
+over the flow's slew limit with the margin, and routed them clean::
+
+   eco: route took 697 s; pass, kind, violations: 0 optimization 532 in 260 s; 1 optimization 22 in 246 s;
+        2 optimization 7 in 15 s; 3 guides tiles 4 in 7 s; 4 stubborn tiles 0 in 47 s
+   6_eco: applied, 15 threshold swaps planned in 356 s, applied, repaired and routed in 1176 s
+
+Sign-off of that database still finds the same 11 slew pins (worst 355.2 ps at ``_23579_/A1``): the repair
+did not take ``net3419``, which the flow's extraction reads well under sign-off's slew. Why the two
+extractions differ by that much on this net was not traced. The stage has not run at the top, so
+``ECO_FULL`` stays 0 and the README lists it as open.

@@ -1,7 +1,6 @@
 source flow/platform.tcl
 source flow/report_stage.tcl
 source flow/eco.tcl
-source flow/eco_neighbours.tcl
 source flow/hold_mend.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
@@ -45,9 +44,7 @@ if {$mode in {full swaps}} {
   eco_apply_swaps $swaps_file
 }
 if {$mode eq "full"} {
-  lassign [eco_snapshot] cells_before nets_before
   set changed [eco_repair]
-  eco_clear_around $cells_before 3
 } elseif {$mode eq "swaps"} {
   puts "6_eco: threshold swaps only, no repair that needs routing"
 } elseif {$mode eq "none"} {
@@ -56,18 +53,12 @@ if {$mode eq "full"} {
   error "6_eco: unknown ECO_MODE $mode"
 }
 
-# Eight router iterations at most: an ECO starts from a clean route, and
-# what is left after them stays in the report. With no cell changed, the
-# route stands as it is.
+# Eight router passes at most: an ECO starts from a clean route. A route
+# that ends with violations or an open net stops the session (eco_route).
+# With no cell changed, the route stands as it is.
 if {$changed} {
   eco_route $reports/6_eco_drc.rpt 8
-  set markers 0
-  set drc [open $reports/6_eco_drc.rpt]
-  foreach line [split [read $drc] \n] {
-    if {[string match "violation type*" $line]} { incr markers }
-  }
-  close $drc
-  puts "6_eco: $markers router violations"
+  check_antennas -report_file $reports/6_eco_antennas.txt
 } elseif {$mode eq "full"} {
   puts "6_eco: no cell changed, no routing"
 }
