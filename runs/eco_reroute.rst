@@ -65,7 +65,7 @@ In the flow
 
 After the release 1.0 run, the sequence above became the ECO stage's repair that routes (``flow/eco.tcl``,
 ``eco_begin_edits``, ``eco_end_edits`` and ``eco_route``), with ``repair_design`` given a 15% slew margin.
-Its test, ``make test-eco-route``, runs it on the routed base partition in three cases. Each was run on a
+Its test, ``make test-eco-route``, runs it on the routed base partition in three cases. The test script was run for each case by hand (the make target itself has not run yet) on a
 copy of the release 1.0 run's base partition, on three threads::
 
    buffers: pass 0 407 markers in 340 s, 1 46 in 361 s, 2 4, 3 1, 4 1, 5 0; route 893 s, 997 s in all
