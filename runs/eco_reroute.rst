@@ -65,7 +65,7 @@ In the flow
 
 After the release 1.0 run, the sequence above became the ECO stage's repair that routes (``flow/eco.tcl``,
 ``eco_begin_edits``, ``eco_end_edits`` and ``eco_route``), with ``repair_design`` given a 15% slew margin.
-Its test, ``make test-eco-route``, runs it on the routed base partition in three cases. The test script was run for each case by hand (the make target itself has not run yet) on a
+Its test, ``make test-eco-route``, runs it on the routed base partition in three cases. Each was run by script on a
 copy of the release 1.0 run's base partition, on three threads::
 
    buffers: pass 0 407 markers in 340 s, 1 46 in 361 s, 2 4, 3 1, 4 1, 5 0; route 893 s, 997 s in all
@@ -73,6 +73,9 @@ copy of the release 1.0 run's base partition, on three threads::
    open:    the route fails as it must: eco: the route ends with 0 violations (...) and 1 nets without a
             wire (eco_test_net_18086)
    capped:  the route fails as it must: eco: the route ends with 46 violations (...) and 0 nets without a wire
+
+``make test-eco-route`` itself was then run on the release run's build (commit 39477cc): it printed
+``test-eco-route: PASS, the buffers routed clean and both bad cases failed`` after 2,757 s.
 
 The stage was then run with ``ECO_FULL=1`` on a copy of the release run's final partition (``make
 checker_partition_final-eco ECO_FULL=1``). It applied the 15 planned swaps, inserted 5 buffers on 6 nets
