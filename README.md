@@ -117,4 +117,4 @@ level), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, KLayout, Pytho
 kit with its OpenROAD flow platform files in `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian
 package `rumur` and a C compiler.
 
-CI (`make ci`) status: passed, 8 of 8 steps, in 6 min 20 s, on a clean clone of commit 39477cc with an empty `HOME`.
+CI (`make ci`) status: passed, 8 of 8 steps, in 6 min 20 s, on a clean clone of commit 39477cc with an empty `HOME`; the commits after it change only the README and `runs/eco_reroute.rst`.
