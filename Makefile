@@ -119,8 +119,11 @@ $(1)-route: $(1)-grt
 ECO_TIME_LIMIT ?= 40m
 # ECO_FULL=0, the default, leaves out the repair that routes again: the ECO
 # applies its threshold swaps only (flow/eco_stage.sh). ECO_FULL=1 runs it.
-# Its reroute has routed clean on the partition but has not yet run at the
-# top, so it stays off until both levels' ECOs pass with it.
+# A level may set its own (LEVEL.eco_full): the final revision's partition
+# runs it, since its slew misses need a buffer (flow/final.mk). The base
+# levels keep the swaps alone, with which they are signed off, and the top's
+# reroute has not been run. LEVEL.eco_environment adds settings that only
+# the ECO reads.
 ECO_FULL ?= 0
 export ECO_FULL
 $(1)-eco: $(1)-route
@@ -132,10 +135,10 @@ $(1)-eco: $(1)-route
 	    flow/gds_image.py \
 	  --outputs $$($(1).build)/6_final.odb $$($(1).build)/6_final.gds $$($(1).build)/6_final.v \
 	    $$($(1).build)/6_final.spef $$($(1).build)/6_final.png \
-	  --setting threads=$$($(1).route_threads) --setting cpus=$$($(1).route_cpus) --setting eco_full=$$(ECO_FULL) \
-	  "export $$($(1).environment); \
+	  --setting threads=$$($(1).route_threads) --setting cpus=$$($(1).route_cpus) --setting eco_full=$$(or $$($(1).eco_full),$$(ECO_FULL)) \
+	  "export $$($(1).environment) $$($(1).eco_environment); \
 	   EXTRACT_STAGE=6_2_route $$($(1).openroad) flow/extract.tcl; \
-	   bash flow/eco_stage.sh $$($(1).build) $$(ECO_TIME_LIMIT) \
+	   ECO_FULL=$$(or $$($(1).eco_full),$$(ECO_FULL)) bash flow/eco_stage.sh $$($(1).build) $$(ECO_TIME_LIMIT) \
 	     env THREADS=$$($(1).route_threads) taskset -c $$($(1).route_cpus) openroad -exit -no_init \
 	       -threads $$($(1).route_threads) $$($(1).scripts)/eco.tcl; \
 	   $$($(1).run) bash flow/gds.sh $$($(1).build) $$($(1).design) '$$($(1).macros)'; \

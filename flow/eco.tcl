@@ -427,6 +427,92 @@ proc eco_end_edits {} {
   return [dict size $moved]
 }
 
+# Nets with a load pin over FRACTION of the kit's 320 ps slew limit on the
+# extracted wires, by name. repair_design estimates each net's wire from its
+# pins' places, so it misses a net whose routed wire climbs above its
+# estimate in a crowded band.
+proc eco_slew_nets {fraction} {
+  global reports
+  set limit_ps 320.0
+  set file $reports/6_eco_split_check.txt
+  set_max_transition [expr {$limit_ps * $fraction}] [current_design]
+  report_check_types -max_slew -violators > $file
+  set_max_transition $limit_ps [current_design]
+  set channel [open $file]
+  set nets {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "eco: slew check names $name, which is not a pin of the design"
+      }
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  close $channel
+  puts "eco: [dict size $nets] nets with a pin over [format %.0f [expr {$limit_ps * $fraction}]] ps on the extracted wires"
+  return [dict keys $nets]
+}
+
+# Splits each named net: the half of its loads furthest from the driver
+# goes to a new CELL placed at their centre, so that neither part drives the
+# whole span. A net whose far loads have less than ROOM ps of setup at the
+# slow corner, or whose driver is not one cell pin, is listed and left.
+proc eco_split_nets {names cell room} {
+  set buffer [lindex [get_lib_cells */$cell] 0]
+  set split 0
+  foreach name $names {
+    set net [get_nets $name]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $drivers] != 1 || [llength $loads] < 4} {
+      puts "eco: split of $name left: [llength $drivers] driving pins, [llength $loads] loads"
+      continue
+    }
+    lassign [eco_pin_xy [lindex $drivers 0]] dx dy
+    set ranked {}
+    foreach load $loads {
+      lassign [eco_pin_xy $load] x y
+      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y [get_full_name $load]]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    set short 0
+    foreach entry $far {
+      lassign $entry - x y pin_name
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      set slack [get_property [get_pins $pin_name] slack_max]
+      if {$slack ne "" && $slack < $room} { set short 1 }
+      lappend pins [get_pins $pin_name]
+    }
+    if {$short} {
+      puts "eco: split of $name left: a far load has less than $room ps of setup"
+      continue
+    }
+    set x [expr {$sx / [llength $far]}]
+    set y [expr {$sy / [llength $far]}]
+    set index [incr ::eco_split_count]
+    insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_split_$index -net_name eco_split_net_$index
+    puts [format "eco: %s split, %d of %d loads to eco_split_%d at (%.1f, %.1f) um" \
+      $name [llength $far] [llength $loads] $index $x $y]
+    incr split
+  }
+  return $split
+}
+
+# a pin's place in microns: its cell's centre
+proc eco_pin_xy {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 proc eco_repair {} {
   global eco_setup_margin eco_hold_margin
   set block [ord::get_db_block]
@@ -436,7 +522,11 @@ proc eco_repair {} {
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
+  # the pins over the slew limit on the extracted wires are read before the
+  # edits start, while the parasitics are still the extracted ones
+  set split_nets [eco_slew_nets 0.95]
   eco_begin_edits
+  eco_split_nets $split_nets BUFx4f_ASAP7_75t_L 50
   # slew and capacitance first: a net that global routing detoured through a
   # crowded channel can leave its driver far over the slew limit
   repair_design -slew_margin 15 -max_utilization 90

@@ -53,6 +53,12 @@ checker_partition_final.floorplan_inputs := build/checker_partition/3_pdn.odb
 # crowded pin channel lengthened its net.
 checker_partition_final.extra_environment := BASE_DB=build/checker_partition/3_pdn.odb \
   HOLD_CELLS=HB?xp67_ASAP7_75t_R SCAN_RESTITCH=1 MACRO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L
+# The ECO splits the nets that the extracted wires take over the slew limit
+# and repairs what is left with new buffers (eco_full), and its swap plan
+# gives the release requests, which the frozen top reads short of their
+# hold budget, more hold (ECO_PORT_MARGINS, flow/partition/eco.tcl).
+checker_partition_final.eco_full := 1
+checker_partition_final.eco_environment := ECO_PORT_MARGINS=1
 checker_partition_final.settings := $(checker_partition.settings)
 checker_partition_final.cpus ?= 4-7
 checker_partition_final.route_threads := $(checker_partition.route_threads)
