@@ -36,6 +36,12 @@ expect "cell_rise moved by [format %.3f $shift] ps" {abs($shift + 7.5556) < 0.00
 expect "cell_rise values moved" {[string first {values("162.44444,164.44444,168.44444")} $body] >= 0}
 expect "cell_fall kept" {[string first {values("171.00000,173.00000,177.00000")} $body] >= 0}
 
+# the model writer names a template for each set of load points, so a table
+# on template_2 is moved alike
+set body2 [string map {template_1 template_2} [string range $text {*}$group]]
+set body2 [view_lib_shift_table $body2 cell_rise 4 166.0 shift2]
+expect "cell_rise on template_2 moved by [format %.3f $shift2] ps" {abs($shift2 + 7.5556) < 0.001}
+
 # an input's constraints set
 set group [view_lib_pin $text data_in]
 set body [string range $text {*}$group]

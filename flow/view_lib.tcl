@@ -41,9 +41,9 @@ proc view_lib_constraint {body kind} {
 # between its load points; SHIFT_VAR receives the move in ps.
 proc view_lib_shift_table {body table load arrival shift_var} {
   upvar 1 $shift_var shift
-  set pattern "$table\\(template_1\\)\\s*.\\s*index_1\\(\"(\[^\"\]+)\"\\);\\s*values\\(\"(\[^\"\]+)\"\\)"
+  set pattern "$table\\(template_\[0-9\]+\\)\\s*.\\s*index_1\\(\"(\[^\"\]+)\"\\);\\s*values\\(\"(\[^\"\]+)\"\\)"
   if {![regexp -indices $pattern $body whole index_range values_range]} {
-    error "view_lib: no $table table on template_1"
+    error "view_lib: no $table table on a load template"
   }
   set index [lmap v [split [string range $body {*}$index_range] ,] {string trim $v}]
   set values [lmap v [split [string range $body {*}$values_range] ,] {string trim $v}]
