@@ -233,6 +233,19 @@ proc eco_slower_master {inst} {
   return [[ord::get_db] findMaster $next]
 }
 
+# A level may keep the cells that drive its output ports at their flavor in
+# the hold swaps (eco_hold_swaps_keep_port_drivers), since their drive
+# serves the level above's wire.
+set ::eco_hold_swaps_keep_port_drivers 0
+proc eco_drives_port {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} { return 1 }
+  }
+  return 0
+}
+
 proc eco_hold_swaps {margin room} {
   set block [ord::get_db_block]
   set candidates {}
@@ -249,6 +262,7 @@ proc eco_hold_swaps {margin room} {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
     if {[[$inst getMaster] findMTerm CLK] ne "NULL"} continue
+    if {$::eco_hold_swaps_keep_port_drivers && [eco_drives_port $inst]} continue
     set master [eco_slower_master $inst]
     if {$master eq "NULL"} continue
     set setup [get_property [get_pins $pin_name] slack_max]

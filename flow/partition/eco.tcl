@@ -47,6 +47,10 @@ puts "6_eco: mode $mode"
 # so no hold buffer is added for them.
 if {[info exists ::env(ECO_PORT_MARGINS)] && $::env(ECO_PORT_MARGINS) && $mode eq "plan"} {
   set_output_delay {*}[at_mean_arrival clk] -min -45 [get_ports release_request*]
+  # the output buffers keep their flavor: slower, they took the top's wires
+  # from partition 1's release requests to its queue registers to 323 ps of
+  # slew at SS, over the 320 ps limit
+  set ::eco_hold_swaps_keep_port_drivers 1
   eco_read_spef $build/6_2_route.spef
   puts "6_eco: port margins: release requests 45 ps inside their hold budget"
 }
