@@ -351,3 +351,87 @@ the base top's (``runs/release_run.rst``).
 After two attempts the misses stand in ``signoff/pending`` under the final configurations' names. The third
 attempt has to split ``net3419`` before routing or give the ECO's repair that routes sign-off's view of that
 net (``runs/eco_reroute.rst``), and take back the few picoseconds at partition 0's core inputs and outputs.
+
+Third attempt
+-------------
+
+The third attempt changes only the final partition's ECO (commit c7e02c1), so that the routed database of the
+release 1.0 run stands as it is. It was judged on a copy of that run's build (the stages up to detailed route
+skipped as unchanged, their outputs the release run's), not in a release run.
+
+Cause of the slew pins, read again. Timed with the routed database's own extraction (``6_final.spef``, the flow's
+``extract_parasitics``) instead of sign-off's, the release 1.0 run's final partition reads the same 354.47 ps at
+``_23579_/A1``: the flow's extraction and sign-off's agree on this net, and the sentence of the second attempt that
+the flow read these pins under 320 ps was wrong. The ECO's plan listed them (13 pins over 304 ps) and could not
+swap the driver faster. The repair that routes missed them because ``repair_design`` estimates each net's wire
+from its pins' places and does not read the extracted wire, which climbs through the address array's band.
+
+Cause of the top's hold miss. Alone, the partition's ``release_request[16]`` keeps 40.6 ps of hold at FF against its
+0 ps budget; the final top's flat timing read it at -1.3 ps into the north channel register, so the frozen top's
+tree, which the base revision set, clocks partition 0 about 42 ps early against that register. The top's core
+store address setup miss (-5.8 ps) has the same shape: alone, ``core_store_address[26]`` keeps 36.4 ps against its
+530 ps budget, and the path runs through two kit hold buffers (107 and 118 ps at SS) that the tree stage's core
+input hold budget asked for.
+
+Changes (commit c7e02c1), for the final partition only:
+
+- the repair that routes (``ECO_FULL``) runs for the final partition (``checker_partition_final.eco_full``), and
+  first splits each net that the extracted wires take over 95% of the slew limit: the half of its loads furthest
+  from the driver goes to a new BUFx4f at their centre, where their setup keeps 50 ps;
+- its swap plan gives the release requests 45 ps more hold (``ECO_PORT_MARGINS``), so that the cells on their
+  paths take slower flavors where setup keeps 25 ps (the outputs keep about 200 ps); the repair that routes keeps
+  the budget, so no hold buffer is added for them.
+
+A first form of the margins also asked the core inputs for 50 ps of setup inside their budget and freed the hold
+buffers' flavors to the swaps. Its plan gained 6.1 ps at ``core_store_address[26]`` (36.4 to 42.5 ps) and took
+12 ps from the load address copies (30.7 to 18.7 ps at ``g_load[0].address[21]``), so it was stopped before
+routing and left out; the core store address setup at the top stays open.
+
+The ECO on the copy (1,467 s)::
+
+   eco: 161 threshold swaps planned (149 of them the release requests' hold swaps, +3.6 ps at their worst)
+   eco: 1 nets with a pin over 304 ps on the extracted wires
+   eco: net3419 split, 16 of 32 loads to eco_split_1 at (65.1, 42.1) um
+   eco: 6 cells new, moved or resized, 12 nets changed, 6 wires removed
+   eco: route took 897 s; ... 6 stubborn tiles 0 in 95 s
+   eco: route clean, 40 nets routed, no violation
+
+``signoff run signoff/checker_partition_final.toml`` on that copy, with the slew row removed from
+``signoff/pending``::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  frozen       4 of 4 items passed
+   figures: ... cell_area_um2=3748.1 ... setup_slack_ns=0.010728 hold_slack_ns=0.011879
+   SIGNOFF PASS checker_partition_final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Its views stage then stopped: the timing model writer put most release request outputs' arcs of the fast view on
+a second load template (``template_2``), and the views' output arc shift read ``template_1`` only. The shift now
+reads any load template (commit d085a6e, with a ``test-view-lib`` case that the previous code fails).
+
+The final top against these views, on the same copy (its ECO swap-only, 11 threshold swaps, ``ECO_FULL=0``), with
+``signoff run signoff/fingerprint_checker_final.toml --only slack,frozen,levels,electrical,clocks``::
+
+   OPEN  frozen       0 of 1 items passed
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   OPEN  slack        39 of 42 items passed
+           fail setup/func/SS: -0.005762 ns (at least 0), core0_store_address[26] to u_partition0/core_store_address[26]; 18 of 9298 endpoints miss
+           fail hold/func/FF: -0.000779 ns (at least 0), core0_load_address[30] to u_partition0/core_load_address[30]; 1 of 9296 endpoints miss
+           fail hold/shift/FF: -0.000779 ns (at least 0), core0_load_address[30] to u_partition0/core_load_address[30]; 1 of 9296 endpoints miss
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst g_release[1].u_queue.input_request[5]$_DFF_P_/D 0.323 ns (at most 0.32), g_release[1].u_queue.input_request[6]$_DFF_P_/D 0.3206 ns (at most 0.32)
+   PASS  clocks       16 of 16 items passed
+   FAIL  levels       1 of 2 items passed
+           fail pending/*: nothing fails under the pending row fingerprint_checker_final:levels: remove the row
+
+The release requests' hold miss is gone (the hold check's worst endpoint is now elsewhere), and partition 0's
+``core_load_address[30]`` misses hold by 0.8 ps at one endpoint; it was not traced. The setup miss is unchanged,
+as this attempt did not act on it. The levels check passes now that the partition's sign-off passes. The two slew
+pins are new: ``center_release_request[133]`` runs from partition 1's ``release_request`` output straight to the
+top's queue register, and the hold swaps had moved the partition's output buffers (``BUFx2``) to the slower
+flavor, which drives the top's wire weaker. The swaps now keep the cells that drive the partition's output
+ports at their flavor (``eco_hold_swaps_keep_port_drivers``, set with the port margins), so that only the cells
+ahead of them take the release requests' hold.

@@ -53,6 +53,15 @@ estimates.
 | routing | no router violation, DRC and LVS clean | 0 router violations at both levels; DRC and LVS pass at both levels | the same | sign-off |
 | pins of both revisions | the same | the same ports, pins, pin order files and partition abstract (`make pin-compare` passed) | the same | pin comparison |
 
+After release 1.0, the final partition's third closure attempt (commits c7e02c1 and d085a6e, in its ECO only)
+was judged on a copy of the release 1.0 run's build, not in a release run: there the final partition gives
+**SIGNOFF PASS** (29 passed; setup +10.7 ps at SS, hold +11.9 ps at FF, no slew pin over), and the final top,
+against its views, misses setup by 5.8 ps (partition 0's core store address inputs), hold by 0.8 ps at FF (one
+endpoint, partition 0's `core_load_address[30]`) and the slew limit at two of its queue registers (323 ps), which
+the last commit's change addresses and which has not yet been run
+([runs/final_revision.rst](runs/final_revision.rst), third attempt). The table above holds the release 1.0
+run's figures until a release run of the current commit replaces them.
+
 ## Status
 
 A level counts as signed off only when the installed `signoff` command reports SIGNOFF PASS for it. The RTL
@@ -74,18 +83,25 @@ Closed:
   the first attempt, 39.7 ps now) and the clock-pin slew; at the final top, the scan input setup (-30.2 ps in
   the first attempt) and the load address hold (-9.1 ps)
 - the ECO's repair that routes: it runs as the ECO stage's `ECO_FULL=1` mode and routed clean on the base
-  partition in its test (`make test-eco-route`, with its two failing cases) and on the final partition
+  partition in its test (`make test-eco-route`, with its two failing cases) and on the final partition, where
+  it now also splits the nets that the extracted wires take over 95% of the slew limit (third attempt)
 
 Open, each in `signoff/pending` with its figure where sign-off judges it:
-- the final revision is not signed off after two of its three closure attempts. Its partition misses the
-  slew limit on 11 pins, all loads of one net that the flow's extraction reads under the limit, and its top
-  misses setup by 5.8 ps at SS on partition 0's core store address inputs and hold by 1.3 ps at FF on
-  partition 0's release request outputs. Its top's levels check follows the partition
+- the final revision is not signed off in a release run. After its three closure attempts, the final partition
+  passes sign-off on a copy of the release 1.0 run's build (third attempt), and the final top misses setup by
+  5.8 ps at SS on partition 0's core store address inputs, whose path inside the partition runs through two kit
+  hold buffers that the core inputs' hold budget asked for at the tree stage, and hold by 0.8 ps at FF on
+  partition 0's `core_load_address[30]`. The frozen top's tree, set with the base revision, clocks partition 0
+  about 42 ps early against the top's registers on these paths. The slew miss at the top's queue registers that
+  the third attempt's hold swaps caused has a change in the current commit that no run has judged yet
+- a release run of the current commit: the release 1.0 figures above predate the third attempt, and a whole
+  `make signoff` takes about 3 h 40 min with the final partition's longer ECO
 - the final top's frozen check stops with "frozen.start is the final layout itself", since the final top's
-  own layout equals the base top's, as it must; this is a fault of the command's check (a `tool:` row), and
-  `make pin-compare`, which passed, stands in
-- `ECO_FULL` stays 0: the repair that routes has not run at the top, and on the final partition it did not
-  take the net that sign-off reads over the slew limit
+  own layout equals the base top's, as it must (its ECO applies the same 11 swaps); this is a fault of the
+  command's check (a `tool:` row, tried again with signoff 1.6d), and `make pin-compare`, which passed in the
+  release 1.0 run, stands in
+- `ECO_FULL` is 1 for the final partition only: the base levels keep the swap-only ECO with which they are
+  signed off, and the repair that routes has not run at the top
 - thin margins at sign-off: the top's VSS drop passes by 0.03% (1.97% of 2%), the top's hold by 4.0 ps at FF
   and the partition's hold by 3.3 ps at FF; the base partition's load match passes by 10.5 ps when routed on
   four threads and failed by 11.0 ps in the fifth release run, routed on ten
