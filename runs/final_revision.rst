@@ -435,3 +435,19 @@ top's queue register, and the hold swaps had moved the partition's output buffer
 flavor, which drives the top's wire weaker. The swaps now keep the cells that drive the partition's output
 ports at their flavor (``eco_hold_swaps_keep_port_drivers``, set with the port margins), so that only the cells
 ahead of them take the release requests' hold.
+
+The ECO with that change (commit 104ad13), run again on the same copy: 88 threshold swaps (76 of them the
+release requests' hold swaps, +1.3 ps at their worst), ``net3419`` split as before, 40 nets routed clean, ECO
+1,569 s. ``signoff run signoff/checker_partition_final.toml --only slack,electrical,clocks`` passed all three
+(setup +10.7 ps, hold +11.9 ps), and the final top against the new views, ``--only slack,electrical``::
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        39 of 42 items passed
+           fail setup/func/SS: -0.005762 ns (at least 0), core0_store_address[26] to u_partition0/core_store_address[26]; 18 of 9298 endpoints miss
+           fail hold/func/FF: -0.000779 ns (at least 0), core0_load_address[30] to u_partition0/core_load_address[30]; 1 of 9296 endpoints miss
+           fail hold/shift/FF: -0.000779 ns (at least 0), core0_load_address[30] to u_partition0/core_load_address[30]; 1 of 9296 endpoints miss
+
+The top's slew passes again and the release requests' hold holds. After three attempts the final top's setup
+(-5.8 ps) and hold (-0.8 ps) misses stay in ``signoff/pending``, with the frozen check's ``tool:`` row. The
+figures here come from copies of the release 1.0 run's build; a release run of the current commit has not been
+made.

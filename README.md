@@ -57,8 +57,7 @@ After release 1.0, the final partition's third closure attempt (commits c7e02c1 
 was judged on a copy of the release 1.0 run's build, not in a release run: there the final partition gives
 **SIGNOFF PASS** (29 passed; setup +10.7 ps at SS, hold +11.9 ps at FF, no slew pin over), and the final top,
 against its views, misses setup by 5.8 ps (partition 0's core store address inputs), hold by 0.8 ps at FF (one
-endpoint, partition 0's `core_load_address[30]`) and the slew limit at two of its queue registers (323 ps), which
-the last commit's change addresses and which has not yet been run
+endpoint, partition 0's `core_load_address[30]`), with its slew within the limit after commit 104ad13
 ([runs/final_revision.rst](runs/final_revision.rst), third attempt). The table above holds the release 1.0
 run's figures until a release run of the current commit replaces them.
 
@@ -92,8 +91,7 @@ Open, each in `signoff/pending` with its figure where sign-off judges it:
   5.8 ps at SS on partition 0's core store address inputs, whose path inside the partition runs through two kit
   hold buffers that the core inputs' hold budget asked for at the tree stage, and hold by 0.8 ps at FF on
   partition 0's `core_load_address[30]`. The frozen top's tree, set with the base revision, clocks partition 0
-  about 42 ps early against the top's registers on these paths. The slew miss at the top's queue registers that
-  the third attempt's hold swaps caused has a change in the current commit that no run has judged yet
+  about 42 ps early against the top's registers on these paths
 - a release run of the current commit: the release 1.0 figures above predate the third attempt, and a whole
   `make signoff` takes about 3 h 40 min with the final partition's longer ECO
 - the final top's frozen check stops with "frozen.start is the final layout itself", since the final top's
@@ -133,4 +131,4 @@ level), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, KLayout, Pytho
 kit with its OpenROAD flow platform files in `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian
 package `rumur` and a C compiler.
 
-CI (`make ci`) status: passed, 8 of 8 steps, in 6 min 20 s, on a clean clone of commit 39477cc with an empty `HOME`; the commits after it change only the README and `runs/eco_reroute.rst`.
+CI (`make ci`) status: passed, 8 of 8 steps, in 6 min 46 s, on a clean clone of commit 428c6ed with an empty `HOME`; the commits after it change only the README, `runs/` and `signoff/pending`.
