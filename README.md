@@ -55,7 +55,8 @@ estimates.
 
 After release 1.0, the final partition's third closure attempt (commits c7e02c1 and d085a6e, in its ECO only)
 was judged on a copy of the release 1.0 run's build, not in a release run: there the final partition gives
-**SIGNOFF PASS** (29 passed; setup +10.7 ps at SS, hold +11.9 ps at FF, no slew pin over), and the final top,
+**SIGNOFF PASS** (29 passed in a whole run with the ECO of c7e02c1; setup +10.7 ps at SS, hold +11.9 ps at FF, no
+slew pin over; slack, electrical and clocks passed again after 104ad13), and the final top,
 against its views, misses setup by 5.8 ps (partition 0's core store address inputs), hold by 0.8 ps at FF (one
 endpoint, partition 0's `core_load_address[30]`), with its slew within the limit after commit 104ad13
 ([runs/final_revision.rst](runs/final_revision.rst), third attempt). The table above holds the release 1.0
