@@ -4,14 +4,24 @@ set signoff_dir build/signoff
 if {[info exists ::env(FLAT_SIGNOFF_DIR)]} { set signoff_dir $::env(FLAT_SIGNOFF_DIR) }
 set work_dir build/checks/flat_timing
 if {[info exists ::env(FLAT_WORK_DIR)]} { set work_dir $::env(FLAT_WORK_DIR) }
-set top_dir $signoff_dir/fingerprint_checker
-set partition_dir $signoff_dir/checker_partition
+# FLAT_REVISION: base (default) or final, whose levels are named with _final
+set revision base
+if {[info exists ::env(FLAT_REVISION)]} { set revision $::env(FLAT_REVISION) }
+if {$revision ni {base final}} {
+  puts "flat_timing: FAIL, $mode $corner: FLAT_REVISION must be base or final, not '$revision'"
+  exit 1
+}
+set suffix [dict get {base "" final _final} $revision]
+set top_dir $signoff_dir/fingerprint_checker$suffix
+set partition_dir $signoff_dir/checker_partition$suffix
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set partitions {u_partition0 u_partition1 u_partition2 u_partition3}
 
 proc fail {message} {
-  global mode corner
-  puts "flat_timing: FAIL, $mode $corner: $message"
+  global mode corner revision
+  set label "$mode $corner"
+  if {[info exists revision] && $revision ne "base"} { set label "$revision $label" }
+  puts "flat_timing: FAIL, $label: $message"
   exit 1
 }
 
@@ -33,9 +43,10 @@ set netlists [list $partition_dir/layout/final.v $top_dir/layout/final.v]
 set spef [dict create \
   fingerprint_checker $top_dir/parasitics/$process.spef \
   checker_partition $partition_dir/parasitics/$process.spef]
-set sdc constraints/fingerprint_checker_$mode.sdc
+# the final revision's top constraints come with its patched sources
+set sdc [dict get {base constraints final build/final/src/constraints} $revision]/fingerprint_checker_$mode.sdc
 
-set routed [list build/checker_partition/6_final.odb build/fingerprint_checker/6_final.odb]
+set routed [list build/checker_partition$suffix/6_final.odb build/fingerprint_checker$suffix/6_final.odb]
 
 set missing {}
 foreach file [concat $routed $libraries $netlists [dict values $spef] [list $sdc]] {
@@ -291,8 +302,8 @@ foreach side {max min} {
   }
   set picoseconds [expr {$slack * 1e12}]
   set violations [sta::endpoint_violation_count $side]
-  puts [format "flat_timing: %s %s %s worst slack %.1f ps, %d of %d endpoints violating" \
-    $mode $corner $name $picoseconds $violations $endpoints]
+  puts [format "flat_timing: %s %s %s %s worst slack %.1f ps, %d of %d endpoints violating" \
+    $revision $mode $corner $name $picoseconds $violations $endpoints]
   if {$picoseconds < 0} {
     incr negative
     report_checks -path_delay $side -slack_max 0 -group_path_count 3 -format full_clock_expanded -digits 1
@@ -301,5 +312,5 @@ foreach side {max min} {
 if {$negative} {
   fail "negative slack"
 }
-puts "flat_timing: PASS, $mode $corner, flat netlists of both levels, every loaded net annotated"
+puts "flat_timing: PASS, $mode $corner, $revision revision, flat netlists of both levels, every loaded net annotated"
 exit 0

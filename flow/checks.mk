@@ -42,15 +42,24 @@ scan-check-fails:
 	  || { echo "scan-check-fails: the check failed for another reason"; exit 1; }; \
 	echo "scan-check-fails: the check failed on the broken chain, as it must"
 
+# The flat timing, the routed flat clock and the level report read one revision's levels:
+# REVISION=base (default, the handoff's variable) or final, whose levels are named with _final and
+# whose top constraints come with its patched sources.
+checks.suffix = $(if $(filter final,$(REVISION)),_final)
+checks.top_sdc_dir = $(if $(filter final,$(REVISION)),build/final/src/constraints,constraints)
+checks.revision_valid = if [ "$(REVISION)" != base ] && [ "$(REVISION)" != final ]; then \
+	  echo "$@: REVISION must be base or final, not '$(REVISION)'"; exit 1; fi
+
 # worst setup and hold across both levels' final netlists, one mode and corner a session
 flat-timing:
-	@mkdir -p $(CHECKS_BUILD)/flat_timing; \
+	@$(checks.revision_valid); \
+	work=$(CHECKS_BUILD)/flat_timing$(checks.suffix); mkdir -p $$work; \
 	failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    log=$(CHECKS_BUILD)/flat_timing/$${mode}_$${corner}.log; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(CHECKS_RUN) sta -exit -no_init -threads $(CHECKS_JOBS) \
-	      checks/flat_timing.tcl > $$log 2>&1; \
+	    log=$$work/$${mode}_$${corner}.log; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REVISION=$(REVISION) FLAT_WORK_DIR=$$work \
+	      $(CHECKS_RUN) sta -exit -no_init -threads $(CHECKS_JOBS) checks/flat_timing.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    grep "^flat_timing:" $$log; \
 	    if [ $$status -ne 0 ] || ! grep -q "^flat_timing: PASS" $$log; then \
@@ -83,9 +92,11 @@ top-check-final:
 
 # utilization, channels, slvt share, clock figures and core pin order of both levels
 level-report:
-	@mkdir -p $(CHECKS_BUILD)/level_report; \
+	@$(checks.revision_valid); \
+	mkdir -p $(CHECKS_BUILD)/level_report; \
 	$(CHECKS_RUN) openroad -exit -no_init -threads 1 -python checks/level_report.py \
-	  --facts $(CHECKS_BUILD)/level_report/facts.json
+	  --partition-build build/checker_partition$(checks.suffix) --top-build build/fingerprint_checker$(checks.suffix) \
+	  --facts $(CHECKS_BUILD)/level_report/facts$(checks.suffix).json
 
 # the report must fail on a partition over the slvt share, a wide channel and swapped pins above partition 2
 level-report-fails:
@@ -158,6 +169,9 @@ signoff:
 	    top-ir-total-fails pin-compare-fails; do \
 	  step $$target $(MAKE) --no-print-directory $$target; \
 	done; \
+	$(signoff.final) flat-timing-final $(MAKE) --no-print-directory flat-timing REVISION=final; \
+	$(signoff.final) flat-clock-routed-final $(MAKE) --no-print-directory flat-clock-routed REVISION=final; \
+	$(signoff.final) level-report-final $(MAKE) --no-print-directory level-report REVISION=final; \
 	step handoff_base $(MAKE) --no-print-directory handoff REVISION=base; \
 	$(signoff.final) handoff_final $(MAKE) --no-print-directory handoff REVISION=final; \
 	$(signoff.final) pin-compare $(MAKE) --no-print-directory pin-compare; \

@@ -35,18 +35,20 @@ flat-clock:
 	exit $$failed
 
 # both levels' signoff netlists and SPEF, every partition register timed
+# (REVISION=final reads the final revision's levels, flow/checks.mk)
 flat-clock-routed:
-	@mkdir -p $(FLAT_CLOCK_WORK); \
+	@$(checks.revision_valid); \
+	mkdir -p $(FLAT_CLOCK_WORK); \
 	failed=0; \
 	for corner in slow typical fast; do \
 	  process=SS; [ $$corner = typical ] && process=TT; [ $$corner = fast ] && process=FF; \
-	  log=$(FLAT_CLOCK_WORK)/routed_$$corner.log; \
-	  FLAT_CLOCK_SDC=constraints/fingerprint_checker_func.sdc FLAT_CLOCK_LIMITS=$(FLAT_CLOCK_LIMITS) \
+	  log=$(FLAT_CLOCK_WORK)/routed$(checks.suffix)_$$corner.log; \
+	  FLAT_CLOCK_SDC=$(checks.top_sdc_dir)/fingerprint_checker_func.sdc FLAT_CLOCK_LIMITS=$(FLAT_CLOCK_LIMITS) \
 	  FLAT_CLOCK_CORNER=$$corner \
-	  FLAT_CLOCK_TOP_NETLIST=$(FLAT_CLOCK_SIGNOFF)/fingerprint_checker/layout/final.v \
-	  FLAT_CLOCK_TOP_SPEF=$(FLAT_CLOCK_SIGNOFF)/fingerprint_checker/parasitics/$$process.spef \
-	  FLAT_CLOCK_PARTITION_NETLIST=$(FLAT_CLOCK_SIGNOFF)/checker_partition/layout/final.v \
-	  FLAT_CLOCK_PARTITION_SPEF=$(FLAT_CLOCK_SIGNOFF)/checker_partition/parasitics/$$process.spef \
+	  FLAT_CLOCK_TOP_NETLIST=$(FLAT_CLOCK_SIGNOFF)/fingerprint_checker$(checks.suffix)/layout/final.v \
+	  FLAT_CLOCK_TOP_SPEF=$(FLAT_CLOCK_SIGNOFF)/fingerprint_checker$(checks.suffix)/parasitics/$$process.spef \
+	  FLAT_CLOCK_PARTITION_NETLIST=$(FLAT_CLOCK_SIGNOFF)/checker_partition$(checks.suffix)/layout/final.v \
+	  FLAT_CLOCK_PARTITION_SPEF=$(FLAT_CLOCK_SIGNOFF)/checker_partition$(checks.suffix)/parasitics/$$process.spef \
 	    taskset -c $(FLAT_CLOCK_CPUS) sta -exit -no_init -threads 1 checks/flat_clock.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  grep "^flat_clock:" $$log; \
