@@ -451,3 +451,32 @@ The top's slew passes again and the release requests' hold holds. After three at
 (-5.8 ps) and hold (-0.8 ps) misses stay in ``signoff/pending``, with the frozen check's ``tool:`` row. The
 figures here come from copies of the release 1.0 run's build; a release run of the current commit has not been
 made.
+
+Trace of the final top's hold miss at ``core_load_address[30]``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read after the third attempt, on the same copy (sign-off's ``func/FF/hold.rpt`` of the final top, the partitions'
+fast views, and both revisions' routed partitions timed alone at FF on their own extraction with the partition's
+constraints). At the top the path is the port, its band buffer and the partition pin; the partition's fast view
+asks 83.3 ps of hold at that pin::
+
+   0.3252 v input external delay            (the staging register's clock, the port's reference)
+   0.3346 v u_partition0/core_load_address[30] (checker_partition)     after band_core0_load_address_30 (BUFx3 SLVT)
+   0.2441 ^ u_partition0/clk (checker_partition)
+   0.0833   library hold time
+  -0.0008   slack (VIOLATED)
+
+The base partition's fast view asks 67.6 ps at the same pin, and the base top keeps +15.1 ps there. Inside the
+partitions::
+
+   base   core_load_address[30] -> 6 BUFx2 -> u_address_array.load_address[30]              D at 226.6, CLK 152.3 ps, slack 66.0 ps
+   final  core_load_address[30] -> BUFx2, BUFx3, hold6070 (BUFx3, 43.0 fF, 85.9 ps slew)
+            -> u_address_array.g_load[0].address[30] (one of the eight load address copies)  D at 211.8, CLK 162.0 ps, slack 47.7 ps
+
+In the final revision the pin drives the eight copies of the registered load address, which sit with their
+groups of entries, through one buffer on a 43 fF net; their clock arrives 10 ps later than the base's single
+register and the data 15 ps earlier, so the view's hold time at the pin grows by 16 ps. At the top the data
+reaches the pin 90.5 ps after the partition's clock pin, against the 91.3 ps that the hold time and the 8 ps
+hold uncertainty ask. The partition's hold repair of its core inputs (``flow/partition/core_hold.tcl``) held
+this pin to its own budget, which the top's arrival here falls short of by 0.8 ps. The flow's own reading of the final top at its ECO is +0.8 ps at FF,
+where sign-off reads -0.8 ps; the threshold swaps found no cell on the path with setup to spare.
