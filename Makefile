@@ -121,15 +121,15 @@ ECO_TIME_LIMIT ?= 40m
 # applies its threshold swaps only (flow/eco_stage.sh). ECO_FULL=1 runs it.
 # A level may set its own (LEVEL.eco_full): the final revision's partition
 # runs it, since its slew misses need a buffer (flow/final.mk). The base
-# levels keep the swaps alone, with which they are signed off, and the top's
-# reroute has not been run. LEVEL.eco_environment adds settings that only
-# the ECO reads.
+# levels keep the swaps alone, with which they are signed off; ECO_FULL=1
+# applies to the top's ECO as well (runs/eco_reroute.rst).
+# LEVEL.eco_environment adds settings that only the ECO reads.
 ECO_FULL ?= 0
 export ECO_FULL
 $(1)-eco: $(1)-route
 	@$$(STAGE) 6_3_eco --build $$($(1).build) \
 	  --inputs $$($(1).build)/6_2_route.odb $$($(1).build)/6_1_global_route.guide $$($(1).sdc) \
-	    $$($(1).common) flow/extract.tcl flow/eco.tcl flow/eco_neighbours.tcl $$($(1).scripts)/eco.tcl flow/eco_stage.sh \
+	    $$($(1).common) flow/extract.tcl flow/eco.tcl $$($(1).scripts)/eco.tcl flow/eco_stage.sh \
 	    $$($(1).scripts)/core_hold.tcl flow/hold_mend.tcl \
 	    flow/report_stage.tcl flow/gds.sh \
 	    flow/gds_image.py \

@@ -94,10 +94,10 @@ final-top-eco:
 	    $(final.top_sdc) $(top.common) \
 	    $(FINAL_VIEWS)/checker_partition.lef $(FINAL_VIEWS)/checker_partition_slow.lib \
 	    $(FINAL_VIEWS)/checker_partition_fast.lib flow/extract.tcl flow/eco.tcl flow/top/eco.tcl \
-	    flow/eco_neighbours.tcl flow/hold_mend.tcl flow/top/report.tcl flow/eco_stage.sh \
+	    flow/hold_mend.tcl flow/top/report.tcl flow/eco_stage.sh \
 	  --outputs $(FINAL_TOP_BUILD)/6_final.odb $(FINAL_TOP_BUILD)/6_final.def \
 	    $(FINAL_TOP_BUILD)/6_final.v $(FINAL_TOP_BUILD)/6_final.spef \
-	  --setting threads=$(THREADS) --setting cpus=$(FINAL_TOP_CPUS) \
+	  --setting threads=$(THREADS) --setting cpus=$(FINAL_TOP_CPUS) --setting eco_full=$(ECO_FULL) \
 	  "cp $(fingerprint_checker.build)/6_2_route.odb $(fingerprint_checker.build)/6_1_global_route.guide \
 	     $(FINAL_TOP_BUILD)/; \
 	   export $(final.top_environment); \

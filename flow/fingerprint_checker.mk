@@ -174,10 +174,11 @@ top-eco: top-route top-partition-final-views
 	    $(fingerprint_checker.sdc) $(top.common) $(PARTITION_FINAL_VIEWS)/checker_partition.lef \
 	    $(PARTITION_FINAL_VIEWS)/checker_partition_slow.lib $(PARTITION_FINAL_VIEWS)/checker_partition_fast.lib \
 	    flow/extract.tcl flow/eco.tcl flow/top/eco.tcl \
-	    flow/eco_neighbours.tcl flow/hold_mend.tcl flow/top/report.tcl flow/eco_stage.sh \
+	    flow/hold_mend.tcl flow/top/report.tcl flow/eco_stage.sh \
 	  --outputs $(fingerprint_checker.build)/6_final.odb $(fingerprint_checker.build)/6_final.def \
 	    $(fingerprint_checker.build)/6_final.v $(fingerprint_checker.build)/6_final.spef \
 	  --setting threads=$(THREADS) --setting cpus=$(TOP_CPUS) --setting eco_repair=$(ECO_REPAIR) \
+	  --setting eco_full=$(ECO_FULL) \
 	  "export $(top.environment) ECO_REPAIR=$(ECO_REPAIR) PARTITION_VIEWS=$(PARTITION_FINAL_VIEWS) \
 	     PARTITION_LEF=$(PARTITION_FINAL_VIEWS)/checker_partition.lef; \
 	   bash flow/eco_stage.sh $(fingerprint_checker.build) $(ECO_TIME_LIMIT) $(TOP_OPENROAD) flow/top/eco.tcl"

@@ -89,3 +89,52 @@ Sign-off of that database still finds the same 11 slew pins (worst 355.2 ps at `
 did not take ``net3419``, which the flow's extraction reads well under sign-off's slew. Why the two
 extractions differ by that much on this net was not traced. The stage has not run at the top, so
 ``ECO_FULL`` stays 0 and the README lists it as open.
+
+At the top
+----------
+
+The third attempt then made the repair that routes the final partition's ECO (``runs/final_revision.rst``),
+and the release 1.1 run applied it there (88 threshold swaps, ``net3419`` split, 40 nets routed clean, ECO
+1,371 s). The top's ECO script kept an older form of the full mode, which removed the wires around every
+changed cell (``eco_clear_around``) and never converged. It now takes the partition's sequence: the repair
+between ``eco_begin_edits`` and ``eco_end_edits``, then ``eco_route``, which stops on a violation or an open
+net so that ``flow/eco_stage.sh`` falls back to the swaps alone. ``eco_clear_around`` is gone.
+
+It was run by script, in full mode (``ECO_FULL=1``, three threads, cores of its own), on a copy of the release
+1.0 run's base top, whose database, views and swap plan the release 1.1 run rebuilt unchanged (its ECO wrote the
+same 11 swaps and sign-off the same figures). The first try was stopped after one pass, since its 14.7 GB beside
+the release run's three detailed routes left 3 GB of memory free; it ran again once those had ended::
+
+   eco before: fast setup 223.2 ps (tns 0.0), hold 4.0 ps (tns 0.0)
+   eco: 1 nets with a pin over 304 ps on the extracted wires
+   eco: 6 cells new, moved or resized, 12 nets changed, 6 wires removed
+   eco: 45 nets have a wire split inside one of their pins and lose it (...)
+   eco: 24345 nets keep their wires, 57 nets to route
+   eco: route took 1522 s; pass, kind, violations: 0 optimization 422 in 679 s; 1 optimization 27 in 634 s;
+        2 optimization 6 in 15 s; 3 guides tiles 0 in 25 s
+   eco: the router changed the wires of 0 nets that kept theirs (0 clock nets)
+   eco: route clean, 57 nets routed, no violation
+   6_eco: hold worst  fast       4.8 ps
+   6_eco: applied, 11 threshold swaps planned in 221 s, applied, repaired and routed in 1857 s
+
+``signoff run signoff/fingerprint_checker.toml`` on that copy, with its GDS streamed by ``flow/top/gds.sh``::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+           fail checker_partition: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       15 of 16 items passed
+           fail power_mw: 72.51, recorded as 229.47 (within 4.59)
+   figures: ... setup_slack_ns=0.010914 hold_slack_ns=0.004834 ...
+   SIGNOFF FAIL fingerprint_checker (not signed off): 27 passed; failed: levels, record; ...
+
+The two failures belong to the copy, not to the ECO: no sign-off run of the partition was made in its folder,
+so the levels check has no judgement of the partition's GDS and the power leaves out the four partitions'
+power, which comes from that run. Every other check passed, and the top's hold at FF rose from +4.0 to
++4.8 ps. The base levels keep ``ECO_FULL=0``, with which the release runs signed them off; switching it on
+changes their databases and needs a release run to judge them. The top's route took about 25 minutes on
+three threads for 57 nets, since each pass of the router covers the whole die, and the stage 1,857 s of its
+40-minute limit (``ECO_TIME_LIMIT``).

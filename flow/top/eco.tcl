@@ -1,7 +1,6 @@
 source flow/top/load.tcl
 source flow/top/report.tcl
 source flow/eco.tcl
-source flow/eco_neighbours.tcl
 source flow/hold_mend.tcl
 set reports $build/reports
 file mkdir $reports
@@ -53,24 +52,25 @@ if {$mode eq "plan"} {
 if {$mode in {full swaps}} {
   eco_apply_swaps $swaps_file
 }
+set changed 0
 if {$mode eq "full"} {
-  lassign [eco_snapshot] cells_before nets_before
   set changed [eco_repair]
-  eco_clear_around $cells_before 2
-  if {$changed} {
-    # eight router iterations at most: an ECO starts from a clean route, and
-    # what is left after them stays in the report
-    eco_route $reports/6_eco_drc.rpt 8
-    set markers 0
-    set drc [open $reports/6_eco_drc.rpt]
-    foreach line [split [read $drc] \n] {
-      if {[string match "violation type*" $line]} { incr markers }
-    }
-    close $drc
-    puts "6_eco: $markers router violations"
-  }
-} elseif {$mode ni {swaps none}} {
+} elseif {$mode eq "swaps"} {
+  puts "6_eco: threshold swaps only, no repair that needs routing"
+} elseif {$mode eq "none"} {
+  puts "6_eco: the routed database is filled without repair"
+} else {
   error "6_eco: unknown ECO_MODE $mode"
+}
+
+# Eight router passes at most: an ECO starts from a clean route. A route
+# that ends with violations or an open net stops the session (eco_route),
+# and flow/eco_stage.sh then applies the swaps alone. With no cell changed,
+# the route stands as it is.
+if {$changed} {
+  eco_route $reports/6_eco_drc.rpt 8
+} elseif {$mode eq "full"} {
+  puts "6_eco: no cell changed, no routing"
 }
 check_antennas -report_file $reports/6_eco_antennas.txt
 
