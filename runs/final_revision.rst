@@ -449,8 +449,10 @@ release requests' hold swaps, +1.3 ps at their worst), ``net3419`` split as befo
 
 The top's slew passes again and the release requests' hold holds. After three attempts the final top's setup
 (-5.8 ps) and hold (-0.8 ps) misses stay in ``signoff/pending``, with the frozen check's ``tool:`` row. The
-figures here come from copies of the release 1.0 run's build; a release run of the current commit has not been
-made.
+figures here come from copies of the release 1.0 run's build. The release 1.1 run (commit a2ab275,
+``runs/release_run.rst``) then built both revisions from a clean checkout with these changes and read the same
+figures: the final partition SIGNOFF PASS (setup +10.7 ps, hold +11.9 ps), the final top open on the same setup
+(-5.8 ps) and hold (-0.8 ps) misses and the frozen check.
 
 Trace of the final top's hold miss at ``core_load_address[30]``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

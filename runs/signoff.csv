@@ -13,18 +13,18 @@ checker_partition,synth_cells,16784
 checker_partition,timed_endpoints,17090
 checker_partition,wire_length_um,238774
 checker_partition_final,bench_store_rate,0.9885
-checker_partition_final,cell_area_um2,3747.53
+checker_partition_final,cell_area_um2,3748.05
 checker_partition_final,core_area_um2,7606.82
 checker_partition_final,die_area_um2,7798.4
 checker_partition_final,excepted_endpoints,0
 checker_partition_final,exceptions,2
-checker_partition_final,hold_slack_ns,0.011875
+checker_partition_final,hold_slack_ns,0.011879
 checker_partition_final,period_ns,0.937
-checker_partition_final,power_mw,40.0434
-checker_partition_final,setup_slack_ns,0.010916
+checker_partition_final,power_mw,40.0426
+checker_partition_final,setup_slack_ns,0.010728
 checker_partition_final,synth_cells,18492
 checker_partition_final,timed_endpoints,18694
-checker_partition_final,wire_length_um,251482
+checker_partition_final,wire_length_um,251477
 fingerprint_checker,bench_store_rate,0.9885
 fingerprint_checker,cell_area_um2,3098.72
 fingerprint_checker,core_area_um2,49958.2
@@ -45,11 +45,11 @@ fingerprint_checker_final,core_area_um2,49958.2
 fingerprint_checker_final,die_area_um2,50623.2
 fingerprint_checker_final,excepted_endpoints,560
 fingerprint_checker_final,exceptions,18
-fingerprint_checker_final,hold_slack_ns,-0.001307
+fingerprint_checker_final,hold_slack_ns,-0.000779
 fingerprint_checker_final,max_delays_ns,0.937
 fingerprint_checker_final,period_ns,0.937
-fingerprint_checker_final,power_mw,232.592
-fingerprint_checker_final,setup_slack_ns,-0.005838
+fingerprint_checker_final,power_mw,232.589
+fingerprint_checker_final,setup_slack_ns,-0.005762
 fingerprint_checker_final,synth_cells,12760
 fingerprint_checker_final,timed_endpoints,19868
 fingerprint_checker_final,wire_length_um,246004

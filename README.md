@@ -15,7 +15,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ![routed top level](runs/fingerprint_checker_routed.png)
 
-The routed top level from the ninth release run, which the release 1.0 run rebuilt with the same figures: four partitions (purple) under their cores and the 1.6 um
+The routed top level from the ninth release run, which the release 1.0 and 1.1 runs rebuilt with the same figures: four partitions (purple) under their cores and the 1.6 um
 band of port buffers above them, the eight queue memories at the center, and the top's own cells in the south
 channel and the west end. The partition's placed and routed pictures are in [runs/](runs/), with its cells
 coloured by unit for the base ([runs/checker_partition_units.png](runs/checker_partition_units.png)) and the
@@ -24,43 +24,40 @@ register fold sits in the north-east corner and the address array with its match
 
 ## Targets and results
 
-Release 1.0 is commit 4059d2b. Its figures come from the release 1.0 run, one `make signoff
+Release 1.1 is commit a2ab275. Its figures come from the release 1.1 run, one `make signoff
 SIGNOFF_FLAGS=--record` of both revisions in a clean clone of that commit with an empty `build/`, which took
-3 h 19 min on one machine (15 cores, 48 GB) with the partitions routed on four threads. The run and its
+3 h 36 min on one machine (15 cores, 48 GB) with the partitions routed on four threads. The run and its
 stage times are recorded in [runs/release_run.rst](runs/release_run.rst), its step list and sign-off figures
 in [runs/signoff_steps.txt](runs/signoff_steps.txt) and [runs/signoff.csv](runs/signoff.csv), the final
-revision's closure attempts in [runs/final_revision.rst](runs/final_revision.rst), and the release note in
-[doc/release_notes.rst](doc/release_notes.rst). The top's picture is the ninth release run's, whose base top
-the release run rebuilt with the same figures. Figures that rest on the SRAMs' typical-only views are
-estimates.
+revision's closure attempts in [runs/final_revision.rst](runs/final_revision.rst), and the release notes in
+[doc/release_notes.rst](doc/release_notes.rst). The final revision's flat timing, flat clock and level report
+were not part of that `make signoff` (commit a2ab275 ran them for the base only): they come from `make
+flat-timing`, `make flat-clock-routed` and `make level-report`, each with `REVISION=final`, of commit ac6a4d2
+run on the release 1.1 run's build. The top's picture is the ninth release run's, whose base top the release
+runs rebuilt with the same figures. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | specification | base revision | final revision | from |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 27 passed; top **SIGNOFF PASS**, 28 passed | partition SIGNOFF FAIL, 27 passed, failed electrical (slew); top SIGNOFF FAIL, 26 passed, failed slack, frozen and levels | `signoff run` |
-| fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.5 ps, top +11.5 ps | partition +10.9 ps; top -5.8 ps (partition 0's core store address inputs, 18 endpoints) | sign-off |
-| hold at SS, TT and FF | slack not negative | partition +3.3 ps and top +4.0 ps, both at FF | partition +11.9 ps at FF; top -1.3 ps at FF (partition 0's release request outputs into the top's north channel registers, 5 endpoints) | sign-off |
-| flat timing of both levels | slack not negative | func setup +11.5 ps at SS, hold +4.0 ps at FF; shift hold +4.0 ps at FF | not run (the script times the base) | flat timing |
-| flat clock skew and offset | at FF, the partitions' own skew (57.4 ps) + 20 ps; each partition's mean within 10 ps (SS), 15 ps (TT), 20 ps (FF) of the top's | flat skew 72.8 ps at SS, 61.9 ps at TT, 55.8 ps at FF (limit 77.4); the partitions 3.4 to 5.3 ps ahead of the top's mean at SS | not run (the script checks the base) | flat clock |
-| port register clock skew | 5% of the period (46.85 ps) from the port registers' mean | partition 40.3 ps at SS | partition 39.7 ps at SS | sign-off |
+| sign-off verdict | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 27 passed; top **SIGNOFF PASS**, 28 passed | partition **SIGNOFF PASS**, 28 passed; top **not signed off**: SIGNOFF OPEN, 27 passed, open slack and frozen (both in `signoff/pending`) | `signoff run` |
+| fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.5 ps, top +11.5 ps | partition +10.7 ps; top -5.8 ps (partition 0's core store address inputs, 18 endpoints) | sign-off |
+| hold at SS, TT and FF | slack not negative | partition +3.3 ps and top +4.0 ps, both at FF | partition +11.9 ps at FF; top -0.8 ps at FF (partition 0's `core_load_address[30]`, 1 endpoint, func and shift) | sign-off |
+| flat timing of both levels | slack not negative | func setup +11.5 ps at SS, hold +4.0 ps at FF; shift hold +4.0 ps at FF | func setup +2.0 ps at SS, hold +0.4 ps at FF; shift hold +4.0 ps at FF | flat timing |
+| flat clock skew and offset | at FF, the partitions' own skew + 20 ps; each partition's mean within 10 ps (SS), 15 ps (TT), 20 ps (FF) of the top's | flat skew 72.8 ps at SS, 61.9 ps at TT, 55.8 ps at FF (limit 77.4); the partitions 3.4 to 5.3 ps ahead of the top's mean at SS | passes at SS, TT and FF: flat skew 81.7, 71.3 and 66.3 ps; the partitions 5.1 to 7.0 ps ahead of the top's mean at SS | flat clock |
+| port register clock skew | 5% of the period (46.85 ps) from the port registers' mean | partition 40.3 ps at SS | partition 39.8 ps at SS | sign-off |
 | store rate, sustained two-pair workload | at least 0.97 per core per cycle | 0.9885 | 0.9885 | sign-off bench |
-| partition size | the frozen outline, 7,700 to 7,800 um² | 7,798.4 um²; 16,784 cells synthesized, 22,837 routed | the same outline; 18,492 cells synthesized, 22,581 routed | sign-off |
+| partition size | the frozen outline, 7,700 to 7,800 um² | 7,798.4 um²; 16,784 cells synthesized, 22,837 routed | the same outline; 18,492 cells synthesized, 22,587 routed | sign-off; level report |
 | partition utilization, cells and SRAMs over the core | 51% in the base and 54.2% (about 55%) in the final revision, from synthesis | 50.9% at the floorplan; 59.6% routed | 54.1% at the floorplan; 62.1% routed | floorplan (third full pass); sign-off |
 | top outline | at most 51,300 um², about 5:1 | 519.372 by 97.470 um, 50,623 um², 5.33:1 | the same | sign-off |
 | SRAMs | 24 | 16 `fakeregfile_64x64` in the partitions, 8 `fakeregfile_128x64` at the top | the same | RTL |
-| SLVT share | at most 28% at each level | partition 2.5%, top 7.7% | not measured (the level report reads the base) | level report |
-| static IR drop | at most 3% per rail summed | 2.39% VDD, 2.62% VSS (top 1.74% and 1.97% of its 2%, partition 0.64% and 0.65% of its 1%) | partition 0.78% of its 1%; top 1.74% and 1.97% of its 2% | IR total; sign-off |
-| slew | 320 ps on data, 60 ps on clock pins | partition and top pass, the partitions' pins included | partition: 11 data pins over at SS, worst 354.5 ps, all on one net; clock pins pass; top passes | sign-off |
+| SLVT share | at most 28% at each level | partition 2.5%, top 7.7% | partition 1.1%, top 7.7% | level report |
+| static IR drop | at most 3% per rail summed | 2.39% VDD, 2.62% VSS (top 1.74% and 1.97% of its 2%, partition 0.64% and 0.65% of its 1%) | partition 0.78% of its 1%; top 1.97% of its 2% | IR total; sign-off |
+| slew | 320 ps on data, 60 ps on clock pins | partition and top pass, the partitions' pins included | partition and top pass, the partitions' pins included | sign-off |
 | routing | no router violation, DRC and LVS clean | 0 router violations at both levels; DRC and LVS pass at both levels | the same | sign-off |
 | pins of both revisions | the same | the same ports, pins, pin order files and partition abstract (`make pin-compare` passed) | the same | pin comparison |
 
-After release 1.0, the final partition's third closure attempt (commits c7e02c1 and d085a6e, in its ECO only)
-was judged on a copy of the release 1.0 run's build, not in a release run: there the final partition gives
-**SIGNOFF PASS** (29 passed in a whole run with the ECO of c7e02c1; setup +10.7 ps at SS, hold +11.9 ps at FF, no
-slew pin over; slack, electrical and clocks passed again after 104ad13), and the final top,
-against its views, misses setup by 5.8 ps (partition 0's core store address inputs), hold by 0.8 ps at FF (one
-endpoint, partition 0's `core_load_address[30]`), with its slew within the limit after commit 104ad13
-([runs/final_revision.rst](runs/final_revision.rst), third attempt). The table above holds the release 1.0
-run's figures until a release run of the current commit replaces them.
+The final top's two timing misses are read against the final partition's timing views. Timed flat, with both
+levels' routed netlists and extracted wires, the same revision passes setup (+2.0 ps) and hold (+0.4 ps); the
+views are the hand-off's timing model of the partition, and sign-off judges with them.
 
 ## Status
 
@@ -70,40 +67,46 @@ from a report, a review or a failing test in its commit. The final revision's RT
 changes are patches in `eco/` that `make final-sources` applies to a copy.
 
 Closed:
-- the base revision, both levels SIGNOFF PASS in the release 1.0 run, with every own script passing in the
-  same `make signoff`, each with its failing case where it has one; its figures equal the ninth run's
+- the base revision, both levels SIGNOFF PASS in the release 1.1 run, with every own script passing in the
+  same `make signoff`, each with its failing case where it has one; its figures equal the release 1.0 and
+  ninth runs'
+- the final partition, SIGNOFF PASS in the release 1.1 run (28 passed, its frozen check among them), after
+  the third closure attempt in its ECO: the slew net split by the repair that routes, setup +10.7 ps, hold
+  +11.9 ps
 - one `make signoff` of both revisions from a clean checkout, with both hand-offs and the pin comparison
-  passing (release 1.0 run, 3 h 19 min)
+  passing (release 1.1 run, 3 h 36 min)
 - the flat clock offset at SS, the top's setup, hold, slew and IR drop at every corner with the partitions'
-  pins included, and flat timing at every corner (base revision)
+  pins included, and flat timing at every corner (base revision); the final revision's flat timing, flat
+  clock and level report pass on the release 1.1 run's build (run after it, with commit ac6a4d2)
 - the ECO's threshold swaps, applied with every wire kept, and its plan kept free of the resizer's pin swaps
 - the partition's timing models, corrected for the derates that the model writer leaves out and carrying its
   slew limit
-- in the final partition: setup, hold, the port registers' clock skew (the load address copies, 48.7 ps in
-  the first attempt, 39.7 ps now) and the clock-pin slew; at the final top, the scan input setup (-30.2 ps in
-  the first attempt) and the load address hold (-9.1 ps)
-- the ECO's repair that routes: it runs as the ECO stage's `ECO_FULL=1` mode and routed clean on the base
-  partition in its test (`make test-eco-route`, with its two failing cases) and on the final partition, where
-  it now also splits the nets that the extracted wires take over 95% of the slew limit (third attempt)
+- in the final partition: setup, hold, slew, the port registers' clock skew (the load address copies, 48.7 ps
+  in the first attempt, 39.8 ps now) and the clock-pin slew; at the final top, the scan input setup (-30.2 ps
+  in the first attempt), the release requests' hold (-1.3 ps in the release 1.0 run) and their slew
+- the ECO's repair that routes: it runs as the ECO stage's `ECO_FULL=1` mode, routed clean on the base
+  partition in its test (`make test-eco-route`, with its two failing cases), on the final partition in the
+  release 1.1 run, and at the top on a copy of the base top (runs/eco_reroute.rst)
 
 Open, each in `signoff/pending` with its figure where sign-off judges it:
-- the final revision is not signed off in a release run. After its three closure attempts, the final partition
-  passes sign-off on a copy of the release 1.0 run's build (third attempt), and the final top misses setup by
-  5.8 ps at SS on partition 0's core store address inputs, whose path inside the partition runs through two kit
-  hold buffers that the core inputs' hold budget asked for at the tree stage, and hold by 0.8 ps at FF on
-  partition 0's `core_load_address[30]`. The frozen top's tree, set with the base revision, clocks partition 0
-  about 42 ps early against the top's registers on these paths
-- a release run of the current commit: the release 1.0 figures above predate the third attempt, and a whole
-  `make signoff` takes about 3 h 40 min with the final partition's longer ECO
+- the final revision is not signed off: its top misses setup by 5.8 ps at SS on partition 0's core store
+  address inputs, whose path inside the partition runs through two kit hold buffers that the core inputs'
+  hold budget asked for at the tree stage, and hold by 0.8 ps at FF on partition 0's `core_load_address[30]`,
+  where the final partition's fast view asks 16 ps more hold than the base's since the pin drives the eight
+  load address copies. The frozen top's tree, set with the base revision, clocks partition 0 about 42 ps
+  early against the top's registers on these paths. Both stay after the three closure attempts that the
+  requirements allow. Its hand-off views are built from the release 1.1 run's databases
 - the final top's frozen check stops with "frozen.start is the final layout itself", since the final top's
   own layout equals the base top's, as it must (its ECO applies the same 11 swaps); this is a fault of the
-  command's check (a `tool:` row, tried again with signoff 1.6d), and `make pin-compare`, which passed in the
-  release 1.0 run, stands in
+  command's check (a `tool:` row, seen again with signoff 1.6d in the release 1.1 run), and `make
+  pin-compare`, which passed in the same run, stands in
 - `ECO_FULL` is 1 for the final partition only: the base levels keep the swap-only ECO with which they are
-  signed off, and the repair that routes has not run at the top
+  signed off, and switching it on for them needs a release run. The top's repair that routes (commit b369130)
+  came after the release 1.1 run, which ran the top's ECO swap-only with the previous script
 - thin margins at sign-off: the top's VSS drop passes by 0.03% (1.97% of 2%), the top's hold by 4.0 ps at FF
-  and the partition's hold by 3.3 ps at FF; the base partition's load match passes by 10.5 ps when routed on
-  four threads and failed by 11.0 ps in the fifth release run, routed on ten
+  and the partition's hold by 3.3 ps at FF; the final revision's flat hold by 0.4 ps at FF; the base
+  partition's load match passes by 10.5 ps when routed on four threads and failed by 11.0 ps in the fifth
+  release run, routed on ten
 - the shift paths' hold margin inside the partition and a density screen over the address array's band were
   not tried; the band's cell density was 56.9% at global route in the first attempt
 
@@ -133,4 +136,4 @@ level), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, KLayout, Pytho
 kit with its OpenROAD flow platform files in `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian
 package `rumur` and a C compiler.
 
-CI (`make ci`) status: passed, 8 of 8 steps, in 6 min 46 s, on a clean clone of commit 428c6ed with an empty `HOME`; the commits after it change only the README, `runs/` and `signoff/pending`.
+CI (`make ci`) status: passed, 8 of 8 steps, in 6 min 24 s, on a clean clone of commit b369130 with an empty `HOME`; the commits after it change only the README, `runs/`, `doc/` and `signoff/pending`.
