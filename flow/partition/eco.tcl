@@ -36,20 +36,19 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} { set mode none }
 set swaps_file $reports/6_eco_swaps.txt
 puts "6_eco: mode $mode"
 
-# ECO_PORT_MARGINS=1: the release requests, which the frozen top reads worse
-# than their hold budget. The top's tree, frozen with the base revision,
-# clocks partition 0 early against the top's north channel registers, and
-# its flat timing read release_request[16] 42 ps worse than the partition
-# alone (runs/final_revision.rst, third attempt). The plan sessions give the
-# release requests 45 ps more hold, so that the cells on their paths take
-# swaps to slower flavors where setup keeps its room (the outputs have
-# about 200 ps of setup to spare); the repair that routes keeps the budget,
-# so no hold buffer is added for them.
+# ECO_PORT_MARGINS=1: the release requests. The frozen top's tree, set with
+# the base revision, clocks partition 0 early against the top's north
+# channel registers, so the top reads these outputs' hold worse than the
+# partition alone does. The plan sessions give the release requests 45 ps
+# more hold, so that the cells on their paths take swaps to slower flavors
+# where setup keeps its room (the outputs have about 200 ps of setup to
+# spare); the repair that routes keeps the budget, so no hold buffer is
+# added for them.
 if {[info exists ::env(ECO_PORT_MARGINS)] && $::env(ECO_PORT_MARGINS) && $mode eq "plan"} {
   set_output_delay {*}[at_mean_arrival clk] -min -45 [get_ports release_request*]
-  # the output buffers keep their flavor: slower, they took the top's wires
-  # from partition 1's release requests to its queue registers to 323 ps of
-  # slew at SS, over the 320 ps limit
+  # the output buffers keep their flavor: slower, they drive the top's long
+  # wires from the release requests to its queue registers over the 320 ps
+  # slew limit at SS
   set ::eco_hold_swaps_keep_port_drivers 1
   eco_read_spef $build/6_2_route.spef
   puts "6_eco: port margins: release requests 45 ps inside their hold budget"
