@@ -119,7 +119,7 @@ Open, each in `signoff/pending` with its figure where sign-off judges it:
 | `make checker_partition-grt`, `-route`, `-eco`, `-views` | the partition's global route, detailed route, timing ECO with fill and GDS, and its abstract and timing views (one corner a session) |
 | `make top-grt`, `top-route`, `top-eco`, `top-gds` | the same for the top: placed, clocked and routed against the partition's global-route views (`PARTITION_VIEWS`), its ECO and GDS against the routed ones (`PARTITION_FINAL_VIEWS`) |
 | `make final-sources`, `make final` | the final revision's patched sources, and both levels of the final revision built in the base revision's databases |
-| `make signoff` | both revisions of every level to GDS (the top routed beside the partition), all four `signoff run`s (`SIGNOFF_FLAGS=--record` records them), the project's own scripts with their failing cases, both hand-offs and the pin comparison, with each stage's wall time in `build/checks/signoff_steps.txt`; `SIGNOFF_REVISIONS=base` leaves the final revision's steps out (listed as SKIP); outside CI, hours |
+| `make signoff` | both revisions of every level to GDS (the top routed beside the partition), all four `signoff run`s (`SIGNOFF_FLAGS=--record` records them), the project's own scripts with their failing cases (the flat timing, the routed flat clock and the level report for each revision), both hand-offs and the pin comparison, with each stage's wall time in `build/checks/signoff_steps.txt`; `SIGNOFF_REVISIONS=base` leaves the final revision's steps out (listed as SKIP); outside CI, hours |
 | `make flat-timing`, `make flat-clock-routed`, `make level-report` (each with `REVISION=final` for the final revision) | both levels' signoff netlists and SPEF timed flat (setup and hold, func and shift, SS and FF); the flat clock skew and the partitions' offsets from the top's mean (SS, TT, FF); utilization, channels, SLVT share and core pin order of both levels |
 | `make handoff REVISION=base` or `final` | the views handed to chip integration, with the pin order files; `make pin-compare` compares the revisions' pins |
 | `make unit-pictures` | the pictures of both revisions' final partitions with their cells coloured by unit, from `build/` into `runs/` |
@@ -136,4 +136,4 @@ level), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, KLayout, Pytho
 kit with its OpenROAD flow platform files in `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian
 package `rumur` and a C compiler.
 
-CI (`make ci`) status: passed, 8 of 8 steps, in 6 min 24 s, on a clean clone of commit b369130 with an empty `HOME`; the commits after it change only the README, `runs/`, `doc/` and `signoff/pending`.
+CI (`make ci`) status: passed, 8 of 8 steps, in 7 min 52 s, on a clean clone of commit 205f85b with an empty `HOME`; the commit after it changes only the README.
