@@ -117,14 +117,12 @@ $(1)-route: $(1)-grt
 # swaps alone are, where they can be), and reports/6_eco_status.txt says so
 # (flow/eco_stage.sh).
 ECO_TIME_LIMIT ?= 40m
-# ECO_FULL=0, the default, leaves out the repair that routes again: the ECO
-# applies its threshold swaps only (flow/eco_stage.sh). ECO_FULL=1 runs it.
-# A level may set its own (LEVEL.eco_full): the final revision's partition
-# runs it, since its slew misses need a buffer (flow/final.mk). The base
-# levels keep the swaps alone, with which they are signed off; ECO_FULL=1
-# applies to the top's ECO as well (runs/eco_reroute.rst).
-# LEVEL.eco_environment adds settings that only the ECO reads.
-ECO_FULL ?= 0
+# ECO_FULL=1, the default, runs the repair that routes after the threshold
+# swaps; ECO_FULL=0 leaves it out, and the ECO applies its swaps only
+# (flow/eco_stage.sh). A level may set its own (LEVEL.eco_full). If the
+# repair's route ends with a violation or an open net, or runs out of
+# ECO_TIME_LIMIT, the swaps alone are applied (runs/eco_reroute.rst).
+ECO_FULL ?= 1
 export ECO_FULL
 $(1)-eco: $(1)-route
 	@$$(STAGE) 6_3_eco --build $$($(1).build) \
