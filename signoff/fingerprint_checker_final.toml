@@ -17,8 +17,13 @@ synth = "build/fingerprint_checker/1_synth.v"
 odb = "build/fingerprint_checker_final/6_final.odb"
 gds = "build/fingerprint_checker_final/6_final.gds"
 
+# the start is the base top's routed database, from which the final top's
+# ECO begins (flow/final.mk); its outline and pins are the base revision's.
+# The base top's own final database can't serve: where both ECOs make the
+# same swaps it is byte for byte the final top's, and the check then stops
+# with "frozen.start is the final layout itself"
 [frozen]
-start = "build/fingerprint_checker/6_final.odb"
+start = "build/fingerprint_checker/6_2_route.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "outline and pins freeze with the base revision, which ships for first lots"
 

@@ -38,7 +38,7 @@ runs rebuilt with the same figures. Figures that rest on the SRAMs' typical-only
 
 | target | specification | base revision | final revision | from |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 27 passed; top **SIGNOFF PASS**, 28 passed | partition **SIGNOFF PASS**, 28 passed; top **not signed off**: SIGNOFF OPEN, 27 passed, open slack and frozen (both in `signoff/pending`) | `signoff run` |
+| sign-off verdict | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 27 passed; top **SIGNOFF PASS**, 28 passed | partition **SIGNOFF PASS**, 28 passed; top **not signed off**: SIGNOFF OPEN, 27 passed, open slack (in `signoff/pending`) and frozen (its start changed after the run; it passes with the new start on the same build) | `signoff run` |
 | fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.5 ps, top +11.5 ps | partition +10.7 ps; top -5.8 ps (partition 0's core store address inputs, 18 endpoints) | sign-off |
 | hold at SS, TT and FF | slack not negative | partition +3.3 ps and top +4.0 ps, both at FF | partition +11.9 ps at FF; top -0.8 ps at FF (partition 0's `core_load_address[30]`, 1 endpoint, func and shift) | sign-off |
 | flat timing of both levels | slack not negative | func setup +11.5 ps at SS, hold +4.0 ps at FF; shift hold +4.0 ps at FF | func setup +2.0 ps at SS, hold +0.4 ps at FF; shift hold +4.0 ps at FF | flat timing |
@@ -88,6 +88,12 @@ Closed:
   partition in its test (`make test-eco-route`, with its two failing cases), on the final partition in the
   release 1.1 run, and at the top on a copy of the base top (runs/eco_reroute.rst)
 
+- the final top's frozen check: its start is now the base top's routed database, from which the final
+  top's ECO begins, in place of the base top's final database, which equals the final top's byte for byte
+  when both ECOs make the same swaps and which the check refuses as a start ("frozen.start is the final
+  layout itself"). On the release 1.1 run's build, `signoff run --only frozen` with that start passed all
+  four items (ports, pins, pin order, outline: 0 changes; 11 cells resized). The `tool:` row is withdrawn
+
 Open, each in `signoff/pending` with its figure where sign-off judges it:
 - the final revision is not signed off: its top misses setup by 5.8 ps at SS on partition 0's core store
   address inputs, whose path inside the partition runs through two kit hold buffers that the core inputs'
@@ -96,10 +102,6 @@ Open, each in `signoff/pending` with its figure where sign-off judges it:
   load address copies. The frozen top's tree, set with the base revision, clocks partition 0 about 42 ps
   early against the top's registers on these paths. Both stay after the three closure attempts that the
   requirements allow. Its hand-off views are built from the release 1.1 run's databases
-- the final top's frozen check stops with "frozen.start is the final layout itself", since the final top's
-  own layout equals the base top's, as it must (its ECO applies the same 11 swaps); this is a fault of the
-  command's check (a `tool:` row, seen again with signoff 1.6d in the release 1.1 run), and `make
-  pin-compare`, which passed in the same run, stands in
 - `ECO_FULL` is 1 for the final partition only: the base levels keep the swap-only ECO with which they are
   signed off, and switching it on for them needs a release run. The top's repair that routes (commit b369130)
   came after the release 1.1 run, which ran the top's ECO swap-only with the previous script
