@@ -39,9 +39,12 @@ same run, and its hand-off views build from the run's databases (``make handoff 
 
 The final partition is signed off. The final top is not: against the final partition's timing views it misses
 setup by 5.8 ps on partition 0's core store address inputs (18 endpoints) and hold by 0.8 ps on partition 0's
-``core_load_address[30]`` (1 endpoint), and its frozen check stops because its own layout equals the base
-top's, a fault of the command for which the pin comparison stands in. These stay in ``signoff/pending`` after
-the final revision's three closure attempts. Timed flat, with both levels' routed netlists and extracted wires,
+``core_load_address[30]`` (1 endpoint). These stay in ``signoff/pending`` after the final revision's three
+closure attempts. Its frozen check stopped because the start that its configuration named, the base top's
+final database, is byte for byte the final top's. That was taken for a fault of the command, with the pin
+comparison standing in; the start was the fault. From commit dee2ae4 the check starts from the base top's
+routed database, where the final top's ECO begins, and on this run's build it passes (``signoff run --only
+frozen``: ports, pins, pin order and outline unchanged). Timed flat, with both levels' routed netlists and extracted wires,
 the final revision passes setup (+2.0 ps at SS) and hold (+0.4 ps at FF), and its flat clock and level report
 pass (run after the release on its build, with commit ac6a4d2). Its hand-off views build from the run's
 databases (``make handoff REVISION=final``), and its ports, pins, pin order files and partition abstract
