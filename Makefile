@@ -115,8 +115,10 @@ $(1)-route: $(1)-grt
 # It writes the final database, netlist, SPEF and GDS over the route stage's.
 # A repair that fails or takes longer than ECO_TIME_LIMIT is not applied (the
 # swaps alone are, where they can be), and reports/6_eco_status.txt says so
-# (flow/eco_stage.sh).
-ECO_TIME_LIMIT ?= 40m
+# (flow/eco_stage.sh). The limit is set for the slower of the machines the
+# release runs have used, where a clean repair and route of the final
+# partition took 39 minutes and the top's more.
+ECO_TIME_LIMIT ?= 90m
 # ECO_FULL=1, the default, runs the repair that routes after the threshold
 # swaps; ECO_FULL=0 leaves it out, and the ECO applies its swaps only
 # (flow/eco_stage.sh). A level may set its own (LEVEL.eco_full). If the

@@ -138,3 +138,10 @@ power, which comes from that run. Every other check passed, and the top's hold a
 changes their databases and needs a release run to judge them. The top's route took about 25 minutes on
 three threads for 57 nets, since each pass of the router covers the whole die, and the stage 1,857 s of its
 40-minute limit (``ECO_TIME_LIMIT``).
+
+``ECO_FULL`` then became 1 at every level (commit b2785dc). In the release 1.2 run, which was stopped
+before the tops were judged (``runs/release_run.rst``), the base partition's ECO split ``net4900`` (8 of
+15 loads), routed 32 nets clean in 1,342 s and gave SIGNOFF PASS (hold +3.1 ps at FF). On that machine,
+about twice as slow as the earlier one, the final partition's repair and route took 39 of the 40 minutes,
+and the base top's ran out of them, so that only its 11 swaps were applied. ``ECO_TIME_LIMIT`` is now
+90 minutes.

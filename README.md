@@ -33,7 +33,9 @@ revision's closure attempts in [runs/final_revision.rst](runs/final_revision.rst
 [doc/release_notes.rst](doc/release_notes.rst). The final revision's flat timing, flat clock and level report
 were not part of that `make signoff` (commit a2ab275 ran them for the base only): they come from `make
 flat-timing`, `make flat-clock-routed` and `make level-report`, each with `REVISION=final`, of commit ac6a4d2
-run on the release 1.1 run's build. The top's picture is the ninth release run's, whose base top the release
+run on the release 1.1 run's build. A release 1.2 run of commit ea83393, with the repair that routes at
+every level, was stopped after about 5 h 50 min with neither top judged, and its figures do not enter the
+table (runs/release_run.rst). The top's picture is the ninth release run's, whose base top the release
 runs rebuilt with the same figures. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | specification | base revision | final revision | from |
@@ -102,9 +104,16 @@ Open, each in `signoff/pending` with its figure where sign-off judges it:
   load address copies. The frozen top's tree, set with the base revision, clocks partition 0 about 42 ps
   early against the top's registers on these paths. Both stay after the three closure attempts that the
   requirements allow. Its hand-off views are built from the release 1.1 run's databases
-- `ECO_FULL` is 1 for the final partition only: the base levels keep the swap-only ECO with which they are
-  signed off, and switching it on for them needs a release run. The top's repair that routes (commit b369130)
-  came after the release 1.1 run, which ran the top's ECO swap-only with the previous script
+- the repair that routes at every level: `ECO_FULL` defaults to 1 from commit b2785dc, but the levels are
+  signed off with the ECOs of release 1.1, which were swap-only at every level but the final partition. The release 1.2 run,
+  which runs it at every level, was stopped before its tops were judged (runs/release_run.rst). In that run
+  the base partition's ECO split one net, routed 32 nets clean and gave SIGNOFF PASS (setup +10.5 ps, hold
+  +3.1 ps at FF), the final partition's ECO routed clean in 39 of its 40 minutes and gave SIGNOFF PASS
+  with the release 1.1 figures, and the base top's repair ran out of the 40 minutes, so that its swaps alone
+  were applied. `ECO_TIME_LIMIT` is now 90 minutes. A complete release run is still needed to sign off both tops with it
+- the release run's length: on the machine of the release 1.2 run every stage took about twice as long as
+  in the release 1.1 run, so that the whole run needs about 7.5 hours and does not fit a session with time
+  to land
 - thin margins at sign-off: the top's VSS drop passes by 0.03% (1.97% of 2%), the top's hold by 4.0 ps at FF
   and the partition's hold by 3.3 ps at FF; the final revision's flat hold by 0.4 ps at FF; the base
   partition's load match passes by 10.5 ps when routed on four threads and failed by 11.0 ps in the fifth
@@ -138,4 +147,4 @@ level), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, KLayout, Pytho
 kit with its OpenROAD flow platform files in `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian
 package `rumur` and a C compiler.
 
-CI (`make ci`) status: passed, 8 of 8 steps, in 7 min 52 s, on a clean clone of commit 205f85b with an empty `HOME`; the commit after it changes only the README.
+CI (`make ci`) status: passed, 8 of 8 steps, in 15 min 32 s, on a clean clone of commit ea83393 with an empty `HOME`, beside the release 1.2 run's first stages; the commits after it change the documents and the ECO's time limit, which CI does not use.
