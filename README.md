@@ -34,7 +34,7 @@ revision's closure attempts in [runs/final_revision.rst](runs/final_revision.rst
 were not part of that `make signoff` (commit a2ab275 ran them for the base only): they come from `make
 flat-timing`, `make flat-clock-routed` and `make level-report`, each with `REVISION=final`, of commit ac6a4d2
 run on the release 1.1 run's build. A release 1.2 run of commit ea83393, with the repair that routes at
-every level, was stopped after about 5 h 50 min with neither top judged, and its figures do not enter the
+every level, was stopped after 5 h 43 min with neither top judged, and its figures do not enter the
 table (runs/release_run.rst). The top's picture is the ninth release run's, whose base top the release
 runs rebuilt with the same figures. Figures that rest on the SRAMs' typical-only views are estimates.
 
