@@ -147,4 +147,4 @@ level), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, KLayout, Pytho
 kit with its OpenROAD flow platform files in `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian
 package `rumur` and a C compiler.
 
-CI (`make ci`) status: passed, 8 of 8 steps, in 15 min 32 s, on a clean clone of commit ea83393 with an empty `HOME`, beside the release 1.2 run's first stages; the commits after it change the documents and the ECO's time limit, which CI does not use.
+CI (`make ci`) status: passed, 8 of 8 steps, in 12 min 3 s, on a clean clone of commit bef6b1c with an empty `HOME`; the commit after it changes only the README.
