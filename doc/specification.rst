@@ -464,10 +464,12 @@ change pending until it has been applied. The change runs as a handshake in the 
    only every other cycle, so that a window end is seen before the next transfer is taken. A partition
    reports ``status_stopped`` when ``pause`` is high, its open window is empty and no resume target is
    pending.
-2. Whenever both partners of an old pair report ``status_stopped`` with different ``status_window``, the top
-   sends ``resume_valid`` with ``resume_window`` set to the later number to the partner behind. That
-   partition accepts stores until ``status_window`` equals ``resume_window`` with its open window empty,
-   then stops again. The target stays set until it is reached, across a rollback too, and is cleared by
+2. Whenever a partner of an old pair reports ``status_stopped`` with a ``status_window`` behind its
+   partner's, the top sends it ``resume_valid`` with ``resume_window`` set to the partner's number, whether
+   or not the partner ahead has stopped. A partner ahead that its buffer, window table, undecided or read
+   queue limit holds in mid-window can only reach its window end after decisions that need the windows of
+   the partner behind. The resumed partition accepts stores until ``status_window`` equals ``resume_window``
+   with its open window empty, then stops again. The target stays set until it is reached, across a rollback too, and is cleared by
    ``restart`` or the deassertion of ``pause``. The step repeats as often as needed, because a rollback
    decision still in flight can move both partners back after a resume was sent and leave one stopped
    behind the other. The top acts only on status sampled after every command it sent to that partition has

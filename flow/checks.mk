@@ -9,24 +9,40 @@ CHECKS_RUN := taskset -c $(CHECKS_CPUS)
 # newest scan-stitched database of a level: routed, with its tree, or placed
 newest_odb = $$(ls -t $(foreach stage,6_final 5_cts 4_place,$(1)/$(stage).odb) 2>/dev/null | head -1)
 
+# The four-state run, the scan shift, the flat timing, the routed flat clock and the level report read
+# one revision: REVISION=base (default, the handoff's variable) or final, whose levels are named with
+# _final and whose RTL and top constraints come with its patched sources.
+checks.suffix = $(if $(filter final,$(REVISION)),_final)
+checks.top_sdc_dir = $(if $(filter final,$(REVISION)),build/final/src/constraints,constraints)
+checks.revision_valid = if [ "$(REVISION)" != base ] && [ "$(REVISION)" != final ]; then \
+	  echo "$@: REVISION must be base or final, not '$(REVISION)'"; exit 1; fi
+
 # no control output unknown after reset, rtl in Icarus
 four-state:
-	@$(CHECKS_RUN) bash checks/four_state.sh $(CHECKS_BUILD)/four_state
+	@$(checks.revision_valid); \
+	if [ "$(REVISION)" = final ]; then \
+	  design=build/final/src/designs/fingerprint_checker.json; \
+	  if [ ! -f $$design ]; then echo "four_state: FAIL, no $$design (make final-sources)"; exit 1; fi; \
+	  files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$design) || exit 1; \
+	fi; \
+	$(CHECKS_RUN) bash checks/four_state.sh $(CHECKS_BUILD)/four_state$(checks.suffix) $$files
 
 # every chain flushed at scan_out, against the chain traced in the netlist
 scan-partition:
-	@odb=$(call newest_odb,build/checker_partition); \
-	if [ -z "$$odb" ]; then echo "scan_shift: FAIL, no placed database of checker_partition"; exit 1; fi; \
-	$(CHECKS_RUN) $(PYTHON) checks/scan_shift.py --odb $$odb --build $(CHECKS_BUILD)/scan/checker_partition \
-	  --jobs $(CHECKS_JOBS)
+	@$(checks.revision_valid); \
+	odb=$(call newest_odb,build/checker_partition$(checks.suffix)); \
+	if [ -z "$$odb" ]; then echo "scan_shift: FAIL, no placed database of checker_partition$(checks.suffix)"; exit 1; fi; \
+	$(CHECKS_RUN) $(PYTHON) checks/scan_shift.py --odb $$odb \
+	  --build $(CHECKS_BUILD)/scan/checker_partition$(checks.suffix) --jobs $(CHECKS_JOBS)
 
 scan-top:
-	@odb=$(call newest_odb,build/fingerprint_checker); \
-	partition=$(call newest_odb,build/checker_partition); \
-	if [ -z "$$odb" ]; then echo "scan_shift: FAIL, no scan-stitched (placed) database of fingerprint_checker"; exit 1; fi; \
-	if [ -z "$$partition" ]; then echo "scan_shift: FAIL, no placed database of checker_partition"; exit 1; fi; \
+	@$(checks.revision_valid); \
+	odb=$(call newest_odb,build/fingerprint_checker$(checks.suffix)); \
+	partition=$(call newest_odb,build/checker_partition$(checks.suffix)); \
+	if [ -z "$$odb" ]; then echo "scan_shift: FAIL, no scan-stitched (placed) database of fingerprint_checker$(checks.suffix)"; exit 1; fi; \
+	if [ -z "$$partition" ]; then echo "scan_shift: FAIL, no placed database of checker_partition$(checks.suffix)"; exit 1; fi; \
 	$(CHECKS_RUN) $(PYTHON) checks/scan_shift.py --odb $$odb --partition-odb $$partition \
-	  --build $(CHECKS_BUILD)/scan/fingerprint_checker --jobs $(CHECKS_JOBS)
+	  --build $(CHECKS_BUILD)/scan/fingerprint_checker$(checks.suffix) --jobs $(CHECKS_JOBS)
 
 # the check must fail on a partition whose chain 3 takes its scan input from chain 4
 scan-check-fails:
@@ -41,14 +57,6 @@ scan-check-fails:
 	grep -q "simulation: scan_out\[3\] shows no delayed copy of scan_in\[3\]" $(CHECKS_BUILD)/scan_broken/check.log \
 	  || { echo "scan-check-fails: the check failed for another reason"; exit 1; }; \
 	echo "scan-check-fails: the check failed on the broken chain, as it must"
-
-# The flat timing, the routed flat clock and the level report read one revision's levels:
-# REVISION=base (default, the handoff's variable) or final, whose levels are named with _final and
-# whose top constraints come with its patched sources.
-checks.suffix = $(if $(filter final,$(REVISION)),_final)
-checks.top_sdc_dir = $(if $(filter final,$(REVISION)),build/final/src/constraints,constraints)
-checks.revision_valid = if [ "$(REVISION)" != base ] && [ "$(REVISION)" != final ]; then \
-	  echo "$@: REVISION must be base or final, not '$(REVISION)'"; exit 1; fi
 
 # worst setup and hold across both levels' final netlists, one mode and corner a session
 flat-timing:
@@ -169,6 +177,9 @@ signoff:
 	    top-ir-total-fails pin-compare-fails; do \
 	  step $$target $(MAKE) --no-print-directory $$target; \
 	done; \
+	$(signoff.final) four-state-final $(MAKE) --no-print-directory four-state REVISION=final; \
+	$(signoff.final) scan-partition-final $(MAKE) --no-print-directory scan-partition REVISION=final; \
+	$(signoff.final) scan-top-final $(MAKE) --no-print-directory scan-top REVISION=final; \
 	$(signoff.final) flat-timing-final $(MAKE) --no-print-directory flat-timing REVISION=final; \
 	$(signoff.final) flat-clock-routed-final $(MAKE) --no-print-directory flat-clock-routed REVISION=final; \
 	$(signoff.final) level-report-final $(MAKE) --no-print-directory level-report REVISION=final; \

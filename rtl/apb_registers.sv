@@ -2,7 +2,6 @@ module apb_registers (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
   input  logic        fabric_rst_n,
-  input  logic        fabric_pin_rst_n,
 
   // apb3
   input  logic [11:0] apb_paddr,
@@ -61,9 +60,11 @@ module apb_registers (
   // in reset, because after an apb reset alone the fabric keeps its pairing and this side reloads it.
   assign crossing_rst_n = apb_rst_n || fabric_rst_n;
 
+  // the request is cleared with the crossing flops it enables, not by the fabric's reset pin: a pin edge
+  // near an apb_clk edge would load part of the status word. the fabric reset drops the request instead.
   synchronizer u_request_sync (
     .clk   (apb_clk),
-    .rst_n (fabric_pin_rst_n),
+    .rst_n (crossing_rst_n),
     .d     (exchange_request),
     .q     (request)
   );
@@ -94,6 +95,12 @@ module apb_registers (
         paired <= exchange_status[6:3];
         mismatch_count_a <= exchange_status[48:17];
         mismatch_count_b <= exchange_status[80:49];
+      end
+
+      // the first exchange after a fabric reset carries no status, but the fabric's counts restart from 0
+      if (respond && !status_valid) begin
+        mismatch_count_a <= '0;
+        mismatch_count_b <= '0;
       end
     end
   end

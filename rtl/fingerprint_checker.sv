@@ -160,6 +160,7 @@ module fingerprint_checker
   output logic [8:0]     scan_out
 );
 
+  logic                                fabric_sync_rst_n;
   logic                                fabric_rst_n;
   logic                                apb_sync_rst_n;
   logic                                fabric_rst_apb_n;
@@ -259,8 +260,19 @@ module fingerprint_checker
   reset_synchronizer u_fabric_reset (
     .clk        (clk),
     .rst_n      (rst_n),
-    .sync_rst_n (fabric_rst_n)
+    .sync_rst_n (fabric_sync_rst_n)
   );
+
+  // the top's logic leaves reset one edge after the synchronizer. each partition takes the reset two flops
+  // further down (partition_reset_stageN, then its own register), so after a pulse shorter than a cycle the
+  // top would otherwise run again before the partitions' units had been reset, and take their requests.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fabric_rst_n <= 1'b0;
+    end else begin
+      fabric_rst_n <= fabric_sync_rst_n;
+    end
+  end
 
   reset_synchronizer u_apb_reset (
     .clk        (apb_clk),
@@ -769,7 +781,6 @@ module fingerprint_checker
     .apb_clk              (apb_clk),
     .apb_rst_n            (apb_sync_rst_n),
     .fabric_rst_n         (fabric_rst_apb_n),
-    .fabric_pin_rst_n     (rst_n),
     .apb_paddr            (apb_paddr),
     .apb_psel             (apb_psel),
     .apb_penable          (apb_penable),

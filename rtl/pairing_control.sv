@@ -233,6 +233,8 @@ module pairing_control
   end
 
   // old pairs: the partner behind runs up to the later window
+  // the partner ahead need not have stopped. one that a buffer, table or queue limit holds mid-window can
+  // only go on once the windows of the partner behind have decided its closed ones.
   always_comb begin
     resume_next = '0;
     resume_window_next = '0;
@@ -244,12 +246,13 @@ module pairing_control
       first = (p == 0) ? active[2:1] : active[7:6];
       second = (p == 0) ? active[4:3] : active[9:8];
       lead = window[first] - window[second];
-      if (changed[p] && active[5*p] && stopped[first] && stopped[second] && lead != '0) begin
-        differ[p] = 1'b1;
-        if (lead[SEQUENCE_BITS-1]) begin
+      if (changed[p] && active[5*p] && lead != '0) begin
+        if (lead[SEQUENCE_BITS-1] && stopped[first]) begin
+          differ[p] = 1'b1;
           resume_next[first] = 1'b1;
           resume_window_next[first] = window[second];
-        end else begin
+        end else if (!lead[SEQUENCE_BITS-1] && stopped[second]) begin
+          differ[p] = 1'b1;
           resume_next[second] = 1'b1;
           resume_window_next[second] = window[first];
         end

@@ -93,7 +93,15 @@ reason = "the APB reset is asserted asynchronously and released through its rese
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "the fabric reset is asserted asynchronously and released through its reset synchronizers"
+to = ["u_fabric_reset.first_stage", "u_fabric_reset.second_stage", "fabric_rst_n",
+      "u_fabric_reset_apb.first_stage", "u_fabric_reset_apb.second_stage"]
+reason = "the fabric reset is asserted asynchronously and released through its reset synchronizers, the one in the fabric domain with a third stage (fabric_rst_n)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_pairing.u_acknowledge_sync.first_stage", "u_pairing.u_acknowledge_sync.second_stage"]
+reason = "the pin clears the acknowledge synchronizer with the same event that asserts fabric_rst_n, which holds every register the acknowledge steers in reset from the next clk edge on; the status word it may load at that edge is loaded again before the next request"
 
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
