@@ -3,7 +3,8 @@ Design review
 
 Each finding below is given with a concrete failing case, and the specification carries its fix. R1 to R16
 concern the architecture, R17 to R21 the design as built, R22 to R26 the second full pass and the
-floorplan change that followed it, and R27 the final revision's load match. The last column names the testbench runs, models
+floorplan change that followed it, R27 the final revision's load match, and R28 to R33 the change of the
+pairing handshake's resume step and its review. The last column names the testbench runs, models
 and flow checks that exercise the case, which are described in the specification's verification section.
 
 .. list-table::
@@ -239,3 +240,57 @@ and flow checks that exercise the case, which are described in the specification
        between them, a free and an allocation in the match cycle, and scan shift.
      - bench on the final RTL and netlist, RTL and equivalence proofs of the final partition, final
        partition sign-off (load match setup, core input hold)
+   * - R28
+     - A pairing change never completed when the partner ahead was held in mid-window by its own buffer,
+       table, undecided or read queue limit. With PAIRING 0x0013 (vocal 1, mute 2), core 2 idle and core 1
+       holding three closed windows of 20 stores and 4 open stores, a write of 0x0000 stopped core 2 at
+       once, and core 1 never reached its window end, because only decisions that need core 2's windows
+       free its buffer. The top resumed the partner behind only when both partners had stopped.
+     - high
+     - Step 2 of the handshake resumes a stopped partner behind to its partner's window whether or not the
+       partner ahead has stopped. Worked cases without a fault: each of the four limits holding the partner
+       ahead, a partner ahead that keeps running to its window end, a one-off rollback in flight, a
+       partner behind that has not yet stopped, window numbers that wrap, both pairs changing at once.
+     - pairing (three held cases: 20-store windows, 31-store windows, reads waiting), the Murphi protocol
+       model with a held-store limit
+   * - R29
+     - A pair whose windows mismatch every time (a stuck data bit in one core) is dissolved. The resume
+       target is kept across a rollback, and the resume sent from status before the rollback lands after
+       it, so after every rollback one partner holds a target, the partners never stop at the same window
+       and STATUS bit 0 stays set until ``rst_n``. The same holds for the resume rule before R28.
+     - high
+     - Open. The proposed fix clears the resume target at a rollback and sends no resume to a pair from the
+       decision of a rollback until 15 cycles after it has arrived, which changes the partition and the top.
+     - not covered: no bench run or model holds a persistent mismatch through a pairing change
+   * - R30
+     - The last released stores are still between a partition's drain output and the top's release queue
+       when both partitions show ``status_idle``, so the new pairing can be applied before the mute core's
+       copy is written into its queue, which then sends it to L2 as a store of an unpaired core.
+     - medium
+     - Open. The proposed fix asserts ``status_idle`` only when the drain's output stages are empty and counts
+       the top's channel and queue input registers as queue contents.
+     - not covered: the pairing runs dissolve pairs after their cores have gone idle
+   * - R31
+     - An APB reset alone during a change reloads PAIRING with the pairing active at that moment, the old
+       one. Once the change completes, PAIRING no longer reads the fabric's pairing, and a later fabric
+       reset alone reloads the old pairing from it.
+     - medium
+     - Open. PAIRING would take the value that the fabric holds once its pending change completes.
+     - not covered
+   * - R32
+     - Final revision: a register write accepted in the cycle after the window end at which a partition
+       stops for a pairing change stays in the open window across the restart, so it is folded into the
+       first window of the new pair in one partner only and gives a mismatch.
+     - medium
+     - Open. While ``pause`` is high the register write port would take a transfer only every other cycle,
+       as the store and read ports do.
+     - not covered
+   * - R33
+     - The affected cores were described as those whose pair, role or enable changes, which can be read as
+       leaving a vocal core that keeps its slot running while its old partner chases it. The Murphi protocol
+       model checks deadlock as a state with no enabled rule, so it cannot show a livelock such as R29.
+     - low
+     - The specification names the affected cores by pair slot, in the old and the new pairing, as the top
+       pauses them, and limits the equal-window test to old pairs of changed slots. The model's limits are
+       stated with its results.
+     - pairing (role swap and slot changes), the specification's Pairing change and Murphi sections

@@ -114,8 +114,8 @@ The four cores have identical interfaces with the prefix ``coreN_`` (N = 0 to 3)
    * - ``coreN_read_valid``
      - in
      - 1
-     - An L2 read is offered, only after every older store has been accepted. An accepted read ends a
-       non-empty open window.
+     - An L2 read is offered, only after every older store has been accepted. A younger store is offered
+       only from the cycle after the read is accepted. An accepted read ends a non-empty open window.
    * - ``coreN_read_ready``
      - out
      - 1
@@ -373,7 +373,7 @@ connect only to the top, are in the ``clk`` domain and are registered at the par
      - in
      - 1
      - Level. Stop accepting stores at the next window end, at once if the open window is empty. While it
-       is high, the store and read ports take a transfer only every other cycle.
+       is high, the store and read ports together take at most one transfer every other cycle.
    * - ``resume_valid``
      - in
      - 1
@@ -559,7 +559,9 @@ IRQ_STATUS has no effect.
    * - 0
      - A pairing change is pending, from the PAIRING write until the fabric domain has applied it.
    * - 4:1
-     - Bit 1 + N is set when core N is paired in the active pairing.
+     - Bit 1 + N is set when core N is paired in the active pairing. During a fabric reset the bits keep
+       the flags from before it until the reloaded pairing has crossed, and a pending change may be applied
+       by that reload.
 
 Only the core numbers of enabled pairs are checked. A PAIRING write is refused with ``apb_pslverr`` and
 changes nothing when an enabled pair has the same core as vocal and mute, when both pairs are enabled and
@@ -592,8 +594,9 @@ Where requests meet
    * - A core read accepted on an empty open window
      - No window ends. The read waits only for stores of earlier windows.
    * - A core read and a store accepted in the same cycle
-     - The read is ordered behind the store. The store belongs to the window that the read ends, unless
-       the store ends that window itself.
+     - Never presented by a core, because the design takes a store accepted with a read as the older one.
+       The store belongs to the window that the read ends, unless it ends that window itself, and reaches
+       L2 ahead of the read.
    * - A core read to the address of a store that has just drained
      - The read is ordered behind that store in the release stream and in the queue, and reaches L2 after it.
    * - A core read accepted before a store
@@ -623,8 +626,10 @@ Where requests meet
      - The limit applies to that window. If it already holds 8 or more stores, its next store closes it.
    * - A rollback to a window before a pending short-window switch
      - The replayed windows before the switch window keep the previous limit in both partners.
-   * - Partners stopped for a pairing change at different windows, with a rollback in flight
-     - The top repeats the resume step until both partners are stopped at the same window.
+   * - Old partners at different windows in a pairing change, one of them stopped
+     - The stopped partner behind is resumed to its partner's window, also while a buffer, table or queue
+       limit holds the partner ahead in mid-window. The top repeats the resume step, with a rollback in
+       flight too, until both partners are stopped at the same window.
    * - A reset against a transfer
      - No transfer is accepted in reset. A transfer in the cycle in which the reset takes effect is
        discarded, as are the held stores, queued requests and fingerprints of the domain.

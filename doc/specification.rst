@@ -272,6 +272,11 @@ window, in window order.
      -
      - Release at the buffer head.
 
+A pair of a middle and an end partition is compared in the cycle after the end partition's fingerprint
+reaches the compare unit's input register. With both fingerprints at the partition pins in cycle 0, the
+middle partition releases in cycle 5 and the end partition in cycle 6, 9 and 10 cycles from the
+window-ending transfer.
+
 Drain
 ~~~~~
 
@@ -377,7 +382,7 @@ The design relies on the following from each core:
 * The core presents retired stores and register writes in program order and tags each with the epoch last
   seen on ``core_epoch``.
 * The core presents stores and reads in program order. A read is presented only after every older store has
-  been accepted, and a younger store no earlier than the cycle in which the read is accepted. Both partners
+  been accepted, and a younger store only from the cycle after the read has been accepted. Both partners
   therefore end a window at the same read.
 * A core that retires 64 instructions without a store while its open window holds a store ends that window
   with an empty-mask transfer. The count of 64 is the same in both partners and is taken in retired
@@ -456,31 +461,35 @@ epoch before last can arrive, so a 1-bit epoch is enough.
 Pairing change
 ~~~~~~~~~~~~~~
 
-A write to PAIRING starts a change for each core whose pair, role or enable changes. STATUS bit 0 shows the
-change pending until it has been applied. The change runs as a handshake in the fabric domain:
+A write to PAIRING starts a change for each pair slot whose enable, vocal core or mute core changes, and
+the change affects every core of such a slot in the old and in the new pairing. STATUS bit 0 shows the
+change pending until it has been applied. The delay from the write to the stop of the affected store ports
+is free, and it varies by tens of cycles with the phase of the crossing. The change runs as a handshake in
+the fabric domain:
 
 1. The top asserts ``pause`` to each affected partition. Each stops accepting stores at its next window end,
-   at once if its open window is empty. While ``pause`` is high, the store and read ports take a transfer
-   only every other cycle, so that a window end is seen before the next transfer is taken. A partition
-   reports ``status_stopped`` when ``pause`` is high, its open window is empty and no resume target is
-   pending.
+   at once if its open window is empty. While ``pause`` is high, the store and read ports together take at
+   most one transfer every other cycle, so that a window end is seen before the next transfer is taken. A
+   partition reports ``status_stopped`` when ``pause`` is high, its open window is empty and no resume
+   target is pending.
 2. Whenever a partner of an old pair reports ``status_stopped`` with a ``status_window`` behind its
    partner's, the top sends it ``resume_valid`` with ``resume_window`` set to the partner's number, whether
    or not the partner ahead has stopped. A partner ahead that its buffer, window table, undecided or read
    queue limit holds in mid-window can only reach its window end after decisions that need the windows of
-   the partner behind. The resumed partition accepts stores until ``status_window`` equals ``resume_window``
-   with its open window empty, then stops again. The target stays set until it is reached, across a rollback too, and is cleared by
-   ``restart`` or the deassertion of ``pause``. The step repeats as often as needed, because a rollback
-   decision still in flight can move both partners back after a resume was sent and leave one stopped
-   behind the other. The top acts only on status sampled after every command it sent to that partition has
-   arrived, and waits 15 cycles after each ``pause`` or ``resume_valid`` command for this.
+   the partner behind. The resumed partition accepts stores until ``status_window`` equals
+   ``resume_window`` with its open window empty, then stops again. The target stays set until it is
+   reached, across a rollback too, and is cleared by ``restart`` or the deassertion of ``pause``. The step
+   repeats as often as needed, because the partner ahead can stop at a later window, and a rollback decision
+   still in flight can move both partners back after a resume was sent. The top acts only on status sampled
+   after every command it sent to that partition has arrived, and waits 15 cycles after each ``pause`` or
+   ``resume_valid`` command for this.
 3. Each affected partition drains its released windows and receives its remaining decisions, then asserts
    ``status_idle``.
-4. When all affected partitions are idle, the partners of each old pair show the same ``status_window``, the
-   compare queues of the affected cores are empty, their release queues hold no store and the pair-order
-   count is zero, the top applies the new pairing, pulses ``restart`` and deasserts ``pause``.
-   ``restart`` sets the window sequence numbers to 0 with full windows. Loads and reads are served
-   throughout.
+4. When all affected partitions are idle, the partners of each old pair in a changed slot show the same
+   ``status_window``, the compare queues of the affected cores are empty, their release queues hold no store
+   and the pair-order count is zero, the top applies the new pairing, pulses ``restart`` and deasserts
+   ``pause``. ``restart`` sets the window sequence numbers to 0 with full windows. Loads and reads are
+   served throughout.
 
 Epochs are kept across the change, and the compare unit keeps one epoch per core. A write to PAIRING while a
 change is pending is refused with PSLVERR and changes nothing.
@@ -928,7 +937,8 @@ high, the open window holds no store and no resume target is pending. The limits
 apply to it, so it is high whenever ``core_store_ready`` is high, and a register write presented together
 with a younger store is never left behind that store. Ready falls 2 cycles after the window-ending transfer
 at which a partition stops, so a register write accepted in the cycle between them is folded into the next
-window. The ready register takes ``rst_n`` directly, as the other ready registers do.
+window. When ``pause`` arrives on an empty open window and the partition stops at once, the cycle of the
+fall is free, like that of the pause itself. The ready register takes ``rst_n`` directly, as the other ready registers do.
 
 The second polynomial is required because CRC is linear. A fault that corrupts a value before it is both
 written to a register and stored changes both folds. When the corrupted bits are followed by the same number
@@ -981,8 +991,9 @@ A run is selected with ``+test=NAME`` and ``+seed=N``, and ``workload`` is the d
    * - Run
      - Contents and checks
    * - ``workload``
-     - Both pairs at full L2 rate. Steady-state store rate of at least 0.97 per core and cycle, and the
-       decision latency.
+     - Both pairs at full L2 rate. Each core offers 99% stores and 1% reads, sets ``last`` on 0.2% of its
+       stores and presents a load in 30% of cycles. Steady-state store rate of at least 0.97 per core and
+       cycle, and the decision latency.
    * - ``forwarding``
      - Partial stores, multiple hits, window ends at ``forward_open`` loads and loads that wait for a drain,
        with both L2 ports ready only part of the time.
@@ -1123,8 +1134,9 @@ The following figures depend on the RTL or the flow. Each measured value names t
    * - ``clk`` edges from ``rst_n`` release at the pin to the first cycle with core port ready
      - 33 to 43, pairing reload included, measured in top-level RTL simulation over the phases of
        ``apb_clk`` against ``clk``
-   * - ``apb_clk`` cycles from ``apb_rst_n`` release at the pin to ``apb_pready``
-     - 4, ``apb_reset`` run
+   * - ``apb_clk`` edge after ``apb_rst_n`` release at the pin from which ``apb_pready`` is high
+     - the third, counting the first edge after the release as 1, from the RTL (two synchronizer stages
+       and the ready register)
    * - Cycles from the window-ending transfer to ``core_window_closed``
      - 2, ``mismatch`` run
    * - Cycles from the window-ending transfer to ``core_decision_valid`` at the core pins

@@ -125,7 +125,7 @@ Open, each in `signoff/pending` with its figure where sign-off judges it:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants at both levels, the partition flow through placement with its checks, the top through placement with its checks, and the early sign-off of both levels |
+| `make ci` | the test command: the model tests, the four-state run, the bench, coverage and mutants at both levels, the partition flow through placement with its checks and early sign-off, the top's synthesis with its early sign-off on the synthesized netlist, and the top floorplan check's failing cases (the top is placed only in `make signoff`) |
 | `make checker_partition-place`, `make top-place` | the flow of one level up to a placed database, in `build/LEVEL/` |
 | `make checker_partition-grt`, `-route`, `-eco`, `-views` | the partition's global route, detailed route, timing ECO with fill and GDS, and its abstract and timing views (one corner a session) |
 | `make top-grt`, `top-route`, `top-eco`, `top-gds` | the same for the top: placed, clocked and routed against the partition's global-route views (`PARTITION_VIEWS`), its ECO and GDS against the routed ones (`PARTITION_FINAL_VIEWS`) |
