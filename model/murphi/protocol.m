@@ -1,15 +1,18 @@
 -- Cut down to finish in five minutes. Sizes: 3-bit window numbers (design: 5), 2
 -- undecided windows (8), switch lead 3 (9), window limit 2 stores (32) or 1 (8),
--- window table 4 (16). Stores are program positions modulo 4 with a fixed last flag,
--- so both partners end a window at the same store. The model runs twice, once with
--- short-window commands and no pairing change and once with pairing changes and no
--- short-window commands; both together exceed the time. After a change to unpaired
--- each core makes at most 2 more stores beyond finishing its open window. Status seen
--- by the top is a sample taken once every command sent to that partition has arrived,
--- and the channels are bounded (3 commands, 2 fingerprints) by holding the sender.
--- Deadlock is a state with no enabled rule: short commands wait for decisions to pass
--- the previous switch, so a blocked handshake leaves none. Register writes,
--- forwarding, the release stream and mute suppression are left out.
+-- window table 4 (16), buffer 3 stores (64). A closed full window and one open store
+-- fill the buffer below the undecided limit, as a partner ahead can fill the design's.
+-- The buffer counts the stores of undecided and open windows only, because released
+-- windows drain without the partner. Stores are program positions modulo 4 with a
+-- fixed last flag, so both partners end a window at the same store. The model runs
+-- twice, once with short-window commands and no pairing change and once with pairing
+-- changes and no short-window commands; both together exceed the time. After a change
+-- to unpaired each core makes at most 2 more stores beyond finishing its open window.
+-- Status seen by the top is a sample taken once every command sent to that partition
+-- has arrived, and the channels are bounded (3 commands, 2 fingerprints) by holding
+-- the sender. Deadlock is a state with no enabled rule: short commands wait for
+-- decisions to pass the previous switch, so a blocked handshake leaves none. Register
+-- writes, forwarding, the release stream and mute suppression are left out.
 
 const
   SEQ_MOD: 8;
@@ -20,12 +23,14 @@ const
   FULL_LIMIT: 2;
   SHORT_LIMIT: 1;
   TABLE_SIZE: 4;
+  BUFFER_SIZE: 3;
   PC_MOD: 4;
   FP_DEPTH: 2;
   CMD_DEPTH: 3;
   COMPARE_DEPTH: 2;
   UNPAIRED_STORES: 2;
   RESUME_LOOP: true;
+  RESUME_WHILE_AHEAD_RUNS: true;
   RETIRE_AFTER_RELEASE: true;
   SHORT_COMMANDS: true;
   PAIRING_CHANGES: true;
@@ -171,6 +176,12 @@ begin
          + (partition[p].open_count > 0 ? 1 : 0);
 end;
 
+-- stores since the last released window, read modulo PC_MOD, so BUFFER_SIZE must stay below it
+function buffered(p: part_t): 0..PC_MOD-1;
+begin
+  return (partition[p].open_start + partition[p].open_count + PC_MOD - partition[p].decided_finish) % PC_MOD;
+end;
+
 function idle(p: part_t): boolean;
 begin
   return stopped(p) & partition[p].undecided_count = 0 & partition[p].released = 0;
@@ -181,7 +192,8 @@ begin
   return !stopped(p)
          & fp_count[p] < FP_DEPTH
          & partition[p].undecided_count < MAX_UNDECIDED
-         & held(p) < TABLE_SIZE;
+         & held(p) < TABLE_SIZE
+         & buffered(p) < BUFFER_SIZE;
 end;
 
 function oldest_window(p: part_t): seq_t;
@@ -563,17 +575,18 @@ begin
   end;
 end;
 
-rule "resume the partner behind"
-  phase = Changing & paired & view_fresh[0] & view_fresh[1]
-  & view[0].stopped & view[1].stopped & view[0].window != view[1].window
-  & (RESUME_LOOP | !resumed)
-==>
-begin
-  resumed := true;
-  for q: part_t do
-    if seqdiff(view[q].window, view[1-q].window) < 0 then
-      send_resume(q, view[1-q].window);
-    end;
+-- a partner ahead that its buffer holds mid-window never stops, so the partner behind
+-- is resumed without waiting for it
+ruleset p: part_t do
+  rule "resume the partner behind"
+    phase = Changing & paired & view_fresh[0] & view_fresh[1]
+    & view[p].stopped & seqdiff(view[p].window, view[1-p].window) < 0
+    & (RESUME_WHILE_AHEAD_RUNS | view[1-p].stopped)
+    & (RESUME_LOOP | !resumed)
+  ==>
+  begin
+    resumed := true;
+    send_resume(p, view[1-p].window);
   end;
 end;
 
