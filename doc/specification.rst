@@ -260,22 +260,22 @@ window, in window order.
      - Compared, decision registered.
      - Compare unit input register.
    * - 3
-     - Partition decision input register.
+     - Partition decision input register, head window released.
      - Compared, decision registered.
    * - 4
-     - Release at the buffer head.
+     - ``core_decision_valid`` at the core pins.
      - Channel register.
    * - 5
      -
-     - Partition decision input register.
+     - Partition decision input register, head window released.
    * - 6
      -
-     - Release at the buffer head.
+     - ``core_decision_valid`` at the core pins.
 
 A pair of a middle and an end partition is compared in the cycle after the end partition's fingerprint
 reaches the compare unit's input register. With both fingerprints at the partition pins in cycle 0, the
-middle partition releases in cycle 5 and the end partition in cycle 6, 9 and 10 cycles from the
-window-ending transfer.
+middle partition shows the decision at its core pins in cycle 5 and the end partition in cycle 6, 9 and 10
+cycles from the window-ending transfer, each one cycle after its head window is released.
 
 Drain
 ~~~~~
@@ -587,16 +587,17 @@ Memory Interconnects", section 3.3), so the latency is bounded.
      - Bound
      - Partitions 1 and 2
      - Partitions 0 and 3
-   * - Later fingerprint at the partition pins to release at the buffer head
+   * - Later fingerprint at the partition pins to ``core_decision_valid`` at the core pins
      - 8 cycles
      - 4
      - 6
-   * - Window-ending transfer at the core pins to release at the buffer head
+   * - Window-ending transfer at the core pins to ``core_decision_valid`` at the core pins
      - 12 cycles
      - 8
      - 10
 
-The second line adds the 4 cycles of the store pipeline to the first. The end partitions need their
+The second line adds the 4 cycles of the store pipeline to the first. The head window is released one cycle
+before the decision is shown. The end partitions need their
 channel registers because their hop to the center would otherwise be about 200 um in one cycle. The
 placement puts each channel register under the partition pin that it serves (``flow/top/global_place.tcl``),
 and a register that drives its pin through an inverter (the scan flop has only an inverted output) goes
@@ -1071,10 +1072,13 @@ compare unit, short-window commands and the pairing handshake. The window buffer
 store, forwarding, decision and drain pipeline at cycle level. Both are cut down to finish within five minutes
 each, with these sizes against the design's: 3-bit window sequence numbers (5), 2 undecided windows (8), a
 window table of 4 (16), and a window limit of 2 stores (32) or 1 (8). The protocol model uses a switch window
-of D + 3 (D + 9), and the window buffer model 4 entries (64) and one load address. The protocol model runs
-twice, with short-window commands and with pairing changes, because both together exceed the time.
+of D + 3 (D + 9) and holds at most 3 stores of undecided windows and the open window (64 entries), so that
+a partner can be held in mid-window by its buffer. Released stores are not counted, because they drain
+without the partner. The window buffer model uses 4 entries (64) and one load address. The protocol model
+runs twice, with short-window commands and with pairing changes, because both together exceed the time.
 
-.. list-table:: Murphi results, 4 threads
+.. list-table:: Murphi results of ``make model``, 3 threads
+
    :header-rows: 1
 
    * - Model
@@ -1083,29 +1087,39 @@ twice, with short-window commands and with pairing changes, because both togethe
      - Time
      - Result
    * - Protocol, short-window commands, no pairing change
-     - 27,680,884
-     - 151,017,768
-     - 178 s
+     - 20,480,964
+     - 109,335,832
+     - 136 s
      - no error
    * - Protocol, pairing changes, no short-window commands
-     - 8,172,138
-     - 41,218,158
-     - 43 s
+     - 2,322,690
+     - 10,526,954
+     - 13 s
      - no error
    * - Window buffer pipeline, liveness "buffer empties"
      - 119,296
      - 1,512,192
      - 16 s
      - no error
+   * - Protocol, pairing changes, a partner behind resumed only when both partners have stopped
+     - 769,905
+     - 3,375,185
+     - 4 s
+     - deadlock, as required
 
-With the short-window switch settled at its window instead of after the release of the windows before it,
-the protocol model reports partners that close a window at different stores. Without the repeated resume
-step it reports a deadlock. The window buffer model reports an invariant failure when ready does not count
+The last line is the resume rule that step 2 of the pairing change replaced, and ``make model`` fails unless
+it deadlocks: the partner ahead holds 3 stores with a window closed and undecided, and the partner behind is
+stopped and never resumed. The state count of that run varies with the threads' timing. With the
+short-window switch settled at its window instead of after the release of the windows before it, the
+protocol model reports partners that close a window at different stores. Without the repeated resume step
+it reports a deadlock. The window buffer model reports an invariant failure when ready does not count
 the store stage and when a store in the rollback cycle is kept. These rules are stated above.
 
 The models leave out register writes, ECC, the release queue and its SRAM timing, reset behaviour and core
 reads, so the read rule is not in them. The protocol model leaves out forwarding, the release stream and
-mute suppression, and checks deadlock as a state with no enabled rule rather than as liveness. The window
+mute suppression, and checks deadlock as a state with no enabled rule rather than as liveness, so it cannot
+show a livelock. Its buffer limit cannot hold two undecided full windows, which the design's 64 entries
+allow. The window
 buffer model leaves out stored data and short windows. Short-window commands and pairing changes together,
 and two load addresses in the window buffer model, have not been run.
 
