@@ -1078,7 +1078,6 @@ without the partner. The window buffer model uses 4 entries (64) and one load ad
 runs twice, with short-window commands and with pairing changes, because both together exceed the time.
 
 .. list-table:: Murphi results of ``make model``, 3 threads
-
    :header-rows: 1
 
    * - Model
