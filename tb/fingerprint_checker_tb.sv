@@ -161,6 +161,7 @@ module fingerprint_checker_tb;
   bit release_pending;
   int reset_edges;
   int reset_end_cycle;
+  bit reset_hold;
   bit failed;
   int trace_cores;
 
@@ -240,6 +241,9 @@ module fingerprint_checker_tb;
   held_store_t rolled [CORES][$];
   int          rolled_cycle [CORES][$];
   request_t    requests [CORES][$];
+
+  // requests cut off by a fabric reset, by L2 word bits 119:0, with the cycle of the reset
+  int          stale [logic [119:0]];
 
   // pairing as the bench last configured it
   int role [CORES];
@@ -450,7 +454,25 @@ module fingerprint_checker_tb;
     regwrite_epoch[c] <= 1'b0;
   endtask
 
+  function automatic logic [119:0] request_word(input int c, input bit is_read, input logic [7:0] tag,
+                                               input logic [7:0] mask, input logic [36:0] address,
+                                               input logic [63:0] data);
+    return {2'(c), is_read, tag, mask, address, data};
+  endfunction
+
+  // a request held or shown at a reset must never reach L2 after it
+  task automatic mark_stale(input int c);
+    foreach (requests[c][i])
+      stale[request_word(c, requests[c][i].is_read, requests[c][i].tag, requests[c][i].mask,
+                         requests[c][i].address, requests[c][i].data)] = cycle;
+    if (store_valid[c] === 1'b1 && store_mask[c] != 8'h00)
+      stale[request_word(c, 1'b0, 8'h00, store_mask[c], store_address[c], store_data[c])] = cycle;
+    if (read_valid[c] === 1'b1)
+      stale[request_word(c, 1'b1, read_tag[c], 8'h00, read_address[c], 64'h0)] = cycle;
+  endtask
+
   task automatic clear_core(input int c);
+    mark_stale(c);
     closed_windows[c].delete();
     pulse_due[c].delete();
     pulse_cause[c].delete();
@@ -1188,6 +1210,12 @@ module fingerprint_checker_tb;
     port_count[p] = port_count[p] + 1;
     if (word[127:120] != 8'h00)
       fail($sformatf("L2 port %0d request with bits 127:120 set: %h", p, word));
+    if (stale.exists(word[119:0])) begin
+      fail($sformatf("L2 port %0d %0s of %0score %0d from before the fabric reset of cycle %0d reached L2 %0d cycles after it: address %h data %h mask %h tag %h",
+                     p, is_read ? "read" : "store", !is_read && role[c] == MUTE ? "mute " : "", c, stale[word[119:0]],
+                     cycle - stale[word[119:0]], word[100:64], word[63:0], word[108:101], word[116:109]));
+      return;
+    end
     if (is_read && (word[63:0] != 64'h0 || word[108:101] != 8'h00))
       fail($sformatf("L2 port %0d read of core %0d with data or mask: %h", p, c, word));
     if (!is_read && (word[116:109] != 8'h00 || word[108:101] == 8'h00))
@@ -1283,11 +1311,15 @@ module fingerprint_checker_tb;
     end
     // the L2 valids drop at the first edge of the reset; the partitions take
     // the reset one edge later through their own reset register
-    if (reset_edges >= 1) begin
+    if (reset_edges >= 1 && rst_n !== 1'b1) begin
       if (l2_valid != 2'b00)
         fail("L2 valid after the first clk edge of rst_n");
     end
-    if (reset_edges >= 2) begin
+
+    // rst_n released between edges while the cores still wait
+    if (reset_edges >= 1 && rst_n === 1'b1)
+      l2_edge();
+    if (reset_edges >= 2 && rst_n !== 1'b1) begin
       outputs_known = 1;
       for (int c = 0; c < CORES; c++) begin
         if (store_ready[c] || load_ready[c] || read_ready[c] || regwrite_ready[c])
@@ -1295,16 +1327,25 @@ module fingerprint_checker_tb;
                          c, store_ready[c], load_ready[c], read_ready[c], regwrite_ready[c]));
       end
     end
-    held_valid[0] = 0;
-    held_valid[1] = 0;
+    if (rst_n !== 1'b1) begin
+      held_valid[0] = 0;
+      held_valid[1] = 0;
+    end
     reset_edges = reset_edges + 1;
 
     for (int c = 0; c < CORES; c++) begin
-      if (in_reset[c])
+      if (in_reset[c] && rst_n !== 1'b1)
         drive_reset_pins(c);
+      else if (in_reset[c]) begin
+        store_valid[c] <= 1'b0;
+        load_valid[c] <= 1'b0;
+        read_valid[c] <= 1'b0;
+        regwrite_valid[c] <= 1'b0;
+      end
     end
     if (release_pending) begin
       release_pending = 0;
+      reset_hold = 0;
       rst_n <= 1'b1;
       reset_end_cycle = cycle + 1;
       for (int c = 0; c < CORES; c++) begin
@@ -1334,7 +1375,7 @@ module fingerprint_checker_tb;
   endtask
 
   always @(posedge clk) begin
-    if (rst_n !== 1'b1)
+    if (rst_n !== 1'b1 || reset_hold)
       reset_edge();
     else begin
       reset_edges = 0;
@@ -1381,6 +1422,11 @@ module fingerprint_checker_tb;
   bit apb_release_request;
   int apb_state;
   int apb_waits;
+  real apb_sample_ns;
+  real irq_rise_ns;
+
+  always @(posedge irq_error)
+    irq_rise_ns = $realtime;
 
   always @(posedge apb_clk) begin
     if (apb_release_request) begin
@@ -1400,6 +1446,7 @@ module fingerprint_checker_tb;
         end
       end
       1: begin
+        apb_sample_ns = $realtime;
         apb_penable <= 1'b1;
         apb_state = 2;
       end
@@ -1689,6 +1736,37 @@ module fingerprint_checker_tb;
       @(negedge clk);
   endtask
 
+  // rst_n low for low_ns and released between clk edges, the cores held until every port has dropped and
+  // risen again. edges counts clk edges from the release, the first being 1. a pulse shorter than a cycle
+  // drops the ready registers only after its release
+  task automatic pulse_fabric_reset(input real low_ns, output int edges);
+    bit dropped;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    reset_hold = 1;
+    #(low_ns);
+    rst_n = 1'b1;
+    edges = 0;
+    dropped = 0;
+    do begin
+      @(posedge clk);
+      edges = edges + 1;
+      @(negedge clk);
+      if (store_ready == '0 && load_ready == '0 && read_ready == '0)
+        dropped = 1;
+      if (!dropped && edges >= 8)
+        fail($sformatf("core ports still ready %0d clk edges after a fabric reset of %0.2f ns (store %b load %b read %b)",
+                       edges, low_ns, store_ready, load_ready, read_ready));
+      if (edges > 400)
+        fail($sformatf("core ports not all ready 400 clk edges after rst_n was released (store %b load %b read %b)",
+                       store_ready, load_ready, read_ready));
+    end while (!dropped || !(&store_ready && &load_ready && &read_ready));
+    release_pending = 1;
+    while (release_pending)
+      @(negedge clk);
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1757,6 +1835,91 @@ module fingerprint_checker_tb;
       fail($sformatf("forwarding cases not reached: multiple %0d, open %0d, window ends %0d, waits %0d",
                      count_multiples, count_opens, count_open_ends, count_waits));
     finish_run();
+  endtask
+
+  // the edge at which core c shows a rollback
+  task automatic wait_rollback(input int c, output real at_ns);
+    int started;
+    started = cycle;
+    while (!(decision_valid[c] === 1'b1 && decision_rollback[c] === 1'b1)) begin
+      @(negedge clk);
+      if (cycle - started > 1000)
+        fail($sformatf("core %0d shows no rollback 1000 cycles after its differing window was started", c));
+    end
+    at_ns = $realtime - period_ns / 2.0;
+  endtask
+
+  // MISMATCH_A read until it shows count; after_ns and by_ns bound the time from from_ns at which it
+  // changed, by the setup edges of the last read that missed it and the first that showed it
+  task automatic wait_count_a(input logic [31:0] count, input real from_ns, output real after_ns, output real by_ns);
+    logic [31:0] value;
+    after_ns = 0.0;
+    do begin
+      apb_read(REG_MISMATCH_A, value);
+      if (value !== count)
+        after_ns = apb_sample_ns - from_ns;
+      if ($realtime - from_ns > 5000.0)
+        fail($sformatf("MISMATCH_A reads %0d 5 us after the rollback, expected %0d", value, count));
+    end while (value !== count);
+    by_ns = apb_sample_ns - from_ns;
+    if (after_ns < 0.0)
+      after_ns = 0.0;
+  endtask
+
+  // pair A of cores 1 and 2 rolls back one-store windows; the fifth comes as soon as the ports are
+  // ready after a fabric reset, with the count before the reset far above the new count of 1
+  task automatic check_count_after_reset();
+    logic [31:0] counted;
+    logic [31:0] status;
+    real rollback_ns;
+    real after_ns;
+    real by_ns;
+    watchdog_cycles = cycle + 20000;
+    set_pairing(pairing_word(1, 1, 2, 0, 0, 0));
+    apb_write(REG_IRQ_ENABLE, 32'h1, 1'b0);
+    for (int c = 1; c < 3; c++) begin
+      profile(c, 1000, 0, 0, 0, 1000, 0, 1);
+      probe_permille[c] = 0;
+      gap_permille[c] = 0;
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      apb_write(REG_IRQ_STATUS, 32'h1, 1'b0);
+      apb_read(REG_MISMATCH_A, counted);
+      irq_rise_ns = -1.0;
+      add_injection(2, 0, 3 + 29 * round);
+      start_core(1, 32'h7A00 + round, 1);
+      start_core(2, 32'h7A00 + round, 1);
+      wait_rollback(1, rollback_ns);
+      wait_count_a(counted + 1, rollback_ns, after_ns, by_ns);
+      $display("measured: mismatch count latency, core 1 rollback at the pins to irq_error %0.1f ns, to MISMATCH_A showing %0d after %0.1f and by %0.1f ns",
+               irq_rise_ns - rollback_ns, counted + 1, after_ns, by_ns);
+      wait_idle(2000);
+    end
+
+    apb_write(REG_IRQ_STATUS, 32'h1, 1'b0);
+    apb_read(REG_MISMATCH_A, counted);
+    repeat (2) @(posedge apb_clk);
+    if (irq_error !== 1'b0)
+      fail("irq_error high after IRQ_STATUS was cleared");
+    for (int c = 0; c < CORES; c++) begin
+      restart_after_reset[c] = c == 1 || c == 2;
+      reset_seed[c] = 32'h7B00;
+      reset_length[c] = 1;
+    end
+    add_injection(2, 0, 77);
+    fabric_reset(40);
+    wait_rollback(1, rollback_ns);
+    wait_count_a(32'd1, rollback_ns, after_ns, by_ns);
+    $display("measured: mismatch count latency after a fabric reset, core 1 rollback at the pins to MISMATCH_A showing 1 after %0.1f and by %0.1f ns",
+             after_ns, by_ns);
+    apb_read(REG_IRQ_STATUS, status);
+    if (status[0] !== 1'b1 || irq_error !== 1'b1)
+      fail($sformatf("IRQ_STATUS %h and irq_error %b after a mismatch counted since the clear, the first after a fabric reset (MISMATCH_A %0d before the reset, 1 after), expected bit 0 and irq_error set",
+                     status, irq_error, counted));
+    for (int c = 0; c < CORES; c++)
+      restart_after_reset[c] = 0;
+    wait_idle(2000);
   endtask
 
   task automatic run_mismatch();
@@ -1922,6 +2085,7 @@ module fingerprint_checker_tb;
         fail($sformatf("difference in bit %0d at core %0d program index %0d gave no rollback (state %0d)",
                        injections[i].bitpos, injections[i].core, injections[i].pidx, injections[i].state));
     end
+    check_count_after_reset();
     finish_run();
   endtask
 
@@ -1963,6 +2127,65 @@ module fingerprint_checker_tb;
         fail($sformatf("core %0d: %0d windows ended at 8 stores, window_short cleared %0d", c, short_closes[c], short_cleared[c]));
     end
     finish_run();
+  endtask
+
+  // pair A (core 1 vocal, core 2 mute) dissolved while core 1 holds windows that core 2 has not sent yet,
+  // with its buffer or read queue full. both must stop at stop_pc, so only core 2's stores from there on
+  // reach L2
+  task automatic dissolve_held_pair(input string held, input logic [31:0] program_seed, input int length,
+                                    input int stop_pc, input int closed, input int open, input bit read_port);
+    logic [31:0] status;
+    int started;
+    int taken;
+    int arrived [CORES];
+    int stores;
+    int late_stores;
+    set_pairing(pairing_word(1, 1, 2, 0, 0, 0));
+    for (int c = 1; c < 3; c++) begin
+      old_roles_until[c] = stop_pc;
+      probe_permille[c] = 0;
+      gap_permille[c] = 0;
+      arrived[c] = stores_arrived[c];
+    end
+    start_core(1, program_seed, length);
+    wait_cycles(300);
+    if (closed_windows[1].size() != closed || open_count[1] != open || (read_port ? read_ready[1] : store_ready[1]) !== 1'b0)
+      fail($sformatf("bench: core 1 holds %0d closed windows and %0d open stores, store_ready %0d read_ready %0d; %0s expected",
+                     closed_windows[1].size(), open_count[1], store_ready[1], read_ready[1], held));
+
+    begin_pairing(32'h0);
+    started = cycle;
+    wait_cycles(200);
+    taken = stores_accepted[2];
+    start_core(2, program_seed, length);
+    do begin
+      repeat (3) @(posedge apb_clk);
+      apb_read(REG_STATUS, status);
+      if (cycle - started > 6000)
+        fail($sformatf("pairing change to 0 with core 1 holding %0s still pending %0d cycles after the write (STATUS %h): core 1 store_ready %0d read_ready %0d, core 2 took %0d stores",
+                       held, cycle - started, status, store_ready[1], read_ready[1], stores_accepted[2] - taken));
+    end while (status[0] !== 1'b0);
+    $display("measured: pairing change against %0s applied %0d cycles after the write", held, cycle - started);
+    finish_pairing(32'h0);
+    wait_idle(4000);
+
+    stores = 0;
+    late_stores = 0;
+    for (int i = 0; i < length; i++) begin
+      if (program_kind(1, i) == KIND_STORE) begin
+        stores = stores + 1;
+        if (i >= stop_pc)
+          late_stores = late_stores + 1;
+      end
+    end
+
+    // core 2's stores taken before the roles were known are not waited for above
+    started = cycle;
+    while (stores_arrived[2] - arrived[2] < late_stores && cycle - started < 2000)
+      wait_cycles(1);
+    if (stores_arrived[1] - arrived[1] != stores || stores_arrived[2] - arrived[2] != late_stores)
+      fail($sformatf("after the change against %0s, %0d stores of core 1 and %0d of core 2 reached L2, expected %0d and %0d",
+                     held, stores_arrived[1] - arrived[1], stores_arrived[2] - arrived[2], stores, late_stores));
   endtask
 
   task automatic run_pairing();
@@ -2098,6 +2321,24 @@ module fingerprint_checker_tb;
     finish_pairing(word);
     halt_pc[0] = -1;
     wait_idle(3000);
+
+    // pair A dissolved against held windows: a full buffer twice, then a full read queue
+    watchdog_cycles = cycle + 30000;
+    for (int c = 1; c < 3; c++) begin
+      profile(c, 1000, 0, 0, 0, 0, 0, 1);
+      window_ends[c] = '{19, 39, 59};
+    end
+    dissolve_held_pair("three closed windows of 20 stores and 4 open stores", 32'h3C3C, 160, 92, 3, 4, 0);
+    for (int c = 1; c < 3; c++) begin
+      profile(c, 1000, 0, 0, 0, 0, 0, 1);
+      window_ends[c] = '{30, 61};
+    end
+    dissolve_held_pair("two closed windows of 31 stores and 2 open stores", 32'h3D3D, 160, 94, 2, 2, 0);
+    for (int c = 1; c < 3; c++) begin
+      profile(c, 1000, 0, 0, 0, 0, 0, 1);
+      read_points[c] = '{1, 3, 5, 7, 9};
+    end
+    dissolve_held_pair("4 waiting reads and 1 open store", 32'h3E3E, 106, 10, 4, 1, 1);
     finish_run();
   endtask
 
@@ -2472,6 +2713,64 @@ module fingerprint_checker_tb;
     finish_run();
   endtask
 
+  // rst_n pulses from 0.35 ns to 40 cycles: edges from the release to ready with the cores idle, then
+  // traffic on both pairs cut by pulses of a few cycles and by pulses shorter than a cycle
+  task automatic check_reset_pulses();
+    real lengths [5];
+    string names [5];
+    real cuts [6];
+    int edges;
+    int fewest;
+    int most;
+    watchdog_cycles = cycle + 15000;
+    lengths = '{0.35, 2.0 * period_ns, 3.0 * period_ns, 4.0 * period_ns, 40.0 * period_ns};
+    names = '{"0.35 ns", "2 cycles", "3 cycles", "4 cycles", "40 cycles"};
+    for (int i = 0; i < 5; i++) begin
+      fewest = NEVER;
+      most = 0;
+      for (int k = 0; k < 8; k++) begin
+        @(posedge apb_clk);
+        #(1.25 * k);
+        pulse_fabric_reset(lengths[i], edges);
+        if (edges < fewest)
+          fewest = edges;
+        if (edges > most)
+          most = edges;
+        wait_cycles(20);
+      end
+      $display("reset to ready: rst_n low for %0s, every core port ready after clk edge %0d to %0d from the release (8 phases of apb_clk)",
+               names[i], fewest, most);
+    end
+
+    set_pairing(pairing_word(1, 0, 2, 1, 1, 3));
+    for (int c = 0; c < CORES; c++) begin
+      profile(c, 800, 50, 150, 0, 30, 0, 1);
+      probe_permille[c] = 100;
+      gap_permille[c] = 0;
+      restart_after_reset[c] = 1;
+      reset_length[c] = 600;
+    end
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    start_core(0, 32'hB0B0, 600);
+    start_core(1, 32'hB1B1, 600);
+    start_core(2, 32'hB0B0, 600);
+    start_core(3, 32'hB1B1, 600);
+    cuts = '{2.0 * period_ns, 3.0 * period_ns, 4.0 * period_ns, 0.35, 0.35, 0.35};
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(250);
+      reset_seed[0] = 32'hB2B2 + 2 * i;
+      reset_seed[2] = 32'hB2B2 + 2 * i;
+      reset_seed[1] = 32'hB3B3 + 2 * i;
+      reset_seed[3] = 32'hB3B3 + 2 * i;
+      $display("%0d rst_n low for %0.2f ns against traffic on both pairs", cycle, cuts[i]);
+      pulse_fabric_reset(cuts[i], edges);
+    end
+    wait_idle(4000);
+    for (int c = 0; c < CORES; c++)
+      restart_after_reset[c] = 0;
+  endtask
+
   task automatic run_resets();
     int arrived_before [CORES];
     injection_t injection;
@@ -2564,6 +2863,7 @@ module fingerprint_checker_tb;
       if (stores_arrived[c] == arrived_before[c])
         fail($sformatf("core %0d stores did not reach L2 after both resets", c));
     end
+    check_reset_pulses();
     finish_run();
   endtask
 
@@ -2579,6 +2879,7 @@ module fingerprint_checker_tb;
     checking = 0;
     outputs_known = 0;
     release_pending = 0;
+    reset_hold = 0;
     reset_edges = 0;
     cycle = 0;
     watchdog_cycles = 20000;
