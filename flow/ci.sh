@@ -26,6 +26,7 @@ step() {
 function_checks() {
   step model_tests /usr/bin/python3 -m pytest -q tests/test_checker_model.py
   step four_state make --no-print-directory four-state
+  step apb_reset_unit make --no-print-directory test-apb-reset
   step partition_function signoff run signoff/checker_partition.toml --only lock,design,bench,coverage,mutants
   step top_function signoff run signoff/fingerprint_checker.toml --only lock,design,bench,coverage,mutants
   echo "$passed $failed ${failures[*]:-}" > build/ci/function.result
