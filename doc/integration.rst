@@ -396,17 +396,20 @@ Resets
 
 ``rst_n`` resets the fabric domain and ``apb_rst_n`` the APB domain. Both are active low, asserted
 asynchronously at the pin and released through their own reset synchronizers in the west end. Inside the
-block the flops take the synchronized reset as a synchronous reset, so ``clk`` must run while ``rst_n`` is low
-and ``apb_clk`` while ``apb_rst_n`` is low. The top-level testbench holds ``rst_n`` for 40 ``clk`` cycles in its
-``fabric_reset`` run and both resets for 6 ``apb_clk`` cycles at the start. Shorter assertions have not been
-simulated.
+block the flops take the synchronized reset as a synchronous reset at the clock edges that follow, so
+``clk`` and ``apb_clk`` must run. An assertion of ``rst_n`` or ``apb_rst_n`` of any length resets its whole
+domain. The top's logic stays in reset until the partitions' units have taken the fabric reset, so that no
+request from before it reaches L2.
 
 The cores must be reset with ``rst_n``, because a core that waits for a decision across a fabric reset would
-wait forever. After ``rst_n`` is released, the core ports are ready again after 33 to 43 ``clk`` edges, the
-pairing reload included (top-level RTL simulation over the phases of ``apb_clk``). After ``apb_rst_n`` is
-released, ``apb_pready`` rises after 4 ``apb_clk`` cycles (``apb_reset`` run). The edges at which the ports
-drop, and what a reset of one domain alone does, are given in the interface document, section Handshakes,
-and in the specification, section Reset of one domain.
+wait forever. Counting the first ``clk`` edge after the release of ``rst_n`` as 1, the core ports are ready
+again from edge 36 to 45 after an assertion of 2 cycles or more, and from edge 36 to 58 after a pulse
+shorter than a cycle, the pairing reload included (``resets`` run, 8 phases of ``apb_clk`` against ``clk``).
+A short pulse can take longer because the APB side then sees the exchange request fall only through its
+synchronizer. ``apb_pready`` is high from the third ``apb_clk`` edge after the release of ``apb_rst_n``,
+counted the same way. The edges at which the ports drop, and what a reset of one domain alone does, are
+given in the interface document, section Handshakes, and in the specification, section Reset of one
+domain.
 
 Revisions
 ---------

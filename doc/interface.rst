@@ -516,7 +516,7 @@ IRQ_STATUS has no effect.
      - IRQ_STATUS
      - RW1C
      - 0x00000000
-     - Bit 0 is set when a mismatch has been counted since it was last cleared. Writing 1 clears it.
+     - Bit 0 is set when a crossed mismatch count grows. Writing 1 clears it.
    * - 0x010
      - MISMATCH_A
      - RO
@@ -571,10 +571,16 @@ The reset values hold after a reset of both domains. After an APB reset alone, P
 pairing and STATUS reads the fabric's state, while IRQ_ENABLE and IRQ_STATUS are 0. The mismatch counts live
 in the fabric domain and are cleared only by a fabric reset. A pairing change keeps them.
 
-The counts cross to the ``apb_clk`` domain as whole values. IRQ_STATUS bit 0 is set when a newly crossed
-value of MISMATCH_A or MISMATCH_B is greater than the previous crossed value of the same count. The first
-value crossed after an APB reset is taken as the previous value and sets nothing, and a count cleared by a
-fabric reset sets nothing. ``irq_error`` is IRQ_STATUS bit 0 AND IRQ_ENABLE bit 0.
+The counts cross to the ``apb_clk`` domain as whole values, and a new count shows in MISMATCH_A or
+MISMATCH_B within about 110 ns of the rollback at the core pins. IRQ_STATUS bit 0 is set when a newly
+crossed value of MISMATCH_A or MISMATCH_B is greater than the previous crossed value of the same count, so
+every counted mismatch sets it once its count has crossed. During a fabric reset MISMATCH_A and MISMATCH_B
+keep their last crossed values. The first exchange after the reset shows them as 0, and the counts that
+cross after it set IRQ_STATUS as above. A mismatch counted up to about 70 ns before ``rst_n`` falls can be
+cleared with its count before it crosses, and then sets nothing, as a count cleared by a fabric reset sets
+nothing. The first value crossed after an APB reset is taken as the previous value, so a mismatch counted
+while ``apb_rst_n`` is low, or before the first value crosses after it, sets nothing. ``irq_error`` is
+IRQ_STATUS bit 0 AND IRQ_ENABLE bit 0.
 
 Where requests meet
 -------------------

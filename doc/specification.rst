@@ -1144,9 +1144,10 @@ The following figures depend on the RTL or the flow. Each measured value names t
 
    * - Figure
      - Value
-   * - ``clk`` edges from ``rst_n`` release at the pin to the first cycle with core port ready
-     - 33 to 43, pairing reload included, measured in top-level RTL simulation over the phases of
-       ``apb_clk`` against ``clk``
+   * - ``clk`` edge after ``rst_n`` release at the pin from which every core port is ready, counting the
+       first edge after the release as 1
+     - 36 to 45 after an assertion of 2, 3, 4 or 40 cycles, 36 to 58 after a 0.35 ns pulse, pairing reload
+       included, ``resets`` run over 8 phases of ``apb_clk`` against ``clk``
    * - ``apb_clk`` edge after ``apb_rst_n`` release at the pin from which ``apb_pready`` is high
      - the third, counting the first edge after the release as 1, from the RTL (two synchronizer stages
        and the ready register)
@@ -1162,8 +1163,9 @@ The following figures depend on the RTL or the flow. Each measured value names t
      - 4, the read queue depth of the RTL
    * - Cycles from an APB PAIRING write to STATUS bit 0 set
      - set by the accepted write itself, from the RTL, not measured by a bench run
-   * - ``apb_clk`` cycles from a mismatch to the new count in MISMATCH_A or MISMATCH_B
-     - not yet measured
+   * - Time from a rollback at the core pins to the new count in MISMATCH_A or MISMATCH_B
+     - ``irq_error`` rises 45.7 to 65.5 ns after it, and MISMATCH_A reads the new count by 55.7 to 105.3 ns
+       (each between two APB reads 40 ns apart), ``mismatch`` run, four rounds
    * - Partition cells and area after synthesis
      - 16,833 cells, 3,561 um2 and 3,990 flops, synthesis of the second pass (16,754 cells and 3,979
        flops in the CI run of commit 94c3aa0, before synthesis kept equal registers apart)
