@@ -186,6 +186,7 @@ module fingerprint_checker_tb;
   int shared_from [CORES];
   int shared_until [CORES];
   logic [36:0] shared_address [CORES];
+  int stuck_bit [CORES];
 
   // timing of each core, free to differ between partners
   int gap_permille [CORES];
@@ -292,6 +293,16 @@ module fingerprint_checker_tb;
   int pulse_max;
   int port_count [2];
   int pair_checks;
+
+  // release decision to L2, taken only from empty queues and ready ports
+  int l2_busy_cycle;
+  int l2_stall_cycle;
+  int drain_seq [CORES][$];
+  int drain_decided [CORES][$];
+  int drain_requests [CORES][$];
+  int drain_min [CORES];
+  int drain_max [CORES];
+  int drain_count [CORES];
 
   // l2 ports
   int ready_mode [2];
@@ -483,6 +494,9 @@ module fingerprint_checker_tb;
     rolled[c].delete();
     rolled_cycle[c].delete();
     requests[c].delete();
+    drain_seq[c].delete();
+    drain_decided[c].delete();
+    drain_requests[c].delete();
     open_count[c] = 0;
     since_store[c] = 0;
     need_end[c] = 0;
@@ -550,6 +564,8 @@ module fingerprint_checker_tb;
           else
             shown_mask[c][b - 101] = ~shown_mask[c][b - 101];
         end
+        if (stuck_bit[c] >= 0)
+          shown_data[c][stuck_bit[c]] = ~shown_data[c][stuck_bit[c]];
       end
       KIND_LOAD: begin
         if (!probe_showing[c]) begin
@@ -974,7 +990,7 @@ module fingerprint_checker_tb;
     int rolled_base;
     bit found;
     int other;
-    found = 0;
+    found = stuck_bit[c] >= 0 || (partner[c] >= 0 && stuck_bit[partner[c]] >= 0);
     foreach (injections[i]) begin
       if (injections[i].state == INJECT_FOLDED && (injections[i].core == c || injections[i].partner == c)) begin
         if (injections[i].ordinal == w.ordinal) begin
@@ -1034,6 +1050,19 @@ module fingerprint_checker_tb;
 
   task automatic take_release(input int c, input window_t w);
     int p;
+    bit quiet;
+
+    // a release counts for the drain latency when no request has been on L2 and both ports have
+    // been ready for 30 cycles, so that the release queue and the output queues are empty
+    quiet = role[c] != MUTE && !role_unsure[c] && cycle - l2_busy_cycle >= 30;
+    foreach (requests[c][i])
+      if (requests[c][i].is_read && requests[c][i].seq < w.first_seq)
+        quiet = 0;
+    if (quiet) begin
+      drain_seq[c].push_back(w.first_seq);
+      drain_decided[c].push_back(cycle);
+      drain_requests[c].push_back(port_count[0] + port_count[1]);
+    end
     foreach (injections[i]) begin
       if (injections[i].state == INJECT_FOLDED && (injections[i].core == c || injections[i].partner == c)
           && injections[i].ordinal == w.ordinal && !injections[i].seen[c])
@@ -1057,6 +1086,8 @@ module fingerprint_checker_tb;
                          released_start[p][w.ordinal], released_end[p][w.ordinal] - 1, p));
       end
     end
+    if (w.partner >= 0 && (stuck_bit[c] >= 0 || stuck_bit[w.partner] >= 0))
+      fail($sformatf("core %0d window %0d was released though one partner inverts a data bit in every store", c, w.ordinal));
   endtask
 
   task automatic take_decision(input int c, output bit rolled);
@@ -1200,6 +1231,14 @@ module fingerprint_checker_tb;
 
   // l2 model
 
+  task automatic note_drain(input int c, input int latency);
+    drain_count[c] = drain_count[c] + 1;
+    if (latency < drain_min[c])
+      drain_min[c] = latency;
+    if (latency > drain_max[c])
+      drain_max[c] = latency;
+  endtask
+
   task automatic take_request(input int p, input logic [127:0] word);
     int c;
     bit is_read;
@@ -1263,6 +1302,14 @@ module fingerprint_checker_tb;
       void'(requests[c].pop_front());
       last_arrived_seq[c] = head.seq;
       if (!is_read) begin
+        while (drain_seq[c].size() > 0 && drain_seq[c][0] <= head.seq) begin
+          if (drain_seq[c][0] == head.seq && port_count[0] + port_count[1] == drain_requests[c][0] + 1
+              && l2_stall_cycle < drain_decided[c][0] - 30)
+            note_drain(c, cycle - drain_decided[c][0]);
+          void'(drain_seq[c].pop_front());
+          void'(drain_decided[c].pop_front());
+          void'(drain_requests[c].pop_front());
+        end
         stores_arrived[c] = stores_arrived[c] + 1;
         vocal_last_key[c] = head.order_key;
         for (int i = 0; i < held[c].size(); i++) begin
@@ -1276,6 +1323,10 @@ module fingerprint_checker_tb;
 
   task automatic l2_edge();
     bit fire [2];
+    if (l2_ready != 2'b11)
+      l2_stall_cycle = cycle;
+    if (l2_valid != 2'b00 || l2_ready != 2'b11)
+      l2_busy_cycle = cycle;
     for (int p = 0; p < 2; p++) begin
       if (held_valid[p] && !(l2_valid[p] && l2_data[p] == held_data[p]))
         fail($sformatf("L2 port %0d withdrew or changed its request before ready", p));
@@ -1599,6 +1650,7 @@ module fingerprint_checker_tb;
     store_until[c] = 32'h7fff_ffff;
     first_read[c] = 0;
     halt_pc[c] = -1;
+    stuck_bit[c] = -1;
     window_ends[c].delete();
     read_points[c].delete();
     old_roles_until[c] = 0;
@@ -1705,6 +1757,15 @@ module fingerprint_checker_tb;
     $display("measured: window end to window_closed %0d..%0d cycles; window end to decision, nothing older pending: core 0 %0d..%0d, core 1 %0d..%0d, core 2 %0d..%0d, core 3 %0d..%0d cycles",
              pulse_min, pulse_max, latency_min[0], latency_max[0], latency_min[1], latency_max[1],
              latency_min[2], latency_max[2], latency_min[3], latency_max[3]);
+    for (int c = 0; c < CORES; c++) begin
+      if (drain_count[c] == 0)
+        $display("latency: partition %0d release decision to l2_write valid not measured, no release met empty queues", c);
+      else if (drain_min[c] == drain_max[c])
+        $display("latency: partition %0d release decision to l2_write valid %0d cycles, from %0d releases", c, drain_min[c], drain_count[c]);
+      else
+        $display("latency: partition %0d release decision to l2_write valid %0d to %0d cycles, from %0d releases",
+                 c, drain_min[c], drain_max[c], drain_count[c]);
+    end
     $display("BENCH PASS");
     $finish;
   endtask
@@ -2126,6 +2187,21 @@ module fingerprint_checker_tb;
       if (short_closes[c] == 0 || !short_cleared[c])
         fail($sformatf("core %0d: %0d windows ended at 8 stores, window_short cleared %0d", c, short_closes[c], short_cleared[c]));
     end
+
+    // every core unpaired and alone, so that its release meets empty queues
+    set_pairing(32'h0);
+    for (int round = 0; round < 2; round++) begin
+      for (int c = 0; c < CORES; c++) begin
+        profile(c, 1000, 0, 0, 0, 0, 0, 1);
+        last_every[c] = 4 + round;
+        last_until[c] = 4 + round;
+        probe_permille[c] = 0;
+        gap_permille[c] = 0;
+        start_core(c, 32'hA0A0 + 4 * round + c, 4 + round);
+        wait_idle(1000);
+        wait_cycles(40);
+      end
+    end
     finish_run();
   endtask
 
@@ -2193,7 +2269,11 @@ module fingerprint_checker_tb;
     logic [31:0] word;
     int rolled_before;
     int started;
-    int accepted;
+    int arrived [2];
+    int taken [2];
+    int taken_cycle [2];
+    int early;
+    int held_from;
     watchdog_cycles = 12000;
 
     // refused and ignored writes
@@ -2268,8 +2348,10 @@ module fingerprint_checker_tb;
     apb_expect(REG_STATUS, {27'h0, 4'b1111, 1'b0}, 32'h1F);
 
     // rollback while core 1 is resumed toward core 0's window
-    // core 1's target holds across the rollback, so it never shows stopped before window 10,
-    // core 0 is not resumed before then, and core 0's replayed stores stay mute
+    // the rollback moves both back to window 5 and core 0 stops there behind core 1, which keeps its
+    // target of window 10. core 0 is then resumed toward core 1's window while core 1 still runs,
+    // never opens a window beyond core 1's, and both reach window 10 while still paused. core 0's
+    // stores up to program index 40 stay mute
     for (int c = 0; c < 2; c++) begin
       profile(c, 1000, 0, 0, 0, 0, 0, 1);
       last_every[c] = 4;
@@ -2282,6 +2364,8 @@ module fingerprint_checker_tb;
     halt_pc[1] = 18;
     add_injection(1, 21, 44);
     rolled_before = rollbacks[0];
+    arrived[0] = stores_arrived[0];
+    arrived[1] = stores_arrived[1];
     start_core(0, 32'hDEDE, 120);
     start_core(1, 32'hDEDE, 120);
     started = cycle;
@@ -2309,18 +2393,58 @@ module fingerprint_checker_tb;
       if (cycle - started > 1000)
         fail("no rollback for the difference in core 1's window 5");
     end
-    accepted = stores_accepted[0];
-    while (pc[1] < 40) begin
-      wait_cycles(1);
-      if (stores_accepted[0] != accepted)
-        fail($sformatf("core 0 took a store after the rollback while core 1 was still resumed toward window 10 (program index %0d)",
-                       pc[1]));
-      if (cycle - started > 2000)
-        fail("core 1 did not reach window 10 after the rollback");
+    if (rollbacks[1] != rollbacks[0] || ordinal[0] != 5 || ordinal[1] != 5)
+      fail($sformatf("the rollback left core 0 in window %0d and core 1 in window %0d (%0d and %0d rollbacks), expected both in window 5",
+                     ordinal[0], ordinal[1], rollbacks[0] - rolled_before, rollbacks[1] - rolled_before));
+    early = 0;
+    for (int c = 0; c < 2; c++) begin
+      taken_cycle[c] = -2;
+      taken[c] = stores_accepted[c];
     end
+
+    // core 1 waits inside window 7 for a while, so that core 0 catches up and must stop at window 7
+    halt_pc[1] = 30;
+    held_from = -1;
+    while (pc[0] < 40 || pc[1] < 40) begin
+      wait_cycles(1);
+      if (pc[1] == 30 && held_from < 0)
+        held_from = cycle;
+      if (held_from >= 0 && cycle - held_from == 150)
+        halt_pc[1] = -1;
+      if (ordinal[0] > ordinal[1])
+        fail($sformatf("core 0 opened window %0d past core 1's window %0d while resumed toward it", ordinal[0], ordinal[1]));
+
+      // the store ports take at most one transfer every other cycle while paused, so two in a row
+      // below program index 40 mean that the change was applied short of window 10
+      for (int c = 0; c < 2; c++) begin
+        if (stores_accepted[c] != taken[c]) begin
+          if (c == 0 && pc[1] < 40)
+            early = early + 1;
+          if (taken_cycle[c] == cycle - 1)
+            fail($sformatf("core %0d took stores in cycles %0d and %0d while the cores were short of window 10 and so still paused (program index %0d)",
+                           c, cycle - 1, cycle, pc[c]));
+          taken_cycle[c] = cycle;
+          taken[c] = stores_accepted[c];
+        end
+      end
+      if (cycle - started > 2000)
+        fail($sformatf("cores 0 and 1 not both at window 10 %0d cycles after the rollback (core 0 at program index %0d, core 1 at %0d)",
+                       cycle - started, pc[0], pc[1]));
+    end
+    $display("measured: core 0 took %0d of its 20 replayed stores while core 1 still ran toward window 10", early);
+    if (early == 0)
+      fail("core 0, stopped behind core 1 after the rollback, was not resumed until core 1 had reached window 10");
     finish_pairing(word);
+    if (pc[0] != 40 || rollbacks[0] != rolled_before + 1 || rollbacks[1] != rollbacks[0])
+      fail($sformatf("after the change core 0 is at program index %0d with %0d rollbacks and core 1 with %0d, expected index 40 and one rollback each",
+                     pc[0], rollbacks[0] - rolled_before, rollbacks[1] - rolled_before));
     halt_pc[0] = -1;
     wait_idle(3000);
+
+    // core 0 was mute up to program index 40 and unpaired after it, core 1 vocal throughout
+    if (stores_arrived[0] - arrived[0] != 80 || stores_arrived[1] - arrived[1] != 120)
+      fail($sformatf("%0d stores of core 0 and %0d of core 1 reached L2, expected 80 and 120",
+                     stores_arrived[0] - arrived[0], stores_arrived[1] - arrived[1]));
 
     // pair A dissolved against held windows: a full buffer twice, then a full read queue
     watchdog_cycles = cycle + 30000;
@@ -2339,6 +2463,157 @@ module fingerprint_checker_tb;
       read_points[c] = '{1, 3, 5, 7, 9};
     end
     dissolve_held_pair("4 waiting reads and 1 open store", 32'h3E3E, 106, 10, 4, 1, 1);
+    finish_run();
+  endtask
+
+  // review of the pairing handshake, run by hand only. +trial=N starts at trial N and +trials=N runs N of them
+  int first_trial;
+  int trial_count;
+
+  int store_rose [CORES];
+  logic [CORES-1:0] store_ready_before;
+
+  always @(posedge clk) begin
+    for (int c = 0; c < CORES; c++)
+      if (store_ready[c] === 1'b1 && store_ready_before[c] === 1'b0)
+        store_rose[c] = cycle;
+    store_ready_before = store_ready;
+  end
+
+  task automatic review_trials(input int total);
+    if (!$value$plusargs("trial=%d", first_trial))
+      first_trial = 0;
+    if (!$value$plusargs("trials=%d", trial_count))
+      trial_count = total - first_trial;
+  endtask
+
+  // a pair whose windows mismatch every time, dissolved at several moments. core 2 inverts data bit 5
+  // of every store, so the pair never leaves the window where both run, and the change must still
+  // complete with both stopped at the same window
+  task automatic run_review_livelock();
+    logic [31:0] status;
+    int started;
+    int rolled;
+    int moment;
+    int length;
+    bit found;
+    watchdog_cycles = 150000;
+    length = 48;
+    review_trials(32);
+    for (int trial = first_trial; trial < first_trial + trial_count; trial++) begin
+      set_pairing(pairing_word(1, 1, 2, 0, 0, 0));
+      for (int c = 1; c < 3; c++) begin
+        profile(c, 1000, 0, 0, 0, 0, 0, 1);
+        last_every[c] = 8;
+        last_until[c] = length;
+        probe_permille[c] = 0;
+      end
+      stuck_bit[2] = 5;
+      gap_permille[1] = 0;
+      gap_permille[2] = 100 * (trial % 5);
+      start_core(1, 32'h5E00 + trial, length);
+      wait_cycles(trial % 3);
+      start_core(2, 32'h5E00 + trial, length);
+
+      // the moment of the write
+      moment = trial % 4;
+      wait_cycles(10 + 3 * trial);
+      started = cycle;
+      do begin
+        wait_cycles(1);
+        case (moment)
+          0: found = open_count[1] >= 2 && open_count[1] <= 6 && ordinal[1] == ordinal[2] + 1;
+          1: found = open_count[1] >= 2 && open_count[2] >= 2 && ordinal[1] == ordinal[2];
+          2: found = open_count[1] == 0 && ordinal[1] > ordinal[2];
+          default: found = rollbacks[1] > 0 && decision_valid[1] === 1'b1 && decision_rollback[1] === 1'b1;
+        endcase
+      end while (!found && cycle - started < 400);
+      $display("%0d trial %0d: write at moment %0d (found %0d), core 1 in window %0d with %0d stores, core 2 in window %0d with %0d stores, %0d rollbacks so far",
+               cycle, trial, moment, found, ordinal[1], open_count[1], ordinal[2], open_count[2], rollbacks[1]);
+      rolled = rollbacks[1];
+      begin_pairing(32'h0);
+      started = cycle;
+      do begin
+        repeat (3) @(posedge apb_clk);
+        apb_read(REG_STATUS, status);
+        if (cycle - started > 8000)
+          fail($sformatf("review livelock, trial %0d: pairing change to 0 still pending %0d cycles after the write (STATUS %h), %0d rollbacks since the write; core 1 in window %0d with %0d stores, core 2 in window %0d with %0d stores",
+                         trial, cycle - started, status, rollbacks[1] - rolled, ordinal[1], open_count[1], ordinal[2], open_count[2]));
+      end while (status[0] !== 1'b0);
+      $display("measured: trial %0d change applied %0d cycles after the write, %0d rollbacks meanwhile", trial, cycle - started,
+               rollbacks[1] - rolled);
+      finish_pairing(32'h0);
+      wait_idle(4000);
+    end
+    finish_run();
+  endtask
+
+  // a pair dissolved as its last window is released. every store of the one-window program is taken
+  // before the write, so all of them belong to the paired period and none of core 2's may reach L2.
+  // the first 72 trials run long windows at full rate, the others short windows from slow cores, whose
+  // last store comes after the pause
+  task automatic run_review_mute_after_dissolve();
+    int length;
+    int delay;
+    int slow;
+    int setting;
+    int started;
+    int decided;
+    int closest;
+    int trials;
+    watchdog_cycles = 190000;
+    closest = NEVER;
+    trials = 0;
+    review_trials(216);
+    for (int trial = first_trial; trial < first_trial + trial_count; trial++) begin
+      if (trial < 72) begin
+        setting = trial / 18;
+        delay = 2 * (trial % 18);
+        length = 24 + 8 * (trial % 2);
+        slow = 500;
+      end else begin
+        setting = (trial - 72) / 36;
+        delay = (trial - 72) % 36;
+        length = 2 + 2 * (trial % 4);
+        slow = 900;
+      end
+      set_pairing(pairing_word(1, 1, 2, 0, 0, 0));
+      for (int c = 1; c < 3; c++) begin
+        profile(c, 1000, 0, 0, 0, 0, 0, 1);
+        window_ends[c] = '{length - 1};
+        old_roles_until[c] = length;
+        probe_permille[c] = 0;
+      end
+
+      // both fast or both slow, one slower, and an L2 at half rate
+      gap_permille[1] = setting == 1 ? slow : (trial < 72 ? 0 : slow - 100);
+      gap_permille[2] = setting == 2 ? slow : (trial < 72 ? 0 : slow - 100);
+      ready_mode[0] = setting == 3;
+      ready_mode[1] = setting == 3;
+      ready_permille[0] = 500;
+      ready_permille[1] = 500;
+      start_core(1, 32'h6D00 + trial, length);
+      wait_cycles(delay % 4);
+      start_core(2, 32'h6D00 + trial, length);
+      started = cycle;
+      while (pc[1] == 0 || pc[2] == 0 || cycle - started < delay)
+        wait_cycles(1);
+      begin_pairing(32'h0);
+      finish_pairing(32'h0);
+
+      // the release of the last window against the cycle in which core 2's store port opened again
+      decided = decision_cycle_of[2][0];
+      $display("trial %0d: window of %0d stores, setting %0d, write %0d cycles after the start, core 2's store port opened again %0d cycles after its release",
+               trial, length, setting, delay, store_rose[2] - decided);
+      if (decided >= 0 && store_rose[2] - decided < closest)
+        closest = store_rose[2] - decided;
+      trials = trials + 1;
+      ready_mode[0] = 0;
+      ready_mode[1] = 0;
+      wait_idle(3000);
+      wait_cycles(40);
+    end
+    $display("measured: %0d dissolves, core 2 store port open again %0d cycles after its last release at the closest", trials, closest);
     finish_run();
   endtask
 
@@ -2902,6 +3177,8 @@ module fingerprint_checker_tb;
     apb_paddr = 12'h0;
     apb_pwdata = 32'h0;
     l2_ready = 2'b11;
+    l2_busy_cycle = 0;
+    l2_stall_cycle = 0;
     count_hits = 0;
     count_multiples = 0;
     count_opens = 0;
@@ -2949,6 +3226,9 @@ module fingerprint_checker_tb;
       gap_permille[c] = 0;
       probe_permille[c] = 0;
       extra_reads[c] = 0;
+      drain_min[c] = NEVER;
+      drain_max[c] = 0;
+      drain_count[c] = 0;
       program_end[c] = 0;
       profile(c, 1000, 0, 0, 0, 0, 0, 0);
       clear_core(c);
@@ -2967,6 +3247,17 @@ module fingerprint_checker_tb;
       regwrite_index[c] = '0;
       regwrite_data[c] = '0;
       regwrite_epoch[c] = 1'b0;
+    end
+
+    // the review runs end in finish_run or fail, which stop the simulation
+    if (test_name == "review_livelock" || test_name == "review_mute_after_dissolve") begin
+      bench_reset();
+      if (test_name == "review_livelock")
+        run_review_livelock();
+      else
+        run_review_mute_after_dissolve();
+      forever
+        @(posedge clk);
     end
 
     bench_reset();
