@@ -261,7 +261,9 @@ and flow checks that exercise the case, which are described in the specification
      - high
      - Open. The proposed fix clears the resume target at a rollback and sends no resume to a pair from the
        decision of a rollback until 15 cycles after it has arrived, which changes the partition and the top.
-     - not covered: no bench run or model holds a persistent mismatch through a pairing change
+     - ``review_livelock``, run by hand: it fails, a change still pending 8,060 cycles after the write with
+       336 rollbacks (core 2 inverts data bit 5 in every store). Clearing a target once reached cured one of
+       its trials and not the others, so step 2 needs a rule for this case
    * - R30
      - The last released stores are still between a partition's drain output and the top's release queue
        when both partitions show ``status_idle``, so the new pairing can be applied before the mute core's
@@ -269,7 +271,9 @@ and flow checks that exercise the case, which are described in the specification
      - medium
      - Open. The proposed fix asserts ``status_idle`` only when the drain's output stages are empty and counts
        the top's channel and queue input registers as queue contents.
-     - not covered: the pairing runs dissolve pairs after their cores have gone idle
+     - ``review_mute_after_dissolve``, run by hand: no mute store reached L2 in 216 trials that sweep the
+       write over the last window's release, with partitions 1 and 2 only. It fails when 10 cycles are added
+       on the path from partition to release queue and not with 5, so the design's margin lies between
    * - R31
      - An APB reset alone during a change reloads PAIRING with the pairing active at that moment, the old
        one. Once the change completes, PAIRING no longer reads the fabric's pairing, and a later fabric
@@ -293,4 +297,4 @@ and flow checks that exercise the case, which are described in the specification
      - The specification names the affected cores by pair slot, in the old and the new pairing, as the top
        pauses them, and limits the equal-window test to old pairs of changed slots. The model's limits are
        stated with its results.
-     - pairing (role swap and slot changes), the specification's Pairing change and Murphi sections
+     - the specification's Pairing change and Murphi sections

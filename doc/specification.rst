@@ -1001,14 +1001,19 @@ A run is selected with ``+test=NAME`` and ``+seed=N``, and ``workload`` is the d
    * - ``mismatch``
      - 25 one-bit differences in mask, address and data, each of which must roll back both partners.
        Mismatch counts, the interrupt's enable, status and clear, and a swap of pair A after an odd number
-       (7) of rollbacks.
+       (7) of rollbacks. Then the count latency, and a mismatch counted just after a 40-cycle fabric reset,
+       which must set IRQ_STATUS and ``irq_error``.
    * - ``short``
      - A leader 8 windows ahead of a partner held in window 0, then L2 backpressure. Every core must close
-       windows at 8 stores and see ``window_short`` clear again.
+       windows at 8 stores and see ``window_short`` clear again. Then every core alone, so that the latency
+       from a release decision to ``l2_write*_valid`` is measured with empty queues.
    * - ``pairing``
      - Refused PAIRING writes and their PSLVERR, unmapped addresses, a swap of pair A and a split of pair B
        under store traffic and L2 backpressure, a write refused while the change is pending, and cores 2
-       and 3 paired again.
+       and 3 paired again. A rollback while core 1 is resumed toward core 0's window, after which core 0 is
+       resumed behind core 1 and never opens a window past it. Pair A dissolved while core 1 is held in
+       mid-window by its buffer (three windows of 20 stores and 4 open, two of 31 and 2 open) or by 4
+       waiting reads, with core 2 idle: the change must complete and both cores' stores reach L2.
    * - ``l2port``
      - All cores through port 0 while port 1 is stalled. Then port 1 holds mute reads while two vocal
        cores start on port 0, and after port 1 recovers cores 0 and 2 must each take at least 540 stores in
@@ -1028,12 +1033,16 @@ A run is selected with ``+test=NAME`` and ``+seed=N``, and ``workload`` is the d
    * - ``resets``
      - Three mismatches, then a PAIRING write during a fabric reset, which the reload must apply and which
        leaves the mismatch counts cleared. Both resets together must unpair every core in either order of
-       release.
+       release. The time to ready after ``rst_n`` of 0.35 ns and of 2, 3, 4 and 40 cycles, then pulses of
+       2, 3 and 4 cycles and shorter than a cycle under traffic of both pairs: no request presented before
+       a reset may reach L2 after it.
    * - ``held``
      - Full and wrapped buffers with many held stores matching one load, injected mismatches and full L2
        stalls. The youngest hit, ``forward_multiple`` and ``forward_open`` must follow the held stores.
 
-All twelve runs pass on the base RTL with the read rule in place. The bench has been seen to fail on
+All twelve runs pass on the base and the final RTL. Two more runs, ``review_livelock`` and
+``review_mute_after_dissolve``, test findings R29 and R30 of the design review and are run by hand, outside
+the sign-off bench. ``review_livelock`` fails (see R29). The bench has been seen to fail on
 altered copies of the RTL with these faults: a mute store sent to L2, pair order ignored, wrong forward
 data, one core on both ports, no rollback, ``regwrite_ready`` driven high, no PSLVERR, a table limit of 15,
 an undecided limit of 1 (store rate 0.30), ``load_ready`` high in reset, and mismatch counts not cleared by
@@ -1042,7 +1051,8 @@ a fabric reset.
 The top-level bench does not check:
 
 * CRC values, because only the partners' agreement is visible at the top,
-* the latency of the drain, the release queues and the channel registers, only their order and rate,
+* the latency of the drain, the release queues and the channel registers, only their order and rate (the
+  ``short`` run prints the latency from a release decision to ``l2_write*_valid``),
 * fingerprint timing, and ``core_window_closed`` latency beyond 16 cycles,
 * the limit of 8 undecided windows except loosely (at most 11 as the core sees them),
 * reads and loads across a rollback,
@@ -1158,7 +1168,8 @@ The following figures depend on the RTL or the flow. Each measured value names t
    * - Stores accepted per core and cycle in steady state, both pairs, L2 ready
      - 0.9885, ``workload`` run
    * - Cycles from release at the buffer head to ``l2_write*_valid``, empty queue and ready port
-     - not yet measured
+     - 8 for partitions 1 and 2 and 9 for partitions 0 and 3, measured as 7 and 8 from
+       ``core_decision_valid`` at the core pins, ``short`` run
    * - Core reads held per partition while they wait for older stores
      - 4, the read queue depth of the RTL
    * - Cycles from an APB PAIRING write to STATUS bit 0 set

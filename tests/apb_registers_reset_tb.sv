@@ -16,7 +16,6 @@ module apb_registers_reset_tb;
   // the module's inputs, named as its ports
   logic        apb_rst_n;
   logic        fabric_rst_n;
-  logic        fabric_pin_rst_n;
   logic [11:0] apb_paddr = '0;
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
@@ -52,7 +51,6 @@ module apb_registers_reset_tb;
     .sync_rst_n (fabric_rst_n)
   );
 
-  assign fabric_pin_rst_n = rst_n;
 
   // connected by name, so that the bench still builds when the pin input is dropped from the port list
   apb_registers dut (.*);
