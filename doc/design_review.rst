@@ -257,7 +257,7 @@ and flow checks that exercise the case, which are described in the specification
      - A pair whose windows mismatch every time (a stuck data bit in one core) is dissolved. The resume
        target is kept across a rollback, and the resume sent from status before the rollback lands after
        it, so after every rollback one partner holds a target, the partners never stop at the same window
-       and STATUS bit 0 stays set until ``rst_n``. The same holds for the resume rule before R28.
+       and STATUS bit 0 stays set until ``rst_n``. The RTL before R28 fails the same way.
      - high
      - Open. The proposed fix clears the resume target at a rollback and sends no resume to a pair from the
        decision of a rollback until 15 cycles after it has arrived, which changes the partition and the top.
