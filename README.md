@@ -125,13 +125,13 @@ Open, each in `signoff/pending` with its figure where sign-off judges it:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model tests, the four-state run, the bench, coverage and mutants at both levels, the partition flow through placement with its checks and early sign-off, the top's synthesis with its early sign-off on the synthesized netlist, and the top floorplan check's failing cases (the top is placed only in `make signoff`) |
+| `make ci` | the test command: the model tests, the four-state run, the unit bench of the APB registers against `rst_n` (`make test-apb-reset`), the bench, coverage and mutants at both levels, the partition flow through placement with its checks and early sign-off, the top's synthesis with its early sign-off on the synthesized netlist, and the top floorplan check's failing cases (the top is placed only in `make signoff`) |
 | `make checker_partition-place`, `make top-place` | the flow of one level up to a placed database, in `build/LEVEL/` |
 | `make checker_partition-grt`, `-route`, `-eco`, `-views` | the partition's global route, detailed route, timing ECO with fill and GDS, and its abstract and timing views (one corner a session) |
 | `make top-grt`, `top-route`, `top-eco`, `top-gds` | the same for the top: placed, clocked and routed against the partition's global-route views (`PARTITION_VIEWS`), its ECO and GDS against the routed ones (`PARTITION_FINAL_VIEWS`) |
 | `make final-sources`, `make final` | the final revision's patched sources, and both levels of the final revision built in the base revision's databases |
-| `make signoff` | both revisions of every level to GDS (the top routed beside the partition), all four `signoff run`s (`SIGNOFF_FLAGS=--record` records them), the project's own scripts with their failing cases (the flat timing, the routed flat clock and the level report for each revision), both hand-offs and the pin comparison, with each stage's wall time in `build/checks/signoff_steps.txt`; `SIGNOFF_REVISIONS=base` leaves the final revision's steps out (listed as SKIP); outside CI, hours |
-| `make flat-timing`, `make flat-clock-routed`, `make level-report` (each with `REVISION=final` for the final revision) | both levels' signoff netlists and SPEF timed flat (setup and hold, func and shift, SS and FF); the flat clock skew and the partitions' offsets from the top's mean (SS, TT, FF); utilization, channels, SLVT share and core pin order of both levels |
+| `make signoff` | both revisions of every level to GDS (the top routed beside the partition), all four `signoff run`s (`SIGNOFF_FLAGS=--record` records them), the project's own scripts with their failing cases (the four-state run, the scan shift of both levels, the flat timing, the routed flat clock and the level report, each for both revisions), both hand-offs and the pin comparison, with each stage's wall time in `build/checks/signoff_steps.txt`; `SIGNOFF_REVISIONS=base` leaves the final revision's steps out (listed as SKIP); outside CI, hours |
+| `make four-state`, `make scan-partition`, `make scan-top`, `make flat-timing`, `make flat-clock-routed`, `make level-report` (each with `REVISION=final` for the final revision) | the four-state RTL simulation; the scan shift through every chain of the partition and of the top with its partitions; both levels' signoff netlists and SPEF timed flat (setup and hold, func and shift, SS and FF); the flat clock skew and the partitions' offsets from the top's mean (SS, TT, FF); utilization, channels, SLVT share and core pin order of both levels |
 | `make handoff REVISION=base` or `final` | the views handed to chip integration, with the pin order files; `make pin-compare` compares the revisions' pins |
 | `make unit-pictures` | the pictures of both revisions' final partitions with their cells coloured by unit, from `build/` into `runs/` |
 | `make test-eco-route` | the ECO's repair that routes, on the routed base partition: 20 buffers must route clean, and a net left open or a route cut short must fail it (about 45 minutes) |
