@@ -383,8 +383,10 @@ i-th eighth of the flops of each region between the partitions as it passes unde
 Each partition chain holds 498 or 499 of the partition's 3,990 scan flops, counted in the second pass's final
 partition database. The top has 3,599 ``clk`` scan flops and 132 ``apb_clk`` scan flops (run record
 "Top level: scan insertion and placement"). The second pass put the top's segment between partitions 1 and 2,
-and its chains were flushed in simulation of the routed netlists at both levels. The lengths of the whole
-chains in the present order are not yet measured, and they have not yet been simulated.
+and its chains were flushed in simulation of the routed netlists at both levels. In the present order the
+whole ``clk`` chains of the base revision hold 2,441 to 2,447 flops and the ``apb_clk`` chain 132, and in the
+final revision, whose partition chains are stitched again in clock-leaf order with 548 or 549 of its 4,385
+flops each, 2,641 to 2,647. The scan shift of the release 1.2 run flushed every chain of both revisions.
 
 Scan shift runs with ``scan_enable`` and ``test_mode`` at 1 and both clocks at 10 ns. ``scan_enable`` is also
 the test enable of every clock gate. ``test_mode`` has no load inside the partitions. The ASAP7 scan flop has

@@ -1,6 +1,57 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2's layout and figures come from commit c78a4d3, and later commits change documents, run records
+and the pending list only. It repairs four faults of the RTL at the top's ports in both revisions: a
+pairing change that never completed while the partner ahead was held in mid-window by its buffer, table,
+undecided or read queue limit; requests from before an ``rst_n`` pulse shorter than a cycle that reached L2,
+mute stores among them; a mismatch counted soon after a fabric reset that did not set IRQ_STATUS; and the
+``rst_n`` pin acting on the APB side's status registers between ``apb_clk`` edges. The pairing handshake's
+step 2 changes with the first repair (specification, section Pairing change), and the core ports are ready
+one edge later after a fabric reset, from ``clk`` edge 36 to 45 after the release of an assertion of 2 cycles
+or more (integration notes, section Resets).
+
+Both revisions were laid out again in the release 1.2 run (``runs/release_run.rst``), 3 h 59 min on one machine
+of 15 cores with the partitions routed on four threads, with the ECO's repair that routes at every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 32 32
+
+   * - Revision
+     - Level
+     - Sign-off
+     - Figures
+   * - base
+     - ``checker_partition``
+     - SIGNOFF PASS, 27 checks passed
+     - setup +10.5 ps at SS, hold +3.1 ps at FF, 22,838 cells, 59.1%
+   * - base
+     - ``fingerprint_checker``
+     - SIGNOFF PASS, 28 checks passed
+     - setup +11.0 ps at SS, hold +5.2 ps at FF, IR drop VDD 1.73%, VSS 1.69%
+   * - final
+     - ``checker_partition``
+     - SIGNOFF PASS, 28 checks passed
+     - setup +10.7 ps at SS, hold +11.9 ps at FF, 22,587 cells, 61.6%
+   * - final
+     - ``fingerprint_checker``
+     - not signed off: SIGNOFF OPEN, 28 checks passed, slack open
+     - setup -17.6 ps at SS, hold +2.2 ps at FF
+
+The base revision is signed off, and every project script of the base revision passed in the same run. The
+final partition is signed off. The final top passes hold but misses setup on 28 core input endpoints, and
+the final revision's flat timing fails on the same paths by 11.1 ps. Both stay listed in ``signoff/pending``;
+no closure attempt was made on this layout. The final revision's scan shift of both levels and its
+four-state run pass in ``make signoff``. Both hand-offs build from the run's databases, and the pin
+comparison passes.
+
+Known faults: a pair whose windows mismatch in every window never completes a pairing change (design review
+R29, shown by the hand-run bench test ``review_livelock``), and the review's findings R30 to R32 are open.
+
 Release 1.1
 -----------
 

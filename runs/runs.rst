@@ -148,6 +148,9 @@ the RTL's own trial synthesis gave 14,772 cells against 17,191 at 64).
 Run records
 -----------
 
+- ``rtl_repairs.rst``: the four RTL repairs of the pairing change, the fabric reset, the interrupt and the
+  status crossing, with their tests before and after.
+- ``release_run.rst``: the release runs, with their stage times and sign-off results.
 - ``checker_partition_scan_enable.rst``: the scan enable's load inside the partition view.
 - ``checker_partition_cts.rst``: the partition's clock tree and the SRAM clock pins.
 - ``checker_partition_route.rst``: SRAM pins off the M4 tracks, the first detailed routing that did not converge,
@@ -167,7 +170,15 @@ Sign-off runs
 -------------
 
 Both levels had a full ``signoff run --record`` (no ``--only``) on each full pass; ``runs/signoff.csv`` holds
-the last pass's main figures, and every failed or open item is in ``signoff/pending`` with its figure.
+the release 1.2 run's main figures, and every failed or open item is in ``signoff/pending`` with its figure.
+
+Release 1.2 run (``release_run.rst``), with the RTL repairs of ``rtl_repairs.rst``:
+
+- ``checker_partition``: SIGNOFF PASS, 27 checks passed (setup +10.5 ps at SS, hold +3.1 ps at FF).
+- ``fingerprint_checker``: SIGNOFF PASS, 28 checks passed (setup +11.0 ps at SS, hold +5.2 ps at FF).
+- ``checker_partition_final``: SIGNOFF PASS, 28 checks passed (setup +10.7 ps, hold +11.9 ps).
+- ``fingerprint_checker_final``: SIGNOFF OPEN, 28 checks passed; open: slack (setup -17.6 ps at SS on 28 core
+  input endpoints); hold +2.2 ps at FF.
 
 Second release run (``release_run.rst``; ``runs/signoff.csv`` holds its figures):
 
