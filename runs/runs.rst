@@ -180,7 +180,7 @@ Release 1.2 run (``release_run.rst``), with the RTL repairs of ``rtl_repairs.rst
 - ``fingerprint_checker_final``: SIGNOFF OPEN, 28 checks passed; open: slack (setup -17.6 ps at SS on 28 core
   input endpoints); hold +2.2 ps at FF.
 
-Second release run (``release_run.rst``; ``runs/signoff.csv`` holds its figures):
+Second release run (``release_run.rst``):
 
 - ``checker_partition``: SIGNOFF PASS, 27 checks passed (setup +10.3 ps at SS, hold +5.5 ps at FF).
 - ``fingerprint_checker``: SIGNOFF OPEN, 26 checks passed; open: slack (hold -3.1 ps at FF on 4 endpoints), electrical (2 slew
