@@ -25,8 +25,7 @@ register fold sits in the north-east corner and the address array with its match
 ## Targets and results
 
 Release 1.2's layout and every figure below come from commit c78a4d3; later commits change documents, run
-records and the pending list only. Its figures
-come from the release 1.2 run, one run of both revisions in a clean clone with an empty `build/` that took
+records and the pending list only. The figures come from the release 1.2 run, one run of both revisions in a clean clone with an empty `build/` that took
 3 h 59 min on one machine (15 cores, 48 GB) with the partitions routed on four threads. It was made in three
 steps in that clone: the partitions from commit 0ee67d9, whose partition inputs are the release's, the top
 from commit 567b3d3, and then `make signoff SIGNOFF_FLAGS=--record` of commit 47b6bb8, which found every
@@ -45,7 +44,7 @@ estimates.
 | fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.5 ps, top +11.0 ps | partition +10.7 ps; top -17.6 ps (28 core input endpoints of the four partitions, the worst `core0_store_data[42]`) | sign-off |
 | hold at SS, TT and FF | slack not negative | partition +3.1 ps and top +5.2 ps, both at FF | partition +11.9 ps and top +2.2 ps, both at FF | sign-off |
 | flat timing of both levels | slack not negative | func setup +8.7 ps at SS, hold +4.3 ps at FF; shift hold +5.2 ps at FF | func setup **-11.1 ps** at SS (8 endpoints, the same paths as the top's miss), hold +3.1 ps at FF; shift hold +5.2 ps at FF | flat timing |
-| flat clock skew and offset | at FF, the partitions' own skew + 20 ps; each partition's mean within 10 ps (SS), 15 ps (TT), 20 ps (FF) of the top's | passes at SS, TT and FF: flat skew 78.1, 56.5 and 51.3 ps; the partitions 0.3 ps ahead to 6.8 ps behind the top's mean at SS | passes at SS, TT and FF: flat skew 87.0, 65.9 and 61.9 ps | flat clock |
+| flat clock skew and offset | at FF, the partitions' own skew + 20 ps; each partition's mean within 10 ps (SS), 15 ps (TT), 20 ps (FF) of the top's | passes at SS, TT and FF: flat skew 78.1, 56.5 and 51.3 ps; the partitions' means 6.8 ps ahead of the top's to 0.3 ps behind it at SS | passes at SS, TT and FF: flat skew 87.0, 65.9 and 61.9 ps | flat clock |
 | port register clock skew | 5% of the period (46.85 ps) from the port registers' mean | partition 40.3 ps, top 15.3 ps at SS | partition 39.8 ps at SS | sign-off |
 | store rate, sustained two-pair workload | at least 0.97 per core per cycle | 0.9885 | 0.9885 | sign-off bench |
 | partition size | the frozen outline, 7,700 to 7,800 um² | 7,798.4 um²; 16,784 cells synthesized, 22,838 routed | the same outline; 18,492 cells synthesized, 22,587 routed | sign-off; level report |
