@@ -18,7 +18,8 @@ module apb_registers (
   input  logic        exchange_request,
   input  logic [80:0] exchange_status,
   output logic        exchange_acknowledge,
-  output logic [11:0] exchange_pairing
+  output logic [11:0] exchange_pairing,
+  output logic        exchange_ready
 );
 
   localparam logic [11:0] PAIRING_ADDRESS = 12'h000;
@@ -29,6 +30,7 @@ module apb_registers (
   localparam logic [11:0] MISMATCH_B_ADDRESS = 12'h014;
 
   logic        crossing_rst_n;
+  logic [2:0]  fence;
   logic        request;
   logic        respond;
   logic        status_valid;
@@ -68,6 +70,20 @@ module apb_registers (
     .d     (exchange_request),
     .q     (request)
   );
+
+  // exchange fence after a fabric reset
+  // the fabric's request is low from the reset on, so three edges after this side has seen the reset the
+  // synchronizer is empty and an acknowledge given to a request from before the reset has fallen. the
+  // fabric raises its first request only then, so that no stale acknowledge can answer it.
+  always_ff @(posedge apb_clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      fence <= '0;
+    end else begin
+      fence <= {fence[1:0], 1'b1};
+    end
+  end
+
+  assign exchange_ready = fence[2];
 
   assign respond = request && !exchange_acknowledge;
   assign status_valid = exchange_status[0];

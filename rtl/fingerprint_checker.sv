@@ -248,6 +248,7 @@ module fingerprint_checker
   logic                                exchange_request;
   logic [80:0]                         exchange_status;
   logic                                exchange_acknowledge;
+  logic                                exchange_ready;
   logic [11:0]                         exchange_pairing;
 
   // partition outputs the top does not use, and the apb scan chain stitched later
@@ -747,6 +748,7 @@ module fingerprint_checker
     .exchange_status      (exchange_status),
     .exchange_acknowledge (exchange_acknowledge),
     .exchange_pairing     (exchange_pairing),
+    .exchange_ready       (exchange_ready),
     .mismatch_a           (mismatch_a),
     .mismatch_b           (mismatch_b),
     .store_empty          (store_empty),
@@ -756,6 +758,7 @@ module fingerprint_checker
     .status_window        (center_status_window),
     .status_stopped       (center_status_stopped),
     .status_idle          (center_status_idle),
+    .decision_rollback    (center_decision_valid & center_decision_rollback),
     .partition_enable     (partition_enable),
     .pause                (center_pause),
     .resume_valid         (center_resume_valid),
@@ -793,7 +796,8 @@ module fingerprint_checker
     .exchange_request     (exchange_request),
     .exchange_status      (exchange_status),
     .exchange_acknowledge (exchange_acknowledge),
-    .exchange_pairing     (exchange_pairing)
+    .exchange_pairing     (exchange_pairing),
+    .exchange_ready       (exchange_ready)
   );
 
 endmodule

@@ -10,6 +10,7 @@ module pairing_control
   output logic [80:0]                   exchange_status,
   input  logic                          exchange_acknowledge,
   input  logic [11:0]                   exchange_pairing,
+  input  logic                          exchange_ready,
 
   // mismatches, queue state
   input  logic                          mismatch_a,
@@ -23,6 +24,7 @@ module pairing_control
   input  logic [3:0][SEQUENCE_BITS-1:0] status_window,
   input  logic [3:0]                    status_stopped,
   input  logic [3:0]                    status_idle,
+  input  logic [3:0]                    decision_rollback,
 
   // partition control
   output logic                          partition_enable,
@@ -48,7 +50,6 @@ module pairing_control
 );
 
   localparam int SETTLE_CYCLES = 15;
-  localparam int STARTUP_CYCLES = 4;
 
   typedef enum logic [1:0] {
     RUN,
@@ -58,8 +59,7 @@ module pairing_control
   } change_state_t;
 
   logic                          acknowledge;
-  logic [2:0]                    startup;
-  logic                          started;
+  logic                          apb_ready;
   logic                          exchange_start;
   logic                          exchange_done;
   logic [9:0]                    received;
@@ -147,17 +147,16 @@ module pairing_control
     .q     (acknowledge)
   );
 
-  // ignore the acknowledge until the synchronizer shows the apb side
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      startup <= '0;
-    end else if (!started) begin
-      startup <= startup + 1'b1;
-    end
-  end
+  // the apb side may still answer a request from before the reset. no request is raised until it shows
+  // that its side of the handshake has emptied since the reset.
+  synchronizer u_ready_sync (
+    .clk   (clk),
+    .rst_n (pin_rst_n),
+    .d     (exchange_ready),
+    .q     (apb_ready)
+  );
 
-  assign started = startup == 3'(STARTUP_CYCLES);
-  assign exchange_start = started && !exchange_request && !acknowledge;
+  assign exchange_start = apb_ready && !exchange_request && !acknowledge;
   assign exchange_done = exchange_request && acknowledge;
   assign received = exchange_pairing[9:0];
   assign received_sequence = exchange_pairing[10];
@@ -277,7 +276,8 @@ module pairing_control
   end
 
   // pairing change: pause, align the old partners, drain, apply, restart
-  // status seen within SETTLE_CYCLES of a command may predate it, so nothing is decided in that time.
+  // status seen within SETTLE_CYCLES of a command or of a rollback sent to an affected core may predate
+  // it, so nothing is decided in that time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= RUN;
@@ -314,7 +314,9 @@ module pairing_control
             end
           end
           DRAIN: begin
-            if (settle == '0 && differ != '0) begin
+            if ((decision_rollback & affected) != '0) begin
+              settle <= 4'(SETTLE_CYCLES);
+            end else if (settle == '0 && differ != '0) begin
               resume_valid <= resume_next;
               settle <= 4'(SETTLE_CYCLES);
             end else if (ready_to_apply) begin

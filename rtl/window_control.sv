@@ -410,15 +410,13 @@ module window_control
   end
 
   // pause and resume
-  assign resume_active_next = pause_q & (resume_valid_q | resume_active) & ~restart_q;
+  // a rollback moves both partners back to the decided window, so a target set before it is dropped
+  assign resume_active_next = pause_q & (resume_valid_q | resume_active) & ~restart_q & ~rollback;
   assign resume_target_next = resume_valid_q ? resume_window_q : resume_target;
   always_comb begin
     resume_reached = reached(open_window, resume_target_next);
     if (window_close) begin
       resume_reached = reached(open_window + 1'b1, resume_target_next);
-    end
-    if (rollback) begin
-      resume_reached = reached(decide_window, resume_target_next);
     end
     if (restart_q) begin
       resume_reached = reached('0, resume_target_next);

@@ -76,8 +76,8 @@ reason = "APB write data bits 31:13 and 7:5 are reserved in every register and n
 # and each reset is released through its own reset synchronizer.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pairing.exchange_request", "u_registers.exchange_acknowledge"]
-reason = "request and acknowledge of the pairing handshake, each through a two-flop synchronizer"
+from = ["u_pairing.exchange_request", "u_registers.exchange_acknowledge", "u_registers.fence[2]"]
+reason = "request and acknowledge of the pairing handshake and the APB side's ready after a fabric reset, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -100,8 +100,9 @@ reason = "the fabric reset is asserted asynchronously and released through its r
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_pairing.u_acknowledge_sync.first_stage", "u_pairing.u_acknowledge_sync.second_stage"]
-reason = "the pin clears the acknowledge synchronizer with the same event that asserts fabric_rst_n, which holds every register the acknowledge steers in reset from the next clk edge on; the status word it may load at that edge is loaded again before the next request"
+to = ["u_pairing.u_acknowledge_sync.first_stage", "u_pairing.u_acknowledge_sync.second_stage",
+      "u_pairing.u_ready_sync.first_stage", "u_pairing.u_ready_sync.second_stage"]
+reason = "the pin clears the acknowledge and ready synchronizers with the same event that asserts fabric_rst_n, which holds every register they steer in reset from the next clk edge on; the status word the acknowledge may load at that edge is loaded again before the next request"
 
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
