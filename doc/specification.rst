@@ -57,7 +57,12 @@ are 1. The partition has ``clk`` and ``rst_n`` only.
 
 A signal that crosses between ``clk`` and ``apb_clk`` goes through a two-flop ``synchronizer``. Multi-bit
 values (the pairing and the mismatch counts) cross as a whole under a request and acknowledge handshake, so
-the receiving side sees either the old value or the new one.
+the receiving side sees either the old value or the new one. After a fabric reset the APB side may still
+hold the request from before it in its synchronizer, and answer it. The fabric side therefore raises its
+first request only when the APB side's ``exchange_ready`` shows through a synchronizer. The APB side
+raises it three ``apb_clk`` edges after its own synchronizer of ``rst_n`` has released, by when its request
+synchronizer has emptied and any acknowledge of the old request has fallen, so no later request is
+answered by it.
 
 Resets
 ~~~~~~
@@ -65,7 +70,8 @@ Resets
 ``rst_n`` resets the fabric domain and ``apb_rst_n`` the APB domain. Each is asserted asynchronously at the
 pin and released through its own ``reset_synchronizer`` in the west end of the strip. Inside the design
 the flops use the synchronized reset as a synchronous reset, because no scan flop of the ASAP7 library has
-an asynchronous reset. Only the synchronizers reset asynchronously. The cores share the fabric reset, so no
+an asynchronous reset. Only the synchronizers and the APB side's ``exchange_ready`` register reset
+asynchronously. The cores share the fabric reset, so no
 core waits across it for a decision.
 
 The top registers the synchronized fabric reset once more for each partition, in ``partition_reset_stage0``
@@ -478,11 +484,13 @@ the fabric domain:
    queue limit holds in mid-window can only reach its window end after decisions that need the windows of
    the partner behind. The resumed partition accepts stores until ``status_window`` equals
    ``resume_window`` with its open window empty, then stops again. The target stays set until it is
-   reached, across a rollback too, and is cleared by ``restart`` or the deassertion of ``pause``. The step
-   repeats as often as needed, because the partner ahead can stop at a later window, and a rollback decision
-   still in flight can move both partners back after a resume was sent. The top acts only on status sampled
-   after every command it sent to that partition has arrived, and waits 15 cycles after each ``pause`` or
-   ``resume_valid`` command for this.
+   reached, and is cleared by a rollback, by ``restart`` or by the deassertion of ``pause``. A rollback
+   moves both partners back to the decided window, where both stop, so a pair that mismatches in every
+   window still comes to rest with both partners at one window. The step repeats as often as needed,
+   because the partner ahead can stop at a later window, and a rollback decision still in flight can move
+   both partners back after a resume was sent. The top acts only on status sampled after every command it
+   sent to that partition has arrived, and waits 15 cycles after each ``pause`` or ``resume_valid`` command
+   and after each rollback decision that it sends to an affected core.
 3. Each affected partition drains its released windows and receives its remaining decisions, then asserts
    ``status_idle``.
 4. When all affected partitions are idle, the partners of each old pair in a changed slot show the same
