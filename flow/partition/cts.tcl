@@ -226,9 +226,10 @@ if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
   # partition's inputs can spend: the top's shift paths into the partition
   # and its core input paths then miss setup on the partition's view (the
   # final top of release 1.2 by 17.6 ps, behind two HB4xp67 in series). The
-  # scan and core inputs lose theirs, and the register or gate behind each
-  # (each chain's first scan input) gets BUFx2 cells instead, one at a
-  # time, until its hold at FF has the margin of the repair.
+  # scan and core inputs lose theirs. Each chain's first scan input gets
+  # BUFx2 cells instead, one at a time, until its hold at FF has the margin
+  # of the repair, and the core inputs are repaired again with the kit's
+  # hold buffers barred, which keeps their setup budget.
   set removed 0
   set first_pins {}
   foreach port [$block getBTerms] {
@@ -257,8 +258,7 @@ if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
       } elseif {[string match BUF* $master]} {
         set net [[$inst findITerm Y] getNet]
       } else {
-        set pin_name [[$load getMTerm] getName]
-        if {[string match core_* $name] || $pin_name eq "SI"} { lappend first_pins [$inst getName]/$pin_name }
+        if {[[$load getMTerm] getName] eq "SI"} { lappend first_pins [$inst getName]/SI }
         break
       }
     }
@@ -266,21 +266,20 @@ if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
   estimate_parasitics -placement
   set buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
   set added 0
-  set short $first_pins
-  for {set round 0} {$round < 8 && [llength $short] > 0} {incr round} {
-    set next {}
-    foreach name $short {
+  foreach name $first_pins {
+    for {set count 0} {$count < 8} {incr count} {
       set path [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $name]] 0]
-      if {$path eq "" || [get_property $path slack] >= 15} continue
+      if {$path eq "" || [get_property $path slack] >= 15} break
       incr added
       insert_buffer -buffer_cell $buffer -load_pins [get_pins $name] \
-        -buffer_name input_hold_$added -net_name input_hold_net_$added
-      lappend next $name
+        -buffer_name scan_hold_$added -net_name scan_hold_net_$added
+      estimate_parasitics -placement
     }
-    estimate_parasitics -placement
-    set short $next
   }
-  puts "cts: $removed kit hold buffers removed from scan and core inputs, [llength $first_pins] inputs rebuffered, $added BUFx2 added"
+  puts "cts: $removed kit hold buffers removed from scan and core inputs, $added BUFx2 added at [llength $first_pins] scan inputs"
+  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  repair_hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 }
 detailed_placement
 check_placement -verbose
