@@ -1085,7 +1085,9 @@ window table of 4 (16), and a window limit of 2 stores (32) or 1 (8). The protoc
 of D + 3 (D + 9) and holds at most 3 stores of undecided windows and the open window (64 entries), so that
 a partner can be held in mid-window by its buffer. Released stores are not counted, because they drain
 without the partner. The window buffer model uses 4 entries (64) and one load address. The protocol model
-runs twice, with short-window commands and with pairing changes, because both together exceed the time.
+runs twice, with short-window commands and with pairing changes, because both together exceed the time. Its
+partitions drop the resume target on a rollback, and its top uses no status sampled before a pause, resume
+or rollback that it sent to that partition has arrived.
 
 .. list-table:: Murphi results of ``make model``, 3 threads
    :header-rows: 1
@@ -1101,9 +1103,9 @@ runs twice, with short-window commands and with pairing changes, because both to
      - 136 s
      - no error
    * - Protocol, pairing changes, no short-window commands
-     - 2,322,690
-     - 10,526,954
-     - 13 s
+     - 2,056,064
+     - 9,310,722
+     - 12 s
      - no error
    * - Window buffer pipeline, liveness "buffer empties"
      - 119,296
@@ -1111,9 +1113,9 @@ runs twice, with short-window commands and with pairing changes, because both to
      - 16 s
      - no error
    * - Protocol, pairing changes, a partner behind resumed only when both partners have stopped
-     - 769,905
-     - 3,375,185
-     - 4 s
+     - 515,280
+     - 2,200,590
+     - 2 s
      - deadlock, as required
 
 The last line is the resume rule that step 2 of the pairing change replaced, and ``make model`` fails unless
@@ -1121,8 +1123,10 @@ it deadlocks: the partner ahead holds 3 stores with a window closed and undecide
 stopped and never resumed. The state count of that run varies with the threads' timing. With the
 short-window switch settled at its window instead of after the release of the windows before it, the
 protocol model reports partners that close a window at different stores. Without the repeated resume step
-it reports a deadlock. The window buffer model reports an invariant failure when ready does not count
-the store stage and when a store in the rollback cycle is kept. These rules are stated above.
+it reports a deadlock. With the resume target kept across a rollback, the earlier rule, it reports no error,
+because the livelock of that rule on a pair that mismatches in every window is not a deadlock. The window
+buffer model reports an invariant failure when ready does not count the store stage and when a store in the
+rollback cycle is kept. These rules are stated above.
 
 The models leave out register writes, ECC, the release queue and its SRAM timing, reset behaviour and core
 reads, so the read rule is not in them. The protocol model leaves out forwarding, the release stream and

@@ -239,6 +239,8 @@ class Partition:
             self.order = deque(item for item in self.order if id(item) not in discarded)
             self.epoch ^= 1
             self.open = Window(window.sequence)
+            # both partners go back to this window, so a resume target set before the rollback is dropped
+            self.resume_target = None
             self._apply_short()
         else:
             window.released = True

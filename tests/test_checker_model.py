@@ -525,6 +525,49 @@ def test_rollback_behind_short_switch_keeps_full_windows():
     assert checker.released_windows[0] == checker.released_windows[1]
 
 
+def test_pairing_change_completes_on_pair_that_mismatches_in_every_window():
+    checker = paired_checker()
+    program = window_program([2, 2, 2, 2], seed=7)
+    stuck = [(mask, address, data ^ (1 << 13), last) for mask, address, data, last in program]
+    programs = {0: program, 1: stuck}
+    checker.hold_fingerprints[1] = True
+    feed(checker, 0, program[:4])
+    feed(checker, 1, stuck[:1])
+    checker.apb_write(0x000, 0)
+    feed(checker, 1, stuck[1:2])
+    assert [partition.status_window for partition in checker.partitions[:2]] == [2, 1]
+    assert checker.resumes == [(1, 2)]
+    checker.hold_fingerprints[1] = False
+    checker.settle()
+
+    position = {0: 4, 1: 2}
+    epoch = {0: 0, 1: 0}
+
+    def run(core):
+        partition = checker.partitions[core]
+        while True:
+            for other in (0, 1):
+                # no window is ever released, so a rollback sends the core back to its first store
+                if checker.partitions[other].epoch != epoch[other]:
+                    assert checker.released_windows[other] == []
+                    epoch[other] = checker.partitions[other].epoch
+                    position[other] = 0
+            if position[core] == len(program) or not partition.store_ready():
+                return
+            checker.store(core, *programs[core][position[core]])
+            position[core] += 1
+
+    for _ in range(30):
+        for core in (0, 1):
+            run(core)
+        checker.run_l2(4)
+    assert checker.pending_pairing is None and checker.pairs() == []
+    assert checker.mismatch == [1, 0] and checker.resumes == [(1, 2)]
+    assert position == {0: len(program), 1: len(program)}
+    assert [entry.data for entry in checker.l2_stores(0)] == [store[2] for store in program]
+    assert [entry.data for entry in checker.l2_stores(1)] == [store[2] for store in stuck]
+
+
 def test_pairing_change_with_rollback_after_resume():
     checker = paired_checker()
     program = window_program([2, 2, 2, 2], seed=5)
@@ -540,13 +583,19 @@ def test_pairing_change_with_rollback_after_resume():
     checker.hold_fingerprints[1] = False
     checker.settle()
     assert checker.mismatch == [1, 0]
+    # the rollback drops the target of core 1, so both partners stand at window 0 and the change applies
+    assert checker.pending_pairing is None
+    assert [partition.status_window for partition in checker.partitions[:2]] == [0, 0]
+    assert [partition.resume_target for partition in checker.partitions[:2]] == [None, None]
     rest = {core: list(program[:4]) for core in (0, 1)}
     for _ in range(20):
         for core in (0, 1):
             while rest[core] and checker.partitions[core].store_ready():
                 checker.store(core, *rest[core].pop(0), epoch=1)
         checker.run_l2(4)
-    assert checker.resumes == [(1, 2), (0, 2)]
+    assert rest == {0: [], 1: []}
+    assert checker.resumes == [(1, 2)]
+    assert [entry.data for entry in checker.l2_stores(1)] == [store[2] for store in program[:4]]
     assert checker.pending_pairing is None and checker.pairs() == []
     assert checker.mismatch == [1, 0]
     assert [entry.data for entry in checker.l2_stores(0)] == [store[2] for store in program[:4]]

@@ -8,11 +8,12 @@
 -- twice, once with short-window commands and no pairing change and once with pairing
 -- changes and no short-window commands; both together exceed the time. After a change
 -- to unpaired each core makes at most 2 more stores beyond finishing its open window.
--- Status seen by the top is a sample taken once every command sent to that partition
--- has arrived, and the channels are bounded (3 commands, 2 fingerprints) by holding
--- the sender. Deadlock is a state with no enabled rule: short commands wait for
--- decisions to pass the previous switch, so a blocked handshake leaves none. Register
--- writes, forwarding, the release stream and mute suppression are left out.
+-- Status seen by the top is a sample taken once every command but a release sent to
+-- that partition has arrived, as the settle count ensures, and the channels are
+-- bounded (3 commands, 2 fingerprints) by holding the sender. Deadlock is a state with
+-- no enabled rule: short commands wait for decisions to pass the previous switch, so a
+-- blocked handshake leaves none. Register writes, forwarding, the release stream and
+-- mute suppression are left out.
 
 const
   SEQ_MOD: 8;
@@ -34,7 +35,8 @@ const
   RETIRE_AFTER_RELEASE: true;
   SHORT_COMMANDS: true;
   PAIRING_CHANGES: true;
-  RELEASE_KEEPS_RESUME: true;
+  RELEASE_KEEPS_RESUME: false;
+  SETTLE_AFTER_ROLLBACK: true;
 
 type
   seq_t: 0..SEQ_MOD-1;
@@ -237,7 +239,12 @@ begin
   assert command_count[p] < CMD_DEPTH "command channel overflow";
   command_channel[p][command_count[p]] := c;
   command_count[p] := command_count[p] + 1;
-  view_fresh[p] := false;
+  -- a release in flight moves no window and keeps a partition from idle, so the top does not wait for it
+  if c.kind != Decision then
+    view_fresh[p] := false;
+  elsif c.rollback & SETTLE_AFTER_ROLLBACK then
+    view_fresh[p] := false;
+  end;
 end;
 
 procedure send_kind(p: part_t; k: command_kind_t);
