@@ -83,10 +83,11 @@ set fabric_handshake [get_cells {u_pairing.exchange_request* u_pairing.exchange_
 set_max_delay 937 -ignore_clock_latency -from $fabric_handshake -to [get_clocks apb_clk]
 # the receiving side samples only settled values, so no hold check
 set_false_path -hold -from $fabric_handshake -to [get_clocks apb_clk]
-# The acknowledge crosses through a two-flop synchronizer and the pairing
-# word is held while the acknowledge is high, so each path from them to the
-# fabric domain gets a one-period bound.
-set apb_handshake [get_cells {u_registers.exchange_acknowledge* u_registers.exchange_pairing*}]
+# The acknowledge and the ready after a fabric reset (fence) cross through
+# two-flop synchronizers and the pairing word is held while the acknowledge
+# is high, so each path from them to the fabric domain gets a one-period
+# bound.
+set apb_handshake [get_cells {u_registers.exchange_acknowledge* u_registers.exchange_pairing* u_registers.fence*}]
 set_max_delay 937 -ignore_clock_latency -from $apb_handshake -to [get_clocks clk]
 # the receiving side samples only settled values, so no hold check
 set_false_path -hold -from $apb_handshake -to [get_clocks clk]
