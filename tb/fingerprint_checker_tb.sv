@@ -13,6 +13,8 @@ module fingerprint_checker_tb;
   localparam int PULSE_TIMEOUT = 16;
   localparam int RESPONSE_LATENCY = 4;
   localparam int PHASE_STRIDE = 1 << 20;
+  localparam int CHANGE_BOUND = 4000;
+  localparam int LIVELOCK_TRIALS = 96;
 
   localparam logic [11:0] REG_PAIRING = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -1797,11 +1799,14 @@ module fingerprint_checker_tb;
       @(negedge clk);
   endtask
 
-  // rst_n low for low_ns and released between clk edges, the cores held until every port has dropped and
-  // risen again. edges counts clk edges from the release, the first being 1. a pulse shorter than a cycle
-  // drops the ready registers only after its release
-  task automatic pulse_fabric_reset(input real low_ns, output int edges);
+  // rst_n low for low_ns and released between clk edges. the cores are held until every port has dropped,
+  // and then until every port is ready again, or with early set they start at once and show their first
+  // requests to ports not yet ready. store_edge is the clk edge from the release, the first being 1, after
+  // which every store port is ready. a pulse shorter than a cycle drops the ready registers only after its
+  // release
+  task automatic pulse_fabric_reset(input real low_ns, input bit early, output int store_edge);
     bit dropped;
+    int edges;
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
@@ -1809,13 +1814,19 @@ module fingerprint_checker_tb;
     #(low_ns);
     rst_n = 1'b1;
     edges = 0;
+    store_edge = 0;
     dropped = 0;
     do begin
       @(posedge clk);
       edges = edges + 1;
       @(negedge clk);
-      if (store_ready == '0 && load_ready == '0 && read_ready == '0)
+      if (store_ready == '0 && load_ready == '0 && read_ready == '0) begin
+        if (early && !dropped)
+          release_pending = 1;
         dropped = 1;
+      end
+      if (dropped && &store_ready && store_edge == 0)
+        store_edge = edges;
       if (!dropped && edges >= 8)
         fail($sformatf("core ports still ready %0d clk edges after a fabric reset of %0.2f ns (store %b load %b read %b)",
                        edges, low_ns, store_ready, load_ready, read_ready));
@@ -1823,9 +1834,74 @@ module fingerprint_checker_tb;
         fail($sformatf("core ports not all ready 400 clk edges after rst_n was released (store %b load %b read %b)",
                        store_ready, load_ready, read_ready));
     end while (!dropped || !(&store_ready && &load_ready && &read_ready));
-    release_pending = 1;
-    while (release_pending)
-      @(negedge clk);
+    if (!early) begin
+      release_pending = 1;
+      while (release_pending)
+        @(negedge clk);
+    end
+  endtask
+
+  // reset lengths and phases, and the edges from the release to ready by length
+  localparam int RESET_LENGTHS = 40;
+  logic [63:0] reset_state;
+  int ready_fewest [RESET_LENGTHS + 1];
+  int ready_most [RESET_LENGTHS + 1];
+  int ready_resets [RESET_LENGTHS + 1];
+
+  function automatic int unsigned reset_random();
+    reset_state = mix64(reset_state);
+    return reset_state[40:9];
+  endfunction
+
+  // length 0 is a pulse between two clk edges, which pulse_fabric_reset starts 0.3 of a period after one
+  function automatic real reset_low_ns(input int length);
+    if (length == 0)
+      return period_ns * (0.05 + 0.0005 * real'(reset_random() % 1000));
+    return period_ns * length;
+  endfunction
+
+  function automatic string reset_name(input int length);
+    if (length == 0)
+      return "a pulse between two clk edges";
+    if (length == 1)
+      return "1 clk cycle";
+    return $sformatf("%0d clk cycles", length);
+  endfunction
+
+  // the exchange with the apb domain repeats every few apb_clk periods from the previous reset, which the
+  // steps of a test follow closely, so the reset is moved by up to 8 periods as well as within one
+  task automatic random_fabric_reset(input real low_ns, input bit early, output int store_edge);
+    repeat (1 + reset_random() % 8) @(posedge apb_clk);
+    #(0.01 * (reset_random() % 1000));
+    pulse_fabric_reset(low_ns, early, store_edge);
+  endtask
+
+  task automatic note_ready(input int length, input int edges);
+    if (ready_resets[length] == 0 || edges < ready_fewest[length])
+      ready_fewest[length] = edges;
+    if (ready_resets[length] == 0 || edges > ready_most[length])
+      ready_most[length] = edges;
+    ready_resets[length] = ready_resets[length] + 1;
+  endtask
+
+  task automatic show_ready(input int first, input int last, input string name);
+    int fewest;
+    int most;
+    int resets;
+    fewest = NEVER;
+    most = 0;
+    resets = 0;
+    for (int length = first; length <= last; length++) begin
+      if (ready_resets[length] > 0) begin
+        if (ready_fewest[length] < fewest)
+          fewest = ready_fewest[length];
+        if (ready_most[length] > most)
+          most = ready_most[length];
+        resets = resets + ready_resets[length];
+      end
+    end
+    $display("measured: rst_n low for %0s, every core store port ready after clk edge %0d to %0d from the release (%0d resets at random phases of apb_clk)",
+             name, fewest, most, resets);
   endtask
 
   // runs
@@ -2264,6 +2340,53 @@ module fingerprint_checker_tb;
                      held, stores_arrived[1] - arrived[1], stores_arrived[2] - arrived[2], stores, late_stores));
   endtask
 
+  // pair A of cores 1 and 2 dissolved while every window of the pair mismatches. core 2 inverts data bit 5
+  // of every store it shows, so the pair rolls back and replays each window until the change stops both.
+  // the change must complete, and both cores must finish their programs unpaired after the restart
+  task automatic dissolve_mismatching_pair(input int trial, input int gap, input int delay);
+    logic [31:0] status;
+    int started;
+    int rolled;
+    int released [CORES];
+    set_pairing(pairing_word(1, 1, 2, 0, 0, 0));
+    for (int c = 1; c < 3; c++) begin
+      profile(c, 1000, 0, 0, 0, 0, 0, 1);
+      last_every[c] = 8;
+      last_until[c] = 48;
+      probe_permille[c] = 0;
+      released[c] = releases[c];
+    end
+    stuck_bit[2] = 5;
+    gap_permille[1] = 0;
+    gap_permille[2] = gap;
+    start_core(1, 32'h5E00 + trial, 48);
+    wait_cycles(trial % 3);
+    start_core(2, 32'h5E00 + trial, 48);
+    wait_cycles(delay);
+
+    rolled = rollbacks[1];
+    begin_pairing(32'h0);
+    started = cycle;
+    do begin
+      repeat (3) @(posedge apb_clk);
+      apb_read(REG_STATUS, status);
+      if (cycle - started > CHANGE_BOUND)
+        fail($sformatf("pairing change to 0 of a pair that mismatches every window (trial %0d, core 2 showing stores in %0d%% of cycles, write %0d cycles after the start) still pending %0d cycles after the write (STATUS %h), %0d rollbacks since the write; core 1 in window %0d with %0d stores, core 2 in window %0d with %0d stores",
+                       trial, 100 - gap / 10, delay, cycle - started, status, rollbacks[1] - rolled,
+                       ordinal[1], open_count[1], ordinal[2], open_count[2]));
+    end while (status[0] !== 1'b0);
+    $display("measured: trial %0d, pairing change applied %0d cycles after the write, %0d rollbacks meanwhile",
+             trial, cycle - started, rollbacks[1] - rolled);
+    finish_pairing(32'h0);
+    wait_idle(4000);
+
+    // no window of the pair can be released, so every release came after the restart
+    for (int c = 1; c < 3; c++) begin
+      if (releases[c] == released[c])
+        fail($sformatf("core %0d released no window after the pairing change of trial %0d", c, trial));
+    end
+  endtask
+
   task automatic run_pairing();
     logic [31:0] status;
     logic [31:0] word;
@@ -2463,6 +2586,16 @@ module fingerprint_checker_tb;
       read_points[c] = '{1, 3, 5, 7, 9};
     end
     dissolve_held_pair("4 waiting reads and 1 open store", 32'h3E3E, 106, 10, 4, 1, 1);
+
+    // pair A dissolved while it rolls back every window, core 2 showing stores in 60 to 100% of cycles and
+    // the write 10 to 160 cycles after the start. three trials in four run core 2 at 60%, because the
+    // change is at risk mostly when core 1 has passed a window end that core 2 has yet to reach
+    watchdog_cycles = cycle + LIVELOCK_TRIALS * 1500 + CHANGE_BOUND;
+    for (int trial = 0; trial < LIVELOCK_TRIALS; trial++)
+      dissolve_mismatching_pair(trial, trial % 4 == 3 ? 100 * (trial / 4 % 4) : 400,
+                                10 + 150 * trial / (LIVELOCK_TRIALS - 1));
+    stuck_bit[2] = -1;
+    gap_permille[2] = 0;
     finish_run();
   endtask
 
@@ -2485,67 +2618,6 @@ module fingerprint_checker_tb;
       first_trial = 0;
     if (!$value$plusargs("trials=%d", trial_count))
       trial_count = total - first_trial;
-  endtask
-
-  // a pair whose windows mismatch every time, dissolved at several moments. core 2 inverts data bit 5
-  // of every store, so the pair never leaves the window where both run, and the change must still
-  // complete with both stopped at the same window
-  task automatic run_review_livelock();
-    logic [31:0] status;
-    int started;
-    int rolled;
-    int moment;
-    int length;
-    bit found;
-    watchdog_cycles = 150000;
-    length = 48;
-    review_trials(32);
-    for (int trial = first_trial; trial < first_trial + trial_count; trial++) begin
-      set_pairing(pairing_word(1, 1, 2, 0, 0, 0));
-      for (int c = 1; c < 3; c++) begin
-        profile(c, 1000, 0, 0, 0, 0, 0, 1);
-        last_every[c] = 8;
-        last_until[c] = length;
-        probe_permille[c] = 0;
-      end
-      stuck_bit[2] = 5;
-      gap_permille[1] = 0;
-      gap_permille[2] = 100 * (trial % 5);
-      start_core(1, 32'h5E00 + trial, length);
-      wait_cycles(trial % 3);
-      start_core(2, 32'h5E00 + trial, length);
-
-      // the moment of the write
-      moment = trial % 4;
-      wait_cycles(10 + 3 * trial);
-      started = cycle;
-      do begin
-        wait_cycles(1);
-        case (moment)
-          0: found = open_count[1] >= 2 && open_count[1] <= 6 && ordinal[1] == ordinal[2] + 1;
-          1: found = open_count[1] >= 2 && open_count[2] >= 2 && ordinal[1] == ordinal[2];
-          2: found = open_count[1] == 0 && ordinal[1] > ordinal[2];
-          default: found = rollbacks[1] > 0 && decision_valid[1] === 1'b1 && decision_rollback[1] === 1'b1;
-        endcase
-      end while (!found && cycle - started < 400);
-      $display("%0d trial %0d: write at moment %0d (found %0d), core 1 in window %0d with %0d stores, core 2 in window %0d with %0d stores, %0d rollbacks so far",
-               cycle, trial, moment, found, ordinal[1], open_count[1], ordinal[2], open_count[2], rollbacks[1]);
-      rolled = rollbacks[1];
-      begin_pairing(32'h0);
-      started = cycle;
-      do begin
-        repeat (3) @(posedge apb_clk);
-        apb_read(REG_STATUS, status);
-        if (cycle - started > 8000)
-          fail($sformatf("review livelock, trial %0d: pairing change to 0 still pending %0d cycles after the write (STATUS %h), %0d rollbacks since the write; core 1 in window %0d with %0d stores, core 2 in window %0d with %0d stores",
-                         trial, cycle - started, status, rollbacks[1] - rolled, ordinal[1], open_count[1], ordinal[2], open_count[2]));
-      end while (status[0] !== 1'b0);
-      $display("measured: trial %0d change applied %0d cycles after the write, %0d rollbacks meanwhile", trial, cycle - started,
-               rollbacks[1] - rolled);
-      finish_pairing(32'h0);
-      wait_idle(4000);
-    end
-    finish_run();
   endtask
 
   // a pair dissolved as its last window is released. every store of the one-window program is taken
@@ -2988,33 +3060,83 @@ module fingerprint_checker_tb;
     finish_run();
   endtask
 
-  // rst_n pulses from 0.35 ns to 40 cycles: edges from the release to ready with the cores idle, then
-  // traffic on both pairs cut by pulses of a few cycles and by pulses shorter than a cycle
+  // pair A of cores 1 and 2 rolls back one-store windows until MISMATCH_A reads 3, and the interrupt is
+  // cleared. rst_n is then low for a pulse or 1 to 13 cycles at a random phase of apb_clk, against the
+  // exchange of counts in flight, and both cores show a differing one-store window from the drop of their
+  // ports on, so that it is taken at the first ready edge. that mismatch must read 1 in MISMATCH_A and set
+  // IRQ_STATUS
+  task automatic check_interrupt_after_resets(input int repeats);
+    logic [31:0] counted;
+    logic [31:0] status;
+    real rollback_ns;
+    real after_ns;
+    real by_ns;
+    real low_ns;
+    int length;
+    int edges;
+    int windows;
+    set_pairing(pairing_word(1, 1, 2, 0, 0, 0));
+    apb_write(REG_IRQ_ENABLE, 32'h1, 1'b0);
+    for (int c = 1; c < 3; c++) begin
+      profile(c, 1000, 0, 0, 0, 1000, 0, 1);
+      probe_permille[c] = 0;
+      gap_permille[c] = 0;
+      reset_length[c] = 1;
+    end
+    apb_read(REG_MISMATCH_A, counted);
+    windows = 0;
+    reset_state = 64'h1A7E_0000_0000_0000 ^ {32'h0, run_seed};
+    for (int trial = 0; trial < repeats; trial++) begin
+      watchdog_cycles = cycle + 4000;
+      while (counted < 3) begin
+        add_injection(2, 0, (5 + 7 * windows) % 64);
+        start_core(1, 32'h7C00 + windows, 1);
+        start_core(2, 32'h7C00 + windows, 1);
+        wait_rollback(1, rollback_ns);
+        wait_idle(2000);
+        counted = counted + 1;
+        windows = windows + 1;
+      end
+      wait_count_a(32'd3, $realtime, after_ns, by_ns);
+      apb_write(REG_IRQ_STATUS, 32'h1, 1'b0);
+      if (irq_error !== 1'b0)
+        fail("irq_error high after IRQ_STATUS was cleared");
+
+      length = reset_random() % 14;
+      low_ns = reset_low_ns(length);
+      for (int c = 1; c < 3; c++) begin
+        restart_after_reset[c] = 1;
+        reset_seed[c] = 32'h7D00 + trial;
+      end
+      add_injection(2, 0, (3 + 11 * trial) % 64);
+      random_fabric_reset(low_ns, 1'b1, edges);
+      note_ready(length, edges);
+      for (int c = 1; c < 3; c++)
+        restart_after_reset[c] = 0;
+      wait_rollback(1, rollback_ns);
+      wait_count_a(32'd1, rollback_ns, after_ns, by_ns);
+      apb_read(REG_IRQ_STATUS, status);
+      if (status[0] !== 1'b1 || irq_error !== 1'b1)
+        fail($sformatf("IRQ_STATUS %h and irq_error %b after the first mismatch since rst_n was low for %0s (%0.2f ns, repeat %0d), with MISMATCH_A 3 before the reset and 1 after it; expected bit 0 and irq_error set",
+                       status, irq_error, reset_name(length), low_ns, trial));
+      counted = 1;
+      wait_idle(2000);
+    end
+  endtask
+
+  // rst_n from a pulse between two clk edges to 40 cycles at random phases of apb_clk: edges from the
+  // release to ready with the cores idle, then traffic on both pairs cut by pulses of a few cycles and by
+  // pulses shorter than a cycle
   task automatic check_reset_pulses();
-    real lengths [5];
-    string names [5];
     real cuts [6];
     int edges;
-    int fewest;
-    int most;
-    watchdog_cycles = cycle + 15000;
-    lengths = '{0.35, 2.0 * period_ns, 3.0 * period_ns, 4.0 * period_ns, 40.0 * period_ns};
-    names = '{"0.35 ns", "2 cycles", "3 cycles", "4 cycles", "40 cycles"};
-    for (int i = 0; i < 5; i++) begin
-      fewest = NEVER;
-      most = 0;
+    watchdog_cycles = cycle + 70000;
+    for (int length = 0; length <= RESET_LENGTHS; length++) begin
       for (int k = 0; k < 8; k++) begin
-        @(posedge apb_clk);
-        #(1.25 * k);
-        pulse_fabric_reset(lengths[i], edges);
-        if (edges < fewest)
-          fewest = edges;
-        if (edges > most)
-          most = edges;
+        random_fabric_reset(reset_low_ns(length), 1'b0, edges);
+        note_ready(length, edges);
         wait_cycles(20);
       end
-      $display("reset to ready: rst_n low for %0s, every core port ready after clk edge %0d to %0d from the release (8 phases of apb_clk)",
-               names[i], fewest, most);
     end
 
     set_pairing(pairing_word(1, 0, 2, 1, 1, 3));
@@ -3039,7 +3161,7 @@ module fingerprint_checker_tb;
       reset_seed[1] = 32'hB3B3 + 2 * i;
       reset_seed[3] = 32'hB3B3 + 2 * i;
       $display("%0d rst_n low for %0.2f ns against traffic on both pairs", cycle, cuts[i]);
-      pulse_fabric_reset(cuts[i], edges);
+      pulse_fabric_reset(cuts[i], 1'b0, edges);
     end
     wait_idle(4000);
     for (int c = 0; c < CORES; c++)
@@ -3139,6 +3261,10 @@ module fingerprint_checker_tb;
         fail($sformatf("core %0d stores did not reach L2 after both resets", c));
     end
     check_reset_pulses();
+    check_interrupt_after_resets(200);
+    show_ready(0, 0, reset_name(0));
+    show_ready(1, 1, reset_name(1));
+    show_ready(2, RESET_LENGTHS, $sformatf("2 to %0d clk cycles", RESET_LENGTHS));
     finish_run();
   endtask
 
@@ -3165,6 +3291,9 @@ module fingerprint_checker_tb;
     if (!$value$plusargs("trace=%d", trace_cores))
       trace_cores = 0;
     ready_state = 64'h0123_4567_89AB_CDEF ^ {32'h0, run_seed};
+    reset_state = 64'h7E57_0000_0000_0000 ^ {32'h0, run_seed};
+    for (int length = 0; length <= RESET_LENGTHS; length++)
+      ready_resets[length] = 0;
     for (int p = 0; p < 2; p++) begin
       ready_mode[p] = 0;
       ready_permille[p] = 1000;
@@ -3249,13 +3378,10 @@ module fingerprint_checker_tb;
       regwrite_epoch[c] = 1'b0;
     end
 
-    // the review runs end in finish_run or fail, which stop the simulation
-    if (test_name == "review_livelock" || test_name == "review_mute_after_dissolve") begin
+    // the review run ends in finish_run or fail, which stop the simulation
+    if (test_name == "review_mute_after_dissolve") begin
       bench_reset();
-      if (test_name == "review_livelock")
-        run_review_livelock();
-      else
-        run_review_mute_after_dissolve();
+      run_review_mute_after_dissolve();
       forever
         @(posedge clk);
     end
