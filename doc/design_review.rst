@@ -3,8 +3,9 @@ Design review
 
 Each finding below is given with a concrete failing case, and the specification carries its fix. R1 to R16
 concern the architecture, R17 to R21 the design as built, R22 to R26 the second full pass and the
-floorplan change that followed it, R27 the final revision's load match, and R28 to R33 the change of the
-pairing handshake's resume step and its review. The last column names the testbench runs, models
+floorplan change that followed it, R27 the final revision's load match, R28 to R33 the change of the
+pairing handshake's resume step and its review, and R34 to R36 the review of the resume target cleared by a
+rollback and of the exchange fence after a fabric reset. The last column names the testbench runs, models
 and flow checks that exercise the case, which are described in the specification's verification section.
 
 .. list-table::
@@ -259,11 +260,13 @@ and flow checks that exercise the case, which are described in the specification
        it, so after every rollback one partner holds a target, the partners never stop at the same window
        and STATUS bit 0 stays set until ``rst_n``. The RTL before R28 fails the same way.
      - high
-     - Open. The proposed fix clears the resume target at a rollback and sends no resume to a pair from the
-       decision of a rollback until 15 cycles after it has arrived, which changes the partition and the top.
-     - ``review_livelock``, run by hand: it fails, a change still pending 8,060 cycles after the write with
-       336 rollbacks (core 2 inverts data bit 5 in every store). Clearing a target once reached cured one of
-       its trials and not the others, so step 2 needs a rule for this case
+     - Fixed. A rollback clears the partition's resume target, and the top restarts its 15-cycle settle time
+       after each rollback decision that it sends to an affected core (specification, section Pairing
+       change, step 2). Both partners then stop at the decided window, no resume computed from status before
+       the rollback follows it, and the change applies.
+     - pairing (a pair whose windows always mismatch, dissolved at several moments). Before the fix the case
+       failed with the change still pending 8,060 cycles after the write and 336 rollbacks (core 2 inverts
+       data bit 5 in every store). With it, 32 trials apply the change 127 to 256 cycles after the write
    * - R30
      - The last released stores are still between a partition's drain output and the top's release queue
        when both partitions show ``status_idle``, so the new pairing can be applied before the mute core's
@@ -298,3 +301,51 @@ and flow checks that exercise the case, which are described in the specification
        pauses them, and limits the equal-window test to old pairs of changed slots. The model's limits are
        stated with its results.
      - the specification's Pairing change and Murphi sections
+   * - R34
+     - The ``pairing`` run fails at cycle 5415 once a rollback clears the resume target, and passes on the RTL
+       before that change. Its case of a rollback while core 1 is resumed toward core 0's window 10 still
+       expects core 1 to keep its target, so that both cores reach window 10 paused. Under the new rule both
+       stop at window 5 and the change applies there, so core 1 takes stores in consecutive cycles at program
+       index 22. The interface document (``resume_valid``) and the specification's description of the run
+       still give the old rule.
+     - medium
+     - The case checks the new rule. Both cores stop at window 5 after the rollback, the change applies there,
+       and core 0's stores from program index 20 on reach L2 as those of an unpaired core. The ``resume_valid``
+       row and the run's description follow step 2. Worked cases without a fault: a resume that arrives one,
+       two or more cycles before the rollback or in its cycle, a rollback sent before the pause, a pair of a
+       middle and an end partition (decisions and commands share one pipeline, so their order holds at
+       both), a partner ahead held in mid-window, and rollbacks in a row, which restart the settle time only
+       a few times, because each one flushes both compare queues and leaves both partners stopped.
+     - pairing, ``review_livelock`` run by hand (32 trials pass)
+   * - R35
+     - The APB side's ``exchange_ready`` (``u_registers.fence[2]``) crosses to ``clk`` through
+       ``u_pairing.u_ready_sync``, but the functional constraints give a crossing exception only to the
+       handshake's request, status, acknowledge and pairing flops. With no other relation between the clocks,
+       timing treats the path as synchronous, with a setup requirement of 3 ps and a hold requirement of 0.
+       Two ASAP7 flops and an inverter with no wire give -126.2 ps of setup and +67.2 ps of hold at SS with
+       ideal clocks. A latency difference between the trees gives one check what it takes from the other, so
+       the sum of -59 ps means that no clock tree passes both.
+     - high
+     - ``u_registers.fence*`` joins the APB handshake cells in the constraints of both modes, with a one-period
+       maximum delay to ``clk`` and no hold check, as the acknowledge has. Its rise follows the last fall of
+       the acknowledge by a whole ``apb_clk`` cycle, so the bound keeps their order at the fabric side.
+     - top sign-off (setup at SS and hold at FF into ``u_pairing.u_ready_sync``), a timing run of the two
+       flops with the constraints' clocks
+   * - R36
+     - The ``fabric_reset`` run fails at cycle 1301 with the exchange fence. Core 0's store port is ready 88
+       cycles after the release of a 40-cycle reset, and the run requires the first store within 64. The
+       ``resets`` run now measures every core port ready after ``clk`` edge 80 to 91 for each length from
+       0.35 ns to 40 cycles, where the specification (implementation figures) and the integration notes
+       (Resets) give 36 to 45, and 36 to 58 after a 0.35 ns pulse. The fence counts from the release of the
+       APB side's reset synchronizer, so it adds 40 to 50 ns after every reset, long or short.
+     - medium
+     - The run's limit is raised to 100 cycles, and both documents give 80 to 91 edges for every length and
+       drop the reason given for slower short pulses. Worked cases of the fence without a fault: pulses of
+       0.35 ns and of one to three cycles at each phase of ``apb_clk``, an old request answered before,
+       during or after the pulse, a metastable first stage in the fabric reset's APB synchronizer, the
+       request synchronizer and the ready synchronizer, an APB reset alone during the count, both resets in
+       either order of release, and a stopped ``apb_clk``, which keeps the ports in reset until it runs.
+     - fabric_reset, resets, ``review_reset_exchange`` run by hand: 198 pulses of 0.35, 0.94 and 1.87 ns
+       spread over the ``apb_clk`` period and the steps of the exchange in flight, each followed by a
+       mismatch that must set IRQ_STATUS. It passes with the fence and fails without it (trial 44,
+       IRQ_STATUS 0 with the ports ready after ``clk`` edge 13)

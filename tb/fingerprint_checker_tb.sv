@@ -2617,6 +2617,68 @@ module fingerprint_checker_tb;
     finish_run();
   endtask
 
+  // a short fabric reset against the exchange in flight. pair A's count crossed as 1 before each reset, and
+  // the first store after it mismatches, so the count that crosses next is 1 again. it must set IRQ_STATUS,
+  // which fails if an acknowledge given before the reset has answered the first request after it
+  task automatic run_review_reset_exchange();
+    real lengths [3];
+    logic [31:0] counted;
+    logic [31:0] status;
+    real rollback_ns;
+    real after_ns;
+    real by_ns;
+    real phase_ns;
+    int edges;
+    watchdog_cycles = 190000;
+    lengths = '{0.35, period_ns, 2.0 * period_ns};
+    review_trials(198);
+    set_pairing(pairing_word(1, 1, 2, 0, 0, 0));
+    apb_write(REG_IRQ_ENABLE, 32'h1, 1'b0);
+    for (int c = 1; c < 3; c++) begin
+      profile(c, 1000, 0, 0, 0, 1000, 0, 1);
+      probe_permille[c] = 0;
+      gap_permille[c] = 0;
+    end
+    add_injection(2, 0, 3);
+    start_core(1, 32'h7C00, 1);
+    start_core(2, 32'h7C00, 1);
+    wait_rollback(1, rollback_ns);
+    wait_count_a(32'd1, rollback_ns, after_ns, by_ns);
+    wait_idle(2000);
+
+    for (int trial = first_trial; trial < first_trial + trial_count; trial++) begin
+      apb_write(REG_IRQ_STATUS, 32'h1, 1'b0);
+      apb_read(REG_MISMATCH_A, counted);
+      if (counted !== 32'd1)
+        fail($sformatf("trial %0d: MISMATCH_A reads %0d before the reset, expected 1", trial, counted));
+      for (int c = 0; c < CORES; c++) begin
+        restart_after_reset[c] = c == 1 || c == 2;
+        reset_seed[c] = 32'h7C01 + trial;
+        reset_length[c] = 1;
+      end
+      add_injection(2, 0, 5 + trial % 100);
+
+      // the pulse starts on a clk edge. the exchange runs on apb_clk edges, so the wait moves the pulse across
+      // both the apb_clk period and the steps of the exchange
+      phase_ns = 0.45 * (trial % 22) + 0.13 * (trial % 5);
+      repeat (1 + trial % 7) @(posedge apb_clk);
+      #(phase_ns);
+      pulse_fabric_reset(lengths[(trial / 22) % 3], edges);
+      wait_rollback(1, rollback_ns);
+      wait_count_a(32'd1, rollback_ns, after_ns, by_ns);
+      apb_read(REG_IRQ_STATUS, status);
+      $display("trial %0d: rst_n low %0.2f ns, %0.2f ns after an apb_clk edge, ports ready after clk edge %0d, IRQ_STATUS %0d",
+               trial, lengths[(trial / 22) % 3], phase_ns, edges, status[0]);
+      if (status[0] !== 1'b1 || irq_error !== 1'b1)
+        fail($sformatf("trial %0d: IRQ_STATUS %h and irq_error %b after the first mismatch since a fabric reset of %0.2f ns, expected both set",
+                       trial, status, irq_error, lengths[(trial / 22) % 3]));
+      for (int c = 0; c < CORES; c++)
+        restart_after_reset[c] = 0;
+      wait_idle(2000);
+    end
+    finish_run();
+  endtask
+
   task automatic run_held();
     injection_t injection;
     int low_tails;
@@ -3250,10 +3312,12 @@ module fingerprint_checker_tb;
     end
 
     // the review runs end in finish_run or fail, which stop the simulation
-    if (test_name == "review_livelock" || test_name == "review_mute_after_dissolve") begin
+    if (test_name == "review_livelock" || test_name == "review_mute_after_dissolve" || test_name == "review_reset_exchange") begin
       bench_reset();
       if (test_name == "review_livelock")
         run_review_livelock();
+      else if (test_name == "review_reset_exchange")
+        run_review_reset_exchange();
       else
         run_review_mute_after_dissolve();
       forever
