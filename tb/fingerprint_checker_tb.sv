@@ -2735,7 +2735,7 @@ module fingerprint_checker_tb;
       phase_ns = 0.45 * (trial % 22) + 0.13 * (trial % 5);
       repeat (1 + trial % 7) @(posedge apb_clk);
       #(phase_ns);
-      pulse_fabric_reset(lengths[(trial / 22) % 3], edges);
+      pulse_fabric_reset(lengths[(trial / 22) % 3], 1'b0, edges);
       wait_rollback(1, rollback_ns);
       wait_count_a(32'd1, rollback_ns, after_ns, by_ns);
       apb_read(REG_IRQ_STATUS, status);
