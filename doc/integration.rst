@@ -405,10 +405,10 @@ request from before it reaches L2.
 
 The cores must be reset with ``rst_n``, because a core that waits for a decision across a fabric reset would
 wait forever. Counting the first ``clk`` edge after the release of ``rst_n`` as 1, the core ports are ready
-again from edge 36 to 45 after an assertion of 2 cycles or more, and from edge 36 to 58 after a pulse
-shorter than a cycle, the pairing reload included (``resets`` run, 8 phases of ``apb_clk`` against ``clk``).
-A short pulse can take longer because the APB side then sees the exchange request fall only through its
-synchronizer. ``apb_pready`` is high from the third ``apb_clk`` edge after the release of ``apb_rst_n``,
+again from edge 80 to 91 after an assertion of any length, from a pulse between two ``clk`` edges to 40
+cycles, the pairing reload included (``resets`` run, 528 resets at random phases of ``apb_clk``). Most of
+that time is the APB side's wait of three ``apb_clk`` edges after its own reset synchronizer has released,
+before the first exchange. ``apb_pready`` is high from the third ``apb_clk`` edge after the release of ``apb_rst_n``,
 counted the same way. The edges at which the ports drop, and what a reset of one domain alone does, are
 given in the interface document, section Handshakes, and in the specification, section Reset of one
 domain.

@@ -29,6 +29,7 @@ module apb_registers_reset_tb;
   logic [80:0] exchange_status;
   logic        exchange_acknowledge;
   logic [11:0] exchange_pairing;
+  logic        exchange_ready;
 
   // reset synchronizers as the top has them
   logic fabric_sync_rst_n;
