@@ -1018,10 +1018,16 @@ A run is selected with ``+test=NAME`` and ``+seed=N``, and ``workload`` is the d
    * - ``pairing``
      - Refused PAIRING writes and their PSLVERR, unmapped addresses, a swap of pair A and a split of pair B
        under store traffic and L2 backpressure, a write refused while the change is pending, and cores 2
-       and 3 paired again. A rollback while core 1 is resumed toward core 0's window, after which core 0 is
-       resumed behind core 1 and never opens a window past it. Pair A dissolved while core 1 is held in
-       mid-window by its buffer (three windows of 20 stores and 4 open, two of 31 and 2 open) or by 4
-       waiting reads, with core 2 idle: the change must complete and both cores' stores reach L2.
+       and 3 paired again. Pair A (core 1 vocal, core 0 mute) dissolved with core 0 stopped at window 10
+       and core 1 resumed from window 5 toward it, when a difference in core 1's window 5 rolls both back.
+       Both cores must stop at window 5 and the change must apply there, so each core replays window 5 at
+       one store per cycle, and core 0's stores from that window on must reach L2 as those of an unpaired
+       core. Pair A dissolved while core 1 is held in mid-window by its buffer (three windows of 20 stores
+       and 4 open, two of 31 and 2 open) or by 4 waiting reads, with core 2 idle: the change must complete
+       and both cores' stores reach L2. Pair A of cores 1 and 2 dissolved in 96 trials while core 2
+       inverts data bit 5 of every store, so that every window rolls back, with core 2 showing stores in
+       60 to 100% of cycles and the write 10 to 160 cycles after the start. The change must apply within
+       4,000 cycles of the write, and both cores must release windows after it.
    * - ``l2port``
      - All cores through port 0 while port 1 is stalled. Then port 1 holds mute reads while two vocal
        cores start on port 0, and after port 1 recovers cores 0 and 2 must each take at least 540 stores in

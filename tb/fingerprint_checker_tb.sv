@@ -2395,8 +2395,7 @@ module fingerprint_checker_tb;
     int arrived [2];
     int taken [2];
     int taken_cycle [2];
-    int early;
-    int held_from;
+    int resumed_pc;
     watchdog_cycles = 12000;
 
     // refused and ignored writes
@@ -2471,17 +2470,16 @@ module fingerprint_checker_tb;
     apb_expect(REG_STATUS, {27'h0, 4'b1111, 1'b0}, 32'h1F);
 
     // rollback while core 1 is resumed toward core 0's window
-    // the rollback moves both back to window 5 and core 0 stops there behind core 1, which keeps its
-    // target of window 10. core 0 is then resumed toward core 1's window while core 1 still runs,
-    // never opens a window beyond core 1's, and both reach window 10 while still paused. core 0's
-    // stores up to program index 40 stay mute
+    // core 1 stops at window 5 behind core 0 at window 10 and is resumed toward it, and its window 5
+    // mismatches. the rollback clears the target and moves both back to window 5, where both stop and the
+    // change applies. core 0's stores up to program index 20 stay mute
     for (int c = 0; c < 2; c++) begin
       profile(c, 1000, 0, 0, 0, 0, 0, 1);
       last_every[c] = 4;
       last_until[c] = 200;
       probe_permille[c] = 0;
       gap_permille[c] = 0;
-      old_roles_until[c] = 40;
+      old_roles_until[c] = 20;
     end
     halt_pc[0] = 40;
     halt_pc[1] = 18;
@@ -2511,7 +2509,10 @@ module fingerprint_checker_tb;
     wait_cycles(4);
     halt_pc[1] = -1;
     started = cycle;
+    resumed_pc = pc[1];
     while (rollbacks[0] == rolled_before) begin
+      if (rollbacks[1] == rolled_before)
+        resumed_pc = pc[1];
       wait_cycles(1);
       if (cycle - started > 1000)
         fail("no rollback for the difference in core 1's window 5");
@@ -2519,54 +2520,50 @@ module fingerprint_checker_tb;
     if (rollbacks[1] != rollbacks[0] || ordinal[0] != 5 || ordinal[1] != 5)
       fail($sformatf("the rollback left core 0 in window %0d and core 1 in window %0d (%0d and %0d rollbacks), expected both in window 5",
                      ordinal[0], ordinal[1], rollbacks[0] - rolled_before, rollbacks[1] - rolled_before));
-    early = 0;
+    $display("measured: core 1 resumed toward window 10 had reached program index %0d when the rollback for window 5 came",
+             resumed_pc);
+    halt_pc[0] = -1;
+
+    // the store ports take at most one transfer every other cycle while paused, so each core must
+    // replay window 5 (program index 20 to 23) in four cycles in a row, once the change has applied
     for (int c = 0; c < 2; c++) begin
-      taken_cycle[c] = -2;
       taken[c] = stores_accepted[c];
+      taken_cycle[c] = -1;
     end
-
-    // core 1 waits inside window 7 for a while, so that core 0 catches up and must stop at window 7
-    halt_pc[1] = 30;
-    held_from = -1;
-    while (pc[0] < 40 || pc[1] < 40) begin
+    started = cycle;
+    while (stores_accepted[0] - taken[0] < 4 || stores_accepted[1] - taken[1] < 4) begin
       wait_cycles(1);
-      if (pc[1] == 30 && held_from < 0)
-        held_from = cycle;
-      if (held_from >= 0 && cycle - held_from == 150)
-        halt_pc[1] = -1;
-      if (ordinal[0] > ordinal[1])
-        fail($sformatf("core 0 opened window %0d past core 1's window %0d while resumed toward it", ordinal[0], ordinal[1]));
-
-      // the store ports take at most one transfer every other cycle while paused, so two in a row
-      // below program index 40 mean that the change was applied short of window 10
       for (int c = 0; c < 2; c++) begin
-        if (stores_accepted[c] != taken[c]) begin
-          if (c == 0 && pc[1] < 40)
-            early = early + 1;
-          if (taken_cycle[c] == cycle - 1)
-            fail($sformatf("core %0d took stores in cycles %0d and %0d while the cores were short of window 10 and so still paused (program index %0d)",
-                           c, cycle - 1, cycle, pc[c]));
+        if (taken_cycle[c] < 0 && stores_accepted[c] != taken[c]) begin
           taken_cycle[c] = cycle;
-          taken[c] = stores_accepted[c];
+          if (pc[c] != 21)
+            fail($sformatf("core %0d took program index %0d first after the rollback, expected 20, the start of window 5",
+                           c, pc[c] - 1));
         end
+        if (taken_cycle[c] >= 0 && stores_accepted[c] - taken[c] < 4
+            && stores_accepted[c] - taken[c] != cycle - taken_cycle[c] + 1)
+          fail($sformatf("core %0d took no store in cycle %0d after program index %0d, so its port was still paused after the rollback, which must leave both cores stopped at window 5 until the change applies there",
+                         c, cycle, pc[c] - 1));
       end
       if (cycle - started > 2000)
-        fail($sformatf("cores 0 and 1 not both at window 10 %0d cycles after the rollback (core 0 at program index %0d, core 1 at %0d)",
-                       cycle - started, pc[0], pc[1]));
+        fail($sformatf("cores 0 and 1 took %0d and %0d stores in the %0d cycles after the rollback (core 0 at program index %0d, core 1 at %0d)",
+                       stores_accepted[0] - taken[0], stores_accepted[1] - taken[1], cycle - started, pc[0], pc[1]));
     end
-    $display("measured: core 0 took %0d of its 20 replayed stores while core 1 still ran toward window 10", early);
-    if (early == 0)
-      fail("core 0, stopped behind core 1 after the rollback, was not resumed until core 1 had reached window 10");
+    $display("measured: after the rollback core 0 replayed window 5 from %0d cycles and core 1 from %0d cycles on",
+             taken_cycle[0] - started, taken_cycle[1] - started);
     finish_pairing(word);
-    if (pc[0] != 40 || rollbacks[0] != rolled_before + 1 || rollbacks[1] != rollbacks[0])
-      fail($sformatf("after the change core 0 is at program index %0d with %0d rollbacks and core 1 with %0d, expected index 40 and one rollback each",
-                     pc[0], rollbacks[0] - rolled_before, rollbacks[1] - rolled_before));
-    halt_pc[0] = -1;
+    if (rollbacks[0] != rolled_before + 1 || rollbacks[1] != rollbacks[0])
+      fail($sformatf("after the change core 0 has %0d rollbacks and core 1 %0d, expected one each",
+                     rollbacks[0] - rolled_before, rollbacks[1] - rolled_before));
     wait_idle(3000);
 
-    // core 0 was mute up to program index 40 and unpaired after it, core 1 vocal throughout
-    if (stores_arrived[0] - arrived[0] != 80 || stores_arrived[1] - arrived[1] != 120)
-      fail($sformatf("%0d stores of core 0 and %0d of core 1 reached L2, expected 80 and 120",
+    // core 0 was mute up to program index 20 and unpaired after it, core 1 vocal and then unpaired. the
+    // wait above leaves out core 0's stores taken before the roles were known
+    started = cycle;
+    while (stores_arrived[0] - arrived[0] < 100 && cycle - started < 2000)
+      wait_cycles(1);
+    if (stores_arrived[0] - arrived[0] != 100 || stores_arrived[1] - arrived[1] != 120)
+      fail($sformatf("%0d stores of core 0 and %0d of core 1 reached L2, expected 100 and 120",
                      stores_arrived[0] - arrived[0], stores_arrived[1] - arrived[1]));
 
     // pair A dissolved against held windows: a full buffer twice, then a full read queue
