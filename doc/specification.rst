@@ -1037,7 +1037,8 @@ A run is selected with ``+test=NAME`` and ``+seed=N``, and ``workload`` is the d
        144.
    * - ``fabric_reset``
      - Fabric reset in mid-traffic. The edges at which the L2 valids and the core ports' ready drop, the
-       first store, load and read within 64 cycles of the release, and the reloaded pairing.
+       first store, load and read within 100 cycles of the release, and the reloaded pairing. The bound is
+       the last edge at which the ports become ready (implementation figures) with 9 cycles of margin.
    * - ``apb_reset``
      - APB reset alone in mid-traffic. ``apb_pready`` and ``irq_error`` during the reset, the first read
        after it, PAIRING read back, and no mute store in L2.

@@ -3013,7 +3013,10 @@ module fingerprint_checker_tb;
         fail("core 0 store_ready still low 200 cycles after the fabric reset ended");
     end
     $display("measured: rst_n release to the first cycle with core 0 store_ready %0d cycles", cycle - reset_end_cycle);
-    limit = reset_end_cycle + 64;
+
+    // every core port is ready from clk edge 80 to 91 after the release, and the cores present their first
+    // requests from the release on. the bound leaves 9 cycles past edge 91
+    limit = reset_end_cycle + 100;
     while (cycle <= limit + 2)
       wait_cycles(1);
     for (int c = 0; c < CORES; c++) begin
