@@ -1048,9 +1048,13 @@ A run is selected with ``+test=NAME`` and ``+seed=N``, and ``workload`` is the d
    * - ``resets``
      - Three mismatches, then a PAIRING write during a fabric reset, which the reload must apply and which
        leaves the mismatch counts cleared. Both resets together must unpair every core in either order of
-       release. The time to ready after ``rst_n`` of 0.35 ns and of 2, 3, 4 and 40 cycles, then pulses of
-       2, 3 and 4 cycles and shorter than a cycle under traffic of both pairs: no request presented before
-       a reset may reach L2 after it.
+       release. ``rst_n`` low for a pulse between two ``clk`` edges and for each length from 1 to 40
+       cycles, eight times each at random phases of ``apb_clk`` with the cores idle, then pulses of 2, 3
+       and 4 cycles and of 0.35 ns under traffic of both pairs: no request presented before a reset may
+       reach L2 after it. Last, 64 fabric resets of a pulse or 1 to 13 cycles at random phases of
+       ``apb_clk``, each against the exchange of pair A's count of 3 and followed by a mismatch at the
+       first ready edge, which must read 1 in MISMATCH_A and set IRQ_STATUS and ``irq_error``. The edge
+       from which every core store port is ready again is measured after each of these resets.
    * - ``held``
      - Full and wrapped buffers with many held stores matching one load, injected mismatches and full L2
        stalls. The youngest hit, ``forward_multiple`` and ``forward_open`` must follow the held stores.
@@ -1173,10 +1177,10 @@ The following figures depend on the RTL or the flow. Each measured value names t
 
    * - Figure
      - Value
-   * - ``clk`` edge after ``rst_n`` release at the pin from which every core port is ready, counting the
-       first edge after the release as 1
-     - 36 to 45 after an assertion of 2, 3, 4 or 40 cycles, 36 to 58 after a 0.35 ns pulse, pairing reload
-       included, ``resets`` run over 8 phases of ``apb_clk`` against ``clk``
+   * - ``clk`` edge after ``rst_n`` release at the pin from which every core store port is ready,
+       counting the first edge after the release as 1
+     - 80 to 91 after every assertion from a pulse between two ``clk`` edges to 40 cycles, pairing reload
+       and ``exchange_ready`` included, ``resets`` run (392 resets at random phases of ``apb_clk``)
    * - ``apb_clk`` edge after ``apb_rst_n`` release at the pin from which ``apb_pready`` is high
      - the third, counting the first edge after the release as 1, from the RTL (two synchronizer stages
        and the ready register)

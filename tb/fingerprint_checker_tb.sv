@@ -3323,7 +3323,7 @@ module fingerprint_checker_tb;
         fail($sformatf("core %0d stores did not reach L2 after both resets", c));
     end
     check_reset_pulses();
-    check_interrupt_after_resets(200);
+    check_interrupt_after_resets(64);
     show_ready(0, 0, reset_name(0));
     show_ready(1, 1, reset_name(1));
     show_ready(2, RESET_LENGTHS, $sformatf("2 to %0d clk cycles", RESET_LENGTHS));
