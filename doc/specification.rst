@@ -1059,9 +1059,13 @@ A run is selected with ``+test=NAME`` and ``+seed=N``, and ``workload`` is the d
      - Full and wrapped buffers with many held stores matching one load, injected mismatches and full L2
        stalls. The youngest hit, ``forward_multiple`` and ``forward_open`` must follow the held stores.
 
-All twelve runs pass on the base and the final RTL. Two more runs, ``review_livelock`` and
-``review_mute_after_dissolve``, test findings R29 and R30 of the design review and are run by hand, outside
-the sign-off bench. ``review_livelock`` fails (see R29). The bench has been seen to fail on
+All twelve runs pass on the base and the final RTL. Two more runs, ``review_mute_after_dissolve`` and
+``review_reset_exchange``, test findings R30 and R36 of the design review and are run by hand, outside the
+sign-off bench. ``review_mute_after_dissolve`` dissolves pair A of cores 1 and 2 in 216 trials that sweep
+the write over the release of the pair's last window, and no store of the mute core may reach L2.
+``review_reset_exchange`` pulses ``rst_n`` for 0.35 ns, one cycle or two cycles in 198 trials spread over
+the ``apb_clk`` period and the steps of the exchange in flight, and the first mismatch after each pulse
+must set IRQ_STATUS. Both pass. The bench has been seen to fail on
 altered copies of the RTL with these faults: a mute store sent to L2, pair order ignored, wrong forward
 data, one core on both ports, no rollback, ``regwrite_ready`` driven high, no PSLVERR, a table limit of 15,
 an undecided limit of 1 (store rate 0.30), ``load_ready`` high in reset, and mismatch counts not cleared by
