@@ -378,8 +378,9 @@ connect only to the top, are in the ``clk`` domain and are registered at the par
      - in
      - 1
      - While paused, accept stores again until ``status_window`` equals ``resume_window`` with the open
-       window empty, then stop again. The target stays set until it is reached, also across a rollback,
-       and is cleared by ``restart`` or by ``pause`` falling.
+       window empty, then stop again. The target stays set until it is reached, and is cleared by a
+       rollback, by ``restart`` or by ``pause`` falling. After a rollback the partition stops at the
+       decided window.
    * - ``resume_window``
      - in
      - 5
