@@ -1018,10 +1018,16 @@ A run is selected with ``+test=NAME`` and ``+seed=N``, and ``workload`` is the d
    * - ``pairing``
      - Refused PAIRING writes and their PSLVERR, unmapped addresses, a swap of pair A and a split of pair B
        under store traffic and L2 backpressure, a write refused while the change is pending, and cores 2
-       and 3 paired again. A rollback while core 1 is resumed toward core 0's window, after which core 0 is
-       resumed behind core 1 and never opens a window past it. Pair A dissolved while core 1 is held in
-       mid-window by its buffer (three windows of 20 stores and 4 open, two of 31 and 2 open) or by 4
-       waiting reads, with core 2 idle: the change must complete and both cores' stores reach L2.
+       and 3 paired again. Pair A (core 1 vocal, core 0 mute) dissolved with core 0 stopped at window 10
+       and core 1 resumed from window 5 toward it, when a difference in core 1's window 5 rolls both back.
+       Both cores must stop at window 5 and the change must apply there, so each core replays window 5 at
+       one store per cycle, and core 0's stores from that window on must reach L2 as those of an unpaired
+       core. Pair A dissolved while core 1 is held in mid-window by its buffer (three windows of 20 stores
+       and 4 open, two of 31 and 2 open) or by 4 waiting reads, with core 2 idle: the change must complete
+       and both cores' stores reach L2. Pair A of cores 1 and 2 dissolved in 96 trials while core 2
+       inverts data bit 5 of every store, so that every window rolls back, with core 2 showing stores in
+       60 to 100% of cycles and the write 10 to 160 cycles after the start. The change must apply within
+       4,000 cycles of the write, and both cores must release windows after it.
    * - ``l2port``
      - All cores through port 0 while port 1 is stalled. Then port 1 holds mute reads while two vocal
        cores start on port 0, and after port 1 recovers cores 0 and 2 must each take at least 540 stores in
@@ -1031,7 +1037,8 @@ A run is selected with ``+test=NAME`` and ``+seed=N``, and ``workload`` is the d
        144.
    * - ``fabric_reset``
      - Fabric reset in mid-traffic. The edges at which the L2 valids and the core ports' ready drop, the
-       first store, load and read within 64 cycles of the release, and the reloaded pairing.
+       first store, load and read within 100 cycles of the release, and the reloaded pairing. The bound is
+       the last edge at which the ports become ready (implementation figures) with 9 cycles of margin.
    * - ``apb_reset``
      - APB reset alone in mid-traffic. ``apb_pready`` and ``irq_error`` during the reset, the first read
        after it, PAIRING read back, and no mute store in L2.
@@ -1041,16 +1048,24 @@ A run is selected with ``+test=NAME`` and ``+seed=N``, and ``workload`` is the d
    * - ``resets``
      - Three mismatches, then a PAIRING write during a fabric reset, which the reload must apply and which
        leaves the mismatch counts cleared. Both resets together must unpair every core in either order of
-       release. The time to ready after ``rst_n`` of 0.35 ns and of 2, 3, 4 and 40 cycles, then pulses of
-       2, 3 and 4 cycles and shorter than a cycle under traffic of both pairs: no request presented before
-       a reset may reach L2 after it.
+       release. ``rst_n`` low for a pulse between two ``clk`` edges and for each length from 1 to 40
+       cycles, eight times each at random phases of ``apb_clk`` with the cores idle, then pulses of 2, 3
+       and 4 cycles and of 0.35 ns under traffic of both pairs: no request presented before a reset may
+       reach L2 after it. Last, 64 fabric resets of a pulse or 1 to 13 cycles at random phases of
+       ``apb_clk``, each against the exchange of pair A's count of 3 and followed by a mismatch at the
+       first ready edge, which must read 1 in MISMATCH_A and set IRQ_STATUS and ``irq_error``. The edge
+       from which every core store port is ready again is measured after each of these resets.
    * - ``held``
      - Full and wrapped buffers with many held stores matching one load, injected mismatches and full L2
        stalls. The youngest hit, ``forward_multiple`` and ``forward_open`` must follow the held stores.
 
-All twelve runs pass on the base and the final RTL. Two more runs, ``review_livelock`` and
-``review_mute_after_dissolve``, test findings R29 and R30 of the design review and are run by hand, outside
-the sign-off bench. ``review_livelock`` fails (see R29). The bench has been seen to fail on
+All twelve runs pass on the base and the final RTL. Two more runs, ``review_mute_after_dissolve`` and
+``review_reset_exchange``, test findings R30 and R36 of the design review and are run by hand, outside the
+sign-off bench. ``review_mute_after_dissolve`` dissolves pair A of cores 1 and 2 in 216 trials that sweep
+the write over the release of the pair's last window, and no store of the mute core may reach L2.
+``review_reset_exchange`` pulses ``rst_n`` for 0.35 ns, one cycle or two cycles in 198 trials spread over
+the ``apb_clk`` period and the steps of the exchange in flight, and the first mismatch after each pulse
+must set IRQ_STATUS. Both pass. The bench has been seen to fail on
 altered copies of the RTL with these faults: a mute store sent to L2, pair order ignored, wrong forward
 data, one core on both ports, no rollback, ``regwrite_ready`` driven high, no PSLVERR, a table limit of 15,
 an undecided limit of 1 (store rate 0.30), ``load_ready`` high in reset, and mismatch counts not cleared by
@@ -1166,10 +1181,10 @@ The following figures depend on the RTL or the flow. Each measured value names t
 
    * - Figure
      - Value
-   * - ``clk`` edge after ``rst_n`` release at the pin from which every core port is ready, counting the
-       first edge after the release as 1
-     - 36 to 45 after an assertion of 2, 3, 4 or 40 cycles, 36 to 58 after a 0.35 ns pulse, pairing reload
-       included, ``resets`` run over 8 phases of ``apb_clk`` against ``clk``
+   * - ``clk`` edge after ``rst_n`` release at the pin from which every core store port is ready,
+       counting the first edge after the release as 1
+     - 80 to 91 after every assertion from a pulse between two ``clk`` edges to 40 cycles, pairing reload
+       and ``exchange_ready`` included, ``resets`` run (392 resets at random phases of ``apb_clk``)
    * - ``apb_clk`` edge after ``apb_rst_n`` release at the pin from which ``apb_pready`` is high
      - the third, counting the first edge after the release as 1, from the RTL (two synchronizer stages
        and the ready register)
