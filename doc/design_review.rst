@@ -266,7 +266,7 @@ and flow checks that exercise the case, which are described in the specification
        the rollback follows it, and the change applies.
      - pairing (a pair whose windows always mismatch, dissolved at several moments). Before the fix the case
        failed with the change still pending 8,060 cycles after the write and 336 rollbacks (core 2 inverts
-       data bit 5 in every store). With it, 32 trials apply the change 127 to 256 cycles after the write
+       data bit 5 in every store). With it, the 96 trials of the run apply the change 127 to 256 cycles after the write
    * - R30
      - The last released stores are still between a partition's drain output and the top's release queue
        when both partitions show ``status_idle``, so the new pairing can be applied before the mute core's
@@ -316,7 +316,8 @@ and flow checks that exercise the case, which are described in the specification
        middle and an end partition (decisions and commands share one pipeline, so their order holds at
        both), a partner ahead held in mid-window, and rollbacks in a row, which restart the settle time only
        a few times, because each one flushes both compare queues and leaves both partners stopped.
-     - pairing, ``review_livelock`` run by hand (32 trials pass)
+     - pairing (96 trials of a pair that mismatches in every window, dissolved 10 to 160 cycles after the
+       start)
    * - R35
      - The APB side's ``exchange_ready`` (``u_registers.fence[2]``) crosses to ``clk`` through
        ``u_pairing.u_ready_sync``, but the functional constraints give a crossing exception only to the

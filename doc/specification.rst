@@ -1146,8 +1146,8 @@ it deadlocks: the partner ahead holds 3 stores with a window closed and undecide
 stopped and never resumed. The state count of that run varies with the threads' timing. With the
 short-window switch settled at its window instead of after the release of the windows before it, the
 protocol model reports partners that close a window at different stores. Without the repeated resume step
-it reports a deadlock. With the resume target kept across a rollback, the earlier rule, it reports no error,
-because the livelock of that rule on a pair that mismatches in every window is not a deadlock. The window
+it reports a deadlock. With the resume target kept across a rollback it reports no error, because the
+livelock that this allows on a pair that mismatches in every window is not a deadlock. The window
 buffer model reports an invariant failure when ready does not count the store stage and when a store in the
 rollback cycle is kept. These rules are stated above.
 
