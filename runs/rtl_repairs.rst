@@ -93,3 +93,69 @@ the release build's clocked top lists the pin's reach as the waivers now name it
    func  rst_n  asynchronous  u_pairing.u_acknowledge_sync.first_stage   clk      reset/rst_n#2
 
 Not run: a gate-level simulation with delays, which is where a partial load would show.
+
+Exchange after a short fabric reset
+-----------------------------------
+
+Once the request synchronizer was cleared only with the crossing registers, a fabric reset alone left it
+holding the exchange request from before the reset for up to two ``apb_clk`` edges. The fabric raised its
+first request four cycles after the reset and took the APB side's acknowledge of the old request as the
+answer. The APB side loaded the status word of before the reset (the count 3 with ``status_valid`` 1) into
+its copies, so the next count of 1 set nothing. The ``resets`` run now repeats the case 64 times: pairing
+0x0013, three mismatches counted and IRQ_STATUS cleared, ``rst_n`` low for a pulse between two ``clk`` edges
+or 1 to 13 cycles at a random time against ``apb_clk``, then one mismatching window. Bench lines of the
+commit before the repair (7721c58) and after it (commit 53c8e8b)::
+
+   before: BENCH FAIL resets cycle 54328: IRQ_STATUS 00000000 and irq_error 0 after the first mismatch since
+           rst_n was low for a pulse between two clk edges (0.07 ns, repeat 9), with MISMATCH_A 3 before the
+           reset and 1 after it; expected bit 0 and irq_error set
+   after:  BENCH PASS
+
+In 200 repeats of the case, 13 failed before the repair. The APB side now raises ``exchange_ready`` three
+``apb_clk`` edges after its synchronizer of ``rst_n`` has released, by when its request synchronizer has
+emptied and any acknowledge of the old request has fallen, and the fabric raises its first request only
+when the synchronized ready shows. This moved the time to ready, counted from the first ``clk`` edge after
+the release as 1 (``resets`` run, 8 resets of each length at random phases of ``apb_clk``, and the 64
+repeats):
+
+==================================  ==================  ==============
+``rst_n`` low                       before the repair   after it
+==================================  ==================  ==============
+pulse between two ``clk`` edges     edge 12 to 68       edge 81 to 91
+1 cycle                             edge 12 to 62       edge 83 to 91
+2 to 40 cycles                      edge 12 to 66       edge 80 to 91
+==================================  ==================  ==============
+
+Edges 12 to 26 before the repair are the fault itself, the first exchange ending at once on the old
+acknowledge. The ``fabric_reset`` run's bound on the first access after a reset went from 64 to 100 cycles.
+The review of the fence (design review R35) found that the new crossing had no constraint, and the timing
+run of two flops with the constraints' clocks gave -126.2 ps of setup at SS. ``u_registers.fence*`` now
+joins the APB handshake cells in both modes' constraints.
+
+Pairing change on a pair that mismatches in every window
+--------------------------------------------------------
+
+Design review R29, open in release 1.2. The resume target survived a rollback, so after each rollback one
+partner ran through the rolled-back window again toward a target while the other waited, and the pair never
+stood at one window with no decision in flight. The ``pairing`` run now dissolves such a pair (core 2
+inverts data bit 5 of every store, core 2 presents a store in 60% to 100% of cycles, the write 10 to 160
+cycles after the start) in 96 trials::
+
+   before: BENCH FAIL pairing cycle 24776: pairing change to 0 of a pair that mismatches every window (trial
+           17, core 2 showing stores in 60% of cycles, write 36 cycles after the start) still pending 4030
+           cycles after the write (STATUS 0000000d), 150 rollbacks since the write; core 1 in window 1 with 5
+           stores, core 2 in window 1 with 2 stores
+   after:  BENCH PASS, each change applied 127 to 256 cycles after the write with 3 to 7 rollbacks
+
+Trials 17, 33, 55, 82, 90 and 92 failed before the repair. A rollback now clears the partition's resume target
+(``window_control``), and the top restarts its 15-cycle settle time after each rollback that it sends to an
+affected core (``pairing_control``). The run's earlier case of a rollback while core 1 is resumed toward core
+0's window 10 now checks that both cores stop at window 5 and that the change applies there. With the target
+kept it fails::
+
+   BENCH FAIL pairing cycle 5345: core 1 took no store in cycle 5345 after program index 20, so its port was
+   still paused after the rollback
+
+The Python reference model clears the target on a rollback, and its test of the case fails with the old rule.
+The Murphi protocol model's pairing configuration has 2,056,064 states with no error, and the old resume rule
+still deadlocks as required. The changed rules were reviewed as design review R34 to R36.
