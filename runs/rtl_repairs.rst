@@ -103,8 +103,8 @@ first request four cycles after the reset and took the APB side's acknowledge of
 answer. The APB side loaded the status word of before the reset (the count 3 with ``status_valid`` 1) into
 its copies, so the next count of 1 set nothing. The ``resets`` run now repeats the case 64 times: pairing
 0x0013, three mismatches counted and IRQ_STATUS cleared, ``rst_n`` low for a pulse between two ``clk`` edges
-or 1 to 13 cycles at a random time against ``apb_clk``, then one mismatching window. Bench lines of the
-commit before the repair (7721c58) and after it (commit 53c8e8b)::
+or 1 to 13 cycles at a random time against ``apb_clk``, then one mismatching window. The bench of commit
+53c8e8b on the RTL before the repair (commit 7721c58) and after it::
 
    before: BENCH FAIL resets cycle 54328: IRQ_STATUS 00000000 and irq_error 0 after the first mismatch since
            rst_n was low for a pulse between two clk edges (0.07 ns, repeat 9), with MISMATCH_A 3 before the
@@ -139,7 +139,7 @@ Design review R29, open in release 1.2. The resume target survived a rollback, s
 partner ran through the rolled-back window again toward a target while the other waited, and the pair never
 stood at one window with no decision in flight. The ``pairing`` run now dissolves such a pair (core 2
 inverts data bit 5 of every store, core 2 presents a store in 60% to 100% of cycles, the write 10 to 160
-cycles after the start) in 96 trials::
+cycles after the start) in 96 trials. The bench of commit 53c8e8b on the RTL before and after the repair::
 
    before: BENCH FAIL pairing cycle 24776: pairing change to 0 of a pair that mismatches every window (trial
            17, core 2 showing stores in 60% of cycles, write 36 cycles after the start) still pending 4030
