@@ -139,7 +139,8 @@ Design review R29, open in release 1.2. The resume target survived a rollback, s
 partner ran through the rolled-back window again toward a target while the other waited, and the pair never
 stood at one window with no decision in flight. The ``pairing`` run now dissolves such a pair (core 2
 inverts data bit 5 of every store, core 2 presents a store in 60% to 100% of cycles, the write 10 to 160
-cycles after the start) in 96 trials. The bench of commit 53c8e8b on the RTL before and after the repair::
+cycles after the start) in 96 trials. The bench of commit dbdd12e on the RTL before the repair, and that of
+commit 53c8e8b on the RTL after it::
 
    before: BENCH FAIL pairing cycle 24776: pairing change to 0 of a pair that mismatches every window (trial
            17, core 2 showing stores in 60% of cycles, write 36 cycles after the start) still pending 4030
@@ -151,7 +152,7 @@ Trials 17, 33, 55, 82, 90 and 92 failed before the repair. A rollback now clears
 (``window_control``), and the top restarts its 15-cycle settle time after each rollback that it sends to an
 affected core (``pairing_control``). The run's earlier case of a rollback while core 1 is resumed toward core
 0's window 10 now checks that both cores stop at window 5 and that the change applies there. With the target
-kept it fails::
+kept (the bench of commit 53c8e8b on the RTL before the repair) it fails::
 
    BENCH FAIL pairing cycle 5345: core 1 took no store in cycle 5345 after program index 20, so its port was
    still paused after the rollback
