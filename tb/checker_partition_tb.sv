@@ -422,6 +422,7 @@ module checker_partition_tb;
     model_seq = window_seq[w];
     model_epoch = !model_epoch;
     retire_switch();
+    resume_active = 0;
   endtask
 
   // expected forward response from the stores accepted before this cycle
@@ -1135,6 +1136,7 @@ module checker_partition_tb;
 
   task automatic run_pause();
     int target;
+    int rolled_back;
     watchdog_cycles = 20000;
     auto_decide = 0;
     auto_credit = 1;
@@ -1177,10 +1179,11 @@ module checker_partition_tb;
     check_status();
     expect_blocked(20, "stopped at the resume window");
 
-    // resume, then a rollback behind the target; the target still holds
+    // a rollback behind the resume target drops the target
     auto_decide = 0;
     for (int i = 0; i < 40; i++)
       push_store(37'h780 + 37'(i), next_random(), 8'h0F, i % 4 == 3);
+    rolled_back = model_seq;
     target = model_seq + 4;
     send_resume(target);
     while (undecided.size() < 2)
@@ -1190,9 +1193,17 @@ module checker_partition_tb;
     wait_cycles(6);
     decide(1);
     wait_quiet(500);
+    if (status_stopped !== 1'b1 || status_window !== 5'(rolled_back))
+      fail($sformatf("after the rollback to window %0d: status_stopped %b at window %0d, expected stopped there",
+                     rolled_back, status_stopped, status_window));
     check_status();
     stores_enabled = 1;
+    expect_blocked(20, "stopped at the rolled-back window");
+    check_status();
+
+    // a new resume from the rolled-back window
     auto_decide = 1;
+    send_resume(target);
     wait_stopped_at(target, 400);
     wait_quiet(1000);
     check_status();
