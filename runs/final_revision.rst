@@ -482,3 +482,51 @@ reaches the pin 90.5 ps after the partition's clock pin, against the 91.3 ps tha
 hold uncertainty ask. The partition's hold repair of its core inputs (``flow/partition/core_hold.tcl``) held
 this pin to its own budget, which the top's arrival here falls short of by 0.8 ps. The flow's own reading of the final top at its ECO is +0.8 ps at FF,
 where sign-off reads -0.8 ps; the threshold swaps found no cell on the path with setup to spare.
+
+Attempt on the release 1.3 layout
+---------------------------------
+
+In the release 1.2 run the final top missed setup by 17.6 ps on 28 core input endpoints. Timed alone with
+the partition's own repair constraints, the routed final partition of that run left 7.7 ps on
+``core0_store_data[42]`` against the core inputs' 555 ps input budget, behind two ``HB4xp67`` (112 and 121 ps
+at SS) that hold repair had placed in front of its input buffer. The base partition, whose hold repair uses
+``BUFx2`` chains, left 37.2 ps on its worst core input, and its top met setup with 11.0 ps. The top's own
+path to a core pin therefore costs about 25 ps more than the 555 ps budget allows for.
+
+Changes of commits f5cbe12 and 482e6e9:
+
+- the core inputs' repair budget went from 555 to 600 ps (``flow/partition/core_hold.tcl``), for both
+  revisions;
+- at the final partition's tree stage the kit hold buffers on the core inputs were removed, as on the scan
+  inputs, and hold was repaired again with the kit hold buffers barred. A first form inserted ``BUFx2`` cells
+  at each input's register until hold had 15 ps, and left setup at -68.3 ps and hold at -50.8 ps at the tree
+  stage (1,357 buffers, the load address copies skipped), so it was replaced before the route.
+
+At the tree stage the final partition then read +2.6 ps of setup and -46.0 ps of hold at FF against its
+repair constraints, the misses all on the load address copies. The global route's repair, which allows the
+kit hold buffers again, put them back on the core inputs (two ``HB4xp67`` on ``core_store_data[60]``)::
+
+   6_global_route: setup worst slow     -26.7 ps
+   6_global_route: hold worst  fast     -24.9 ps
+
+After the route and the ECO the partition left -6.4 ps on ``core_load_address[31]`` and -5.1 ps on
+``core_store_mask[0]`` against the 555 ps budget, and 17.1 ps on the next input. Its tree reached 302 ps at
+the slowest load address copy against a mean of 245 ps at SS (284 ps in release 1.2), so the partition now
+fails sign-off's port register skew and clock slew. Against release 1.2:
+
+=========================================  ===============  ===============
+final revision                             release 1.2      release 1.3
+=========================================  ===============  ===============
+partition sign-off                         PASS             FAIL: clocks
+partition setup at SS / hold at FF (ps)    +10.7 / +11.9    +18.6 / +5.8
+top setup at SS (ps)                       -17.6 (28)       -32.6 (9)
+top hold at FF (ps)                        +2.2             -22.7 (14)
+=========================================  ===============  ===============
+
+The attempt made the final revision worse. The core inputs need hold delay against a hold budget 30 ps
+inside their constraints and setup room against the top's port path, and the kit hold buffers and ``BUFx2``
+chains both take about twice their FF delay at SS, so the repair trades one against the other, in the
+partition or at the top. The base partition fits both with the same budgets, which points at the final
+partition's clock arrivals at these registers (the load address copies across the address array) rather
+than at the cells. Not tried: a useful-skew adjustment of the load address copies' leaves, and the tree
+stage's repair with the 555 ps budget and the kit hold buffers kept off the core inputs at global route too.
