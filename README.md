@@ -15,98 +15,98 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ![routed top level](runs/fingerprint_checker_routed.png)
 
-The routed top level of the release 1.2 run: four partitions (purple) under their cores and the 1.6 um
-band of port buffers above them, the eight queue memories at the center, and the top's own cells in the south
-channel and the west end. The partition's placed and routed pictures of earlier runs are in [runs/](runs/),
-and its cells coloured by unit in the release 1.2 run for the base ([runs/checker_partition_units.png](runs/checker_partition_units.png)) and the
-final revision ([runs/checker_partition_final_units.png](runs/checker_partition_final_units.png)), where the
-register fold sits in the north-east corner and the address array with its match logic fills the center.
+The routed top level of the release 1.2 run (the release 1.3 run's pictures were not drawn): four partitions
+(purple) under their cores and the 1.6 um band of port buffers above them, the eight queue memories at the
+center, and the top's own cells in the south channel and the west end. The partition's placed and routed
+pictures of earlier runs are in [runs/](runs/), and its cells coloured by unit in the release 1.2 run for the
+base ([runs/checker_partition_units.png](runs/checker_partition_units.png)) and the final revision
+([runs/checker_partition_final_units.png](runs/checker_partition_final_units.png)), where the register fold
+sits in the north-east corner and the address array with its match logic fills the center.
 
 ## Targets and results
 
-Release 1.2's layout and every figure below come from commit c78a4d3; later commits change documents, run
-records and the pending list only. The figures come from the release 1.2 run, one run of both revisions in a clean clone with an empty `build/` that took
-3 h 59 min on one machine (15 cores, 48 GB) with the partitions routed on four threads. It was made in three
-steps in that clone: the partitions from commit 0ee67d9, whose partition inputs are the release's, the top
-from commit 567b3d3, and then `make signoff SIGNOFF_FLAGS=--record` of commit 47b6bb8, which found every
-stage built and ran the tops' ECOs, the sign-off runs, the project's scripts, the hand-offs and the pin
-comparison. The final top's sign-off was run again from commit c78a4d3 after its pending rows changed. The run
-and its stage times are recorded in [runs/release_run.rst](runs/release_run.rst), its step list and sign-off
-figures in [runs/signoff_steps.txt](runs/signoff_steps.txt) and [runs/signoff.csv](runs/signoff.csv), the RTL
-repairs that it carries in [runs/rtl_repairs.rst](runs/rtl_repairs.rst), the final revision's earlier closure
-attempts in [runs/final_revision.rst](runs/final_revision.rst), and the release notes in
-[doc/release_notes.rst](doc/release_notes.rst). Figures that rest on the SRAMs' typical-only views are
+Release 1.3's layout and every figure below come from commit af7bf3f; later commits change the benches, the
+models, documents, run records and the pending list only, and no stage input of the layout. The figures come
+from the release 1.3 run, one run of both revisions in a clean clone with an empty `build/` that took
+4 h 24 min on one machine (15 cores, 48 GB) with the partitions routed on four threads: the partitions and
+the top built from commits f5cbe12 to af7bf3f (the final partition restarted at its tree stage with commit
+482e6e9, the top at its floorplan with af7bf3f), then `make signoff SIGNOFF_FLAGS=--record` of commit feea1ef,
+which found every stage built. The final partition's and final top's sign-off runs were run again from commit
+c9669bc once their pending rows were written. The run is recorded in [runs/release_run.rst](runs/release_run.rst),
+its step list and sign-off figures in [runs/signoff_steps.txt](runs/signoff_steps.txt) and
+[runs/signoff.csv](runs/signoff.csv), the RTL repairs in [runs/rtl_repairs.rst](runs/rtl_repairs.rst), the
+final revision's closure attempts in [runs/final_revision.rst](runs/final_revision.rst), and the release notes
+in [doc/release_notes.rst](doc/release_notes.rst). Figures that rest on the SRAMs' typical-only views are
 estimates.
 
 | target | specification | base revision | final revision | from |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 27 passed; top **SIGNOFF PASS**, 28 passed | partition **SIGNOFF PASS**, 28 passed; top **not signed off**: SIGNOFF OPEN, 28 passed, open slack (in `signoff/pending`) | `signoff run` |
-| fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.5 ps, top +11.0 ps | partition +10.7 ps; top -17.6 ps (28 core input endpoints of the four partitions, the worst `core0_store_data[42]`) | sign-off |
-| hold at SS, TT and FF | slack not negative | partition +3.1 ps and top +5.2 ps, both at FF | partition +11.9 ps and top +2.2 ps, both at FF | sign-off |
-| flat timing of both levels | slack not negative | func setup +8.7 ps at SS, hold +4.3 ps at FF; shift hold +5.2 ps at FF | func setup **-11.1 ps** at SS (8 endpoints, the same paths as the top's miss), hold +3.1 ps at FF; shift hold +5.2 ps at FF | flat timing |
-| flat clock skew and offset | at FF, the partitions' own skew + 20 ps; each partition's mean within 10 ps (SS), 15 ps (TT), 20 ps (FF) of the top's | passes at SS, TT and FF: flat skew 78.1, 56.5 and 51.3 ps; the partitions' means 6.8 ps ahead of the top's to 0.3 ps behind it at SS | passes at SS, TT and FF: flat skew 87.0, 65.9 and 61.9 ps | flat clock |
-| port register clock skew | 5% of the period (46.85 ps) from the port registers' mean | partition 40.3 ps, top 15.3 ps at SS | partition 39.8 ps at SS | sign-off |
+| sign-off verdict | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 27 passed; top **SIGNOFF PASS**, 28 passed | **not signed off**: partition and top open (in `signoff/pending`) | `signoff run` |
+| fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.4 ps, top +14.3 ps | partition +18.6 ps; top **-32.6 ps** (9 core input endpoints, the worst `core0_store_mask[0]`) | sign-off |
+| hold at SS, TT and FF | slack not negative | partition +4.1 ps and top +5.0 ps, both at FF | partition +5.8 ps; top **-22.7 ps** at FF (14 core input endpoints) | sign-off |
+| flat timing of both levels | slack not negative | func setup +13.9 ps at SS, hold +4.6 ps at FF; shift hold +5.0 ps at FF | func setup **-20.8 ps** at SS, hold **-19.7 ps** at FF; shift hold **-15.0 ps** at FF | flat timing |
+| flat clock skew and offset | at FF, the partitions' own skew + 20 ps; each partition's mean within 10 ps (SS), 15 ps (TT), 20 ps (FF) of the top's | **fails at SS**: the partitions' means 10.2 to 13.2 ps ahead of the top's; TT and FF pass (flat skew 57.9 and 54.9 ps) | **fails at SS**: 12.2 to 15.2 ps ahead; TT and FF pass | flat clock |
+| port register clock skew | 5% of the period (46.85 ps) from the port registers' mean | partition 41.4 ps, top 16.0 ps at SS | partition **57.1 ps** at SS (9 load address copies), top 16.0 ps | sign-off |
+| clock slew | 60 ps on clock pins | passes at both levels | partition **115.7 ps** at TT on 3 address array clock pins | sign-off |
 | store rate, sustained two-pair workload | at least 0.97 per core per cycle | 0.9885 | 0.9885 | sign-off bench |
-| partition size | the frozen outline, 7,700 to 7,800 um² | 7,798.4 um²; 16,784 cells synthesized, 22,838 routed | the same outline; 18,492 cells synthesized, 22,587 routed | sign-off; level report |
-| partition utilization, cells and SRAMs over the core | 51% in the base and 54.2% (about 55%) in the final revision, from synthesis | 50.9% at the floorplan; 59.1% routed | 54.1% at the floorplan; 61.6% routed | floorplan (third full pass); level report |
+| partition size | the frozen outline, 7,700 to 7,800 um² | 7,798.4 um²; 16,809 cells synthesized, 22,148 routed | the same outline; 18,408 cells synthesized, 23,650 routed | sign-off; level report |
+| partition utilization, cells and SRAMs over the core | 51% in the base and 54.2% (about 55%) in the final revision, from synthesis | 58.3% routed | 62.7% routed | level report |
 | top outline | at most 51,300 um², about 5:1 | 519.372 by 97.470 um, 50,623 um², 5.33:1 | the same | sign-off |
 | SRAMs | 24 | 16 `fakeregfile_64x64` in the partitions, 8 `fakeregfile_128x64` at the top | the same | RTL |
-| SLVT share | at most 28% at each level | partition 2.5%, top 7.1% | partition 1.1%, top 7.1% | level report |
-| static IR drop | at most 3% per rail summed | 2.37% VDD, 2.34% VSS (top 1.73% and 1.69% of its 2%, partition 0.64% and 0.65% of its 1%) | partition 0.78% and 0.69% of its 1% | IR total; sign-off |
-| slew | 320 ps on data, 60 ps on clock pins | partition and top pass, the partitions' pins included | partition and top pass, the partitions' pins included | sign-off |
-| routing | no router violation, DRC and LVS clean | 0 router violations at both levels; DRC and LVS pass at both levels | the same | sign-off |
-| scan and four-state | a scan shift through every chain; no control output unknown after reset | 8 partition chains of 498 to 499 flops, top chains of 2,441 to 2,447 flops and 132 shift; four-state passes | 8 restitched partition chains of 548 to 549 flops, top chains of 2,641 to 2,647 and 132 shift; four-state passes | scan shift; four-state |
+| SLVT share | at most 28% at each level | partition 1.7%, top 7.3% | partition 1.4%, top 7.3% | level report |
+| static IR drop | at most 3% per rail summed | passes (top 1.74% VDD and 1.99% VSS of its 2%, partition 0.57% and 0.57% of its 1%) | partition 0.65% and 0.80% of its 1% | IR total; sign-off |
+| routing | no router violation, DRC and LVS clean | DRC and LVS pass at both levels | the same | sign-off |
+| scan and four-state | a scan shift through every chain; no control output unknown after reset | scan shift and four-state pass | scan shift and four-state pass | scan shift; four-state |
 | pins of both revisions | the same | the same ports, pins, pin order files and partition abstract (`make pin-compare` passed) | the same | pin comparison |
-
-The final top's setup miss is read against the final partition's timing views, and the flat timing of both
-levels' routed netlists finds the same paths failing, so it lies in the layout.
+| top mutants | at least 85% of all and 70% of control-logic mutants caught | 27 of 30 and 16 of 20 (CI run of commit 0c7e320) | the same top RTL | sign-off mutants |
 
 ## Status
 
 A level counts as signed off only when the installed `signoff` command reports SIGNOFF PASS for it. The RTL
 was frozen at commit a8a5c2e (the specification's RTL freeze section). A later RTL change names its reason
-from a report, a review or a failing test in its commit, as the repairs of commit 567b3d3 do. The final
-revision's RTL, reference model and bench changes are patches in `eco/` that `make final-sources` applies to a
-copy.
+from a report, a review or a failing test in its commit, as the repairs of commits 567b3d3 and 8513d83 do. The
+final revision's RTL, reference model and bench changes are patches in `eco/` that `make final-sources`
+applies to a copy.
 
 Closed:
-- four faults of the RTL at the top's ports, each with a test that fails on the RTL before the repair and
-  passes after it (runs/rtl_repairs.rst): a pairing change that never completed while the partner ahead was
-  held in mid-window (the `pairing` run, and the Murphi protocol model, which deadlocks with the old resume
-  rule), requests from before a short `rst_n` pulse that reached L2 (the `resets` run), a mismatch counted
-  soon after a fabric reset that set no interrupt (the `mismatch` run), and the `rst_n` pin acting on the APB
-  side's status registers between `apb_clk` edges (`make test-apb-reset`); the reset crossing's waivers name
-  the registers they cover
-- the base revision, both levels SIGNOFF PASS in the release 1.2 run, with every own script of the base
-  revision passing in the same `make signoff`, each with its failing case where it has one
-- the final partition, SIGNOFF PASS in the release 1.2 run (28 passed, its frozen check among them)
-- the final revision's scan shift of both levels (the partition's chains restitched in clock-leaf order) and
-  its four-state run, now part of `make signoff`, and its flat clock and level report, all passing
-- the final top's hold, +2.2 ps at FF in the release 1.2 layout, so its hold rows left `signoff/pending`
-- the ECO's repair that routes (`ECO_FULL=1`) at every level: all four ECOs applied it and routed clean in the
-  release 1.2 run
-- the partition's timing models, corrected for the derates that the model writer leaves out and carrying its
-  slew limit
+- an interrupt lost after a short fabric reset: the first exchange after an `rst_n` assertion could complete
+  on the APB side's acknowledge of the request from before it, which loaded the old count into the APB copies.
+  The APB side now raises `exchange_ready` three `apb_clk` edges after it has seen the reset, and the fabric
+  raises its first request only then (commit 8513d83). The `resets` run repeats the case 64 times and fails on
+  the RTL before the repair; the core ports are ready from `clk` edge 80 to 91 after the release for every
+  assertion length (integration notes, Resets)
+- design review R29: a pairing change on a pair that mismatches in every window never completed. A rollback
+  now clears the resume target and restarts the top's settle time (specification, Pairing change, step 2); the
+  `pairing` run dissolves such a pair in 96 trials and fails on the RTL before the repair. The changed rules
+  were reviewed (design review R34 to R36): the fence's crossing now has its constraint, and the `pairing` and
+  `fabric_reset` runs and the partition bench follow the new rules. The Python and Murphi models follow them
+- the four RTL repairs of release 1.2 at the top's ports, each with its test (runs/rtl_repairs.rst)
+- the base revision's partition and top, SIGNOFF PASS in the release 1.3 run, with its flat timing, scan shift,
+  four-state run, level report, IR total and hand-off passing in the same `make signoff`
 
-Open, each in `signoff/pending` with its figure where sign-off or an own script judges it:
-- the final revision is not signed off: its top misses setup by 17.6 ps at SS on 28 core input endpoints of
-  the four partitions, the worst `core0_store_data[42]` into partition 0, where the final partition's view asks
-  103 ps of setup behind the fixed port buffer band; the final revision's flat timing fails on the same paths
-  by 11.1 ps. Three closure attempts were made on the earlier layout (best -5.8 ps in release 1.1), none on
-  this one. Its hand-off views are built from the release 1.2 run's databases
-- design review R29: a pair whose windows mismatch in every window never completes a pairing change (STATUS
-  bit 0 stays set until `rst_n`). The hand-run bench test `review_livelock` fails on the repaired RTL and on
-  the RTL before it; it is not in the sign-off bench. R30 to R32 (a mute store after a dissolve, PAIRING after
-  an APB reset during a change, a register write carried across a restart in the final revision) are open
-  findings with proposed fixes; R30 did not show in 216 hand-run trials
-- thin margins at sign-off: the partition's hold by 3.1 ps at FF, the top's mutants at 27 of 30 and 15 of
-  20 in control logic (bars 26 and 14), and the base partition's load match, which passes by 10.5 ps when
-  routed on four threads and failed by 11.0 ps in the fifth release run, routed on ten
-- the ECO's reroute routes 114 to 209 nets of each level without their non-default rule (its log's `nets
-  routed without their non-default rule`), and sign-off's routing check holds nets with a rule to the LEF's
-  spacing; every level passes, but the effect on those nets was not measured
-- the shift paths' hold margin inside the partition and a density screen over the address array's band were
-  not tried
+Open, each in `signoff/pending` with its figure:
+- the final revision is not signed off, and the release 1.3 run left it worse than release 1.2. An attempt at
+  the final top's setup miss (-17.6 ps in release 1.2) gave the core inputs a 600 ps repair budget and took the
+  kit hold buffers off them at the final partition's tree stage (commits f5cbe12 and 482e6e9). The global
+  route's repair put them back, the ECO's hold repair cost setup on two inputs, and the partition's tree grew
+  slower at the load address copies. The final top now misses setup by 32.6 ps and hold by 22.7 ps on core
+  input endpoints, the final partition fails sign-off's port register skew (57.1 ps) and clock slew (115.7 ps
+  at TT), and the final revision's flat timing fails. The best final revision stays release 1.1's (-5.8 ps at
+  the top, flat timing passing), which predates the present RTL. The cause and what was not tried are in
+  runs/final_revision.rst. The final hand-off is built from the release 1.3 run's databases
+- the routed flat clock of both revisions fails at SS: the partitions' registers are 10.2 to 15.2 ps ahead of
+  the top's mean, against 10 ps. The base top's tree is balanced against the partition's global-route views,
+  and the partition's routed tree came out earlier than in release 1.2
+- design review R30 to R32 (a mute store after a dissolve, PAIRING after an APB reset during a change, a
+  register write carried across a restart in the final revision) are open findings with proposed fixes; R30
+  did not show in 216 hand-run trials
+- the time to ready after `rst_n` rose from edge 36 to 45 to edge 80 to 91 with the exchange fence (design
+  review R36); no requirement bounds it
+- thin margins at sign-off: the top's VSS drop at 1.99% of its 2%, the partition's hold at 4.1 ps at FF, and
+  the top's mutants at 27 of 30 (bar 26)
+- the ECO's reroute routes nets of each level without their non-default rule, and the effect on those nets
+  was not measured; the shift paths' hold margin inside the partition and a density screen over the address
+  array's band were not tried
 - `flow/top/net_names.tcl` renamed the clock nets of the first full pass's top database (commit bbd4ef2). The
   present flow names its nets apart from its cells, so the script is kept in the tree and no build or CI step
   runs it
