@@ -1,6 +1,56 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3's layout and figures come from commit af7bf3f, and later commits change the benches, models,
+documents, run records and the pending list only. It repairs two faults of the RTL in both revisions. After
+an ``rst_n`` assertion shorter than about 14 cycles, the first exchange could complete on the APB side's
+acknowledge of the request from before the reset, so a mismatch counted next set no interrupt. The APB side
+now raises ``exchange_ready`` three ``apb_clk`` edges after it has seen the reset, and the fabric raises its
+first request only then. The core ports are ready from ``clk`` edge 80 to 91 after the release for every
+assertion length (integration notes, section Resets). A pairing change on a pair that mismatches in every
+window never completed (design review R29). A rollback now clears the resume target, and the top restarts
+its settle time after each rollback it sends to an affected core (specification, section Pairing change).
+The changed rules were reviewed as design review R34 to R36.
+
+Both revisions were laid out again in the release 1.3 run (``runs/release_run.rst``), 4 h 24 min on one
+machine of 15 cores with the partitions routed on four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 32 32
+
+   * - Revision
+     - Level
+     - Sign-off
+     - Figures
+   * - base
+     - ``checker_partition``
+     - SIGNOFF PASS, 27 checks passed
+     - setup +10.4 ps at SS, hold +4.1 ps at FF, 22,148 cells, 58.3%
+   * - base
+     - ``fingerprint_checker``
+     - SIGNOFF PASS, 28 checks passed
+     - setup +14.3 ps at SS, hold +5.0 ps at FF, IR drop VDD 1.74%, VSS 1.99%
+   * - final
+     - ``checker_partition``
+     - not signed off: port register skew and clock slew open
+     - setup +18.6 ps at SS, hold +5.8 ps at FF, port register skew 57.1 ps, 23,650 cells, 62.7%
+   * - final
+     - ``fingerprint_checker``
+     - not signed off: slack open
+     - setup -32.6 ps at SS, hold -22.7 ps at FF
+
+The base revision is signed off, but its routed flat clock fails at SS, where the partitions' registers run
+10.2 to 13.2 ps ahead of the top's mean against 10 ps. The final revision is worse than in release 1.2: an
+attempt at its top's setup miss on the core inputs (``runs/final_revision.rst``) cost hold at the top and the
+final partition's clock skew. Its flat timing fails on the same core input paths. All of these are listed in
+``signoff/pending``. Both hand-offs build from the run's databases, and the pin comparison passes.
+
+Known faults: the review's findings R30 to R32 are open.
+
 Release 1.2
 -----------
 
