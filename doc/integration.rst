@@ -386,7 +386,9 @@ partition database. The top has 3,599 ``clk`` scan flops and 132 ``apb_clk`` sca
 and its chains were flushed in simulation of the routed netlists at both levels. In the present order the
 whole ``clk`` chains of the base revision hold 2,441 to 2,447 flops and the ``apb_clk`` chain 132, and in the
 final revision, whose partition chains are stitched again in clock-leaf order with 548 or 549 of its 4,385
-flops each, 2,641 to 2,647. The scan shift of the release 1.2 run flushed every chain of both revisions.
+flops each, 2,641 to 2,647. These lengths are the release 1.2 run's. In the release 1.3 run the base
+partition has 3,985 scan flops, the final partition 4,385 and the top 3,728 of its own, and the scan shift
+of that run flushed every chain of both revisions.
 
 Scan shift runs with ``scan_enable`` and ``test_mode`` at 1 and both clocks at 10 ns. ``scan_enable`` is also
 the test enable of every clock gate. ``test_mode`` has no load inside the partitions. The ASAP7 scan flop has
