@@ -15,11 +15,11 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ![routed top level](runs/fingerprint_checker_routed.png)
 
-The routed top level of the release 1.2 run (the release 1.3 run's pictures were not drawn): four partitions
-(purple) under their cores and the 1.6 um band of port buffers above them, the eight queue memories at the
-center, and the top's own cells in the south channel and the west end. The partition's placed and routed
-pictures of earlier runs are in [runs/](runs/), and its cells coloured by unit in the release 1.2 run for the
-base ([runs/checker_partition_units.png](runs/checker_partition_units.png)) and the final revision
+The routed base top level of the release 1.3 run: four partitions (purple) under their cores and the 1.6 um
+band of port buffers above them, the eight queue memories at the center, and the top's own cells in the south
+channel and the west end. The partition's placed and routed pictures of earlier runs are in [runs/](runs/),
+and its cells coloured by unit in the release 1.3 run for the base
+([runs/checker_partition_units.png](runs/checker_partition_units.png)) and the final revision
 ([runs/checker_partition_final_units.png](runs/checker_partition_final_units.png)), where the register fold
 sits in the north-east corner and the address array with its match logic fills the center.
 
