@@ -266,7 +266,8 @@ and flow checks that exercise the case, which are described in the specification
        the rollback follows it, and the change applies.
      - pairing (a pair whose windows always mismatch, dissolved at several moments). Before the fix the case
        failed with the change still pending 8,060 cycles after the write and 336 rollbacks (core 2 inverts
-       data bit 5 in every store). With it, the 96 trials of the run apply the change 127 to 256 cycles after the write
+       data bit 5 in every store). With it, the 96 trials of the run apply the change 127 to 256 cycles after
+       the write
    * - R30
      - The last released stores are still between a partition's drain output and the top's release queue
        when both partitions show ``status_idle``, so the new pairing can be applied before the mute core's

@@ -410,8 +410,8 @@ wait forever. Counting the first ``clk`` edge after the release of ``rst_n`` as 
 again from edge 80 to 91 after an assertion of any length, from a pulse between two ``clk`` edges to 40
 cycles, the pairing reload included (``resets`` run, 392 resets at random phases of ``apb_clk``). Most of
 that time is the APB side's wait of three ``apb_clk`` edges after its own reset synchronizer has released,
-before the first exchange. ``apb_pready`` is high from the third ``apb_clk`` edge after the release of ``apb_rst_n``,
-counted the same way. The edges at which the ports drop, and what a reset of one domain alone does, are
+before the first exchange. ``apb_pready`` is high from the third ``apb_clk`` edge after the release of
+``apb_rst_n``, counted the same way. The edges at which the ports drop, and what a reset of one domain alone does, are
 given in the interface document, section Handshakes, and in the specification, section Reset of one
 domain.
 
