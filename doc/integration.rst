@@ -409,11 +409,11 @@ The cores must be reset with ``rst_n``, because a core that waits for a decision
 wait forever. Counting the first ``clk`` edge after the release of ``rst_n`` as 1, the core ports are ready
 again from edge 80 to 91 after an assertion of any length, from a pulse between two ``clk`` edges to 40
 cycles, the pairing reload included (``resets`` run, 392 resets at random phases of ``apb_clk``). Most of
-that time is the APB side's wait of three ``apb_clk`` edges after its own reset synchronizer has released,
-before the first exchange. ``apb_pready`` is high from the third ``apb_clk`` edge after the release of
-``apb_rst_n``, counted the same way. The edges at which the ports drop, and what a reset of one domain alone does, are
-given in the interface document, section Handshakes, and in the specification, section Reset of one
-domain.
+that time is spent before the first exchange, while the APB side's synchronizer of ``rst_n`` releases and
+three more ``apb_clk`` edges pass. ``apb_pready`` is high from the third ``apb_clk`` edge after the release of
+``apb_rst_n``, counted the same way. The edges at which the ports drop, and what a reset of one domain alone
+does, are given in the interface document, section Handshakes, and in the specification, section Reset of
+one domain.
 
 Revisions
 ---------
