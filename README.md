@@ -41,7 +41,7 @@ estimates.
 
 | target | specification | base revision | final revision | from |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 27 passed; top **SIGNOFF PASS**, 28 passed | **not signed off**: partition and top open (in `signoff/pending`) | `signoff run` |
+| sign-off verdict | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 27 passed; top **SIGNOFF PASS**, 28 passed | **not signed off**: partition SIGNOFF OPEN, 27 passed, clocks open; top SIGNOFF OPEN, 27 passed, slack and levels open (in `signoff/pending`) | `signoff run` |
 | fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.4 ps, top +14.3 ps | partition +18.6 ps; top **-32.6 ps** (9 core input endpoints, the worst `core0_store_mask[0]`) | sign-off |
 | hold at SS, TT and FF | slack not negative | partition +4.1 ps and top +5.0 ps, both at FF | partition +5.8 ps; top **-22.7 ps** at FF (14 core input endpoints) | sign-off |
 | flat timing of both levels | slack not negative | func setup +13.9 ps at SS, hold +4.6 ps at FF; shift hold +5.0 ps at FF | func setup **-20.8 ps** at SS, hold **-19.7 ps** at FF; shift hold **-15.0 ps** at FF | flat timing |
