@@ -170,7 +170,17 @@ Sign-off runs
 -------------
 
 Both levels had a full ``signoff run --record`` (no ``--only``) on each full pass; ``runs/signoff.csv`` holds
-the release 1.2 run's main figures, and every failed or open item is in ``signoff/pending`` with its figure.
+the release 1.3 run's main figures, and every failed or open item is in ``signoff/pending`` with its figure.
+
+Release 1.3 run (``release_run.rst``), with the RTL repairs of ``rtl_repairs.rst`` and the final revision's
+attempt of ``final_revision.rst``:
+
+- ``checker_partition``: SIGNOFF PASS, 27 checks passed (setup +10.4 ps at SS, hold +4.1 ps at FF).
+- ``fingerprint_checker``: SIGNOFF PASS, 28 checks passed (setup +14.3 ps at SS, hold +5.0 ps at FF).
+- ``checker_partition_final``: SIGNOFF OPEN, 27 checks passed; open: clocks (port register skew 57.1 ps at SS,
+  clock slew 115.7 ps at TT); setup +18.6 ps, hold +5.8 ps.
+- ``fingerprint_checker_final``: SIGNOFF OPEN, 27 checks passed; open: slack (setup -32.6 ps at SS on 9 core
+  input endpoints, hold -22.7 ps at FF on 14) and levels.
 
 Release 1.2 run (``release_run.rst``), with the RTL repairs of ``rtl_repairs.rst``:
 
