@@ -137,4 +137,4 @@ level), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, KLayout, Pytho
 kit with its OpenROAD flow platform files in `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian
 package `rumur` and a C compiler.
 
-CI (`make ci`) status: passed, 9 of 9 steps, in 5 min 26 s, on a clean clone of commit 15c8a61 with an empty `HOME`; the commits after it change only the pending list, documents and run records.
+CI (`make ci`) status: passed, 9 of 9 steps, in 5 min 3 s, on a clean clone of commit c91c782 with an empty `HOME`; the commits after it change only the README.
