@@ -51,8 +51,11 @@ checker_partition_final.floorplan_inputs := build/checker_partition/3_pdn.odb
 # Each memory's clock pins get a BUFx12f leaf (MACRO_CLOCK_BUFFER), since the
 # two pins' 50 fF behind a BUFx8 broke the 60 ps clock slew limit once the
 # crowded pin channel lengthened its net.
+# Its core inputs are repaired against a 555 ps setup budget
+# (CORE_INPUT_BUDGET, flow/partition/core_hold.tcl).
 checker_partition_final.extra_environment := BASE_DB=build/checker_partition/3_pdn.odb \
-  HOLD_CELLS=HB?xp67_ASAP7_75t_R SCAN_RESTITCH=1 MACRO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L
+  HOLD_CELLS=HB?xp67_ASAP7_75t_R SCAN_RESTITCH=1 MACRO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
+  CORE_INPUT_BUDGET=555
 # The ECO splits the nets that the extracted wires take over the slew limit
 # and repairs what is left with new buffers (eco_full), and its swap plan
 # gives the release requests, which the frozen top reads short of their

@@ -222,19 +222,15 @@ if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
   buffer_hold_cell_loads
   repair_hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
 
-  # A kit hold buffer takes about 40 ps at FF and 105 at SS, more than the
-  # partition's inputs can spend: the top's shift paths into the partition
-  # and its core input paths then miss setup on the partition's view (the
-  # final top of release 1.2 by 17.6 ps, behind two HB4xp67 in series). The
-  # scan and core inputs lose theirs. Each chain's first scan input gets
-  # BUFx2 cells instead, one at a time, until its hold at FF has the margin
-  # of the repair, and the core inputs are repaired again with the kit's
-  # hold buffers barred, which keeps their setup budget.
+  # A kit hold buffer takes about 40 ps at FF and 105 at SS, more than a
+  # scan input needs, and the top's shift path into the partition then
+  # misses setup on the partition's view. The scan inputs lose theirs, and
+  # each chain's first scan input gets BUFx2 cells instead, one at a time,
+  # until its hold at FF has the margin of the repair.
   set removed 0
   set first_pins {}
   foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {![string match scan_in* $name] && !([string match core_* $name] && [$port getIoType] eq "INPUT")} continue
+    if {![string match scan_in* [$port getName]]} continue
     set net [$port getNet]
     while {$net ne "NULL"} {
       set loads {}
@@ -276,10 +272,7 @@ if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
       estimate_parasitics -placement
     }
   }
-  puts "cts: $removed kit hold buffers removed from scan and core inputs, $added BUFx2 added at [llength $first_pins] scan inputs"
-  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-  repair_hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 30
-  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  puts "cts: $removed kit hold buffers removed from [llength $first_pins] scan inputs, $added BUFx2 added"
 }
 detailed_placement
 check_placement -verbose

@@ -382,14 +382,15 @@ proc pad {group count} {
 # corner alone. Each partition's registers are put on the mean of the top's
 # registers at the slow corner, which the boundary budget of the core
 # ports needs (design review, R24), less a lead for what routing moves.
-# Routing brings the top's registers earlier than the global routes show
-# while the partitions' pins hardly move, and the flat clock figure allows
-# 10 ps between them. The partitions are balanced 12 ps ahead of the top's
-# mean. A smaller lead balances the top's groups earlier rather than the
-# partitions later, which opens hold at FF into the release queues' SRAMs
-# with no cell on the path that a threshold swap could slow.
+# The partitions' routed registers land some way off the place that this
+# balance, on the partition's global-route views, gives them, and the flat
+# clock figure allows 10 ps between them and the top's mean at SS. The lead
+# of 6 ps is the middle of what the release runs' routed netlists gave
+# (runs/release_run.rst). A smaller lead balances the top's groups earlier
+# rather than the partitions later, which takes hold at FF from the paths
+# into the release queues' SRAMs; the ECO's repair mends what that leaves.
 set ratio 0.6
-set partition_lead 12.0
+set partition_lead 6.0
 proc balance_values {found} {
   global ratio group_size
   set registers 0
