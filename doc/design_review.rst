@@ -336,12 +336,12 @@ and flow checks that exercise the case, which are described in the specification
    * - R36
      - The ``fabric_reset`` run fails at cycle 1301 with the exchange fence. Core 0's store port is ready 88
        cycles after the release of a 40-cycle reset, and the run requires the first store within 64. The
-       ``resets`` run now measures every core port ready after ``clk`` edge 80 to 91 for each length from
-       0.35 ns to 40 cycles, where the specification (implementation figures) and the integration notes
+       ``resets`` run now measures every core port ready 80 edges or more after the release for each length
+       from 0.35 ns to 40 cycles, where the specification (implementation figures) and the integration notes
        (Resets) give 36 to 45, and 36 to 58 after a 0.35 ns pulse. The fence counts from the release of the
        APB side's reset synchronizer, so it adds 40 to 50 ns after every reset, long or short.
      - medium
-     - The run's limit is raised to 100 cycles, and both documents give 80 to 91 edges for every length and
+     - The run's limit is raised to 100 cycles, and both documents give one range for every length and
        drop the reason given for slower short pulses. Worked cases of the fence without a fault: pulses of
        0.35 ns and of one to three cycles at each phase of ``apb_clk``, an old request answered before,
        during or after the pulse, a metastable first stage in the fabric reset's APB synchronizer, the

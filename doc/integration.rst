@@ -407,10 +407,16 @@ request from before it reaches L2.
 
 The cores must be reset with ``rst_n``, because a core that waits for a decision across a fabric reset would
 wait forever. Counting the first ``clk`` edge after the release of ``rst_n`` as 1, the core ports are ready
-again from edge 80 to 91 after an assertion of any length, from a pulse between two ``clk`` edges to 40
-cycles, the pairing reload included (``resets`` run, 392 resets at random phases of ``apb_clk``). Most of
-that time is spent before the first exchange, while the APB side's synchronizer of ``rst_n`` releases and
-three more ``apb_clk`` edges pass. ``apb_pready`` is high from the third ``apb_clk`` edge after the release of
+again from edge 80 to 92 after an assertion of any length, from a pulse between two ``clk`` edges to 40
+cycles, the pairing reload included. They rise a fixed number of ``clk`` edges after the eighth ``apb_clk``
+edge after the release: the two stages of the APB side's synchronizer of ``rst_n``, the three edges before
+``exchange_ready``, then the two stages of the request synchronizer and the acknowledge. Where the release
+falls within an ``apb_clk`` period (10.67 ``clk`` cycles) and within a ``clk`` cycle spreads this over 13
+edges. The ``resets`` run, which releases ``rst_n`` 0.3 of a ``clk`` period after an edge, reaches 80 to 91
+(392 resets at random phases of ``apb_clk``); the same run with the release at random phases of ``clk`` as
+well, run by hand over 12 seeds, gave 80 to 92 over 4,704 resets. Most of that time is spent before the
+first exchange, while the APB side's synchronizer of ``rst_n`` releases and three more ``apb_clk`` edges
+pass. ``apb_pready`` is high from the third ``apb_clk`` edge after the release of
 ``apb_rst_n``, counted the same way. The edges at which the ports drop, and what a reset of one domain alone
 does, are given in the interface document, section Handshakes, and in the specification, section Reset of
 one domain.

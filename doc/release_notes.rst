@@ -9,8 +9,8 @@ documents, run records and the pending list only. It repairs two faults of the R
 an ``rst_n`` assertion shorter than about 14 cycles, the first exchange could complete on the APB side's
 acknowledge of the request from before the reset, so a mismatch counted next set no interrupt. The APB side
 now raises ``exchange_ready`` three ``apb_clk`` edges after it has seen the reset, and the fabric raises its
-first request only then. The core ports are ready from ``clk`` edge 80 to 91 after the release for every
-assertion length (integration notes, section Resets). A pairing change on a pair that mismatches in every
+first request only then. The time from the release to ready is given in the integration notes, section
+Resets. A pairing change on a pair that mismatches in every
 window never completed (design review R29). A rollback now clears the resume target, and the top restarts
 its settle time after each rollback it sends to an affected core (specification, section Pairing change).
 The changed rules were reviewed as design review R34 to R36.

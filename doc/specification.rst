@@ -1183,8 +1183,9 @@ The following figures depend on the RTL or the flow. Each measured value names t
      - Value
    * - ``clk`` edge after ``rst_n`` release at the pin from which every core store port is ready,
        counting the first edge after the release as 1
-     - 80 to 91 after every assertion from a pulse between two ``clk`` edges to 40 cycles, pairing reload
-       and ``exchange_ready`` included, ``resets`` run (392 resets at random phases of ``apb_clk``)
+     - 80 to 92 after every assertion from a pulse between two ``clk`` edges to 40 cycles, pairing reload
+       and ``exchange_ready`` included; its derivation and the runs that gave it are in the integration
+       notes, section Resets
    * - ``apb_clk`` edge after ``apb_rst_n`` release at the pin from which ``apb_pready`` is high
      - the third, counting the first edge after the release as 1, from the RTL (two synchronizer stages
        and the ready register)

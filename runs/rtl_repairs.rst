@@ -126,6 +126,12 @@ pulse between two ``clk`` edges     edge 12 to 68       edge 81 to 91
 2 to 40 cycles                      edge 12 to 66       edge 80 to 91
 ==================================  ==================  ==============
 
+The run releases ``rst_n`` 0.3 of a ``clk`` period after an edge, so it reaches 12 of the 13 edges over
+which one ``apb_clk`` period (10.67 ``clk`` cycles) and the release's place in a ``clk`` cycle spread the
+ready edge. The ``resets`` run of commit 8a437f2 with the release moved to a random phase of ``clk``, run by
+hand with 12 seeds (a changed copy of the bench, not committed), gave edge 80 to 92 over 4,704 resets, and
+edge 92 in 11 of the 12 seeds; the same 12 seeds on the bench as committed gave 80 to 91.
+
 Edges 12 to 26 before the repair are the fault itself, the first exchange ending at once on the old
 acknowledge. The ``fabric_reset`` run's bound on the first access after a reset went from 64 to 100 cycles.
 The review of the fence (design review R35) found that the new crossing had no constraint, and the timing

@@ -3014,8 +3014,8 @@ module fingerprint_checker_tb;
     end
     $display("measured: rst_n release to the first cycle with core 0 store_ready %0d cycles", cycle - reset_end_cycle);
 
-    // every core port is ready from clk edge 80 to 91 after the release, and the cores present their first
-    // requests from the release on. the bound leaves 9 cycles past edge 91
+    // every core port is ready from clk edge 80 to 92 after the release, and the cores present their first
+    // requests from the release on. the bound leaves 8 cycles past edge 92
     limit = reset_end_cycle + 100;
     while (cycle <= limit + 2)
       wait_cycles(1);

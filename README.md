@@ -73,8 +73,7 @@ Closed:
   on the APB side's acknowledge of the request from before it, which loaded the old count into the APB copies.
   The APB side now raises `exchange_ready` three `apb_clk` edges after it has seen the reset, and the fabric
   raises its first request only then (commit 8513d83). The `resets` run repeats the case 64 times and fails on
-  the RTL before the repair; the core ports are ready from `clk` edge 80 to 91 after the release for every
-  assertion length (integration notes, Resets)
+  the RTL before the repair; the time to ready is in the integration notes, Resets
 - design review R29: a pairing change on a pair that mismatches in every window never completed. A rollback
   now clears the resume target and restarts the top's settle time (specification, Pairing change, step 2); the
   `pairing` run dissolves such a pair in 96 trials and fails on the RTL before the repair. The changed rules
@@ -100,7 +99,7 @@ Open, each in `signoff/pending` with its figure:
 - design review R30 to R32 (a mute store after a dissolve, PAIRING after an APB reset during a change, a
   register write carried across a restart in the final revision) are open findings with proposed fixes; R30
   did not show in 216 hand-run trials
-- the time to ready after `rst_n` rose from edge 36 to 45 to edge 80 to 91 with the exchange fence (design
+- the time to ready after `rst_n` is `clk` edge 80 to 92 after the release (integration notes, Resets; design
   review R36); no requirement bounds it
 - thin margins at sign-off: the top's VSS drop at 1.99% of its 2%, the partition's hold at 4.1 ps at FF, and
   the top's mutants at 27 of 30 (bar 26)
