@@ -178,6 +178,19 @@ proc eco_plan_swaps {margin file spef} {
     if {$slack >= $margin || $count == $swapped} break
     set swapped $count
   }
+  # then, where a level asks for it (eco_hold_cell_swaps), setup by faster
+  # flavors of the kit hold buffers where hold has room
+  if {$::eco_hold_cell_swaps} {
+    for {set round 1} {$round <= 4} {incr round} {
+      set slack [sta::worst_slack -scene slow -max]
+      if {$slack >= $margin} break
+      set count [eco_hold_cell_setup_swaps $margin $::eco_hold_cell_room]
+      eco_read_spef $spef
+      puts [format "eco: hold buffer swap round %d: %d kit hold buffers to a faster flavor, setup was %.1f ps at slow" \
+        $round $count $slack]
+      if {$count == 0} break
+    }
+  }
   # then hold, by swaps to slower flavors where setup has room (25 ps)
   for {set round 1} {$round <= 4} {incr round} {
     set hold [sta::worst_slack -scene fast -min]
@@ -271,6 +284,53 @@ proc eco_hold_swaps {margin room} {
     incr swapped
   }
   return $swapped
+}
+
+# Setup by threshold swaps of the kit hold buffers (HB1xp67 to HB4xp67): on
+# each setup path at the slow corner with less than MARGIN ps, the first
+# hold buffer that is not yet at the fastest flavor takes the next faster
+# one where hold through its output keeps ROOM ps at the fast corner. Hold
+# repair adds these buffers a whole cell at a time, so a path can keep far
+# more hold than it needs, and the swap turns that into setup without a new
+# wire. The setup swaps of the resizer do not take them, since the flow
+# bars the kit hold buffers. Returns the number of cells swapped.
+set ::eco_hold_cell_swaps 0
+set ::eco_hold_cell_room 20
+proc eco_hold_cell_setup_swaps {margin room} {
+  set block [ord::get_db_block]
+  # the hold buffers of each path, in path order, before any slack is asked
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    set pins {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![string match HB*xp67_* [[$inst getMaster] getName]]} continue
+      if {[eco_faster_master $inst] eq "NULL"} continue
+      lappend pins [get_full_name $pin]
+    }
+    if {[llength $pins]} { lappend paths $pins }
+  }
+  set chosen {}
+  foreach pins $paths {
+    foreach pin_name $pins {
+      set hold [get_property [get_pins $pin_name] slack_min]
+      if {$hold eq "" || $hold < $room} continue
+      dict set chosen [get_full_name [get_cells -of_objects [get_pins $pin_name]]] 1
+      break
+    }
+  }
+  dict for {name _} $chosen {
+    set inst [$block findInst $name]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [eco_faster_master $inst]
+    $inst setDoNotTouch $touch
+  }
+  return [dict size $chosen]
 }
 
 # Slew by threshold swaps: the driver of a pin over FRACTION of the kit's

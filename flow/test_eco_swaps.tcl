@@ -3,8 +3,9 @@
 # cell's footprint, or has a line it cannot read, stops it with an error.
 # Then the plan's connection guard (eco_check_connections): it passes on
 # unchanged connections and stops on a gate whose two inputs were swapped,
-# as the resizer's pin swap does. Exits 1 if any of the five cases goes
-# otherwise.
+# as the resizer's pin swap does. Then the setup swap of the kit hold
+# buffers (eco_hold_cell_setup_swaps). Exits 1 if any of the seven cases
+# goes otherwise.
 source flow/platform.tcl
 source flow/eco.tcl
 read_db $::env(CHECK_DB)
@@ -101,5 +102,42 @@ if {$gate eq ""} {
   } else {
     puts "test-eco-swaps: a gate with swapped inputs stops the plan: $message"
   }
+}
+
+# The kit hold buffer swap for setup (eco_hold_cell_setup_swaps): a hold
+# buffer put in front of the worst setup endpoint's data pin stays as it is
+# while its hold room is short of the asked room, and takes the next faster
+# flavor once the room is there.
+set_flow_rc
+estimate_parasitics -placement
+set path [lindex [find_timing_paths -path_delay max -scenes slow] 0]
+set endpoint [get_full_name [get_property $path endpoint]]
+insert_buffer -buffer_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0] -load_pins [get_pins $endpoint] \
+  -buffer_name test_hold_cell -net_name test_hold_cell_net
+set hold_cell ""
+foreach inst [$block getInsts] {
+  if {[string match test_hold_cell* [$inst getName]]} { set hold_cell $inst }
+}
+if {$hold_cell eq ""} {
+  puts "test-eco-swaps: FAIL: no hold buffer test_hold_cell* after insert_buffer"
+  exit 1
+}
+estimate_parasitics -placement
+set slack [sta::worst_slack -scene slow -max]
+set held [eco_hold_cell_setup_swaps [expr {$slack + 1}] 1e6]
+set master [[$hold_cell getMaster] getName]
+if {$held != 0 || $master ne "HB4xp67_ASAP7_75t_R"} {
+  puts "test-eco-swaps: FAIL: the hold buffer swap took $held cells and left [$hold_cell getName] as $master, with less hold room than asked"
+  incr failures
+} else {
+  puts "test-eco-swaps: a kit hold buffer short of its hold room keeps its flavor"
+}
+set swapped [eco_hold_cell_setup_swaps [expr {$slack + 1}] -1e6]
+set master [[$hold_cell getMaster] getName]
+if {$swapped < 1 || $master ne "HB4xp67_ASAP7_75t_L"} {
+  puts "test-eco-swaps: FAIL: the hold buffer swap took $swapped cells and left [$hold_cell getName] as $master, expected HB4xp67_ASAP7_75t_L"
+  incr failures
+} else {
+  puts "test-eco-swaps: a kit hold buffer on a setup path with hold room takes the faster flavor ($master, $endpoint)"
 }
 exit [expr {$failures ? 1 : 0}]

@@ -53,6 +53,21 @@ if {[info exists ::env(ECO_PORT_MARGINS)] && $::env(ECO_PORT_MARGINS) && $mode e
   eco_read_spef $build/6_2_route.spef
   puts "6_eco: port margins: release requests 45 ps inside their hold budget"
 }
+# Where the kit hold buffers repair hold (HOLD_CELLS), the tree stage and
+# the global route give the core inputs their hold budget a whole buffer at
+# a time against a 555 ps setup budget, so some inputs keep far more hold
+# than they need and little setup, while the top's port path needs about
+# 25 ps more than that budget leaves. The plan sessions judge the core
+# inputs' setup against 600 ps, as the base partition's repair does, and
+# take those inputs' kit hold buffers to faster flavors where hold keeps 20
+# ps of room (eco_hold_cell_setup_swaps, flow/eco.tcl). The repair that
+# routes keeps the partition's own budgets.
+if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne "" && $mode eq "plan"} {
+  set_input_delay {*}[at_mean_arrival clk] -max 600 [get_ports -filter "direction == input" core_*]
+  set ::eco_hold_cell_swaps 1
+  eco_read_spef $build/6_2_route.spef
+  puts "6_eco: core inputs planned against a 600 ps setup budget, kit hold buffers may take faster flavors"
+}
 if {$mode eq "plan"} {
   eco_plan_swaps $eco_swap_margin $swaps_file $build/6_2_route.spef
   exit
