@@ -859,14 +859,12 @@ clock gate. Delay buffers in front of the taps, the clock gates and the top root
 against each other (the SRAM taps' delay buffers stand in the south channel below the tap, since beside it,
 between the queue SRAMs, they shared a 4.2 um row segment with three clock drivers and dropped VSS by 2.04%,
 over the top's 2%, in the fifth and sixth release runs), at the mean of the slow arrival and the fast one scaled to the slow corner, and put
-the mean of each partition's registers 12 ps ahead of the mean of the top's registers at SS. The lead is
-what routing moves them apart: in the third release run, balanced within 2.1 ps at the clock tree, the
-partitions ended 12.4 to 17.5 ps after the top's mean routed, since the top's registers came 19.6 ps earlier
-routed than on the global routes; with the local trees that followed and a lead of 12 ps, they ended 4.3 to
-9.2 ps ahead at SS in the sixth release run and 3.3 to 11.9 ps ahead in the seventh (over the 10 ps below on
-partition 3), where the routed partitions spread over 8.5 ps among themselves. A lead of 6 ps (eighth release
-run) met the flat offsets at every corner (2.4 to 7.6 ps ahead at SS), but the top's groups came 7 ps earlier
-with it and hold into a queue SRAM failed by 7.9 ps at FF; the lead stays at 12 ps. What spread the
+the mean of each partition's registers 6 ps ahead of the mean of the top's registers at SS. The lead is
+what routing moves them apart, the middle of the offsets that the routed netlists of both levels gave in
+the release runs (``runs/release_run.rst``), where the partitions' means came out between 13.2 ps ahead
+and 0.3 ps behind the top's with a lead of 12 ps. A smaller lead brings the top's groups earlier rather
+than the partitions later, which takes hold at FF from the paths into the queue SRAMs; the top's ECO
+repairs what that leaves. What spread the
 partitions is the global routes: their clock pins came out of global routing up to 13 ps apart at SS, and
 the global route stage trims each partition's branch towards the latest pin by swapping the flavor of
 buffers that drive only that branch (its tap, its delay buffers and, for the end partitions, the three
