@@ -402,8 +402,9 @@ proc eco_apply_swaps {file} {
   set handle [open $file]
   foreach line [split [read $handle] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[llength $line] != 2} { error "eco: unparsed line in $file: $line" }
-    lassign $line name master_name
+    # read as text, not as a Tcl list: the top's instance names carry
+    # backslashes before their brackets, which list parsing would drop
+    if {![regexp {^(\S+)\s+(\S+)\s*$} $line -> name master_name]} { error "eco: unparsed line in $file: $line" }
     set inst [$block findInst $name]
     set master [$db findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {

@@ -3,9 +3,10 @@
 # cell's footprint, or has a line it cannot read, stops it with an error.
 # Then the plan's connection guard (eco_check_connections): it passes on
 # unchanged connections and stops on a gate whose two inputs were swapped,
-# as the resizer's pin swap does. Then the setup swap of the kit hold
-# buffers (eco_hold_cell_setup_swaps). Exits 1 if any of the seven cases
-# goes otherwise.
+# as the resizer's pin swap does. A swap of an instance whose name has
+# backslashes before its brackets, as the top's names have, is applied.
+# Then the setup swap of the kit hold buffers (eco_hold_cell_setup_swaps).
+# Exits 1 if any of the eight cases goes otherwise.
 source flow/platform.tcl
 source flow/eco.tcl
 read_db $::env(CHECK_DB)
@@ -42,6 +43,23 @@ if {[catch {eco_apply_swaps $dir/good.txt} message]} {
 } else {
   puts "test-eco-swaps: a flavor swap ($first to BUFx2_ASAP7_75t_SL) is applied"
 }
+
+# an instance name with backslashes before its brackets, as the top's names
+# have, is read as written
+set escaped [$block findInst $second]
+$escaped rename {test_escaped\[0\]_buffer}
+plan $dir/escaped.txt [list "[$escaped getName] BUFx2_ASAP7_75t_SL"]
+if {[catch {eco_apply_swaps $dir/escaped.txt} message]} {
+  puts "test-eco-swaps: FAIL: a swap of [$escaped getName] was refused: $message"
+  incr failures
+} elseif {[[$escaped getMaster] getName] ne "BUFx2_ASAP7_75t_SL"} {
+  puts "test-eco-swaps: FAIL: the swap of [$escaped getName] was not applied"
+  incr failures
+} else {
+  puts "test-eco-swaps: a swap of an instance with escaped brackets ([$escaped getName]) is applied"
+}
+$escaped swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+$escaped rename $second
 
 plan $dir/footprint.txt [list "$second BUFx4_ASAP7_75t_R"]
 if {![catch {eco_apply_swaps $dir/footprint.txt} message]} {
