@@ -1,6 +1,22 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4's layout and figures come from commit a74101f, and later commits change the documents, run
+records and the pending list only. Its RTL is release 1.3's. Both revisions were laid out again in the release
+1.4 run (``runs/release_run.rst``), 5 h 6 min on one machine of 15 cores with the partitions routed on four
+threads. The top's tree now puts the partitions 6 ps ahead of its registers' mean at SS in place of 12 ps, and
+the base revision's routed flat clock passes at every corner; the base revision passes at both levels. The
+final partition's tree stage and core input budget are release 1.2's again, and its ECO takes the kit hold
+buffers of its core inputs to faster flavors where hold has room. The final top meets setup (+0.4 ps) and
+misses hold by 20.6 ps at FF on core input endpoints; the final partition fails its port register skew (63.6
+ps), and the final revision's flat timing and routed flat clock (TT and FF) fail. The final revision is not
+signed off; ``signoff/pending`` gives each figure and cause. The ECO's swap plan is now read as text, so that
+the top's instance names with escaped brackets are found. The integration notes give the time to ready after
+``rst_n`` as ``clk`` edge 80 to 92.
+
 Release 1.3
 -----------
 

@@ -530,3 +530,83 @@ partition or at the top. The base partition fits both with the same budgets, whi
 partition's clock arrivals at these registers (the load address copies across the address array) rather
 than at the cells. Not tried: a useful-skew adjustment of the load address copies' leaves, and the tree
 stage's repair with the 555 ps budget and the kit hold buffers kept off the core inputs at global route too.
+
+Attempt on the release 1.4 layout
+---------------------------------
+
+The release 1.3 run's attempt left the final revision worse on every figure (the section above). Its cause
+was read again on that run's final partition at the tree stage (``5_cts.odb``, timed with the partition's
+repair constraints on placement estimates) and on the release 1.2 run's routed final partition (its
+``6_2_route`` and ``6_final`` databases on their own extraction, with the final partition's budgets of 555 ps
+for setup and -30 ps for hold at the core inputs):
+
+- At the release 1.3 tree stage, hold at FF was -48.2 ps at ``u_address_array.g_load[7].address[4]``, a load
+  address copy on a leaf of the register tree, which is reached through five ``BUFx12f`` delay buffers and
+  four levels with long wires. Its clock arrives at 183.8 ps at FF, 47 ps after the registers' mean of 136.4
+  ps, while the copy ``g_load[0].address[4]`` arrives at 220.3 ps at SS, under the mean of 238.8 ps: a branch
+  that holds more wire than cells, balanced at SS, comes late at FF. With the kit hold buffers barred, the
+  repair could not give those copies the hold they ask without the setup that the 600 ps budget left, and the
+  global route's repair put the kit hold buffers back.
+- In the release 1.2 run's routed final partition with its ECO applied, the worst core input kept +3.8 ps of
+  setup (``core_store_data[42]``, behind two ``HB4xp67_ASAP7_75t_R`` of 116 and 121 ps at SS) and -2.3 ps of
+  hold (``core_load_address[30]``); 19 of the 268 core inputs kept under 25 ps of setup, the room that the
+  top's port path takes beyond 555 ps. Before that ECO, planned against 600 ps, the threshold swaps stopped at
+  -51.8 ps: the resizer offered ``BUFx4`` cells of another footprint for the kit hold buffers, which the plan
+  refuses, and the flow bars the kit hold buffers' other flavors.
+
+Changes (commits 8a437f2 and 1d314f8):
+
+- The final partition's tree stage goes back to release 1.2's form (only the scan inputs give up their kit
+  hold buffers), and its core inputs are repaired against 555 ps again (``CORE_INPUT_BUDGET`` in
+  ``flow/final.mk``). The base partition keeps 600 ps and the rest of its release 1.3 flow.
+- The ECO's plan sessions of a partition that repairs hold with the kit hold buffers judge the core inputs
+  against 600 ps and take the first kit hold buffer of each setup path under the margin to the next faster
+  flavor where hold at its output keeps 20 ps (``eco_hold_cell_setup_swaps`` in ``flow/eco.tcl``). The
+  repair that routes keeps the partition's own budgets.
+- The top's tree puts the partitions 6 ps ahead of its registers' mean at SS in place of 12 ps, for the routed
+  flat clock (``runs/release_run.rst``). It also gives the core input paths into the partitions about 6 ps
+  more setup at SS, and takes about as much hold from them at FF.
+
+Tried before the run on the release 1.2 run's routed final partition (``6_2_route``), plan sessions only::
+
+   600 ps, no kit hold buffer swaps:  setup -51.8 ps at SS (TNS -709.8 ps), hold -15.6 ps at FF, 137 swaps
+   600 ps, kit hold buffer swaps:     setup -19.4 ps at SS (TNS -134.7 ps), hold -15.6 ps at FF, 165 swaps
+                                      (39 kit hold buffers to a faster flavor in two rounds)
+
+With the second plan applied, the worst core input against 555 ps read +25.6 ps and the worst core input hold
+against -30 ps stayed -2.5 ps; with the first, -6.8 and -2.5 ps. Two trials of the final partition's tree
+stage with ``-balance_levels``, and with ``-distance_between_buffers 40`` as well, gave the same tree as
+before (mean, minimum and maximum arrival within 0.6 ps) and were stopped there.
+
+In the release 1.4 run (``runs/release_run.rst``) the final partition's global route read -42.4 ps of setup at
+SS (``core_store_address[35]``, behind two ``HB4xp67`` and two ``BUFx2``) and -10.6 ps of hold at FF against
+the repair budgets. Its ECO's first plan session took 92 kit hold buffers to a faster flavor in four rounds,
+from -69.9 to -22.5 ps against 600 ps at SS; the plan that the ECO applied holds 340 threshold swaps, 60 of
+them kit hold buffers to a faster flavor, and the ECO then repaired and routed.
+Timed on its extraction against its budgets, the routed final partition's worst core input keeps +16.0 ps of
+setup against 555 ps (release 1.2: +3.8 ps) and -9.5 ps of hold against -30 ps at ``core_load_address[4]``
+(release 1.2: -2.3 ps); 119 of the 268 core inputs keep under 10 ps of hold against that budget.
+
+==========================================  ===============  ===============  ===============
+final revision                              release 1.2      release 1.3      release 1.4
+==========================================  ===============  ===============  ===============
+partition sign-off                          PASS             FAIL: clocks     FAIL: clocks
+partition port register skew at SS (ps)    under 46.85      57.1             63.6
+partition setup at SS / hold at FF (ps)     +10.7 / +11.9    +18.6 / +5.8     +12.7 / +3.5
+top setup at SS (ps)                        -17.6 (28)       -32.6 (9)        +0.4
+top hold at FF (ps)                         +2.2             -22.7 (14)       -20.6 (160)
+==========================================  ===============  ===============  ===============
+
+The final top meets setup for the first time on the present RTL. Its hold misses by 20.6 ps at FF on 160
+core input endpoints (127 into partition 0, 31 into partition 1, 2 into partition 3). Two causes meet there.
+The final partition's core inputs keep hold only to the flow's -30 ps budget, and worse than in release 1.2
+at the load address inputs, whose copies of ``g_load[3]`` sit on the leaf ``clkbuf_leaf_53_clk_regs``: the
+tree stage left the latest register at 260.1 ps at SS, and global routing made that leaf's branch slow (46.0
+ps on ``clkbuf_4_12_0_clk_regs`` with 8 leaves and 32 fF, and 79.2 ps on the leaf with the wire in front of
+it, at SS on the routed extraction without derates), so those copies arrive 63.6 ps after the port registers'
+mean at SS and 57.2 ps at FF, which is also the partition's port register skew miss. The top's smaller lead
+clocks the partitions later at FF: partition 0's clock pin arrives at 243.1 ps at FF (236.3 ps in release
+1.3), the latest of the four. The top's ECO repaired what it could without giving up setup. Not tried: a
+stronger or split branch to that leaf at the partition's tree stage, the tree's nets held to the upper
+layers at global route, a hold budget for the final partition's core inputs that allows for partition 0's
+later clock, and a lead of 12 ps for the final revision alone, which its frozen top does not allow.

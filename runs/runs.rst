@@ -170,7 +170,16 @@ Sign-off runs
 -------------
 
 Both levels had a full ``signoff run --record`` (no ``--only``) on each full pass; ``runs/signoff.csv`` holds
-the release 1.3 run's main figures, and every failed or open item is in ``signoff/pending`` with its figure.
+the release 1.4 run's main figures, and every failed or open item is in ``signoff/pending`` with its figure.
+
+Release 1.4 run (``release_run.rst``), with the final revision's attempt of ``final_revision.rst``:
+
+- ``checker_partition``: SIGNOFF PASS, 27 checks passed (setup +10.4 ps at SS, hold +4.1 ps at FF).
+- ``fingerprint_checker``: SIGNOFF PASS, 28 checks passed (setup +11.5 ps at SS, hold +2.7 ps at FF).
+- ``checker_partition_final``: SIGNOFF OPEN, 27 checks passed; open: clocks (port register skew 63.6 ps at SS);
+  setup +12.7 ps, hold +3.5 ps.
+- ``fingerprint_checker_final``: SIGNOFF OPEN, 27 checks passed; open: slack (hold -20.6 ps at FF on 160 core
+  input endpoints) and levels; setup +0.4 ps at SS.
 
 Release 1.3 run (``release_run.rst``), with the RTL repairs of ``rtl_repairs.rst`` and the final revision's
 attempt of ``final_revision.rst``:

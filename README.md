@@ -15,46 +15,46 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ![routed top level](runs/fingerprint_checker_routed.png)
 
-The routed base top level of the release 1.3 run: four partitions (purple) under their cores and the 1.6 um
+The routed base top level of the release 1.4 run: four partitions (purple) under their cores and the 1.6 um
 band of port buffers above them, the eight queue memories at the center, and the top's own cells in the south
 channel and the west end. The partition's placed and routed pictures of earlier runs are in [runs/](runs/),
-and its cells coloured by unit in the release 1.3 run for the base
+and its cells coloured by unit in the release 1.4 run for the base
 ([runs/checker_partition_units.png](runs/checker_partition_units.png)) and the final revision
 ([runs/checker_partition_final_units.png](runs/checker_partition_final_units.png)), where the register fold
 sits in the north-east corner and the address array with its match logic fills the center.
 
 ## Targets and results
 
-Release 1.3's layout and every figure below come from commit af7bf3f; later commits change the benches, the
-models, documents, run records and the pending list only, and no stage input of the layout. The figures come
-from the release 1.3 run, one run of both revisions in a clean clone with an empty `build/` that took
-4 h 24 min on one machine (15 cores, 48 GB) with the partitions routed on four threads: the partitions and
-the top built from commits f5cbe12 to af7bf3f (the final partition restarted at its tree stage with commit
-482e6e9, the top at its floorplan with af7bf3f), then `make signoff SIGNOFF_FLAGS=--record` of commit feea1ef,
-which found every stage built. The final partition's and final top's sign-off runs were run again from commit
-c9669bc once their pending rows were written. The run is recorded in [runs/release_run.rst](runs/release_run.rst),
-its step list and sign-off figures in [runs/signoff_steps.txt](runs/signoff_steps.txt) and
-[runs/signoff.csv](runs/signoff.csv), the RTL repairs in [runs/rtl_repairs.rst](runs/rtl_repairs.rst), the
-final revision's closure attempts in [runs/final_revision.rst](runs/final_revision.rst), and the release notes
-in [doc/release_notes.rst](doc/release_notes.rst). Figures that rest on the SRAMs' typical-only views are
+Release 1.4's layout and every figure below come from commit a74101f; later commits change the documents,
+run records and the pending list only, and no stage input of the layout. The figures come from the release
+1.4 run, one run of both revisions in a clean clone with an empty `build/` on one machine (15 cores, 48 GB)
+with the partitions routed on four threads: the partitions and the top built from commit 8a437f2 (the
+partitions' ECO scripts of 1d314f8 pulled during their routes), then `make signoff SIGNOFF_FLAGS=--record` of
+commit a74101f, which ran the four ECOs on their changed inputs and found every earlier stage built. The final
+partition's and final top's sign-off runs were run again from commit 1e00a05 once their pending rows were
+written. The run is recorded in [runs/release_run.rst](runs/release_run.rst), its step list and sign-off
+figures in [runs/signoff_steps.txt](runs/signoff_steps.txt) and [runs/signoff.csv](runs/signoff.csv), the RTL
+repairs in [runs/rtl_repairs.rst](runs/rtl_repairs.rst), the final revision's closure attempts in
+[runs/final_revision.rst](runs/final_revision.rst), and the release notes in
+[doc/release_notes.rst](doc/release_notes.rst). Figures that rest on the SRAMs' typical-only views are
 estimates.
 
 | target | specification | base revision | final revision | from |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 27 passed; top **SIGNOFF PASS**, 28 passed | **not signed off**: partition SIGNOFF OPEN, 27 passed, clocks open; top SIGNOFF OPEN, 27 passed, slack and levels open (in `signoff/pending`) | `signoff run` |
-| fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.4 ps, top +14.3 ps | partition +18.6 ps; top **-32.6 ps** (9 core input endpoints, the worst `core0_store_mask[0]`) | sign-off |
-| hold at SS, TT and FF | slack not negative | partition +4.1 ps and top +5.0 ps, both at FF | partition +5.8 ps; top **-22.7 ps** at FF (14 core input endpoints) | sign-off |
-| flat timing of both levels | slack not negative | func setup +13.9 ps at SS, hold +4.6 ps at FF; shift hold +5.0 ps at FF | func setup **-20.8 ps** at SS, hold **-19.7 ps** at FF; shift hold **-15.0 ps** at FF | flat timing |
-| flat clock skew and offset | at FF, the partitions' own skew + 20 ps; each partition's mean within 10 ps (SS), 15 ps (TT), 20 ps (FF) of the top's | **fails at SS**: the partitions' means 10.2 to 13.2 ps ahead of the top's; TT and FF pass (flat skew 57.9 and 54.9 ps) | **fails at SS**: 12.2 to 15.2 ps ahead; TT and FF pass | flat clock |
-| port register clock skew | 5% of the period (46.85 ps) from the port registers' mean | partition 41.4 ps, top 16.0 ps at SS | partition **57.1 ps** at SS (9 load address copies), top 16.0 ps | sign-off |
-| clock slew | 60 ps on clock pins | passes at both levels | partition **115.7 ps** at TT on 3 address array clock pins | sign-off |
+| fabric clock at SS, setup | 0.937 ns, slack not negative | partition +10.4 ps, top +11.5 ps | partition +12.7 ps, top +0.4 ps | sign-off |
+| hold at SS, TT and FF | slack not negative | partition +4.1 ps and top +2.7 ps, both at FF | partition +3.5 ps; top **-20.6 ps** at FF (160 core input endpoints, the worst `core0_load_address[4]`) | sign-off |
+| flat timing of both levels | slack not negative | func setup +7.2 ps at SS, hold +3.0 ps at FF; shift hold +5.3 ps at FF | func setup **-7.3 ps** at SS (4 endpoints), hold **-10.7 ps** at FF (5); shift hold **-9.3 ps** at FF (4) | flat timing |
+| flat clock skew and offset | at FF, the partitions' own skew + 20 ps; each partition's mean within 10 ps (SS), 15 ps (TT), 20 ps (FF) of the top's | passes: the partitions' means 3.4 ps ahead to 1.2 ps behind the top's at SS, 2.9 to 11.3 ps behind at TT, 3.4 to 17.6 ps behind at FF; flat skew 71.8, 61.9 and 60.6 ps | **fails at TT and FF**: partition 0 15.1 ps behind at TT and **21.8 ps** at FF; SS passes (0.7 ps ahead to 3.9 ps behind) | flat clock |
+| port register clock skew | 5% of the period (46.85 ps) from the port registers' mean | partition 41.4 ps, top 22.7 ps at SS | partition **63.6 ps** at SS (9 load address copies), top 22.7 ps | sign-off |
+| clock slew | 60 ps on clock pins | passes at both levels | passes at both levels | sign-off |
 | store rate, sustained two-pair workload | at least 0.97 per core per cycle | 0.9885 | 0.9885 | sign-off bench |
-| partition size | the frozen outline, 7,700 to 7,800 um² | 7,798.4 um²; 16,809 cells synthesized, 22,148 routed | the same outline; 18,408 cells synthesized, 23,650 routed | sign-off; level report |
+| partition size | the frozen outline, 7,700 to 7,800 um² | 7,798.4 um²; 16,809 cells synthesized, 22,148 routed | the same outline; 18,408 cells synthesized, 23,565 routed | sign-off; level report |
 | partition utilization, cells and SRAMs over the core | 51% in the base and 54.2% (about 55%) in the final revision, from synthesis | 58.3% routed | 62.7% routed | level report |
 | top outline | at most 51,300 um², about 5:1 | 519.372 by 97.470 um, 50,623 um², 5.33:1 | the same | sign-off |
 | SRAMs | 24 | 16 `fakeregfile_64x64` in the partitions, 8 `fakeregfile_128x64` at the top | the same | RTL |
-| SLVT share | at most 28% at each level | partition 1.7%, top 7.3% | partition 1.4%, top 7.3% | level report |
-| static IR drop | at most 3% per rail summed | passes (top 1.74% VDD and 1.99% VSS of its 2%, partition 0.57% and 0.57% of its 1%) | partition 0.65% and 0.80% of its 1% | IR total; sign-off |
+| SLVT share | at most 28% at each level | partition 1.7%, top 6.3% | partition 1.9%, top 6.2% | level report |
+| static IR drop | at most 3% per rail summed | passes (top 1.75% VDD and 1.98% VSS of its 2%, partition 0.57% and 0.57% of its 1%) | partition 0.66% and 0.80% of its 1% | IR total; sign-off |
 | routing | no router violation, DRC and LVS clean | DRC and LVS pass at both levels | the same | sign-off |
 | scan and four-state | a scan shift through every chain; no control output unknown after reset | scan shift and four-state pass | scan shift and four-state pass | scan shift; four-state |
 | pins of both revisions | the same | the same ports, pins, pin order files and partition abstract (`make pin-compare` passed) | the same | pin comparison |
@@ -80,29 +80,33 @@ Closed:
   were reviewed (design review R34 to R36): the fence's crossing now has its constraint, and the `pairing` and
   `fabric_reset` runs and the partition bench follow the new rules. The Python and Murphi models follow them
 - the four RTL repairs of release 1.2 at the top's ports, each with its test (runs/rtl_repairs.rst)
-- the base revision's partition and top, SIGNOFF PASS in the release 1.3 run, with its flat timing, scan shift,
-  four-state run, level report, IR total and hand-off passing in the same `make signoff`
+- the base revision's partition and top, SIGNOFF PASS in the release 1.4 run, with its flat timing, routed
+  flat clock at every corner, scan shift, four-state run, level report, IR total and hand-off passing in the
+  same `make signoff`. The flat clock had failed at SS in release 1.3 (partitions 10.2 to 13.2 ps ahead of the
+  top's mean); the top's tree now puts them 6 ps ahead of its registers at SS in place of 12 ps, and they
+  came out 3.4 ps ahead to 1.2 ps behind
+- the final top's setup: +0.4 ps at SS in the release 1.4 run, the first final top on the present RTL to meet
+  it (-32.6 ps in release 1.3), with the final partition's ECO taking its core inputs' kit hold buffers to
+  faster flavors where hold had room (runs/final_revision.rst); the final partition's clock slew passes again
 
 Open, each in `signoff/pending` with its figure:
-- the final revision is not signed off, and the release 1.3 run left it worse than release 1.2. An attempt at
-  the final top's setup miss (-17.6 ps in release 1.2) gave the core inputs a 600 ps repair budget and took the
-  kit hold buffers off them at the final partition's tree stage (commits f5cbe12 and 482e6e9). The global
-  route's repair put them back, the ECO's hold repair cost setup on two inputs, and the partition's tree grew
-  slower at the load address copies. The final top now misses setup by 32.6 ps and hold by 22.7 ps on core
-  input endpoints, the final partition fails sign-off's port register skew (57.1 ps) and clock slew (115.7 ps
-  at TT), and the final revision's flat timing fails. The best final revision stays release 1.1's (-5.8 ps at
-  the top, flat timing passing), which predates the present RTL. The cause and what was not tried are in
-  runs/final_revision.rst. The final hand-off is built from the release 1.3 run's databases
-- the routed flat clock of both revisions fails at SS: the partitions' registers are 10.2 to 15.2 ps ahead of
-  the top's mean, against 10 ps. The base top's tree is balanced against the partition's global-route views,
-  and the partition's routed tree came out earlier than in release 1.2
+- the final revision is not signed off. Its top misses hold by 20.6 ps at FF on 160 core input endpoints
+  (127 into partition 0), its flat timing fails (setup -7.3 ps, hold -10.7 ps, shift hold -9.3 ps), its
+  routed flat clock fails at TT and FF (partition 0 15.1 and 21.8 ps behind the top's mean), and its partition
+  fails sign-off's port register skew (63.6 ps against 46.85 ps). Two causes meet there: in the final
+  partition, the load address copies of one leaf (`g_load[3]`) arrive 64 ps after the port registers' mean at
+  SS, since global routing made their branch of the register tree slow, and its core inputs keep hold only to
+  the flow's budget; and the top's tree, which the frozen final top shares with the base and which now puts
+  the partitions 6 ps ahead of its registers at SS in place of 12 ps, clocks partition 0 latest at FF. This is the fourth attempt; release 1.2 passed the final top's hold and
+  partition sign-off with -17.6 ps of setup on RTL before the present repairs. What was not tried is in
+  runs/final_revision.rst. The final hand-off is built from the release 1.4 run's databases
 - design review R30 to R32 (a mute store after a dissolve, PAIRING after an APB reset during a change, a
   register write carried across a restart in the final revision) are open findings with proposed fixes; R30
   did not show in 216 hand-run trials
 - the time to ready after `rst_n` is `clk` edge 80 to 92 after the release (integration notes, Resets; design
   review R36); no requirement bounds it
-- thin margins at sign-off: the top's VSS drop at 1.99% of its 2%, the partition's hold at 4.1 ps at FF, and
-  the top's mutants at 27 of 30 (bar 26)
+- thin margins at sign-off: the top's VSS drop at 1.98% of its 2%, the base top's hold at 2.7 ps and the
+  partition's at 4.1 ps at FF, the final top's setup at 0.4 ps, and the top's mutants at 27 of 30 (bar 26)
 - the ECO's reroute routes nets of each level without their non-default rule, and the effect on those nets
   was not measured; the shift paths' hold margin inside the partition and a density screen over the address
   array's band were not tried
@@ -136,4 +140,4 @@ level), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, KLayout, Pytho
 kit with its OpenROAD flow platform files in `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian
 package `rumur` and a C compiler.
 
-CI (`make ci`) status: passed, 9 of 9 steps, in 5 min 3 s, on a clean clone of commit c91c782 with an empty `HOME`; the commits after it change only the README.
+CI (`make ci`) status: see the commit that follows this one; the figures above come from the release 1.4 run of commit a74101f.
