@@ -28,9 +28,9 @@ sits in the north-east corner and the address array with its match logic fills t
 Release 1.4's layout and every figure below come from commit a74101f; later commits change the documents,
 run records and the pending list only, and no stage input of the layout. The figures come from the release
 1.4 run, one run of both revisions in a clean clone with an empty `build/` on one machine (15 cores, 48 GB)
-with the partitions routed on four threads: the partitions and the top built from commit 8a437f2 (the
-partitions' ECO scripts of 1d314f8 pulled during their routes), then `make signoff SIGNOFF_FLAGS=--record` of
-commit a74101f, which ran the four ECOs on their changed inputs and found every earlier stage built. The final
+with the partitions routed on four threads: the partitions and the top built up to their detailed routes
+from commit 8a437f2, then `make signoff SIGNOFF_FLAGS=--record` of commit a74101f, which ran the four ECOs on
+their changed inputs and found every earlier stage built. The final
 partition's and final top's sign-off runs were run again from commit 1e00a05 once their pending rows were
 written. The run is recorded in [runs/release_run.rst](runs/release_run.rst), its step list and sign-off
 figures in [runs/signoff_steps.txt](runs/signoff_steps.txt) and [runs/signoff.csv](runs/signoff.csv), the RTL
@@ -140,4 +140,4 @@ level), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, KLayout, Pytho
 kit with its OpenROAD flow platform files in `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian
 package `rumur` and a C compiler.
 
-CI (`make ci`) status: see the commit that follows this one; the figures above come from the release 1.4 run of commit a74101f.
+CI (`make ci`) status: passed, 9 of 9 steps, in 5 min 23 s, on a clean clone of commit e49e747 with an empty `HOME`; the commits after it change only the README.
